@@ -1,0 +1,41 @@
+{
+  "top": "dcu",
+  "files": [
+    "rtl/dcu_pkg.sv",
+    "rtl/dcu_sync2.sv",
+    "rtl/dcu_reset_sync.sv",
+    "rtl/dcu_clock_gate.sv",
+    "rtl/dcu_clock_mux.sv",
+    "rtl/dcu_sram_256x64.sv",
+    "rtl/dcu_sram_2p_256x32.sv",
+    "rtl/dcu_sram_256x48.sv",
+    "rtl/dcu_sram_64x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.4074, "target_ns": 7.4074},
+    {"port": "rx_clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "dcu_tb",
+    "files": ["tb/dcu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dcu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_max_shot_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

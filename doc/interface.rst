@@ -1,0 +1,205 @@
+Sanjo-DCU interface
+===================
+
+This page gives what is seen at the pins and through SPI, fully enough to
+verify from. The arithmetic behind the values is in the plan (``doc/plan.rst``).
+
+Pins
+----
+
+Every signal passes an IHP SG13G2 I/O pad. Inputs use ``sg13g2_IOPadIn`` and
+all outputs ``sg13g2_IOPadOut16mA``. The board load is 10 pF on every output.
+
+==================  ===  ======  =============  ===========================================
+pin                 dir  side    clock          budget
+==================  ===  ======  =============  ===========================================
+clk_core            in   south   (135 MHz)      25 MHz in scan shift
+rst_n               in   south   asynchronous   active low
+shot_strobe         in   south   asynchronous   rising edge starts a shot, high 30 ns or more
+test_mode           in   south   static         0 in function
+scan_en             in   south   static         0 in function, 1 while shifting
+scan_in[3:0]        in   south   clk_core       shift: 10 ns input delay
+scan_out[3:0]       out  south   clk_core       shift: 10 ns output delay, low outside test mode
+rx_clk              in   west    80 MHz         asynchronous to clk_core
+rx_frame            in   west    rx_clk         3.0 to 6.5 ns after the launching edge
+rx_data[5:0]        in   west    rx_clk         3.0 to 6.5 ns after the launching edge
+tx_clk              out  east    67.5 MHz       clk_core / 2, forwarded
+tx_frame            out  east    tx_clk         valid 4.0 ns before to 3.0 ns after each rising edge
+tx_data[15:0]       out  east    tx_clk         as tx_frame
+spi_sck             in   north   20 MHz         stops between frames
+spi_cs_n            in   north   spi_sck        22 ns input delay, high 100 ns or more
+spi_mosi            in   north   spi_sck        22 ns input delay
+spi_miso            out  north   spi_sck        25 ns output delay, launched on the rising edge
+irq                 out  north   asynchronous   level
+==================  ===  ======  =============  ===========================================
+
+Receive link
+------------
+
+The board launches ``rx_data`` and ``rx_frame`` on rising edges of ``rx_clk``.
+The chip captures them on the next rising edge. A sample is 16 beats, bit 5 of
+beat b being sample bit 95 - 6b, with X in bits 95..64, Y in 63..32 and yaw in
+31..0. ``rx_frame`` is high on beat 0 only. Positions are 32-bit two's
+complement values.
+
+Transmit link
+-------------
+
+``tx_clk`` runs continuously. Data changes at the pins on the falling edge of
+``tx_clk`` and the deflection board samples it on the rising edge. A drain is 32
+words of three beats, x_out, y_out and {start, stop}, with ``tx_frame`` high on
+the first beat of each word and on the second beat of word 0. Between drains
+``tx_data`` and ``tx_frame`` are low.
+
+SPI
+---
+
+Mode 0, MSB first, ``spi_cs_n`` low for the frame.
+
+=========  =======  =======  ===========  ===========  ====================
+command    code     address  turnaround   data         edges
+=========  =======  =======  ===========  ===========  ====================
+write      0x02     16 bits  none         48 bits in   72
+read       0x03     16 bits  16 bits      48 bits out  88
+=========  =======  =======  ===========  ===========  ====================
+
+On a read ``spi_miso`` is low up to edge 40, then carries data bits 47 down to 0,
+each launched on a rising edge and sampled by the host on the next one. Between
+frames ``spi_miso`` is low. Other command codes are ignored. A frame that ends
+early (``spi_cs_n`` rising before its last edge) does nothing. Registers take
+the low bits of the data and read back zeros above their width. Reserved
+addresses read 0 and ignore writes.
+
+Timing rules for the host:
+
+* ``spi_cs_n`` high for at least 100 ns between frames.
+* The first frame starts 1 us or more after ``rst_n`` rises.
+* A read returns the value of the addressed word at some point between edge 24
+  and edge 40 of its frame.
+
+Address map
+-----------
+
+=================  ============================  ======  ==================
+address            space                         access  width
+=================  ============================  ======  ==================
+0x0000 - 0x00FF    registers                     below   up to 32 bits
+0x1000 - 0x10FF    X coefficients, word {s, i}   R/W     32
+0x1100 - 0x11FF    Y coefficients, word {s, i}   R/W     32
+0x1200 - 0x12FF    X history, word t             R       36
+0x1300 - 0x13FF    Y history, word t             R       36
+0x2000 - 0x23FF    grid, point row * 32 + col    R/W     48 {ox, oy, f}
+0x3000 - 0x301F    shot buffer A, word g         R       48
+0x3040 - 0x305F    shot buffer B, word g         R       48
+=================  ============================  ======  ==================
+
+History words read back as {e(t), e(t-10)} in bits 35:18 and 17:0. Shot buffer
+words read back as the 48-bit group word {x, y, start, stop}.
+
+Registers
+---------
+
+=======  ===========  ======  =====  ===========  ===================================
+address  name         access  width  reset        contents
+=======  ===========  ======  =====  ===========  ===================================
+0x00     ID           R       32     0x44435531   fixed
+0x01     STATUS       R/W1C   16     0x0001       sticky flags, below
+0x02     IRQ_MASK     R/W     16     0x0000       ``irq`` = OR of STATUS & IRQ_MASK
+0x03     MAX_PASS     R/W     16     0x0000       longest pass, X in 7:0, Y in 15:8;
+                                                  any write clears both
+0x04     CONTROL      R/W     4      0x0          below
+0x10     SEG_X        R/W     4      0            staged segment
+0x11     STRIDE_X     R/W     4      0            staged stride - 1
+0x12     SHIFT_X      R/W     6      0            staged k
+0x13     SLOPE_X      R/W     32     0            staged v
+0x14     START_X      R/W     32     0            staged r0
+0x15     GAIN_X       R/W     16     0            gain, signed, used directly
+0x16     PRED_X       R       18     0            published prediction, sign-extended
+0x18     SEG_Y ..     R/W                         as 0x10 .. 0x16 for Y
+0x1E     PRED_Y
+0x20     SHOT_U       R/W     16     0            staged shot offset u
+0x21     SHOT_V       R/W     16     0            staged shot offset v
+0x22     DOSE         R/W     8      0            staged nominal width in ticks
+0x23     CENTRE       R/W     8      0x80         staged centre tick
+0x24     THETA        R       16     0            yaw angle in use, sign-extended
+0x30     CX0 .. CX9   R/W     18     0            staged x coefficients c00, c10, c01,
+ - 0x39                                           c20, c11, c02, c30, c21, c12, c03
+0x40     CY0 .. CY9   R/W     18     0            staged y coefficients, same order
+ - 0x49
+0x80     GROUP0 ..    R/W     32     0            staged group offset {v[15:0], u[15:0]}
+ - 0x9F  GROUP31
+=======  ===========  ======  =====  ===========  ===================================
+
+All staged registers read back the staged value, not the working copy.
+
+STATUS bits, each set by its event and cleared by writing 1:
+
+===  ============  ==================================================
+bit  name          set by
+===  ============  ==================================================
+0    LINK_DOWN     the link-down flag (read-only copy, cleared by re-arm)
+1    FRAME_ERROR   a frame error
+2    PRED_OVERRUN  an arrival dropped by either predictor
+3    SHOT_OVERRUN  a strobe dropped
+4    SHOT_DONE     the 32nd word of a shot written
+5    RX_TIMEOUT    a missing arrival
+8    NOT_READY     an SPI frame that ended while clk_core was in reset
+===  ============  ==================================================
+
+LINK_DOWN is 1 after reset, because the predictors wait for a re-arm before
+their first pass. Writing 1 to it does nothing. NOT_READY is cleared by
+``rst_n`` or by writing 1 to it.
+
+CONTROL bits:
+
+===  ============  ===============================================================
+bit  name          meaning
+===  ============  ===============================================================
+0    RX_RESET      1 holds the rx domain in soft reset and sets LINK_DOWN
+1    REARM         write 1: clear LINK_DOWN and restart the predictors; reads 0
+2    PRED_COMMIT   write 1: both predictors take their staged settings at the
+                   start of their next pass; reads 1 until both have
+3    LANE_COMMIT   write 1: the next accepted strobe copies the staged lane
+                   settings; reads 1 until then
+===  ============  ===============================================================
+
+REARM has no effect while RX_RESET is 1.
+
+Where requests meet
+-------------------
+
+=================================  =============================================================
+resource and requests              outcome
+=================================  =============================================================
+coefficient memory: pass read      SPI accesses wait for a cycle in which no pass runs (at least
+and write-back against SPI         one per sample). A write lands between two passes, so each
+                                   pass sees either the old or the new word in all its taps;
+                                   which one depends on arrival phase and is free.
+history memory: pass against       SPI reads wait for a cycle with no pass. The value is that of
+SPI read                           the last completed pass.
+grid banks: lane reads against     A write is held in a one-word buffer and committed in a cycle
+SPI write                          in which no lane reads. A lane's four corner reads of one
+                                   group see either all old or all new values of that point.
+                                   A grid write during a shot may reach any later group of it.
+shot buffers: lane writes, drain   Lanes and drain never address one buffer in the same
+and SPI read                       cycle. SPI reads wait for a cycle in which neither uses the
+                                   buffer and return the word as it is then.
+prediction registers: publication  Each register changes in one cycle and is sampled once a word,
+against word composition           so a word carries either the old or the new prediction whole.
+double-buffered lane settings:     Staged writes never reach a shot in progress. The working copy
+SPI against the strobe             changes only at the first accepted strobe after LANE_COMMIT,
+                                   and then as a whole. Writes after the commit and before that
+                                   strobe are copied too.
+predictor settings: SPI against    The staged values take effect together at the start of the
+a pass                             first pass after PRED_COMMIT. A write after the commit and
+                                   before that pass is taken too.
+a sample during a pass             Held in the holding register and passed next. A third
+                                   arrival while one waits is dropped (PRED_OVERRUN).
+a strobe during a busy shot        Dropped, SHOT_OVERRUN set. The shot in progress and its drain
+                                   continue unchanged.
+SPI frames during rst_n            Ignored: the frame logic is held in reset.
+SPI frames during clk_core reset   Write nothing and set NOT_READY; a read returns zeros.
+SPI frames during rx soft reset    Served normally.
+rx beats during rx soft reset      Ignored.
+a W1C write against a new event    The event wins: a flag set in the same cycle stays set.
+=================================  =============================================================

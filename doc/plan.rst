@@ -1,0 +1,457 @@
+Sanjo-DCU plan
+==============
+
+Sanjo-DCU corrects the beam deflection of one quadrant of a multibeam mask
+writer. It takes X, Y and yaw stage positions from the interferometer board at
+5 MHz, predicts the stage error one shot (2 us, ten samples) ahead with an LMS
+filter per axis, computes 32 corrected group words per shot in four correction
+lanes, and sends each word to the deflection board with the latest predicted
+error and yaw term added as it leaves. The chip is one flat level, ``dcu``, in
+IHP SG13G2 with a pad ring, ten SRAM macros and about 33,000 cells, clocked at
+135 MHz (27 core cycles per sample, 270 per shot).
+
+This page is the specification. Pins, registers and memory spaces, and the
+outcome wherever two requests meet, are in the interface specification
+(``doc/interface.rst``). The bit-true reference model in ``model/`` follows
+this page exactly.
+
+Units
+-----
+
+=================  ====================  ==============================================
+unit               clock                 job
+=================  ====================  ==============================================
+``rx_link``        rx_clk, clk_core      frame alignment, 96-bit sample, three position
+                                         words, each handed to the core on its own
+``predictor`` x2   clk_core, gated       ramp, tracking error, history, 16-tap delayed
+                                         LMS, coefficient write-back, prediction
+``lane`` x4        clk_core, gated       field position, polynomial, grid residual,
+                                         dose factor
+``grid_store``     clk_core              four grid banks, lane read slots, SPI access
+``shot_buffer``    clk_core              shot sequencer, dose to ticks, two ping-pong
+                                         buffers, valid bits
+``tx_compose``     clk_core              prediction gain, yaw term, word sum, beats
+``tx_link``        tx_clk_div (falling)  transmit flops beside the east pads
+``spi_target``     spi_sck               mode 0 frames, request toggle, read load
+``reg_file``       clk_core              request sync, register and status, access bus
+``clock_reset``    all                   tx divider, test clock muxes, reset
+                                         synchronizers, shot strobe synchronizer
+=================  ====================  ==============================================
+
+``N_LANES`` is a parameter of ``dcu_core`` with the value 4. Lane k takes groups
+k, k+4, k+8 and so on.
+
+Numbers and notation
+--------------------
+
+All arithmetic is two's complement. ``sat_n(x)`` clamps x to the signed n-bit
+range, ``usat_n(x)`` to 0 .. 2^n - 1. ``x >>> s`` is an arithmetic shift right,
+which rounds toward minus infinity. No other rounding is used anywhere.
+
+Receive link
+------------
+
+A sample is 16 beats of six bits on ``rx_data``, sent on rising edges of
+``rx_clk``, most significant bit first, X then Y then yaw (96 bits). ``rx_frame``
+is high on beat 0 only. Bit 5 of beat b carries sample bit 95 - 6b.
+
+* X (bits 95..64) is complete after beat 5, Y (63..32) after beat 10 and yaw
+  (31..0) after beat 15.
+* The link is aligned by the first beat with ``rx_frame`` high. While aligned, a
+  beat with ``rx_frame`` high at a count other than 0, or low at count 0, is a
+  frame error. The sample in progress is dropped, the frame error flag is set
+  and alignment restarts. A beat with ``rx_frame`` high restarts the count at 0
+  at once.
+* Each completed position is copied into its own word register and a toggle
+  flop for that position flips. The core synchronizes each toggle with two
+  flops, detects the edge and copies the word, which has been stable for at
+  least two rx_clk periods.
+* The word registers and the three toggles are reset by ``rst_n`` only. The rx
+  soft reset (CONTROL.RX_RESET) reaches the rx domain through a reset
+  synchronizer and clears the beat counter, the shift register and the
+  alignment synchronously in rx_clk; while it is asserted the rx pins are
+  ignored, no position completes and no toggle moves.
+
+Link state in the core
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps a sticky ``link_down`` flag. It is set by
+
+* CONTROL.RX_RESET being 1,
+* a frame error (reported from the rx domain by a toggle of its own),
+* a missing arrival: after the first arrival since ``rst_n`` or re-arm, any of
+  the three positions not arriving within 32 core cycles of its previous arrival
+  (STATUS.RX_TIMEOUT is set as well).
+
+While ``link_down`` is set the predictors run no pass, so no history,
+coefficient or ramp state changes and the published predictions and the yaw
+angle hold their last values. Arrivals are ignored. Writing CONTROL.REARM with
+``link_down`` set and CONTROL.RX_RESET clear clears ``link_down`` and starts the
+predictors' restart (below); the first arrival after that starts the timers
+again.
+
+Predictor
+---------
+
+There is one predictor per axis (X and Y), identical apart from their register
+and memory addresses.
+
+State
+~~~~~
+
+=================  =======================================================
+item               contents
+=================  =======================================================
+r                  32-bit reference ramp
+t                  8-bit sample index, the history address of the pass
+n                  9-bit count of passes since restart, saturating at 256
+hold               holding register for one arrival during a pass
+e delay line       e(t-1) .. e(t-10), 18 bits each
+prediction line    yhat made by the last ten passes, 18 bits each
+history memory     256 x 64, word t = {e(t) in bits 49:32, e(t-10) in 17:0}
+coefficients       two-port 256 x 32, word {segment, tap}
+=================  =======================================================
+
+Settings
+~~~~~~~~
+
+Segment (4 bits), stride (1 to 16, stored as stride - 1), shift k (6 bits),
+slope v (32 bits) and start r0 (32 bits) are written to staging registers. They
+take effect together when CONTROL.PRED_COMMIT is written: the next pass that
+starts copies all five into its working copy and sets r = r0 before it forms
+e(t). That pass is a restart. The gain (16 bits) is used directly by
+``tx_compose`` and needs no commit.
+
+Restart
+~~~~~~~
+
+A restart happens at ``rst_n``, at re-arm and at a settings commit. It sets
+n = 0 and a ten-pass quiet count. The first pass after it counts n = 1.
+
+* While the quiet count is non-zero, eps is forced to 0, so write-back stores
+  each coefficient unchanged. The count falls by one each pass.
+* After ``rst_n`` or re-arm (not after a commit) nothing is published until
+  the quiet count has expired. After a commit publication goes on.
+* History operands older than the pass count are replaced by 0: e(t-d) is used
+  only if d < n, and e(t-10-d) only if 10 + d < n. The same rule covers the
+  e(t-10) delay line and the prediction line (yhat(t) is 0 until ten passes
+  have run).
+
+Pass
+~~~~
+
+A pass starts on the first cycle after an arrival in which the predictor is
+idle and ``link_down`` is clear. For the arriving position p:
+
+1. e(t) = sat18(p - r), with p - r taken in 33 bits. Then r = r + v for the
+   next pass (modulo 2^32).
+2. yhat(t) is the prediction made ten passes ago (0 if none).
+3. eps = sat18(e(t) - yhat(t)), forced to 0 while the quiet count is non-zero.
+4. For tap i = 0 .. 15 with delay d(i) = i * stride, the regressor pair is
+   x(i) = e(t - d(i)) and z(i) = e(t - 10 - d(i)). Tap 0 takes e(t) and e(t-10)
+   from registers. Taps 1 .. 15 read history word (t - d(i)) mod 256, which
+   holds both. Either operand is 0 if it is older than the pass count allows.
+5. w(i) is coefficient word {segment, i} read before this pass's update. Its top
+   18 bits are wq(i) = w(i)[31:14].
+6. Prediction: acc = sum over i of wq(i) * x(i), exact in 41 bits;
+   yhat(t+10) = sat18((acc + 2^16) >>> 17). This is the only rounded value.
+7. Update: w(i) = sat32(w(i) + ((eps * z(i)) >>> k)), with the 36-bit product
+   shifted by k (0 to 63) and written back to the same word.
+8. History word t = {e(t), e(t-10)} is written, the e and prediction delay
+   lines shift, t = t + 1 and n = min(n + 1, 256).
+9. yhat(t+10) is published (unless held, see Restart) as PRED_X or PRED_Y.
+
+The pass schedule, in cycles from its start:
+
+==========  ========================================================
+cycle       step
+==========  ========================================================
+0 .. 15     coefficient port A reads w(i), history reads word t - d(i)
+            for taps 1 .. 15, one tap per cycle
+2 .. 20     read data registered at the macro pins, two-stage
+            multipliers for update and prediction, write-back on port B
+            five cycles after each read
+16          history write of word t
+21          prediction rounded, saturated and published
+==========  ========================================================
+
+The pass takes 22 cycles. The specification's limit is 25: arrivals can come 26
+core cycles apart after synchronization, and every sample leaves at least one
+idle cycle for SPI access to the predictor memories. Port A and port B never
+address one word in the same cycle. The predictor keeps the longest pass, from
+start to publication inclusive, in MAX_PASS, and an RTL assertion fails any pass
+over 25 cycles.
+
+An arrival during a pass waits in the holding register and starts the next
+pass as soon as the current one ends. An arrival while the holding register is
+full is dropped and sets STATUS.PRED_OVERRUN.
+
+Yaw
+~~~
+
+The yaw word needs no pass. On its arrival (``link_down`` clear) the core sets
+theta = sat16(yaw), a signed 16-bit angle, which holds until the next arrival.
+
+Correction lanes
+----------------
+
+A shot computes one group word for each of the 32 beam groups g. Settings come
+from the working copy of the lane settings (see Double-buffered settings).
+
+Field position
+~~~~~~~~~~~~~~
+
+u = usat16(SHOT_U + GROUP_U(g)), v = usat16(SHOT_V + GROUP_V(g)).
+
+Polynomial
+~~~~~~~~~~
+
+For each axis a third-order polynomial with ten signed 18-bit coefficients
+c_ij (coefficient of u^i v^j) is evaluated by Horner's rule. One step is
+
+    S(h, w, c) = sat18(((h * w) >>> 16) + c)
+
+with h signed 18 bits and w = u or v taken as an unsigned 16-bit value. Then
+
+====  ==========================================================
+A0    h = c03; h = S(h, v, c02); h = S(h, v, c01); h = S(h, v, c00)
+A1    h = c12; h = S(h, v, c11); h = S(h, v, c10)
+A2    h = c21; h = S(h, v, c20)
+d     d = S(c30, u, A2); d = S(d, u, A1); d = S(d, u, A0)
+====  ==========================================================
+
+which gives dx from the CX coefficients and dy from the CY coefficients, nine
+multiplies each.
+
+Grid residual
+~~~~~~~~~~~~~
+
+The grid has 32 x 32 points, each a 48-bit word {ox, oy, f}: x offset and y
+offset (signed 16 bits) and dose factor (unsigned 16 bits, 0x8000 = 1.0). Point
+(col, row) is stored in bank (row mod 2, col mod 2) at address
+(row >> 1) * 16 + (col >> 1). The banks are ``grid_ee`` (even row, even
+column), ``grid_eo`` (even row, odd column), ``grid_oe`` and ``grid_oo``.
+
+The field spans 31 intervals. With U = u * 31 = (u << 5) - u (21 bits), the
+cell is col = U[20:16] (0 to 30) and the fraction fu = U[15:8]; likewise row and
+fv from v. The four corners (col, row), (col+1, row), (col, row+1) and
+(col+1, row+1) are always in four different banks and are read in one cycle.
+
+    lerp(a, b, f) = a + (((b - a) * f) >>> 8)
+
+with b - a taken in 17 bits. For each of ox, oy and f: top = lerp(q(col,row),
+q(col+1,row), fu), bottom = lerp(q(col,row+1), q(col+1,row+1), fu), and the
+result is lerp(top, bottom, fv). Nine multiplies of 17 x 9 bits per group.
+
+Deflection and dose
+~~~~~~~~~~~~~~~~~~~
+
+* x = usat16(u + dx + ox), y = usat16(v + dy + oy).
+* width = usat8((DOSE * f) >>> 15), with DOSE the nominal width in ticks
+  (8 bits).
+* start = max(0, CENTRE - (width >> 1)), stop = min(255, start + width).
+* Lever arms: ax = (u - 32768) >>> 8 and ay = (v - 32768) >>> 8, signed 8 bits.
+
+The shot buffer word for group g, at address g, is
+
+    {ax[7:0], ay[7:0], x[15:0], y[15:0], start[7:0], stop[7:0]}
+
+with the lever arms in bits 63:48 and the group word in bits 47:0. Words 32 to
+63 are not used by the function.
+
+Schedule
+~~~~~~~~
+
+The four lanes start one cycle apart, so their grid reads and shot buffer
+writes never meet. Each lane takes at most 19 cycles per group and eight
+groups. The shot is timed from the strobe pin: 3 cycles of synchronizer and
+edge detect, 3 of lane stagger, 8 x 19 = 152 of groups, 3 to write the last
+word and 1 to raise the shot-done flag, 162 cycles against the requirement's
+170.
+
+Shot sequencing and transmit
+----------------------------
+
+Shot start
+~~~~~~~~~~
+
+``shot_strobe`` is asynchronous. Its rising edge, after a two-flop
+synchronizer, is a strobe. A strobe while a lane is busy or the drain is
+unfinished is dropped and sets STATUS.SHOT_OVERRUN. Otherwise it
+
+1. copies the staged lane settings into the working copy if a commit is
+   pending (CONTROL.LANE_COMMIT, then clears the pending bit),
+2. swaps the buffers: the one filled by the last shot becomes the drain buffer,
+   and the drain starts if its valid bit is set,
+3. clears the valid bit of the other buffer and starts the lanes on it.
+
+The first shot after reset is written to buffer A, and the buffers then
+alternate. When the 32nd word of a shot is written the buffer's valid bit is set and
+STATUS.SHOT_DONE is raised. Both valid bits are cleared by reset, so the first
+strobe after reset drains nothing and the transmit lanes stay low.
+
+Word composition
+~~~~~~~~~~~~~~~~
+
+``tx_compose`` drains the 32 words in order, one per six core cycles (192
+cycles). It reads a word two cycles ahead of its first beat and adds the
+correction, sampling each prediction register and theta once per word:
+
+* cx = sat16((PRED_X * GAIN_X) >>> 12), cy = sat16((PRED_Y * GAIN_Y) >>> 12),
+  computed when a prediction is published or the gain is written.
+* yaw_x = sat16(-(theta * ay) >>> 7), yaw_y = sat16((theta * ax) >>> 7).
+* x_out = usat16(x + cx + yaw_x), y_out = usat16(y + cy + yaw_y).
+
+Beats
+~~~~~
+
+A word leaves as three beats of 16 bits, one per tx_clk period: x_out, y_out,
+then {start, stop}. ``tx_frame`` is high on the first beat of each word and on
+the second beat of word 0. Outside a drain ``tx_data`` and ``tx_frame`` are low.
+The transmit flops are clocked on the falling edge of tx_clk_div and stand next
+to their pads, so data changes at the pins half a period after the forwarded
+``tx_clk`` rises.
+
+SPI target
+----------
+
+Mode 0, MSB first. A frame is an 8-bit command, a 16-bit word address, on reads
+sixteen turnaround bits, and 48 data bits. Registers use the low bits. Rising
+edges are counted from 1 in a frame.
+
+* Write (command 0x02): 72 edges. The request is issued at edge 72.
+* Read (command 0x03): 88 edges. The request is issued at edge 24, the read
+  data is loaded at edge 40 and its bit 47 appears on ``spi_miso`` after edge
+  40, so the host samples the 48 data bits at edges 41 to 88.
+* Any other command is ignored.
+
+MOSI is sampled and MISO launched on rising edges. The bit counter and shift
+register are reset while ``spi_cs_n`` is high (not in test mode) or ``rst_n``
+is low. The request toggle and the command, address and data holding registers
+are reset by ``rst_n`` only. A frame cut short by ``spi_cs_n`` issues no
+request. Writes are posted. A read completes in the core within 40 core cycles,
+so the read data is stable at edge 40 (800 ns after the request) and no
+acknowledge crosses back.
+
+Clocks, resets and modes
+------------------------
+
+============  ======================  =========  ==============
+clock         source                  period ns  uncertainty ns
+                                                 setup / hold
+============  ======================  =========  ==============
+clk_core      pad clk_core, south     7.4074     0.2222 / 0.05
+rx_clk        pad rx_clk, west        12.5       0.375 / 0.05
+tx_clk_div    clk_core / 2            14.8148    0.4444 / 0.05
+tx_clk        forwarded, port tx_clk  14.8148    0.4444 / 0.05
+spi_sck       pad spi_sck, north      50         1.5 / 0.05
+clk_core      mode shift              40         1.2 / 0.05
+============  ======================  =========  ==============
+
+Resets
+~~~~~~
+
+========================  ====================================================
+reset                     effect
+========================  ====================================================
+``rst_n`` low             every domain, asynchronously; released through a
+                          two-flop synchronizer in clk_core and in rx_clk
+CONTROL.RX_RESET          rx domain only, synchronous clear of beat counter,
+                          shift register and alignment; word registers and
+                          toggles keep their values; sets ``link_down``
+``spi_cs_n`` high         SPI bit counter and shift register only
+========================  ====================================================
+
+SPI frames that end while clk_core is still in reset set STATUS.NOT_READY and
+write nothing. The host waits 1 us after ``rst_n`` rises before its first
+frame.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` selects clk_core for the rx and SPI domains through clock muxes,
+bypasses the tx divider, passes ``rst_n`` straight to the flops and blocks the
+``spi_cs_n`` reset. ``scan_en`` drives the test enable of the six clock gates.
+Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test
+mode ``scan_out`` is low.
+
+Unit boundaries
+---------------
+
+``dcu`` holds the pad ring and ``dcu_core``. Inside ``dcu_core`` the units meet
+as below. Pulses last one clk_core cycle.
+
+Access bus
+~~~~~~~~~~
+
+``reg_file`` turns each SPI request into one access on a bus in clk_core:
+``bus_valid`` (pulse), ``bus_write``, ``bus_addr[15:0]`` and
+``bus_wdata[47:0]``, held stable until the access ends. The unit that owns the
+address answers with ``bus_ack`` (pulse) and ``bus_rdata[47:0]``, which is
+valid with the acknowledge and zero otherwise, so answers are ORed. A unit
+acknowledges within 30 cycles. ``reg_file`` answers itself for its own
+registers and for addresses that no unit owns (reads return 0).
+
+==============  ==========================================================
+unit            addresses owned
+==============  ==========================================================
+``reg_file``    0x00 - 0x04
+predictor X     0x10 - 0x16, 0x1000 - 0x10FF, 0x1200 - 0x12FF
+predictor Y     0x18 - 0x1E, 0x1100 - 0x11FF, 0x1300 - 0x13FF
+correction      0x20 - 0x24, 0x30 - 0x39, 0x40 - 0x49, 0x80 - 0x9F,
+path            0x2000 - 0x23FF, 0x3000 - 0x301F, 0x3040 - 0x305F
+==============  ==========================================================
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==============  ===================================
+signal                         from, to        meaning
+=============================  ==============  ===================================
+clk, core_rst_n                clock_reset     core clock, synchronized reset
+rx_clk_int, rx_rst_n           clock_reset     rx clock after the test mux, reset
+spi_clk                        clock_reset     spi_sck after the test mux
+tx_clk_div, tx_phase           clock_reset     divided clock and its state (the
+                                               core loads a beat while it is 0)
+strobe                         clock_reset     synchronized shot strobe edge
+x/y/yaw_arrive, x/y/yaw_word   rx_link         arrivals and their 32-bit words
+frame_error                    rx_link         frame error seen
+rx_soft_reset                  reg_file        CONTROL.RX_RESET
+link_down                      reg_file        link-down flag
+rearm, pred_commit,            reg_file        CONTROL writes
+lane_commit
+max_pass_clear                 reg_file        MAX_PASS written
+pred_value, correction         predictor       PRED register, sat16((PRED * GAIN)
+                                               >>> 12)
+max_pass, commit_pending,      predictor       status to reg_file
+overrun
+shot_done, shot_overrun,       correction      status to reg_file
+lane_commit_pending            path
+beat_data, beat_frame          correction      next transmit beat, clk_core
+                               path
+=============================  ==============  ===================================
+
+``dcu_core`` gates the arrivals with ``link_down``, so neither the predictors nor
+theta see a position while the link is down.
+
+The correction path holds ``lane`` x N_LANES, ``grid_store``, ``shot_buffer`` and
+``tx_compose``. ``tx_link`` holds the transmit flops and the forwarded clock.
+
+Wrappers
+~~~~~~~~
+
+=========================  =======================================================
+wrapper                    contents
+=========================  =======================================================
+``dcu_sram_256x64``        history memory, RM_IHPSG13_1P_256x64_c2_bm_bist
+``dcu_sram_2p_256x32``     coefficients, RM_IHPSG13_2P_256x32_c2_bm_bist
+``dcu_sram_256x48``        grid bank, RM_IHPSG13_1P_256x48_c2_bm_bist
+``dcu_sram_64x64``         shot buffer, RM_IHPSG13_1P_64x64_c2_bm_bist
+``dcu_clock_gate``         sg13g2_slgcp_1, test enable from scan_en
+``dcu_clock_mux``          sg13g2_mux2_2 on a clock
+``dcu_sync2``              two-flop synchronizer
+``dcu_reset_sync``         reset synchronizer with test bypass
+=========================  =======================================================
+
+Every SRAM wrapper registers DOUT in the same clock, so read data is available
+two cycles after the address. DOUT feeds that register and nothing else.

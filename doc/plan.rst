@@ -83,12 +83,16 @@ The core keeps a sticky ``link_down`` flag. It is set by
   the three positions not arriving within 32 core cycles of its previous arrival
   (STATUS.RX_TIMEOUT is set as well).
 
-While ``link_down`` is set the predictors run no pass, so no history,
+A pass that has already started when ``link_down`` is set completes and
+publishes. While ``link_down`` is set the predictors start no pass, so no history,
 coefficient or ramp state changes and the published predictions and the yaw
 angle hold their last values. Arrivals are ignored. Writing CONTROL.REARM with
 ``link_down`` set and CONTROL.RX_RESET clear clears ``link_down`` and starts the
 predictors' restart (below); the first arrival after that starts the timers
-again.
+again. A REARM write while ``link_down`` is clear does nothing. In a CONTROL
+write that sets REARM, RX_RESET is taken from the same write. Re-arm copies no
+settings, so the host writes START and SEG and commits them (PRED_COMMIT)
+before it re-arms.
 
 Predictor
 ---------
@@ -131,7 +135,9 @@ n = 0 and a ten-pass quiet count. The first pass after it counts n = 1.
 * While the quiet count is non-zero, eps is forced to 0, so write-back stores
   each coefficient unchanged. The count falls by one each pass.
 * After ``rst_n`` or re-arm (not after a commit) nothing is published until
-  the quiet count has expired. After a commit publication goes on.
+  the quiet count has expired, so the eleventh pass publishes first. After a
+  commit publication goes on. A commit during such a hold restarts the quiet
+  count, and the hold lasts until that count expires.
 * History operands older than the pass count are replaced by 0: e(t-d) is used
   only if d < n, and e(t-10-d) only if 10 + d < n. The same rule covers the
   e(t-10) delay line and the prediction line (yhat(t) is 0 until ten passes
@@ -455,3 +461,124 @@ wrapper                    contents
 
 Every SRAM wrapper registers DOUT in the same clock, so read data is available
 two cycles after the address. DOUT feeds that register and nothing else.
+
+Floorplan
+---------
+
+The die is rectangular with the core about 1.4 times taller than wide, because
+the east edge must hold 24 pads (17 transmit signals and seven supply pads)
+of 80 um. The macros sit in rows with their pins on one long edge facing the
+logic that uses them, and no macro stands between the receive pads (west) and
+the transmit pads (east).
+
+* The predictor channels (history and coefficient memories of each axis) take
+  the north-west, next to the receive pads.
+* The shot buffers sit in the middle with their pins facing the transmit
+  channel that runs east.
+* The four grid banks and the lanes take the south.
+* The SPI target and register file sit in the north-east under the SPI pads.
+* Transmit flops stand beside the east pads and receive capture flops within
+  100 um of the west pads.
+
+Signals route on Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
+(horizontal) carry the core ring and straps, Metal1 carries the rails, and
+Metal5 stripes cross each SRAM's Metal4 supply pins. The pads are the only
+supply sources.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+=====================================  =======  ============  ==========
+macro                                  count    um each       mm2
+=====================================  =======  ============  ==========
+RM_IHPSG13_1P_256x64 (history)         2        784.5 x 118.8  0.186
+RM_IHPSG13_2P_256x32 (coefficients)    2        702.8 x 137.0  0.193
+RM_IHPSG13_1P_256x48 (grid)            4        596.5 x 118.8  0.283
+RM_IHPSG13_1P_64x64 (shot buffers)     2        784.5 x 64.4   0.101
+total                                                          0.763
+=====================================  =======  ============  ==========
+
+We expect about 6,000 flops, which become scan flops of about 64 um2, and
+27,000 other cells, together about 0.7 mm2. At 53% starting utilization the
+core is then about (0.763 + 0.7) / 0.53 = 2.8 mm2, or 1,400 um by 1,980 um at
+an aspect of 1.4. The outline is set from the first full synthesis with scan
+flops (see ``runs/``), not from this estimate.
+
+Pads per side
+~~~~~~~~~~~~~
+
+=====  =============  ============  =====  ==================================
+side   signal pads    supply pads   total  length of pads, um
+=====  =============  ============  =====  ==================================
+west   8              4             12     960
+east   18             6             24     1,920
+north  5              4             9      720
+south  13             4             17     1,360
+=====  =============  ============  =====  ==================================
+
+With 180 um pads and corners, the east side sets the die height near 2,600 um.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+Clock-to-DOUT is 5.23 to 5.33 ns at the slow corner. With 5% derate (5.6 ns),
+0.22 ns setup uncertainty and about 0.15 ns flop setup, 7.41 ns leaves about
+1.2 ns for the wire and clock skew, so DOUT goes straight into a register at
+the macro pins.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+clk_core enters at the south centre and must reach every flop and SRAM clock
+pin within 3.5 ns of the pad with at most 0.6 ns of skew. The rx_clk tree must
+stay near 2 ns, because the 3.0 ns minimum input delay covers it for hold at
+the receive capture flops.
+
+Latency
+~~~~~~~
+
+Latency is counted in core cycles from the sample's last bit at the west pins
+to the last word that can leave without that sample's prediction. Y is the
+later predicted position and is complete 8.4 cycles before that bit.
+
+===============================================================  ======  ======
+step                                                             cycles  total
+===============================================================  ======  ======
+Y captured, word register, two-flop synchronizer, core register  7       -1.4
+predictor pass to publication                                    22      20.6
+gain and sum with the yaw term                                   2       22.6
+word composed one cycle earlier, first beat two cycles later at  3.6     26.1
+the next falling edge of tx_clk_div, output pad (about 4.2 ns)
+===============================================================  ======  ======
+
+About 27 cycles against the limit of 35. The path from the receive pins to the
+transmit pins gains no pipeline stage beyond these.
+
+Shot and pass
+~~~~~~~~~~~~~
+
+========================================  ======
+shot step                                 cycles
+========================================  ======
+strobe synchronizer and edge detect       3
+lane stagger                              3
+eight groups of at most 19 cycles         152
+last word written                         3
+shot-done flag                            1
+total, against 170                        162
+========================================  ======
+
+The predictor pass takes 22 cycles against the specification's 25 (the
+requirement's 27-cycle sample less one cycle of synchronizer jitter and one
+idle cycle for SPI access).
+
+Power
+~~~~~
+
+The SRAMs' access energies at the planned rates give about 22 mW, and with
+about 6,000 flops the core draws about 50 mW (42 mA at 1.2 V). Static drop
+must stay within 3% on VDD and on VSS (36 mV at 1.2 V). These figures are
+estimates from the Liberty views until the sign-off power run replaces them.

@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+reviewers who had no part in it and worked concrete cases through it. A second
+reading of the plan added cases R-1 to R-5. Every finding below held for the
+plan as it then stood, and the plan (``doc/plan.rst``) now carries each fix.
+The last column names the bench run (``+test=NAME``) or flow run that covers
+it; the status of each is in the README's table of open items.
+
+Findings
+--------
+
+======  =============================================  ========  ==============================================  ========================
+id      failing case                                   severity  fix                                             covered by
+======  =============================================  ========  ==============================================  ========================
+DR-1    Tap 0 read history word t before the pass      serious   tap 0 takes e(t) and e(t-10) from registers     workload, stride16
+        wrote it, so every pass used e(t-256)
+DR-2    Five index bits gave cell 31, whose far        serious   u * 31 maps the field onto 31 intervals,        grid_edges
+        corner wrapped to the opposite edge                      cell 0 to 30
+DR-3    A segment change in mid-pass wrote one         serious   settings copied at pass start, write-back       segment_change
+        segment's coefficients into another                      address carried with its data
+DR-4    An rx soft reset cleared the crossing          serious   crossing toggles reset by rst_n only            resets
+        toggles, so the core saw false arrivals
+DR-5    After a link gap the ramp lagged and the       serious   sticky link-down, host reloads and re-arms,     relink, link_errors
+        first updates used stale predictions                     ten quiet passes
+DR-6    A reset synchronizer on spi_sck dropped the    serious   no synchronizer on spi_sck, 1 us wait after     resets
+        first frame's first two bits                             rst_n
+DR-7    The spi_cs_n reset undid the request toggle    serious   toggle and holding registers reset by rst_n     resets
+        and replayed a request                                   only, writes posted, 100 ns high time
+DR-8    An 8-bit read turnaround was shorter than      serious   16-bit turnaround, read data loaded at a fixed  spi_access
+        the read's two crossings                                 edge, core bound of 40 cycles
+DR-9    A 27-cycle pass could not be sustained with    serious   25-cycle limit, 22 planned, one idle cycle per  workload (rx_clk off
+        rx_clk fast and SPI access                               sample for SPI                                  nominal), RTL assertion
+DR-10   The shot budget left out the strobe            serious   counted from the strobe pin, at most 19 cycles  workload
+        synchronizer                                             per group, 4 or 5 lanes                         (FIGURE shot_cycles)
+DR-11   The first strobe after reset drained a         minor     a valid bit per buffer                          resets
+        buffer never written
+DR-12   Double-buffered settings were copied at        minor     LANE_COMMIT, copied whole at the next strobe    workload, spi_access
+        every strobe during a multi-frame update
+DR-13   The spi_cs_n reset was live in scan shift      minor     test_mode blocks it                             scan shift simulation
+DR-14   The power estimate was low                     minor     restated at about 50 mW, judged at the          sign-off power and ir
+                                                                 workload's activity
+DR-15   The latency table followed the wrong word      minor     table follows the last word without the         workload
+        and left out the pad                                     prediction                                      (FIGURE latency_cycles)
+DR-16   The cell and area estimates were low           minor     one 18x18 multiplier a lane, outline from the   first synthesis, runs/
+                                                                 first synthesis with scan
+DR-17   The SPI input delay's reference edge was       minor     input delays count from the rising edge         sign-off timing, func
+        unstated
+DR-18   The SRAM read margin was overstated            minor     restated at about 1.2 ns, DOUT registered at    placed timing, runs/
+                                                                 the pins
+R-1     Segment, slope and start written one frame     serious   staged behind PRED_COMMIT, applied together at  segment_change
+        at a time were each used for 18 samples                  one pass, which loads r from r0
+        with the others stale
+R-2     For ten passes after a segment change the      serious   eps forced to 0 for ten passes after every      segment_change
+        new set was trained on the old set's errors              restart
+R-3     After re-arm, history from before the loss     serious   operands older than the pass count are          relink, stride16
+        (or unknown SRAM contents after reset) fed               replaced by 0
+        the prediction and the update
+R-4     A stopped rx_clk was never reported and a      serious   32-cycle arrival timeout per position sets      link_errors
+        restart trained on a ramp far behind                     link-down and RX_TIMEOUT
+R-5     An rx soft reset could clear a position word   minor     word registers reset by rst_n only, soft reset  resets
+        while the core was taking it                             a synchronous clear in rx_clk
+======  =============================================  ========  ==============================================  ========================

@@ -1,0 +1,69 @@
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and writes its own
+# dcu.odb and dcu.def. A stage runs again only when the content of one of its
+# inputs changes: its inputs.sha256 is rewritten only then.
+
+LAYOUT_DIR := build/dcu
+SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth/dcu.v
+FLOW_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SCAN_EN_FREE=1
+
+hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out layout_always,$^) > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+run_stage = $(if $(ROUTER),,$(error ROUTER is not set: include tools/tools.mk)) \
+  $(layout_env) $(ROUTER) -exit flow/$(1).tcl > $(@D)/$(1).log 2>&1 || \
+  { tail -n 30 $(@D)/$(1).log; exit 1; }
+
+.PHONY: floorplan scan pdn place picture check-floorplan layout_always
+layout_always:
+
+floorplan: $(LAYOUT_DIR)/floorplan/dcu.odb
+scan: $(LAYOUT_DIR)/scan/dcu.odb
+pdn: $(LAYOUT_DIR)/pdn/dcu.odb
+place: $(LAYOUT_DIR)/place/dcu.odb
+picture: $(LAYOUT_DIR)/place/dcu.png
+
+# FLOORPLAN
+$(LAYOUT_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(FLOW_SDC) flow/settings.tcl \
+    flow/floorplan.tcl flow/macros.tcl flow/pads.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/floorplan/dcu.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256
+	$(call run_stage,floorplan)
+
+# SCAN FLOPS
+# The flops are swapped before the power grid is built.
+$(LAYOUT_DIR)/scan/inputs.sha256: $(LAYOUT_DIR)/floorplan/dcu.odb flow/settings.tcl \
+    flow/scan_swap.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/scan/dcu.odb: $(LAYOUT_DIR)/scan/inputs.sha256
+	$(call run_stage,scan_swap)
+
+# POWER GRID
+$(LAYOUT_DIR)/pdn/inputs.sha256: $(LAYOUT_DIR)/scan/dcu.odb flow/settings.tcl \
+    flow/pdn.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/pdn/dcu.odb: $(LAYOUT_DIR)/pdn/inputs.sha256
+	$(call run_stage,pdn)
+
+# PLACEMENT AND SCAN CHAINS
+$(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/pdn/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+    flow/place.tcl flow/scan_stitch.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/place/dcu.odb: $(LAYOUT_DIR)/place/inputs.sha256
+	$(call run_stage,place)
+
+$(LAYOUT_DIR)/place/dcu.def $(LAYOUT_DIR)/place/dcu.v: $(LAYOUT_DIR)/place/dcu.odb
+
+# PICTURE AND CHECK
+$(LAYOUT_DIR)/place/dcu.png: $(LAYOUT_DIR)/place/dcu.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+check-floorplan: $(LAYOUT_DIR)/place/dcu.def
+	DEF=$< SETTINGS=flow/settings.tcl INTERFACE=doc/interface.rst $(OPENROAD) -exit flow/check_floorplan.tcl

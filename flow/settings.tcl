@@ -1,0 +1,129 @@
+# GENERAL
+set design_top dcu
+set thread_count 4
+set random_seed 7
+set build_dir build/dcu
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# Sign-off reads the platform's LEFs, so the layout is made with the same ones.
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+set liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  set lef $platform_dir/lef/$master.lef
+  if {![file exists $lef]} {
+    set lef $sram_dir/lef/$master.lef
+  }
+  lappend lef_files $lef
+  lappend liberty_files $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# FLOORPLAN
+set site CoreSite
+set core_utilization 0.53
+set core_aspect 1.4                  ;# height over width
+set core_to_pads 40                  ;# room for the core ring and pad wiring
+
+set pad_width 80
+set pad_depth 180
+set bondpad_master bondpad_70x70
+set bondpad_size 70
+set sealring_offset 70
+set corner_master sg13g2_Corner
+set pad_gap_min 10
+set pad_gap 20
+
+# Pads by side, counted from the west or south end of each row. Signal pads go
+# by port name, supply pads by the suffix of their u_pad_ instance.
+set pads_west {
+  vss_w iovss_w
+  rx_data[0] rx_data[1] rx_data[2] rx_clk rx_data[3] rx_data[4] rx_data[5] rx_frame
+  iovdd_w vdd_w
+}
+set pads_east {
+  vss_e iovss_e0 iovdd_e0
+  tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6] tx_data[7]
+  tx_clk tx_frame
+  tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12] tx_data[13] tx_data[14] tx_data[15]
+  iovdd_e1 iovss_e1 vdd_e
+}
+set pads_north {
+  vss_n iovss_n
+  spi_sck spi_cs_n spi_mosi spi_miso irq
+  iovdd_n vdd_n
+}
+set pads_south {
+  vss_s iovss_s
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] shot_strobe rst_n
+  clk_core
+  test_mode scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  iovdd_s vdd_s
+}
+
+set io_filler_masters {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+set macro_halo 40
+set macro_channel_min 40
+set predictor_channel 140            ;# between the facing pin edges of hist and coef
+set shot_channel 140
+set lane_channel 260
+set lane_exit_channel 100            ;# from the lanes up to the shot buffers
+set rx_corridor_min 120
+set south_strip 40
+set grid_west_gap 60
+set west_strip 90                    ;# rx capture flops beside the rx pads
+set east_strip 110                   ;# transmit flops beside the east pads
+set shot_east_gap 220                ;# beat nets fan out to the transmit flops
+set rx_flop_reach 100
+set tx_flop_reach 100
+
+set signal_layers {Metal1 Metal5}
+set grid_layers {TopMetal1 TopMetal2}
+set macro_grid_layer Metal5
+
+# Tracks on the cells' grid: 0.48 um in x and 0.42 um in y.
+set track_pitch {0.48 0.42}
+
+# PDN
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set rail_width 0.44
+set macro_strap_width 1.8
+set macro_strap_pitch 15.0
+
+# SCAN
+set scan_chain_count 4
+set lockup_latch_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# PLACE
+set place_density 0.62
+set timing_derate 0.05
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}

@@ -377,7 +377,9 @@ Test mode
 
 ``test_mode`` selects clk_core for the rx and SPI domains through clock muxes,
 bypasses the tx divider, passes ``rst_n`` straight to the flops and blocks the
-``spi_cs_n`` reset. ``scan_en`` drives the test enable of the six clock gates.
+``spi_cs_n`` reset. ``scan_en`` drives the test enable of the seven clock gates (one per
+predictor axis, one per lane and one on the working copy of the lane
+settings).
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test
 mode ``scan_out`` is low.
 

@@ -1,0 +1,183 @@
+// Staged and working copies of the lane settings, and the unit's register access.
+module lane_settings
+  import dcu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 bus_valid,
+  input  logic                 bus_write,
+  input  logic [15:0]          bus_addr,
+  input  logic [31:0]          bus_wdata,      // registers use the low bits
+  output logic                 bus_ack,
+  output logic [47:0]          bus_rdata,
+  input  logic                 lane_commit,
+  input  logic                 shot_accept,
+  output logic                 lane_commit_pending,
+  input  logic [15:0]          theta,
+  output logic [15:0]          shot_u,
+  output logic [15:0]          shot_v,
+  output logic [7:0]           dose,
+  output logic [7:0]           centre,
+  output logic [179:0]         cx_coef,
+  output logic [179:0]         cy_coef,
+  output logic [GROUPS*32-1:0] group_offsets
+);
+
+  localparam logic [7:0] CENTRE_RESET = 8'h80;
+
+  // ADDRESS DECODE
+  logic hit_shot;
+  logic hit_cx;
+  logic hit_cy;
+  logic hit_group;
+  logic owned;
+
+  assign hit_shot = bus_addr[15:3] == ADDR_SHOT_U[15:3] && bus_addr[2:0] <= ADDR_THETA[2:0];
+  assign hit_cx = bus_addr[15:4] == ADDR_CX[15:4] && bus_addr[3:0] <= 4'd9;
+  assign hit_cy = bus_addr[15:4] == ADDR_CY[15:4] && bus_addr[3:0] <= 4'd9;
+  assign hit_group = bus_addr[15:5] == ADDR_GROUP[15:5];
+  assign owned = hit_shot || hit_cx || hit_cy || hit_group;
+
+  // STAGED REGISTERS
+  logic [15:0] staged_shot_u;
+  logic [15:0] staged_shot_v;
+  logic [7:0]  staged_dose;
+  logic [7:0]  staged_centre;
+  logic [17:0] staged_cx [10];
+  logic [17:0] staged_cy [10];
+  logic [31:0] staged_group [GROUPS];
+  logic        write_access;
+
+  assign write_access = bus_valid && bus_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_shot_u <= '0;
+      staged_shot_v <= '0;
+      staged_dose <= '0;
+      staged_centre <= CENTRE_RESET;
+      for (int index = 0; index < 10; index++) begin
+        staged_cx[index] <= '0;
+        staged_cy[index] <= '0;
+      end
+      for (int index = 0; index < GROUPS; index++) begin
+        staged_group[index] <= '0;
+      end
+    end else if (write_access) begin
+      if (bus_addr == ADDR_SHOT_U) begin
+        staged_shot_u <= bus_wdata[15:0];
+      end
+      if (bus_addr == ADDR_SHOT_V) begin
+        staged_shot_v <= bus_wdata[15:0];
+      end
+      if (bus_addr == ADDR_DOSE) begin
+        staged_dose <= bus_wdata[7:0];
+      end
+      if (bus_addr == ADDR_CENTRE) begin
+        staged_centre <= bus_wdata[7:0];
+      end
+      for (int index = 0; index < 10; index++) begin
+        if (bus_addr == ADDR_CX + 16'(index)) begin
+          staged_cx[index] <= bus_wdata[17:0];
+        end
+        if (bus_addr == ADDR_CY + 16'(index)) begin
+          staged_cy[index] <= bus_wdata[17:0];
+        end
+      end
+      for (int index = 0; index < GROUPS; index++) begin
+        if (bus_addr == ADDR_GROUP + 16'(index)) begin
+          staged_group[index] <= bus_wdata[31:0];
+        end
+      end
+    end
+  end
+
+  // COMMIT
+  // A commit in the cycle of an accepted strobe waits for the next strobe.
+  logic copy;
+
+  assign copy = shot_accept && lane_commit_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_commit_pending <= 1'b0;
+    end else begin
+      lane_commit_pending <= lane_commit || (lane_commit_pending && !shot_accept);
+    end
+  end
+
+  // WORKING COPY
+  // The whole copy loads at once, so one clock gate replaces an enable on each
+  // of its 1432 flops. It also runs in reset, as in the lanes.
+  logic copy_clk;
+
+  dcu_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(copy || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_u <= '0;
+      shot_v <= '0;
+      dose <= '0;
+      centre <= CENTRE_RESET;
+      cx_coef <= '0;
+      cy_coef <= '0;
+      group_offsets <= '0;
+    end else begin
+      shot_u <= staged_shot_u;
+      shot_v <= staged_shot_v;
+      dose <= staged_dose;
+      centre <= staged_centre;
+      for (int index = 0; index < 10; index++) begin
+        cx_coef[index*18 +: 18] <= staged_cx[index];
+        cy_coef[index*18 +: 18] <= staged_cy[index];
+      end
+      for (int index = 0; index < GROUPS; index++) begin
+        group_offsets[index*32 +: 32] <= staged_group[index];
+      end
+    end
+  end
+
+  // READ BACK
+  logic [47:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (hit_shot) begin
+      case (bus_addr[2:0])
+        3'd0: read_value[15:0] = staged_shot_u;
+        3'd1: read_value[15:0] = staged_shot_v;
+        3'd2: read_value[7:0] = staged_dose;
+        3'd3: read_value[7:0] = staged_centre;
+        default: read_value = {{32{theta[15]}}, theta};
+      endcase
+    end
+    for (int index = 0; index < 10; index++) begin
+      if (hit_cx && bus_addr[3:0] == 4'(index)) begin
+        read_value[17:0] = staged_cx[index];
+      end
+      if (hit_cy && bus_addr[3:0] == 4'(index)) begin
+        read_value[17:0] = staged_cy[index];
+      end
+    end
+    if (hit_group) begin
+      read_value[31:0] = staged_group[bus_addr[4:0]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_ack <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack <= bus_valid && owned;
+      bus_rdata <= (bus_valid && owned && !bus_write) ? read_value : '0;
+    end
+  end
+
+endmodule

@@ -81,7 +81,8 @@ The core keeps a sticky ``link_down`` flag. It is set by
 * a frame error (reported from the rx domain by a toggle of its own),
 * a missing arrival: after the first arrival since ``rst_n`` or re-arm, any of
   the three positions not arriving within 32 core cycles of its previous arrival
-  (STATUS.RX_TIMEOUT is set as well).
+  (STATUS.RX_TIMEOUT is set as well). The timers run while ``link_down`` is
+  set too, so RX_TIMEOUT can rise while the link is already down.
 
 A pass that has already started when ``link_down`` is set completes and
 publishes. While ``link_down`` is set the predictors start no pass, so no history,
@@ -107,7 +108,8 @@ State
 item               contents
 =================  =======================================================
 r                  32-bit reference ramp
-t                  8-bit sample index, the history address of the pass
+t                  8-bit sample index, the history address of the pass,
+                   0 after ``rst_n`` and kept by a restart
 n                  9-bit count of passes since restart, saturating at 256
 hold               holding register for one arrival during a pass
 e delay line       e(t-1) .. e(t-10), 18 bits each

@@ -20,6 +20,12 @@ module dcu_reset_sync (
   end
 
   // Scan bypass
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // A mux cell, because a mapped mux of gates can pass the raw reset in function mode.
+  dcu_clock_mux u_bypass (
+    .clk_func(stage2),
+    .clk_test(rst_n),
+    .select_test(test_mode),
+    .clk_out(rst_sync_n)
+  );
 
 endmodule

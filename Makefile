@@ -1,0 +1,84 @@
+TOP := dcu
+BUILD := build/$(TOP)
+
+include tools/tools.mk
+-include flow/layout.mk
+
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC := constraints/func.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+PLACE_DEF ?= $(BUILD)/place/$(TOP).def
+EQUIV_DIR := $(BUILD)/equiv
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
+
+.DEFAULT_GOAL := synth
+.PHONY: synth equiv equiv-synth early bench ci check-tools clean FORCE
+
+# INPUT STAMPS
+# A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is redone
+# for new content and never for a newer date alone. A missing input stops the stamp, and with it the stage.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -f $@ $(SYNTH_DIR)/$(TOP).sdc
+	$(SYNTH) $(SYNTH_SCRIPT) $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH_DIR)/$(TOP).sdc
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# EQUIVALENCE
+equiv: $(EQUIV_DIR)/place.pass
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+
+$(EQUIV_DIR)/synth.sha: $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(stamp)
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha
+	@rm -f $@
+	$(EQUIV_JOB) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) --work $(EQUIV_DIR)/synth
+	touch $@
+
+$(EQUIV_DIR)/place.sha: $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(stamp)
+
+$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha
+	@rm -f $@
+	$(EQUIV_JOB) --scan --netlist $(PLACE_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) --work $(EQUIV_DIR)/place
+	touch $@
+
+# SIGN-OFF
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench early
+
+check-tools:
+	@missing=0; \
+	for tool in signoff $(SYNTH) $(EQUIV) $(ROUTER) $(SIM); do \
+	  if command -v $$tool > /dev/null; then $$tool $(TOOL_VERSION) 2>&1 | head -n 1; \
+	  else echo "missing: $$tool"; missing=1; fi; \
+	done; \
+	exit $$missing
+
+clean:
+	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early

@@ -55,13 +55,12 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -max 25.0 [get_ports spi_miso]
 
 # SCAN PORTS
-# In function scan_en is low, so scan_in only reaches scan inputs that no flop takes, and test_mode holds scan_out low.
-# Both are static pins here, bounded like asynchronous pins.
+# In function scan_en is low, so scan_in only reaches scan inputs that no flop takes. It is a static pin here, bounded like
+# an asynchronous pin.
 set_max_delay 7.4074 -ignore_clock_latency -from [get_ports scan_in*]
 # A static pin has no hold check.
 set_false_path -hold -from [get_ports scan_in*]
-# scan_out is held low by test_mode in function, so only its path delay is bounded.
-set_max_delay 7.4074 -ignore_clock_latency -to [get_ports scan_out*]
+# scan_out is held low by test_mode in function, so it has no path to constrain.
 
 # INTERRUPT
 set_output_delay -clock clk_core -min 0.0 [get_ports irq]

@@ -67,3 +67,14 @@ $(LAYOUT_DIR)/place/dcu.png: $(LAYOUT_DIR)/place/dcu.def flow/picture.tcl
 
 check-floorplan: $(LAYOUT_DIR)/place/dcu.def
 	DEF=$< SETTINGS=flow/settings.tcl INTERFACE=doc/interface.rst $(OPENROAD) -exit flow/check_floorplan.tcl
+
+# CLOCK TREES AND REPAIR
+.PHONY: cts grt route fill final gds
+cts: $(LAYOUT_DIR)/cts/dcu.odb
+
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+    flow/cts.tcl flow/reports.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/cts/dcu.odb: $(LAYOUT_DIR)/cts/inputs.sha256
+	$(call run_stage,cts)

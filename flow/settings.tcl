@@ -127,3 +127,22 @@ set place_density 0.62
 set timing_derate 0.05
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# CLOCK TREE
+# The fast corner is loaded from the clock tree on, so that hold is repaired
+# where it binds. The SRAM views of that corner are characterized at -55 C.
+set fast_liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend fast_liberty_files $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
+set cts_cluster_diameter 60
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clk_core_max_insertion 3.5
+set clk_core_max_skew 0.6
+set rx_clk_max_insertion 2.0
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1

@@ -10,12 +10,13 @@ reports of the run named in the first column.
 run                       commit    stage reached          WNS ns   TNS ns    hold    overflow  DRC    cell area
                                                                                                          um2
 ========================  ========  =====================  =======  ========  ======  ========  =====  ===========
-first_synthesis           96d4b09   synthesis              n/a      n/a       n/a     n/a       n/a    735,000
-place_scan_ports          96d4b09   global route estimate  -4.30    -51.66    n/a     14 edges  n/a    1,830,470 *
-place_static_scan_ports   41572fc   global route estimate  +0.80    -33.69 +  n/a     small     n/a    1,830,470 *
+first_synthesis           96d4b09   synthesis              n/a      n/a       n/a     n/a       n/a    865,700
+place_scan_ports          96d4b09   global route estimate  -4.30    -51.66    n/a     14 edges  n/a    1,067,200
+place_static_scan_ports   41572fc   global route estimate  +0.80    -33.69 +  n/a     small     n/a    1,067,200
 ========================  ========  =====================  =======  ========  ======  ========  =====  ===========
 
-``*`` design area as reported by the placer, macros included. ``+`` all of it
+Synthesis area is its total less pads and macros. Placement area is the
+placer's design area less the macros' 763,274 um2. ``+`` all of it
 on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted.
 

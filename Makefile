@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv equiv-synth early bench ci check-tools clean FORCE
+.PHONY: synth equiv equiv-synth early bench ci check-tools clean model-test cases-current bench-mutants FORCE
 
 # INPUT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is redone
@@ -70,7 +70,22 @@ early: $(EARLY_INPUT)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: bench early
+# MODEL
+model-test:
+	python3 model/test_model.py
+
+# The committed cases must be what the generator writes now.
+cases-current:
+	rm -rf build/cases
+	python3 model/gen_cases.py build/cases > /dev/null
+	diff -r build/cases tests/cases
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+# CONTINUOUS INTEGRATION
+ci: model-test cases-current bench-mutants synth place check-floorplan equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:
 	@missing=0; \

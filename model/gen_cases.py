@@ -1,8 +1,8 @@
 """Test cases for the top-level testbench, computed with the reference model.
 
 Running ``python3 model/gen_cases.py`` rewrites every folder under
-``tests/cases``. The seeds are fixed, so the files come out the same on every
-run. Each case is a set of files that ``$readmemh`` reads. Time is counted in
+``tests/cases``, or under the folder given as its argument. The seeds are
+fixed, so the files come out the same on every run. Each case is a set of files that ``$readmemh`` reads. Time is counted in
 sample slots of 16 rx_clk beats (200 ns), and every file except notes.txt
 ends with a line of all F's of its word width.
 
@@ -567,6 +567,9 @@ def write_case(case):
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = sys.argv[1]
     for make in [workload, stride16, grid_edges, segment_change, relink, limits]:
         case = make()
         setup, chip, outputs = write_case(case)

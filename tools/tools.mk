@@ -8,3 +8,8 @@ SIM := poppy
 TOOL_VERSION := --version
 
 export SYNTH EQUIV
+
+# SIMULATOR
+# Four-state run of a testbench: $(call simulate,TOP,ARGUMENTS)
+simulate = $(SIM) sim --threads 4 --top $(1) $(2)
+SIM_NETLIST_OPTIONS := -nospecify

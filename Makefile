@@ -3,6 +3,7 @@ BUILD := build/$(TOP)
 
 include tools/tools.mk
 -include flow/layout.mk
+include mk/checks.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
@@ -84,7 +85,7 @@ bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current bench-mutants synth place check-floorplan equiv
+ci: model-test cases-current bench-mutants xcheck synth place check-floorplan scan-sim equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:

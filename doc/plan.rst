@@ -271,10 +271,11 @@ Schedule
 ~~~~~~~~
 
 The four lanes start one cycle apart, so their grid reads and shot buffer
-writes never meet. Each lane takes at most 19 cycles per group and eight
-groups. The shot is timed from the strobe pin: 3 cycles of synchronizer and
-edge detect, 3 of lane stagger, 8 x 19 = 152 of groups, 3 to write the last
-word and 1 to raise the shot-done flag, 162 cycles against the requirement's
+writes never meet. Each lane starts a group every 18 cycles (the limit is 19)
+and takes eight groups. A group spends 25 cycles from its start to its word
+being written: 22 in the lane and 3 in the shot buffer stage (receive
+register, width, ticks and write). The shot is timed from the strobe pin (see
+Sizes and margins) and takes about 160 cycles against the requirement's
 170.
 
 Shot sequencing and transmit
@@ -569,11 +570,13 @@ shot step                                 cycles
 ========================================  ======
 strobe synchronizer and edge detect       3
 lane stagger                              3
-eight groups of at most 19 cycles         152
-last word written                         3
-shot-done flag                            1
-total, against 170                        162
+seven group starts of 18 cycles           126
+last group through lane and shot buffer   25
+shot-done flag and irq register           2
+total, against 170                        159
 ========================================  ======
+
+The strobe's phase against clk_core adds up to one cycle at the pins.
 
 The predictor pass takes 22 cycles against the specification's 25 (the
 requirement's 27-cycle sample less one cycle of synchronizer jitter and one

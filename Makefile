@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv equiv-synth early bench ci check-tools clean model-test cases-current bench-mutants FORCE
+.PHONY: synth equiv equiv-synth early bench ci check-tools clean model-test cases-current bench-mutants signoff FORCE
 
 # INPUT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is redone
@@ -83,6 +83,22 @@ cases-current:
 
 bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+# FULL SIGN-OFF
+# From a clean checkout: every stage to GDS, the sign-off command, then the project's own checks on the final layout
+# with the parasitics that sign-off extracted. Every part runs even when an earlier one fails.
+SIGNOFF_OUT := build/signoff/$(TOP)
+FINAL_DIR := $(BUILD)/final
+
+signoff: $(FINAL_DIR)/$(TOP).gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) clocks CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
+	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-current bench-mutants xcheck synth place check-floorplan scan-sim equiv

@@ -128,6 +128,7 @@ module dcu_tb;
   real core_period = 7.4074;
   real core_period_actual = 7.4074;
   real rx_half = 6.25;
+  real rx_stretch = 0.0;                   // added once to the next low phase of rx_clk
   bit core_run = 1'b1;
   bit rx_run = 1'b1;
 
@@ -152,6 +153,10 @@ module dcu_tb;
     forever begin
       #(rx_half);
       if (rx_run || rx_clk) rx_clk = ~rx_clk;
+      if (!rx_clk && rx_stretch > 0.0) begin
+        #(rx_stretch);
+        rx_stretch = 0.0;
+      end
     end
   end
 
@@ -255,6 +260,13 @@ module dcu_tb;
     longint target;
     target = rx_edge + 16 * slots;
     wait (rx_edge >= target);
+  endtask
+
+  // Lengthens the low phase after rising edge index, which delays the next edge.
+  task automatic stretch_rx_after(input longint index, input real delay_ns);
+    if (rx_edge > index) fail("bench fell behind its rx stretch schedule");
+    wait_rx_edge(index);
+    rx_stretch = delay_ns;
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -1202,13 +1214,36 @@ module dcu_tb;
     rx_run = 1'b0;
     #600.0;
     if (irq !== 1'b1) fail("irq not raised by a stopped rx_clk");
-    rx_run = 1'b1;
     expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(RX_TIMEOUT), 48'h2f);
+
+    // one timeout per missing arrival
+    spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+    if (irq !== 1'b0) fail("RX_TIMEOUT set again while rx_clk stayed stopped");
+    rx_run = 1'b1;
     read_predictions(x, y, theta);
     spi_write(REG_MAX_PASS, 48'h0);
     wait_slots(4);
     expect_max_pass(1'b1);
     expect_predictions(x, y, theta, "after rx_clk stopped");
+
+    // one position late at a time
+    // A position completes two rx_clk edges after its last beat is launched.
+    // The two 27.5 ns stretches fall between two arrivals of the late position
+    // and on either side of the other positions' arrivals, so only its gap
+    // passes 32 cycles (255 ns, against 227.5 ns for the others).
+    for (int position = 0; position < 3; position++) begin
+      longint complete_edge;
+      expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+      slot = slot_now() + 2;
+      complete_edge = slot_edge(slot, 5 + 5 * position) + 2;
+      stretch_rx_after(complete_edge + 1, 27.5);
+      stretch_rx_after(complete_edge + 12, 27.5);
+      wait_slots(2);
+      if (irq !== 1'b1) fail($sformatf("no RX_TIMEOUT with position %0d (X, Y, yaw) 255 ns late", position));
+      spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
+    end
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
   endtask
 
   // SPI ACCESS RUN
@@ -1350,6 +1385,12 @@ module dcu_tb;
     expect_read(MEM_COEF_X + 16'h73, 48'hdead_beef, 48'hffff_ffff_ffff);
     expect_read(MEM_COEF_Y + 16'h00, 48'h8000_0001, 48'hffff_ffff_ffff);
 
+    // repeated reads of idle predictors
+    for (int i = 0; i < 3; i++) begin
+      expect_read(MEM_COEF_X + 16'h73, 48'hdead_beef, 48'hffff_ffff_ffff);
+      expect_read(MEM_COEF_Y + 16'h00, 48'h8000_0001, 48'hffff_ffff_ffff);
+    end
+
     // stream with the link up, predictions stay at zero
     spi_write(REG_CONTROL, CTL_REARM);
     lane_model_on = 1'b1;
@@ -1463,6 +1504,17 @@ module dcu_tb;
     expect_read((shot % 2 ? MEM_SHOT_B : MEM_SHOT_A) + 16'd5, shot_word[shot * 32 + 5][47:0], 48'hffff_ffff_ffff);
     shot = shots_modelled - 2;
     expect_read((shot % 2 ? MEM_SHOT_B : MEM_SHOT_A) + 16'd30, shot_word[shot * 32 + 30][47:0], 48'hffff_ffff_ffff);
+
+    // shot buffers are read-only
+    spi_write(MEM_SHOT_A + 16'd5, 48'h0f0f_f0f0_0f0f);
+    spi_write(MEM_SHOT_B + 16'd5, 48'h0f0f_f0f0_0f0f);
+    spi_write(MEM_SHOT_A + 16'd30, 48'h0f0f_f0f0_0f0f);
+    spi_write(MEM_SHOT_B + 16'd30, 48'h0f0f_f0f0_0f0f);
+    shot = shots_modelled - 1;
+    expect_read((shot % 2 ? MEM_SHOT_B : MEM_SHOT_A) + 16'd5, shot_word[shot * 32 + 5][47:0], 48'hffff_ffff_ffff);
+    shot = shots_modelled - 2;
+    expect_read((shot % 2 ? MEM_SHOT_B : MEM_SHOT_A) + 16'd30, shot_word[shot * 32 + 30][47:0], 48'hffff_ffff_ffff);
+    expect_read(REG_ID, 48'(ID_VALUE), 48'hffff_ffff_ffff);
     expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN) | status_bit(FRAME_ERROR));
   endtask
 

@@ -14,8 +14,8 @@ Findings
 ======  =============================================  ========  ==============================================  ========================
 id      failing case                                   severity  fix                                             covered by
 ======  =============================================  ========  ==============================================  ========================
-DR-1    Tap 0 read history word t before the pass      serious   tap 0 takes e(t) and e(t-10) from registers     workload, stride16
-        wrote it, so every pass used e(t-256)
+DR-1    Tap 0 read history word t before the pass      serious   tap 0 takes e(t) from its register and          workload, stride16
+        wrote it, so every pass used e(t-256)                    e(t-10) from word t-10, written ten passes ago
 DR-2    Five index bits gave cell 31, whose far        serious   u * 31 maps the field onto 31 intervals,        grid_edges
         corner wrapped to the opposite edge                      cell 0 to 30
 DR-3    A segment change in mid-pass wrote one         serious   settings copied at pass start, write-back       segment_change
@@ -52,8 +52,8 @@ DR-18   The SRAM read margin was overstated            minor     restated at abo
 R-1     Segment, slope and start written one frame     serious   staged behind PRED_COMMIT, applied together at  segment_change
         at a time were each used for 18 samples                  one pass, which loads r from r0
         with the others stale
-R-2     For ten passes after a segment change the      serious   eps forced to 0 for ten passes after every      segment_change
-        new set was trained on the old set's errors              restart
+R-2     For ten passes after a segment change the      serious   no update for ten passes after every restart,   segment_change
+        new set was trained on the old set's errors              since every update operand is then zeroed
 R-3     After re-arm, history from before the loss     serious   operands older than the pass count are          relink, stride16
         (or unknown SRAM contents after reset) fed               replaced by 0
         the prediction and the update

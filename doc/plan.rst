@@ -112,9 +112,10 @@ t                  8-bit sample index, the history address of the pass,
                    0 after ``rst_n`` and kept by a restart
 n                  9-bit count of passes since restart, saturating at 256
 hold               holding register for one arrival during a pass
-e delay line       e(t-1) .. e(t-10), 18 bits each
 prediction line    yhat made by the last ten passes, 18 bits each
-history memory     256 x 64, word t = {e(t) in bits 49:32, e(t-10) in 17:0}
+history memory     256 x 64, word t = {e(t) in bits 49:32, e(t-10) in 17:0},
+                   each field as the pass used it (0 where the pass count
+                   zeroed it)
 coefficients       two-port 256 x 32, word {segment, tap}
 =================  =======================================================
 
@@ -134,16 +135,16 @@ Restart
 A restart happens at ``rst_n``, at re-arm and at a settings commit. It sets
 n = 0 and a ten-pass quiet count. The first pass after it counts n = 1.
 
-* While the quiet count is non-zero, eps is forced to 0, so write-back stores
-  each coefficient unchanged. The count falls by one each pass.
+* While the quiet count is non-zero, write-back stores each coefficient
+  unchanged, because every update operand z is older than the pass count
+  allows. The count falls by one each pass.
 * After ``rst_n`` or re-arm (not after a commit) nothing is published until
   the quiet count has expired, so the eleventh pass publishes first. After a
   commit publication goes on. A commit during such a hold restarts the quiet
   count, and the hold lasts until that count expires.
 * History operands older than the pass count are replaced by 0: e(t-d) is used
   only if d < n, and e(t-10-d) only if 10 + d < n. The same rule covers the
-  e(t-10) delay line and the prediction line (yhat(t) is 0 until ten passes
-  have run).
+  prediction line (yhat(t) is 0 until ten passes have run).
 
 Pass
 ~~~~
@@ -154,19 +155,21 @@ idle and ``link_down`` is clear. For the arriving position p:
 1. e(t) = sat18(p - r), with p - r taken in 33 bits. Then r = r + v for the
    next pass (modulo 2^32).
 2. yhat(t) is the prediction made ten passes ago (0 if none).
-3. eps = sat18(e(t) - yhat(t)), forced to 0 while the quiet count is non-zero.
+3. eps = sat18(e(t) - yhat(t)). While the quiet count is non-zero every z
+   operand is 0 (pass count n of 10 or less), so no coefficient changes.
 4. For tap i = 0 .. 15 with delay d(i) = i * stride, the regressor pair is
-   x(i) = e(t - d(i)) and z(i) = e(t - 10 - d(i)). Tap 0 takes e(t) and e(t-10)
-   from registers. Taps 1 .. 15 read history word (t - d(i)) mod 256, which
-   holds both. Either operand is 0 if it is older than the pass count allows.
+   x(i) = e(t - d(i)) and z(i) = e(t - 10 - d(i)). Tap 0 takes e(t) from the
+   register that formed it and e(t-10) from history word (t - 10) mod 256,
+   read at cycle 0, because word t is written only at cycle 16. Taps 1 .. 15
+   read history word (t - d(i)) mod 256, which holds both. Either operand is 0 if it is older than the pass count allows.
 5. w(i) is coefficient word {segment, i} read before this pass's update. Its top
    18 bits are wq(i) = w(i)[31:14].
 6. Prediction: acc = sum over i of wq(i) * x(i), exact in 41 bits;
    yhat(t+10) = sat18((acc + 2^16) >>> 17). This is the only rounded value.
 7. Update: w(i) = sat32(w(i) + ((eps * z(i)) >>> k)), with the 36-bit product
    shifted by k (0 to 63) and written back to the same word.
-8. History word t = {e(t), e(t-10)} is written, the e and prediction delay
-   lines shift, t = t + 1 and n = min(n + 1, 256).
+8. History word t = {e(t), e(t-10)} is written, the prediction delay
+   line shifts, t = t + 1 and n = min(n + 1, 256).
 9. yhat(t+10) is published (unless held, see Restart) as PRED_X or PRED_Y.
 
 The pass schedule, in cycles from its start:

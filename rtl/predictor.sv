@@ -184,6 +184,7 @@ module predictor
   logic mem_go;
   logic mem_read1;
   logic mem_read2;
+  logic reg_read;
 
   // A memory access waits for a cycle with no pass, and a pass never waits for the bus
   assign mem_go = mem_pending && !busy && !start;
@@ -193,10 +194,14 @@ module predictor
       mem_pending <= 1'b0;
       mem_read1 <= 1'b0;
       mem_read2 <= 1'b0;
+      reg_read <= 1'b0;
+      bus_ack <= 1'b0;
     end else begin
       mem_pending <= mem_request || (mem_pending && !mem_go);
       mem_read1 <= mem_go && !bus_write;
       mem_read2 <= mem_read1;
+      reg_read <= reg_access && !bus_write;
+      bus_ack <= reg_access || (mem_go && bus_write) || mem_read1;
     end
   end
 
@@ -249,7 +254,7 @@ module predictor
     end
   end
 
-  // Operands of passes older than the count are zero, and the quiet count is the first ten passes
+  // Passes since the restart, this one included, beyond the quiet count
   assign mature = count > QUIET;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -281,6 +286,7 @@ module predictor
   logic [7:0] step;
   logic recent_word;
   logic history_operands;
+  logic old_operand;
   logic accumulating;
   logic correcting;
   logic [7:0] coef_read_addr;
@@ -298,6 +304,7 @@ module predictor
       distance <= '0;
       recent_word <= 1'b0;
       history_operands <= 1'b0;
+      old_operand <= 1'b0;
       accumulating <= 1'b0;
       correcting <= 1'b1;
     end else begin
@@ -308,6 +315,7 @@ module predictor
       end
       recent_word <= {1'b0, distance} < count;
       history_operands <= recent_word && tap_stage[1] && !first_stage[1];
+      old_operand <= first_stage[1] && mature;
       accumulating <= tap_stage[2] && !first_stage[2];
       correcting <= !tap_stage[1];
     end
@@ -349,7 +357,7 @@ module predictor
     end
   end
 
-  assign coef_read_enable = start || in_read || (mem_go && coef_hit && !bus_write);
+  assign coef_read_enable = tap_read || (mem_go && coef_hit && !bus_write);
   assign coef_write_enable = tap_stage[5] || (mem_go && coef_hit && bus_write);
   assign coef_write_addr = busy ? carried_addr[4] : bus_addr[7:0];
   assign coef_write_data = busy ? writeback : bus_wdata[31:0];
@@ -365,7 +373,6 @@ module predictor
   );
 
   // HISTORY MEMORY
-  logic signed [17:0] error_line [10];
   logic signed [17:0] error_old;
   logic hist_enable;
   logic hist_write;
@@ -373,13 +380,16 @@ module predictor
   logic [63:0] hist_rdata;
 
   assign hist_write = busy && (cycle == CYCLE_HISTORY);
-  assign hist_enable = in_read || hist_write || (mem_go && hist_hit);
+  assign hist_enable = tap_read || hist_write || (mem_go && hist_hit);
 
+  // The start reads word t - 10, whose e field is e(t-10), in place of a delay line of errors
   always_comb begin
     if (mem_go) begin
       hist_addr = bus_addr[7:0];
     end else if (hist_write) begin
       hist_addr = sample;
+    end else if (start) begin
+      hist_addr = sample - 8'(QUIET);
     end else begin
       hist_addr = sample - distance;
     end
@@ -408,7 +418,7 @@ module predictor
   // A word written since the restart holds e(t-10) as zero where that was older than the count, so
   // one test of the word's own age covers both operands
   assign regressor_x = (hist_rdata[49:32] & {18{history_operands}}) | (error & {18{first_stage[2]}});
-  assign regressor_z = (hist_rdata[17:0] & {18{history_operands}}) | (error_old & {18{first_stage[2]}});
+  assign regressor_z = (hist_rdata[17:0] & {18{history_operands}}) | (hist_rdata[49:32] & {18{old_operand}});
 
   // The prediction multiplier forms the correction while no tap uses it
   assign predict_a = multiplying ? coef_rdata[31:14] : upcoming;
@@ -436,7 +446,7 @@ module predictor
     .result(update_product)
   );
 
-  // ERROR, PREDICTION AND DELAY LINES
+  // ERROR AND PREDICTION LINE
   logic signed [17:0] prediction_line [10];
   logic signed [40:0] accumulator;
   logic signed [40:0] rounded;
@@ -454,13 +464,15 @@ module predictor
       upcoming <= '0;
       sample <= '0;
       for (int tap = 0; tap < 10; tap++) begin
-        error_line[tap] <= '0;
         prediction_line[tap] <= '0;
       end
     end else begin
+      // The quiet count needs no gate on eps, because every z operand is zero until the count passes ten
       if (busy && (cycle == CYCLE_EPS)) begin
-        eps <= mature ? saturate18(41'(error - prediction_line[9])) : '0;
-        error_old <= mature ? error_line[9] : '0;
+        eps <= saturate18(41'(error - prediction_line[9]));
+      end
+      if (first_stage[2]) begin
+        error_old <= regressor_z;
       end
       if (tap_stage[3]) begin
         accumulator <= predict_result;
@@ -470,10 +482,8 @@ module predictor
           upcoming <= saturate18(rounded);
         end
         sample <= sample + 8'd1;
-        error_line[0] <= error;
         prediction_line[0] <= saturate18(rounded);
         for (int tap = 1; tap < 10; tap++) begin
-          error_line[tap] <= error_line[tap - 1];
           prediction_line[tap] <= prediction_line[tap - 1];
         end
       end
@@ -560,21 +570,8 @@ module predictor
 
   assign mem_rdata = hist_hit ? {12'd0, hist_rdata[49:32], hist_rdata[17:0]} : {16'd0, coef_rdata};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_ack <= 1'b0;
-      bus_rdata <= '0;
-    end else begin
-      bus_ack <= reg_access || (mem_go && bus_write) || mem_read2;
-      if (reg_access && !bus_write) begin
-        bus_rdata <= reg_rdata;
-      end else if (mem_read2) begin
-        bus_rdata <= mem_rdata;
-      end else begin
-        bus_rdata <= '0;
-      end
-    end
-  end
+  // The address is held until the answer, and the read word stays in the wrapper register for that cycle
+  assign bus_rdata = (reg_rdata & {48{reg_read}}) | (mem_rdata & {48{mem_read2}});
 
   // CHECKS
   pass_limit: assert property (@(posedge clk) disable iff (!rst_n) busy |-> (cycle < 5'(PASS_LIMIT)));

@@ -1,10 +1,14 @@
 include = "signoff/dcu.limits.toml"
 design = "design.json"
 
+# A copy of the build can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/dcu"
+
 [files]
-synth = "build/dcu/synth/dcu.v"
-def = "build/dcu/final/dcu.def"
-gds = "build/dcu/final/dcu.gds"
+synth = "$layout/synth/dcu.v"
+def = "$layout/final/dcu.def"
+gds = "$layout/final/dcu.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -18,6 +22,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+
+# PLATFORM
+# The kit's cell views with the I/O pads and bond pads added, because the layout holds the pad ring.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # MODES
 [[mode]]

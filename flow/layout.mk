@@ -6,9 +6,13 @@
 LAYOUT_DIR := build/dcu
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth/dcu.v
 FLOW_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 OPENROAD ?= openroad
 
-layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SCAN_EN_FREE=1
+LAYOUT_HOOKS ?=
+
+layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out layout_always,$^) > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -73,8 +77,71 @@ check-floorplan: $(LAYOUT_DIR)/place/dcu.def
 cts: $(LAYOUT_DIR)/cts/dcu.odb
 
 $(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb $(FLOW_SDC) flow/settings.tcl \
-    flow/cts.tcl flow/reports.tcl layout_always
+    flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOKS) layout_always
 	@$(hash_inputs)
 
 $(LAYOUT_DIR)/cts/dcu.odb: $(LAYOUT_DIR)/cts/inputs.sha256
 	$(call run_stage,cts)
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+grt: $(LAYOUT_DIR)/grt/dcu.odb
+
+$(LAYOUT_DIR)/grt/inputs.sha256: $(LAYOUT_DIR)/cts/dcu.odb $(FLOW_SDC) $(SHIFT_SDC) flow/settings.tcl \
+    flow/grt.tcl flow/timing.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/grt/dcu.odb: $(LAYOUT_DIR)/grt/inputs.sha256
+	$(call run_stage,grt)
+
+# DETAILED ROUTE
+route: $(LAYOUT_DIR)/route/dcu.odb
+
+$(LAYOUT_DIR)/route/inputs.sha256: $(LAYOUT_DIR)/grt/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+    flow/route.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/route/dcu.odb: $(LAYOUT_DIR)/route/inputs.sha256
+	$(call run_stage,route)
+
+# FILL CELLS
+fill: $(LAYOUT_DIR)/fill/dcu.odb
+
+$(LAYOUT_DIR)/fill/inputs.sha256: $(LAYOUT_DIR)/route/dcu.odb flow/settings.tcl flow/fill.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/fill/dcu.odb: $(LAYOUT_DIR)/fill/inputs.sha256
+	$(call run_stage,fill)
+
+# FINAL DEF, NETLIST AND GDS
+# The kit's scripts add the seal ring round the die and then the metal fill,
+# which goes only inside a seal ring. The seal ring script gives its width to
+# the y side of the ring, so the die height is passed as the width. The fill
+# script runs without its Activ and GatPoly step, which takes far too long on a
+# die of this size.
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+PYTHON_EXE ?= python3
+
+final: $(LAYOUT_DIR)/final/dcu.gds
+gds: $(LAYOUT_DIR)/final/dcu.gds
+
+$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/fill/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+    flow/final.tcl flow/timing.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/final/dcu.def: $(LAYOUT_DIR)/final/inputs.sha256
+	$(call run_stage,final)
+
+$(LAYOUT_DIR)/final/dcu.v $(LAYOUT_DIR)/final/gds_inputs.json: $(LAYOUT_DIR)/final/dcu.def
+
+$(LAYOUT_DIR)/final/dcu.gds: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds_inputs.json flow/gds.py
+	@rm -f $@
+	$(PYTHON_EXE) flow/gds.py --def $< --inputs $(@D)/gds_inputs.json --top dcu --out $(@D)/merged.gds \
+	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds >> $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/filled.gds -rd no_activ $(@D)/sealed.gds \
+	  >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	mv $(@D)/filled.gds $@

@@ -8,7 +8,9 @@ foreach lib $liberty_files {
   read_liberty $lib
 }
 read_db $build_dir/pdn/dcu.odb
+utl::teeStringBegin
 read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
 source $platform_dir/setRC.tcl
 
 set db [ord::get_db]
@@ -75,6 +77,106 @@ source flow/scan_stitch.tcl
 global_connect
 global_placement -incremental -timing_driven -density $place_density -random_seed $random_seed
 
+# CHECKS
+# Every fault is listed, and the stage stops before it writes a database.
+proc stop_on_faults {faults} {
+  if {[llength $faults] == 0} {
+    return
+  }
+  foreach fault $faults {
+    puts "placement check: $fault"
+  }
+  exit 1
+}
+
+file mkdir $build_dir/place
+set faults {}
+
+# An SDC line that matches nothing is only a warning as the SDC is read.
+set sdc_warnings [regexp -all -line {^\[WARNING STA-\d+\]} $sdc_messages]
+if {$sdc_warnings > 0} {
+  lappend faults "$sdc_warnings warnings while $::env(SDC) was read"
+}
+
+# Endpoints are counted with the SDC as sign-off reads it, with scan_en held
+# low, because a free scan_en leaves every scan enable pin unconstrained. An end
+# that only a set_max_delay bounds, and the port of a forwarded clock, count as
+# constrained.
+set ::env(SCAN_EN_FREE) 0
+read_sdc $::env(SDC)
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [utl::teeStringEnd]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unconstrained {}
+set listed 0
+set reported 0
+set listing 0
+foreach line [split $setup_messages \n] {
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> reported]} {
+    set listing 1
+    continue
+  }
+  if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+    set listing 0
+    continue
+  }
+  incr listed
+  if {$name in $clock_ports} {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set end [get_ports -quiet $pattern]
+  if {[llength $end] == 0} {
+    set end [get_pins -quiet $pattern]
+  }
+  if {[llength $end] == 0 || [llength [find_timing_paths -to $end -path_delay max]] == 0} {
+    lappend unconstrained $name
+  }
+}
+if {$listed != $reported} {
+  lappend faults "$reported unconstrained endpoints reported, $listed of them read"
+}
+if {[llength $unconstrained] > 0} {
+  lappend faults "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+set ::env(SCAN_EN_FREE) 1
+read_sdc $::env(SDC)
+
+# Macros lie inside the core, on the manufacturing grid, and apart.
+set grid [[$db getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "[$inst getName] is not inside the core"
+  }
+  foreach coordinate [list {*}[$inst getLocation] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$coordinate % $grid != 0} {
+      lappend faults "[$inst getName] is off the manufacturing grid of $grid database units"
+      break
+    }
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+stop_on_faults $faults
+
 # REPAIR
 # The scan enable and the new chain nets get their buffer trees here.
 estimate_parasitics -placement
@@ -83,8 +185,31 @@ repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement
 
+# SUPPLY CHECK
+# Every supply pin is on a net, and each core supply is one connected grid.
+set faults {}
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  lappend faults "$floating supply pins are on no net"
+}
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply -error_file $build_dir/place/$supply.grid.rpt} connected] \
+      || !$connected} {
+    lappend faults "$supply is not one connected grid: $connected"
+  }
+}
+stop_on_faults $faults
+puts "placement checks: pass"
+
 # REPORTS
-file mkdir $build_dir/place
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/place/timing.rpt

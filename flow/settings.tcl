@@ -140,9 +140,46 @@ foreach master $sram_masters {
 set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clk_core_max_insertion 3.5
-set clk_core_max_skew 0.6
-set rx_clk_max_insertion 2.0
+set cts_max_skew 0.4                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
+set cts_options {}                   ;# options of the router's own, from the tool hooks
 set setup_margin 0.05
 set hold_margin 0.05
 set sram_hold_margin 0.1
+
+# GLOBAL ROUTE
+# The placement adjustments left about 80 gcell edges over their adjusted
+# capacity, in the channel mouths beside the shot buffers and grid banks. The
+# detailed router needs less reserve than that on this die.
+set grt_layer_adjustments {Metal1 0.6 Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+set route_min_wns -0.2               ;# clk_core setup, slow corner, to go on to detailed routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                ;# percent below the technology's ratios
+
+# DETAILED ROUTE
+set route_thread_count 8
+
+# FILL
+# Decap cells are left out, because placed after routing they break M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# FINAL
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+set gds_files [list \
+  $platform_dir/gds/sg13g2_stdcell.gds \
+  $platform_dir/gds/sg13g2_io.gds \
+  $platform_dir/gds/bondpad_70x70.gds]
+foreach master $sram_masters {
+  set gds $platform_dir/gds/$master.gds
+  if {![file exists $gds]} {
+    set gds $sram_dir/gds/$master.gds
+  }
+  lappend gds_files $gds
+}
+set gds_layer_map $platform_dir/sg13g2.map
+
+# FORWARDED CLOCK AND SCAN PORTS
+set tx_clk_delay_cell sg13g2_dlygate4sd3_1
+set scan_in_delay_cells 4
+set scan_out_buffer_cell sg13g2_buf_8

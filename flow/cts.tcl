@@ -1,0 +1,114 @@
+source flow/settings.tcl
+source flow/timing.tcl
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) != ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/place/dcu.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK TREES
+# The SRAM clock pins are sinks of the clk_core tree like the flops, so both
+# are balanced together.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -buf_list $cts_buffers \
+  -root_buf [lindex $cts_buffers end] \
+  -balance_levels \
+  {*}$cts_options
+
+# PORT TIMING WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+clock_slack_table $stage_dir/slack_tree.rpt
+
+# FORWARDED CLOCK
+# tx_clk reaches its pad about 0.6 ns before the data lanes, which leave their flops on the same edge. A delay cell in
+# front of its pad brings the clock edge into the spread of the data edges at the pins.
+set tx_clk_pad [get_pins u_pad_tx_clk/c2p]
+set tx_clk_delay [insert_buffer -buffer_cell $tx_clk_delay_cell -load_pins $tx_clk_pad \
+  -buffer_name tx_clk_delay -net_name tx_clk_delayed]
+set_dont_touch $tx_clk_delay
+
+# SCAN PORTS
+# In shift mode scan_in reaches the first flop of its chain long before the clock tree delivers the edge, and the
+# function-mode SDC of the flow gives these paths no hold check. Delay cells after each scan_in pad cover the tree's
+# insertion delay. The scan_out gates are constant under the function-mode case analysis, so repair leaves their long
+# nets to the pads alone: a buffer beside each gate drives the net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_in_pads {}
+set scan_out_pads {}
+foreach inst [$block getInsts] {
+  if {[string match {g_pad_scan_in*u_pad} [$inst getName]]} {
+    lappend scan_in_pads $inst
+  }
+  if {[string match {g_pad_scan_out*u_pad} [$inst getName]]} {
+    lappend scan_out_pads $inst
+  }
+}
+foreach pad $scan_in_pads {
+  set loads {}
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  for {set index 0} {$index < $scan_in_delay_cells} {incr index} {
+    set cell [insert_buffer -buffer_cell $tx_clk_delay_cell -load_pins $loads \
+      -buffer_name scan_in_delay -net_name scan_in_delayed]
+    set_dont_touch $cell
+  }
+}
+foreach pad $scan_out_pads {
+  set pad_pin [get_pins [[$pad findITerm c2p] getName]]
+  lassign [[[[[$pad findITerm c2p] getNet] getFirstOutput] getInst] getLocation] x y
+  set cell [insert_buffer -buffer_cell $scan_out_buffer_cell -load_pins $pad_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_out_drive -net_name scan_out_driven]
+  set_dont_touch $cell
+}
+detailed_placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $sram_hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+clock_tree_table $stage_dir/clock_tree.rpt
+clock_slack_table $stage_dir/slack.rpt
+report_clock_latency > $stage_dir/latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  > $stage_dir/timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  > $stage_dir/hold.rpt
+report_design_area > $stage_dir/summary.rpt
+
+write_db $stage_dir/dcu.odb
+write_def $stage_dir/dcu.def

@@ -1,0 +1,49 @@
+source flow/settings.tcl
+source flow/timing.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_liberty_files {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/fill/dcu.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# DESIGN FILES
+# The DEF and netlist are written before extraction, which drops the router's
+# patches.
+set stage_dir $build_dir/final
+file mkdir $stage_dir
+write_db $stage_dir/dcu.odb
+write_def $stage_dir/dcu.def
+write_verilog \
+  -remove_cells [list $bondpad_master $corner_master {*}$io_filler_masters {*}$fill_cells] \
+  $stage_dir/dcu.v
+
+# GDS INPUTS
+# The merge runs in KLayout, which takes the LEF, GDS and layer map from here.
+set manifest [open $stage_dir/gds_inputs.json w]
+puts $manifest [format {{"lef": ["%s"], "gds": ["%s"], "map": "%s"}} \
+  [join $lef_files {", "}] [join $gds_files {", "}] $gds_layer_map]
+close $manifest
+
+# TIMING ON EXTRACTED WIRES
+# This extraction puts the metal of each I/O cell's pad pin (about 1.5 pF) on
+# the port net, which sign-off's does not. Paths from the input pads read
+# about 1.3 ns slower here at the slow corner than at sign-off.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/dcu.spef
+read_spef -corner slow $stage_dir/dcu.spef
+read_spef -corner fast $stage_dir/dcu.spef
+clock_tree_table $stage_dir/clock_tree.rpt
+clock_slack_table $stage_dir/slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  > $stage_dir/timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  > $stage_dir/hold.rpt
+report_design_area > $stage_dir/summary.rpt

@@ -13,3 +13,7 @@ export SYNTH EQUIV
 # Four-state run of a testbench: $(call simulate,TOP,ARGUMENTS)
 simulate = $(SIM) sim --threads 4 --top $(1) $(2)
 SIM_NETLIST_OPTIONS := -nospecify
+
+# LAYOUT HOOKS
+# Options of the router's own, sourced by the layout stages that use them.
+LAYOUT_HOOKS := tools/layout_hooks.tcl

@@ -6,7 +6,9 @@ reviewers who had no part in it and worked concrete cases through it. A second
 reading of the plan added cases R-1 to R-5. Every finding below held for the
 plan as it then stood, and the plan (``doc/plan.rst``) now carries each fix.
 The last column names the bench run (``+test=NAME``) or flow run that covers
-it; the status of each is in the README's table of open items.
+it. Every bench run named here passes on the RTL, with the sign-off bench
+check, from commit ``6ff1b27`` on. The scan shift simulation, the power and
+IR drop checks and the timing runs are reported in ``runs/``.
 
 Findings
 --------

@@ -84,4 +84,21 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-1.0 * $bondpad_size}]] $io_pads
+
+# PORT PINS
+# Every port is drawn on TopMetal2 over its bond pad. The bond pad's pin covers Metal2 to TopMetal2, so signal ports
+# are drawn again on the top signal layer over the same pad. Supply ports stay on TopMetal2, where the grid is fed.
+set port_layer [[ord::get_db_tech] findLayer $signal_port_layer]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $port_layer {*}$rect
+    }
+  }
+}
 remove_io_rows

@@ -41,6 +41,7 @@ set pad_width 80
 set pad_depth 180
 set bondpad_master bondpad_70x70
 set bondpad_size 70
+set signal_port_layer Metal5         ;# ports over their bond pads, on the top signal layer
 set sealring_offset 70
 set corner_master sg13g2_Corner
 set pad_gap_min 10

@@ -40,10 +40,10 @@ Causes and fixes
   their flops on the same edge (data 16.43 to 16.70 ns, clock 15.89 ns). A
   delay cell in front of the tx_clk pad now brings the clock edge into the
   data's spread.
-* The 44 nets above Metal5 are the chip's signal ports, which are the bond
-  pads on TopMetal2. No signal wire runs above Metal5. The check counts port
-  pins, and a pad ring's ports cannot sit lower, so the item stays open as a
-  fault of the check and ``scripts/check_signal_layers.py`` stands in.
+* The 44 nets above Metal5 are the chip's signal ports, which the pad
+  placement drew on TopMetal2 over the bond pads. No signal wire runs above
+  Metal5. The bond pad's pin spans Metal2 to TopMetal2, so the ports are now
+  drawn on Metal5 over the same pads.
 * Density: the kit's fill script runs here without its Activ and GatPoly
   step, which does not finish on a die of this size. An own tiled fill is
   the fix.

@@ -143,7 +143,7 @@ set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.4                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
 set cts_options {}                   ;# options of the router's own, from the tool hooks
-set setup_margin 0.05
+set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
 set hold_margin 0.05
 set sram_hold_margin 0.1
 

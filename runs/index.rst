@@ -13,10 +13,18 @@ run                       commit    stage reached          WNS ns   TNS ns    ho
 first_synthesis           96d4b09   synthesis              n/a      n/a       n/a     n/a       n/a    865,700
 place_scan_ports          96d4b09   global route estimate  -4.30    -51.66    n/a     14 edges  n/a    1,067,200
 place_static_scan_ports   41572fc   global route estimate  +0.80    -33.69 +  n/a     small     n/a    1,067,200
+full_signoff_1            6ff1b27 x  GDS, sign-off         met      0         -1.914 s  3 edges   0      1,082,900
+release_2cd9e0e           2cd9e0e   GDS, sign-off part     met      0         met       1 edge    0      1,092,900
+release_f879f23           f879f23   GDS, sign-off part     -0.004   -0.004    met       1 edge    0      1,082,900
+release_e695365           e695365   GDS, full sign-off     +0.666   0         +0.071    1 edge    0      1,088,700
 ========================  ========  =====================  =======  ========  ======  ========  =====  ===========
 
-Synthesis area is its total less pads and macros. Placement area is the
-placer's design area less the macros' 763,274 um2. ``+`` all of it
+Synthesis area is its total less pads and macros. Placement and later
+areas are the placer's design area less the macros' 763,274 um2. From
+full_signoff_1 on, WNS, TNS and hold are sign-off's at the slow corner (hold:
+worst over modes and corners), and DRC is the router's marker count. ``x``
+RTL of that commit with the flow's working copy of the time. ``s`` hold in mode
+shift. ``+`` all of it
 on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted.
 
@@ -25,3 +33,6 @@ Records
 
 * ``first_synthesis.rst``: cell count by unit against the plan's 33,000.
 * ``place_scan_ports.rst``: scan ports in function mode steering repair.
+* ``full_signoff_1.rst``: the first routed GDS through every check.
+* ``release_builds.rst``: clean rebuilds, the skew bound and the setup
+  margin.

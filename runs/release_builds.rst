@@ -1,0 +1,52 @@
+Clean rebuilds
+==============
+
+Each of these runs is a fresh clone of the named commit, built with
+``make final`` and judged by the full ``signoff run`` with ``--out`` of its
+own, and by the project's clock script on sign-off's extracted parasitics.
+
+release_2cd9e0e
+---------------
+
+The fixes from the first full run held: electrical and slack passed in
+every mode and corner, and the transmit transition spread fell from 0.805 to
+0.313 ns at the slow corner. The clock script then failed on skew.
+
+::
+
+  clk_core skew                        0.952 ns  target 0.600 ns  FAIL
+  transmit pin transition spread       0.313 ns  target 0.800 ns  PASS
+
+The clean checkout had no layout hook, so the tree builder ran without its
+skew bound and traded skew for slack. The bound (-max_skew 0.4 ns) now stands
+in the tool layer and the tools' make include passes it to the clock tree
+stage. The run was stopped after the IR drop check, with routing, DRC and LVS
+not reached.
+
+release_f879f23
+---------------
+
+With the skew bound and the signal ports on Metal5, sign-off's slack check
+failed by 4 ps on one endpoint at the slow corner.
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.003725 ns, u_core.u_reg_file.bus_addr[1]$_DFFE_PN0P_/Q
+       to u_core.u_corr.u_settings.bus_rdata[3]$_DFF_PN0_/D; 1 of 18957 endpoints miss
+
+The flow's own report gave that path +0.516 ns. Its weak drivers sit on long
+nets (a buf_1 into 124 fF, a nor2_1 into 83 fF), where sign-off's maximum RC,
+12% above the flow's nominal extraction, costs most. The repairs after the
+tree and at global route now keep a setup margin of 0.5 ns instead of
+0.05 ns.
+
+=====================  =========  ==========
+figure                 f879f23    e695365
+=====================  =========  ==========
+flow, clk_core setup   +0.516     +0.902
+sign-off setup         -0.004     +0.666
+sign-off hold          met        +0.071
+cell area, um2         1,082,900  1,088,700
+=====================  =========  ==========
+
+This run was stopped after the IR drop check in favour of the next one.

@@ -50,3 +50,27 @@ cell area, um2         1,082,900  1,088,700
 =====================  =========  ==========
 
 This run was stopped after the IR drop check in favour of the next one.
+
+release_e695365
+---------------
+
+The clean rebuild of the commit with both fixes passed every sign-off check
+but DRC, in both modes and at all three corners, and every target of the
+project's own scripts at both corners.
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          27 of 27 items passed
+  PASS  ir           2 of 2 items passed      (VDD 0.38%, VSS 0.36%)
+  clk_core skew                        0.538 ns  target 0.600 ns  PASS
+  transmit pin transition spread       0.280 ns  target 0.800 ns  PASS
+
+DRC's front-end deck gave no marker and its back-end deck only the Pad.fR
+markers of the kit's bond pad against its I/O cell, which sign-off notes and
+does not count. The density rules fail as in the first full run, because
+the Activ and GatPoly fill is missing (``signoff/pending``). An own tiled
+fill was tried and stalled in its metal step, so it did not land. At
+placement the slowest SRAM read path kept 0.63 ns at the slow corner with
+ideal clocks.

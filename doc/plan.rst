@@ -513,7 +513,10 @@ We expect about 6,000 flops, which become scan flops of about 64 um2, and
 27,000 other cells, together about 0.7 mm2. At 53% starting utilization the
 core is then about (0.763 + 0.7) / 0.53 = 2.8 mm2, or 1,400 um by 1,980 um at
 an aspect of 1.4. The outline is set from the first full synthesis with scan
-flops (see ``runs/``), not from this estimate.
+flops, not from this estimate. That synthesis gave about 51,000 cells and
+9,200 flops (``runs/first_synthesis.rst`` gives the causes), so the frozen
+outline is a core of 1,528.8 um by 2,139.5 um (3.27 mm2, aspect 1.40) in a
+die of 2,250 um by 2,860 um.
 
 Pads per side
 ~~~~~~~~~~~~~

@@ -1,0 +1,11 @@
+name,figure,value
+dcu,bench_latency_cycles,22
+dcu,bench_predictor_cycles,22
+dcu,bench_shot_cycles,160
+dcu,cell_area_um2,1.08874e+06
+dcu,core_area_um2,3.27084e+06
+dcu,die_area_um2,6.435e+06
+dcu,hold_slack_ns,0.071283
+dcu,period_ns,7.4074
+dcu,setup_slack_ns,0.66603
+dcu,synth_cells,50945

@@ -36,3 +36,4 @@ Records
 * ``full_signoff_1.rst``: the first routed GDS through every check.
 * ``release_builds.rst``: clean rebuilds, the skew bound and the setup
   margin.
+* ``mutants.rst``: the mutants that survive and why.

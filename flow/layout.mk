@@ -113,11 +113,15 @@ $(LAYOUT_DIR)/fill/dcu.odb: $(LAYOUT_DIR)/fill/inputs.sha256
 	$(call run_stage,fill)
 
 # FINAL DEF, NETLIST AND GDS
-# The kit's scripts add the seal ring round the die and then the metal fill,
-# which goes only inside a seal ring. The seal ring script gives its width to
-# the y side of the ring, so the die height is passed as the width. The fill
-# script runs without its Activ and GatPoly step, which takes far too long on a
-# die of this size.
+# The kit's scripts add the seal ring round the die and then the TopMetal1 and
+# TopMetal2 fill, which goes only inside a seal ring. The seal ring script
+# gives its width to the y side of the ring, so the die height is passed as the
+# width. The kit's Activ and GatPoly step takes far too long on a die of this
+# size, and its Metal1 to Metal5 fill leaves Metal2 and the 800 um windows over
+# the core short of the density rules: flow/density_fill.py does both and
+# writes the densities before and after to density_fill.rpt (it fails if one
+# stays outside a rule).
+FILL_THREADS ?= 8
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 PYTHON_EXE ?= python3
@@ -134,7 +138,8 @@ $(LAYOUT_DIR)/final/dcu.def: $(LAYOUT_DIR)/final/inputs.sha256
 
 $(LAYOUT_DIR)/final/dcu.v $(LAYOUT_DIR)/final/gds_inputs.json: $(LAYOUT_DIR)/final/dcu.def
 
-$(LAYOUT_DIR)/final/dcu.gds: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds_inputs.json flow/gds.py
+$(LAYOUT_DIR)/final/dcu.gds: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds_inputs.json flow/gds.py \
+    flow/density_fill.py
 	@rm -f $@
 	$(PYTHON_EXE) flow/gds.py --def $< --inputs $(@D)/gds_inputs.json --top dcu --out $(@D)/merged.gds \
 	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
@@ -142,6 +147,9 @@ $(LAYOUT_DIR)/final/dcu.gds: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
 	  -rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds >> $(@D)/gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/filled.gds -rd no_activ $(@D)/sealed.gds \
-	  >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/topmetal.gds -rd no_activ -rd no_metal \
+	  $(@D)/sealed.gds >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/density_fill.py --input $(@D)/topmetal.gds --output $(@D)/filled.gds --top dcu \
+	  --threads $(FILL_THREADS) --report $(@D)/density_fill.rpt >> $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; exit 1; }
 	mv $(@D)/filled.gds $@

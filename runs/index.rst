@@ -37,3 +37,5 @@ Records
 * ``release_builds.rst``: clean rebuilds, the skew bound and the setup
   margin.
 * ``mutants.rst``: the mutants that survive and why.
+* ``density_fill.rst``: the own density fill, its trials and the kit's
+  density deck on it.

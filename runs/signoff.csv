@@ -5,7 +5,13 @@ dcu,bench_shot_cycles,160
 dcu,cell_area_um2,1.08874e+06
 dcu,core_area_um2,3.27084e+06
 dcu,die_area_um2,6.435e+06
+dcu,excepted_endpoints,838
+dcu,exceptions,25
 dcu,hold_slack_ns,0.071283
+dcu,max_delays_ns,7.4074
 dcu,period_ns,7.4074
+dcu,power_mw,42.9371
 dcu,setup_slack_ns,0.66603
 dcu,synth_cells,50945
+dcu,timed_endpoints,46686
+dcu,wire_length_um,4.40547e+06

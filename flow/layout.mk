@@ -65,9 +65,17 @@ $(LAYOUT_DIR)/place/dcu.odb: $(LAYOUT_DIR)/place/inputs.sha256
 
 $(LAYOUT_DIR)/place/dcu.def $(LAYOUT_DIR)/place/dcu.v: $(LAYOUT_DIR)/place/dcu.odb
 
-# PICTURE AND CHECK
-$(LAYOUT_DIR)/place/dcu.png: $(LAYOUT_DIR)/place/dcu.def flow/picture.tcl
+# PICTURES AND CHECK
+# doc/layout.png is a copy of the routed chip's picture, and doc/fill_metal2.png
+# of a 60 x 40 um area of the core in the GDS: Metal2 wires and their fill.
+.PHONY: pictures-final
+pictures-final: $(LAYOUT_DIR)/final/dcu.png $(LAYOUT_DIR)/final/fill_metal2.png
+
+$(LAYOUT_DIR)/place/dcu.png $(LAYOUT_DIR)/final/dcu.png: %/dcu.png: %/dcu.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+$(LAYOUT_DIR)/final/fill_metal2.png: $(LAYOUT_DIR)/final/dcu.gds flow/gds_zoom.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_zoom.py $< $@ 10 1500 1900 1560 1940
 
 check-floorplan: $(LAYOUT_DIR)/place/dcu.def
 	DEF=$< SETTINGS=flow/settings.tcl INTERFACE=doc/interface.rst $(OPENROAD) -exit flow/check_floorplan.tcl

@@ -17,6 +17,7 @@ full_signoff_1            6ff1b27 x  GDS, sign-off         met      0         -1
 release_2cd9e0e           2cd9e0e   GDS, sign-off part     met      0         met       1 edge    0      1,092,900
 release_f879f23           f879f23   GDS, sign-off part     -0.004   -0.004    met       1 edge    0      1,082,900
 release_e695365           e695365   GDS, full sign-off     +0.666   0         +0.071    1 edge    0      1,088,700
+release_0771ac2           0771ac2   make signoff, PASS     +0.666   0         +0.071    1 edge    0      1,088,700
 ========================  ========  =====================  =======  ========  ======  ========  =====  ===========
 
 Synthesis area is its total less pads and macros. Placement and later

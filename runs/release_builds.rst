@@ -74,3 +74,40 @@ the Activ and GatPoly fill is missing (``signoff/pending``). An own tiled
 fill was tried and stalled in its metal step, so it did not land. At
 placement the slowest SRAM read path kept 0.63 ns at the slow corner with
 ideal clocks.
+
+release_0771ac2
+---------------
+
+The first run of ``make signoff`` as one target from a clean clone: synthesis,
+every layout stage, the GDS with the own density fill, the full sign-off run
+(``-j 8``) and the project's own checks, in 64 minutes. The layout equals
+that of ``release_e695365`` (same figures to the last digit); what changed is
+the fill and the recorded figures.
+
+::
+
+  PASS  bench        14 of 14 items passed
+  PASS  coverage     3 of 3 items passed      (lines 100%, branches 99.8%)
+  PASS  mutants      2 of 2 items passed      (29 of 30, 17 of 20)
+  PASS  slack        36 of 36 items passed    (setup +0.666 ns, hold +0.071 ns)
+  PASS  power        5 of 5 items passed      (42.9 mW)
+  PASS  ir           2 of 2 items passed      (0.38%)
+  PASS  routing      6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  lvs          27 of 27 items passed, 2531 s
+  PASS  drc          3 of 3 items passed, 3116 s
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SCAN PASS
+  XCHECK PASS
+  PASS: every figure within target at the slow corner
+  PASS: every figure within target at the fast corner
+
+The kit's density deck inside sign-off gave the same global figures as the
+fill's own report (Activ 38.13%, GatPoly 19.17%, Metal1 to Metal5 44.33,
+37.27, 49.69, 53.82 and 51.12%). Its back-end deck again gave only the 793
+Pad.fR markers inside the bond pads' black boxes, and its front-end and well
+decks none.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
+commit in 510 s.

@@ -111,3 +111,8 @@ decks none.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
 commit in 510 s.
+
+The release bars (``signoff run --release``, nothing may be open), run on
+the same build with an output folder of its own, passed too (47 minutes)::
+
+  SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -110,7 +110,8 @@ Pad.fR markers inside the bond pads' black boxes, and its front-end and well
 decks none.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
-commit in 510 s.
+commit in 510 s, and on one of ``492ea5c`` (documents, pictures and picture
+rules added since) in 496 s.
 
 The release bars (``signoff run --release``, nothing may be open), run on
 the same build with an output folder of its own, passed too (47 minutes)::

@@ -112,3 +112,9 @@ max = 25
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 35
+
+# OUTLINE, fixed at RTL freeze: a 2,250 x 2,860 um die around a core of
+# 1,528.8 x 2,139.5 um, sized for 53% starting utilization and 1.4 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 6435000

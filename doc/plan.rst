@@ -195,7 +195,12 @@ over 25 cycles.
 
 An arrival during a pass waits in the holding register and starts the next
 pass as soon as the current one ends. An arrival while the holding register is
-full is dropped and sets STATUS.PRED_OVERRUN.
+full is dropped and sets STATUS.PRED_OVERRUN. The waiting sample keeps its
+place and runs next. The register counts as empty in the cycle in which its
+pass starts, so an arrival in that cycle is taken. A dropped sample never
+enters the history, and the pass count, t and r advance only for the samples
+that run. At the link's rate arrivals come at least 26 cycles apart, so the
+register can only overrun when rx_clk runs above its rate.
 
 Yaw
 ~~~

@@ -5,6 +5,7 @@ TAPS = 16
 DELAY = 10
 QUIET_PASSES = 10
 COUNT_LIMIT = 256
+PASS_CYCLES = 22
 GROUPS = 32
 
 
@@ -28,6 +29,24 @@ def usat(value, bits):
 
 
 # PREDICTOR
+
+# ARRIVALS
+# A pass starts in the cycle after its arrival, or when the pass before it ends. An arrival that finds the
+# holding register full (before the cycle in which the held sample starts) is dropped with PRED_OVERRUN.
+
+def admit_arrivals(cycles, pass_cycles=PASS_CYCLES):
+    starts = {}
+    dropped = []
+    held_start = None
+    for cycle in sorted(cycles):
+        if held_start is not None and cycle < held_start:
+            dropped.append(cycle)
+            continue
+        start = cycle + 1 if held_start is None else max(cycle + 1, held_start + pass_cycles)
+        starts[cycle] = start
+        held_start = start
+    return starts, dropped
+
 
 class PredictorSettings:
     def __init__(self):

@@ -28,6 +28,22 @@ check('usat16 low', model.usat(-5, 16), 0)
 check('usat16 high', model.usat(70000, 16), 0xFFFF)
 check('shift rounds down', -1 >> 7, -1)
 
+# ARRIVALS AND OVERRUN
+# At the link's rate (26 cycles apart) nothing waits and nothing is dropped
+starts, dropped = model.admit_arrivals([0, 26, 52])
+check('paced starts', starts, {0: 1, 26: 27, 52: 53})
+check('paced drops', dropped, [])
+
+# Arrivals 10 cycles apart: the second waits, the third is dropped, the fourth waits again
+starts, dropped = model.admit_arrivals([0, 10, 20, 30])
+check('fast starts', starts, {0: 1, 10: 23, 30: 45})
+check('fast drops', dropped, [20])
+
+# An arrival in the cycle in which the held one starts is taken
+starts, dropped = model.admit_arrivals([0, 10, 23])
+check('arrival at start', starts, {0: 1, 10: 23, 23: 45})
+check('arrival at start drops', dropped, [])
+
 # ERROR ACROSS THE RAMP WRAP
 # p - r is taken in 33 bits, so 0x7FFFFFFF - 0x80000000 is 2^32 - 1, not -1
 predictor = model.Predictor('X')

@@ -128,22 +128,26 @@ module predictor
   logic busy;
   logic [4:0] cycle;
   logic restart_pending;
+  logic dropped;
 
-  assign arrival = arrive && !link_down;
+  // The core gates arrivals with link_down
+  assign arrival = arrive;
   assign start = hold_full && !busy && !link_down;
+  assign dropped = arrival && hold_full && !start;
 
-  // A held arrival is dropped when the link goes down, so that no stale position runs after re-arm
+  // A held arrival is dropped when the link goes down, so that no stale position runs after re-arm.
+  // An arrival that finds the register still full is dropped, and the waiting one runs next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
       hold_full <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      if (arrival) begin
+      if (arrival && !dropped) begin
         hold <= position;
       end
       hold_full <= arrival || (hold_full && !start && !link_down);
-      overrun <= arrival && hold_full && !start;
+      overrun <= dropped;
     end
   end
 

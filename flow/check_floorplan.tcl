@@ -90,6 +90,28 @@ if {[catch {
     }
   }
 
+  # OUTLINE
+  # The die and core must be the frozen ones, with room for the core ring between core and pads.
+  set die_um [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  set core_um [list [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+  puts [format "die %.2f x %.2f um, core %.2f x %.2f um" {*}$die_um {*}$core_um]
+  foreach name {die core} {
+    foreach measured [set ${name}_um] frozen [set ${name}_size] {
+      if {abs($measured - $frozen) > 0.01} {
+        miss [format "$name is %.2f x %.2f um, not the frozen %s um" {*}[set ${name}_um] [join [set ${name}_size] " x "]]
+        break
+      }
+    }
+  }
+  set ring_depth [expr {$sealring_offset + $bondpad_size + $pad_depth}]
+  set margin [expr {min([$core xMin] - [$die xMin], [$die xMax] - [$core xMax], \
+    [$core yMin] - [$die yMin], [$die yMax] - [$core yMax]) / double($dbu)}]
+  set ring_need [expr {$ring_depth + $ring_offset + 2 * $ring_width + $ring_spacing}]
+  if {$margin < $ring_need} {
+    miss [format "core is %.1f um from the die edge, less than the %.1f um that pads and core ring need" \
+      $margin $ring_need]
+  }
+
   # UTILIZATION
   set cell_area 0.0
   foreach inst [$block getInsts] {

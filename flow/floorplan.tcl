@@ -15,8 +15,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CELL AREA
-# Every flop becomes a scan flop later, so the core is sized for the scan netlist.
+# OUTLINE
+# The die and core were frozen with the RTL. The cell area of the current
+# netlist, with every flop taken as the scan flop it becomes, only gives the
+# starting utilization in that outline.
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -37,35 +39,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
   $cell_area $scan_growth $flop_count $macro_area]
+puts [format "die %.0f x %.0f um, core %.2f x %.2f um, starting utilization %.3f" \
+  $die_width $die_height $core_width $core_height $utilization]
 
-# CORE OUTLINE
+# The pads of each side must fit the frozen die.
+set ring_depth [expr {$sealring_offset + $bondpad_size + $pad_depth}]
+foreach side {north south west east} {
+  set pads_need [expr {2 * $ring_depth + [llength [set pads_$side]] * ($pad_width + $pad_gap_min)}]
+  set side_length [expr {$side in {north south} ? $die_width : $die_height}]
+  if {$pads_need > $side_length} {
+    puts "ERROR: the $side pads need $pads_need um, the die side is $side_length um"
+    exit 1
+  }
+}
+
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] != "NULL"} {
     set site_width [expr {double([[$lib findSite $site] getWidth]) / $dbu}]
     set row_height [expr {double([[$lib findSite $site] getHeight]) / $dbu}]
   }
 }
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
-puts [format "core %.2f x %.2f um" $core_width $core_height]
-
-# DIE OUTLINE
-# The die is the larger of the core with its margins and the side that the pads need.
-set ring_depth [expr {$sealring_offset + $bondpad_size + $pad_depth}]
-set core_margin [expr {$ring_depth + $core_to_pads}]
-foreach side {north south west east} {
-  set pads_need($side) [expr {2 * $ring_depth + [llength [set pads_$side]] * ($pad_width + $pad_gap_min)}]
-}
-set die_width [expr {max($core_width + 2 * $core_margin, $pads_need(north), $pads_need(south))}]
-set die_height [expr {max($core_height + 2 * $core_margin, $pads_need(west), $pads_need(east))}]
-set die_width [expr {2 * ceil($die_width / 2.0)}]
-set die_height [expr {2 * ceil($die_height / 2.0)}]
-puts [format "die %.0f x %.0f um" $die_width $die_height]
-
 set core_x [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {floor(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan \

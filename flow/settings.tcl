@@ -33,9 +33,9 @@ foreach master $sram_masters {
 
 # FLOORPLAN
 set site CoreSite
-set core_utilization 0.53
-set core_aspect 1.4                  ;# height over width
-set core_to_pads 40                  ;# room for the core ring and pad wiring
+set die_size {2250 2860}             ;# frozen outline, width and height
+set core_size {1528.8 2139.48}       ;# 566 rows
+set core_utilization 0.53            ;# planned start, for the floorplan check
 
 set pad_width 80
 set pad_depth 180

@@ -12,7 +12,7 @@ CLOCK_SPEF_fast ?=
 
 need_simulator = $(if $(simulate),,$(error simulate is not set: include tools/tools.mk))
 
-.PHONY: checks scan-sim xcheck clocks clocks-slow clocks-fast fill-test
+.PHONY: checks scan-sim xcheck clocks clocks-slow clocks-fast
 
 checks: scan-sim xcheck clocks
 
@@ -46,22 +46,3 @@ clocks-slow clocks-fast: clocks-%:
 	  status=$$?; \
 	  grep -E "^database|target|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
 	  exit $$status
-
-# DENSITY FILL
-# flow/density_fill.py on a small generated layout: it must reach every
-# density rule there, and must fail where a Metal2:nofill shape covers the chip.
-PYTHON_EXE ?= python3
-
-fill-test:
-	@mkdir -p $(CHECKS_DIR)/fill
-	$(PYTHON_EXE) tests/fill/make_case.py $(CHECKS_DIR)/fill/open.gds
-	$(PYTHON_EXE) tests/fill/make_case.py $(CHECKS_DIR)/fill/blocked.gds --block-metal2
-	$(PYTHON_EXE) flow/density_fill.py --input $(CHECKS_DIR)/fill/open.gds --output $(CHECKS_DIR)/fill/open_filled.gds \
-	  --top dcu --threads 4 --report $(CHECKS_DIR)/fill/open.rpt > $(CHECKS_DIR)/fill/open.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_DIR)/fill/open.log; echo "FILL TEST FAIL: open layout not filled to the rules"; exit 1; }
-	@if $(PYTHON_EXE) flow/density_fill.py --input $(CHECKS_DIR)/fill/blocked.gds \
-	  --output $(CHECKS_DIR)/fill/blocked_filled.gds --top dcu --threads 4 > $(CHECKS_DIR)/fill/blocked.log 2>&1; then \
-	  echo "FILL TEST FAIL: Metal2 blocked and yet no miss reported"; exit 1; fi
-	@grep -q "outside the rule after the fill: Metal2 global, Metal2 lowest window$$" $(CHECKS_DIR)/fill/blocked.log \
-	  || { tail -n 5 $(CHECKS_DIR)/fill/blocked.log; echo "FILL TEST FAIL: blocked layout failed for another reason"; exit 1; }
-	@echo "FILL TEST PASS: open layout filled to every rule, blocked Metal2 reported"

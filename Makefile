@@ -81,8 +81,9 @@ cases-current:
 	python3 model/gen_cases.py build/cases > /dev/null
 	diff -r build/cases tests/cases
 
+# The RTL is frozen, so CI takes the benches' coverage with the mutants.
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # FULL SIGN-OFF
 # From a clean checkout: every stage to GDS, the sign-off command, then the project's own checks on the final layout

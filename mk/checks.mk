@@ -12,28 +12,53 @@ CLOCK_SPEF_fast ?=
 
 need_simulator = $(if $(simulate),,$(error simulate is not set: include tools/tools.mk))
 
-.PHONY: checks scan-sim xcheck clocks clocks-slow clocks-fast
+.PHONY: checks scan-sim xcheck xcheck-netlist clocks clocks-slow clocks-fast
 
 checks: scan-sim xcheck clocks
+
+# A BENCH'S VERDICT
+# $(call bench_verdict,LOG,PASS LINE,LINES TO PRINT), after status=$$? of the simulator: the lines that matter are
+# printed, and the run passes only when the simulator exited 0 and the log holds the bench's PASS line. Anything else
+# fails with the log's tail.
+bench_verdict = grep -E '$(3)' $(1); \
+	if [ $$status -eq 0 ] && grep -qx '$(2)' $(1); then exit 0; fi; \
+	echo "--- last 20 lines of $(1)"; tail -n 20 $(1); \
+	echo "FAIL: simulator exit status $$status, line '$(2)' $$(grep -qx '$(2)' $(1) && echo found || echo missing)"; \
+	exit 1
 
 # SCAN SHIFT
 # The chain lengths are traced from the netlist before every run.
 scan-sim:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/scan
+	@rm -f $(CHECKS_DIR)/scan/scan.log
 	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.f
 	$(call simulate,scan_tb,$(SIM_NETLIST_OPTIONS) -f tests/kit_models.f -f $(CHECKS_DIR)/scan/chains.f \
-	  $(SCAN_NETLIST) tests/scan/scan_tb.sv) > $(CHECKS_DIR)/scan/scan.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_DIR)/scan/scan.log; exit 1; }
-	@grep -E "^chain|SCAN" $(CHECKS_DIR)/scan/scan.log
+	  $(SCAN_NETLIST) tests/scan/scan_tb.sv) > $(CHECKS_DIR)/scan/scan.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(CHECKS_DIR)/scan/scan.log,SCAN PASS,^chain|SCAN|FATAL|ERROR)
 
 # FOUR-STATE RESET
-xcheck:
+# make xcheck runs the bench on the RTL, make xcheck-netlist on a netlist (XCHECK_NETLIST, by default the final one)
+# with the kit's cell models and the simulator's netlist options.
+XCHECK_NETLIST ?= build/dcu/final/dcu.v
+
+# $(call xcheck_run,FOLDER,DESIGN FILES)
+define xcheck_run
 	$(need_simulator)
-	@mkdir -p $(CHECKS_DIR)/xcheck
-	$(call simulate,xcheck_tb,-f tests/kit_models.f -f $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv) \
-	  > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/xcheck/xcheck.log; exit 1; }
-	@grep -E "checked|XCHECK" $(CHECKS_DIR)/xcheck/xcheck.log
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@rm -f $(CHECKS_DIR)/$(1)/xcheck.log
+	$(call simulate,xcheck_tb,-f tests/kit_models.f $(2) tests/xcheck/xcheck_tb.sv) \
+	  > $(CHECKS_DIR)/$(1)/xcheck.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(CHECKS_DIR)/$(1)/xcheck.log,XCHECK PASS,^ID read|checked from reset|XCHECK|FATAL|ERROR)
+endef
+
+xcheck:
+	$(call xcheck_run,xcheck,-f $(XCHECK_FILES))
+
+xcheck-netlist:
+	$(call xcheck_run,xcheck-netlist,$(SIM_NETLIST_OPTIONS) $(XCHECK_NETLIST))
 
 # CLOCK TREES AND LANE SPREADS
 # One corner a session, so that no corner's latency leaks into the other.

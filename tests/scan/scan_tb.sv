@@ -107,10 +107,9 @@ module scan_tb;
       $display("chain %0d: %0d flops, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], errors[chain]);
     end
     if (errors.sum() != 0) begin
-      $error("SCAN FAIL");
-    end else begin
-      $display("SCAN PASS");
+      $fatal(1, "SCAN FAIL: %0d bits wrong", errors.sum());
     end
+    $display("SCAN PASS");
     $finish;
   end
 

@@ -7,6 +7,8 @@ module xcheck_tb;
   localparam real SPI_HALF_NS = 25.0;
   localparam int RESET_CYCLES = 20;
   localparam int CHECK_CYCLES = 4000;
+  // ID register, doc/interface.rst (Registers): 32 bits, zeros above its width.
+  localparam logic [47:0] ID_EXPECTED = 48'h0000_4443_5531;
 
   logic        clk_core = 1'b0;
   logic        rx_clk = 1'b0;
@@ -113,7 +115,13 @@ module xcheck_tb;
     // Host waits 1 us after reset before its first frame.
     #1000;
     spi_read(16'h0000, id);
-    $display("ID read as %h", id);
+    $display("ID read as %h, expected %h", id, ID_EXPECTED);
+    if ($isunknown(id)) begin
+      $fatal(1, "XCHECK FAIL: ID read with an unknown bit: %b", id);
+    end
+    if (id !== ID_EXPECTED) begin
+      $fatal(1, "XCHECK FAIL: ID read as %h, expected %h", id, ID_EXPECTED);
+    end
 
     // The first strobe after reset drains nothing.
     @(posedge clk_core);
@@ -124,10 +132,9 @@ module xcheck_tb;
     wait (checked >= CHECK_CYCLES);
     $display("%0d cycles checked from reset, %0d with an unknown output", checked, errors);
     if (errors != 0) begin
-      $error("XCHECK FAIL");
-    end else begin
-      $display("XCHECK PASS");
+      $fatal(1, "XCHECK FAIL: %0d cycles with an unknown output", errors);
     end
+    $display("XCHECK PASS");
     $finish;
   end
 

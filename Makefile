@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv equiv-synth early bench ci check-tools clean model-test cases-current bench-mutants signoff FORCE
+.PHONY: synth equiv equiv-synth equiv-final early bench ci check-tools clean model-test cases-current bench-mutants signoff FORCE
 
 # INPUT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is redone
@@ -64,6 +64,20 @@ $(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha
 	$(EQUIV_JOB) --scan --netlist $(PLACE_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) --work $(EQUIV_DIR)/place
 	touch $@
 
+# The final netlist is the one handed off: the placed one with clock trees, repair buffers, delay, antenna and tie
+# cells and lockup latches added. It is proved in function, as the placed one is.
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+
+equiv-final: $(EQUIV_DIR)/final.pass
+
+$(EQUIV_DIR)/final.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQUIV_SCRIPT) FORCE
+	$(stamp)
+
+$(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/final.sha
+	@rm -f $@
+	$(EQUIV_JOB) --scan --netlist $(FINAL_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) --work $(EQUIV_DIR)/final
+	touch $@
+
 # SIGN-OFF
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -87,7 +101,8 @@ bench-mutants:
 
 # FULL SIGN-OFF
 # From a clean checkout: every stage to GDS, the sign-off command, then the project's own checks on the final layout
-# with the parasitics that sign-off extracted. Every part runs even when an earlier one fails.
+# with the parasitics that sign-off extracted, and the final netlist's equivalence with the RTL. Every part runs even
+# when an earlier one fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_DIR := $(BUILD)/final
 
@@ -96,6 +111,8 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) equiv-final || status=1; \
 	$(MAKE) clocks CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \

@@ -40,3 +40,5 @@ Records
 * ``mutants.rst``: the mutants that survive and why.
 * ``density_fill.rst``: the own density fill, its trials and the kit's
   density deck on it.
+* ``own_checks.rst``: the scan and four-state benches failing loudly on bad
+  inputs, equivalence of the final netlist, and CI with coverage.

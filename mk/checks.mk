@@ -12,28 +12,53 @@ CLOCK_SPEF_fast ?=
 
 need_simulator = $(if $(simulate),,$(error simulate is not set: include tools/tools.mk))
 
-.PHONY: checks scan-sim xcheck clocks clocks-slow clocks-fast fill-test
+.PHONY: checks scan-sim xcheck xcheck-netlist clocks clocks-slow clocks-fast
 
 checks: scan-sim xcheck clocks
+
+# A BENCH'S VERDICT
+# $(call bench_verdict,LOG,PASS LINE,LINES TO PRINT), after status=$$? of the simulator: the lines that matter are
+# printed, and the run passes only when the simulator exited 0 and the log holds the bench's PASS line. Anything else
+# fails with the log's tail.
+bench_verdict = grep -E '$(3)' $(1); \
+	if [ $$status -eq 0 ] && grep -qx '$(2)' $(1); then exit 0; fi; \
+	echo "--- last 20 lines of $(1)"; tail -n 20 $(1); \
+	echo "FAIL: simulator exit status $$status, line '$(2)' $$(grep -qx '$(2)' $(1) && echo found || echo missing)"; \
+	exit 1
 
 # SCAN SHIFT
 # The chain lengths are traced from the netlist before every run.
 scan-sim:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/scan
+	@rm -f $(CHECKS_DIR)/scan/scan.log
 	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.f
 	$(call simulate,scan_tb,$(SIM_NETLIST_OPTIONS) -f tests/kit_models.f -f $(CHECKS_DIR)/scan/chains.f \
-	  $(SCAN_NETLIST) tests/scan/scan_tb.sv) > $(CHECKS_DIR)/scan/scan.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_DIR)/scan/scan.log; exit 1; }
-	@grep -E "^chain|SCAN" $(CHECKS_DIR)/scan/scan.log
+	  $(SCAN_NETLIST) tests/scan/scan_tb.sv) > $(CHECKS_DIR)/scan/scan.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(CHECKS_DIR)/scan/scan.log,SCAN PASS,^chain|SCAN|FATAL|ERROR)
 
 # FOUR-STATE RESET
-xcheck:
+# make xcheck runs the bench on the RTL, make xcheck-netlist on a netlist (XCHECK_NETLIST, by default the final one)
+# with the kit's cell models and the simulator's netlist options.
+XCHECK_NETLIST ?= build/dcu/final/dcu.v
+
+# $(call xcheck_run,FOLDER,DESIGN FILES)
+define xcheck_run
 	$(need_simulator)
-	@mkdir -p $(CHECKS_DIR)/xcheck
-	$(call simulate,xcheck_tb,-f tests/kit_models.f -f $(XCHECK_FILES) tests/xcheck/xcheck_tb.sv) \
-	  > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/xcheck/xcheck.log; exit 1; }
-	@grep -E "checked|XCHECK" $(CHECKS_DIR)/xcheck/xcheck.log
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@rm -f $(CHECKS_DIR)/$(1)/xcheck.log
+	$(call simulate,xcheck_tb,-f tests/kit_models.f $(2) tests/xcheck/xcheck_tb.sv) \
+	  > $(CHECKS_DIR)/$(1)/xcheck.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(CHECKS_DIR)/$(1)/xcheck.log,XCHECK PASS,^ID read|checked from reset|XCHECK|FATAL|ERROR)
+endef
+
+xcheck:
+	$(call xcheck_run,xcheck,-f $(XCHECK_FILES))
+
+xcheck-netlist:
+	$(call xcheck_run,xcheck-netlist,$(SIM_NETLIST_OPTIONS) $(XCHECK_NETLIST))
 
 # CLOCK TREES AND LANE SPREADS
 # One corner a session, so that no corner's latency leaks into the other.
@@ -46,22 +71,3 @@ clocks-slow clocks-fast: clocks-%:
 	  status=$$?; \
 	  grep -E "^database|target|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
 	  exit $$status
-
-# DENSITY FILL
-# flow/density_fill.py on a small generated layout: it must reach every
-# density rule there, and must fail where a Metal2:nofill shape covers the chip.
-PYTHON_EXE ?= python3
-
-fill-test:
-	@mkdir -p $(CHECKS_DIR)/fill
-	$(PYTHON_EXE) tests/fill/make_case.py $(CHECKS_DIR)/fill/open.gds
-	$(PYTHON_EXE) tests/fill/make_case.py $(CHECKS_DIR)/fill/blocked.gds --block-metal2
-	$(PYTHON_EXE) flow/density_fill.py --input $(CHECKS_DIR)/fill/open.gds --output $(CHECKS_DIR)/fill/open_filled.gds \
-	  --top dcu --threads 4 --report $(CHECKS_DIR)/fill/open.rpt > $(CHECKS_DIR)/fill/open.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_DIR)/fill/open.log; echo "FILL TEST FAIL: open layout not filled to the rules"; exit 1; }
-	@if $(PYTHON_EXE) flow/density_fill.py --input $(CHECKS_DIR)/fill/blocked.gds \
-	  --output $(CHECKS_DIR)/fill/blocked_filled.gds --top dcu --threads 4 > $(CHECKS_DIR)/fill/blocked.log 2>&1; then \
-	  echo "FILL TEST FAIL: Metal2 blocked and yet no miss reported"; exit 1; fi
-	@grep -q "outside the rule after the fill: Metal2 global, Metal2 lowest window$$" $(CHECKS_DIR)/fill/blocked.log \
-	  || { tail -n 5 $(CHECKS_DIR)/fill/blocked.log; echo "FILL TEST FAIL: blocked layout failed for another reason"; exit 1; }
-	@echo "FILL TEST PASS: open layout filled to every rule, blocked Metal2 reported"

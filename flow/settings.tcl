@@ -184,3 +184,17 @@ set gds_layer_map $platform_dir/sg13g2.map
 set tx_clk_delay_cell sg13g2_dlygate4sd3_1
 set scan_in_delay_cells 4
 set scan_out_buffer_cell sg13g2_buf_8
+
+# VIEWS
+# The hand-off corners are sign-off's. The SRAM views of the fast corner are
+# characterized at -55 C, as in the clock tree stage.
+set typ_liberty_files [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach master $sram_masters {
+  lappend typ_liberty_files $sram_dir/lib/${master}_typ_1p20V_25C.lib
+}
+set corner_liberty_files [dict create \
+  slow_1p08V_125C $liberty_files \
+  typ_1p20V_25C $typ_liberty_files \
+  fast_1p32V_m40C $fast_liberty_files]

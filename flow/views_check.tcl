@@ -298,8 +298,11 @@ foreach {view pins} [list "abstract LEF" $lef_pins "Liberty model" $model_pins] 
       lappend extra $pin
     }
   }
-  if {[llength $missing] > 0 || [llength $extra] > 0} {
-    stop "$view: ports missing: [join $missing {, }]; pins not in the netlist: [join $extra {, }]"
+  if {[llength $missing] > 0} {
+    stop "$view lacks the ports [join $missing {, }]"
+  }
+  if {[llength $extra] > 0} {
+    stop "$view has pins that the netlist lacks: [join $extra {, }]"
   }
 }
 puts "model: [llength $netlist_ports] ports in the netlist, the abstract LEF and the Liberty model"

@@ -40,3 +40,5 @@ Records
 * ``mutants.rst``: the mutants that survive and why.
 * ``density_fill.rst``: the own density fill, its trials and the kit's
   density deck on it.
+* ``views.rst``: the hand-off views, their read-back check and what the
+  Liberty model can't carry.

@@ -1,0 +1,157 @@
+Hand-off views
+==============
+
+``make views`` writes the views for chip integration into ``build/dcu/views``
+from the final database, the final GDS and sign-off's extracted parasitics of
+the same build. It expects ``make signoff`` to have run. The run below used the
+layout of run ``release_0771ac2``.
+
+====================  ===============================================  ==========  ====================================
+file                  content                                          corner      read back
+====================  ===============================================  ==========  ====================================
+dcu.gds               final GDS with pad ring, seal ring and fill      all         no, a copy of the signed-off GDS
+dcu.v                 netlist without supplies, cells without logic    all         timer, flat at each corner
+                      (fill, bond pads, pad corners and fillers) out
+dcu_pwr.v             netlist with supplies, every instance            all         no
+dcu.lef               abstract with pins and obstructions              all         timer, in the wrapper
+dcu_func.sdc          function mode, written for the final netlist     all         timer, flat and in the wrapper
+dcu_func_source.sdc   the project's function-mode SDC with reasons     all         no, a copy
+dcu_shift.sdc         shift mode, written for the final netlist        all         no
+dcu_shift_source.sdc  the project's shift-mode SDC with reasons        all         no, a copy
+dcu_CORNER.lib        Liberty model of the function mode               one each    timer, in the wrapper
+dcu_CORNER.spef       sign-off's extraction                            one each    timer, flat with dcu.v
+====================  ===============================================  ==========  ====================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+
+How they are made
+-----------------
+
+Each view is written by the router in a session of its own. The Liberty
+models come one corner a session, from the function-mode SDC with the
+board's driving cell taken out, and with that corner's SPEF read. The written
+SDCs are read from the project's SDC on the final database, with scan enable
+held low in function as at sign-off. They lose the comments, so the source SDC
+goes beside each one.
+
+We hand off sign-off's SPEF rather than the final stage's own. Sign-off
+scales one extraction to each corner, and it leaves the pads' pin metal off
+the port nets. The final stage's extraction puts about 1.5 pF of it on each
+port net.
+
+The inputs are hashed into ``build/dcu/views_check/inputs.sha256``, so
+``make views`` never starts a layout stage. ``make -n views`` on a tree holding
+only ``final/`` and sign-off's ``parasitics/`` listed the view sessions and
+nothing else. A SPEF older than the final DEF stops the target.
+
+The read-back check
+-------------------
+
+At each corner the timer reads the final netlist with its SPEF and
+``dcu_func.sdc``, with propagated clocks, and writes one figure set per port.
+A second session reads the abstract LEF and the Liberty model, makes a wrapper
+module with one instance of ``dcu``, and reads the port constraints of the
+same SDC. It fails if a port of the netlist is missing from the LEF or the
+model, if an SDC command is not one it knows, if a line of the flat table is
+not understood, or if a flat driver with loads has no parasitics.
+
+Some figures can't be compared as they stand, and are changed on both sides:
+
+* Bounds with ``-ignore_clock_latency`` (rst_n, shot_strobe, scan_in, irq)
+  are read with the latency counted, because the model holds the clock tree
+  inside its arcs. Such rows read ``setup+lat``.
+* Outputs timed against the forwarded clock (tx_data, tx_frame) are compared
+  by their clock-to-output delay from the launching clock edge, because the
+  model has no generated clock.
+* A path that the flat timing captures in tx_clk_div is captured on clk_core
+  in the wrapper, with clk_core's uncertainty. The check expects the
+  difference of the two uncertainties there (222.2 ps of setup).
+
+The model's arcs carry no derate, so the wrapper keeps the SDC's derates. The
+tolerance is 25 ps a port, check and corner. Its derivation is next to the
+value in ``flow/views_check.tcl``, and one term of it is a measured 19 ps
+whose cause we did not trace.
+
+Results
+-------
+
+All three corners pass::
+
+  VIEWS PASS slow_1p08V_125C: 62 port checks within 25.0 ps of flat timing
+  VIEWS PASS typ_1p20V_25C: 62 port checks within 25.0 ps of flat timing
+  VIEWS PASS fast_1p32V_m40C: 62 port checks within 25.0 ps of flat timing
+
+Largest difference of model against flat by kind of check, after the expected
+uncertainty offset, in ps:
+
+==================  ==========  ======  ======  ======
+check               rows        slow    typ     fast
+==================  ==========  ======  ======  ======
+setup               10          7.5     0.7     0.6
+hold                11          5.2     0.3     0.6
+setup+lat           7           15.1    7.0     3.2
+c2o_max             17          18.5    13.9    6.6
+c2o_min             17          13.7    7.6     3.5
+==================  ==========  ======  ======  ======
+
+The other rows are the three clock inputs, the untimed pins (scan_en,
+test_mode, scan_out, the hold side of the bounded inputs), and tx_clk. Lines
+from the slow corner::
+
+  rx_data[0]     setup          5.898     5.890     -7.5  ok
+  spi_miso       hold           6.107     6.102     -5.2  ok
+  scan_in[0]     setup+lat      6.673     6.880    207.1  ok, +222.2 ps of uncertainty, tx_clk_div taken as clk_core
+  tx_clk         arrival        9.638    no arc        -  known: no arc in the model
+  tx_data[10]    c2o_max        9.279     9.260    -18.5  ok
+
+The full tables are in ``build/dcu/views_check/check_model_CORNER.log``. A
+whole ``make views`` took 37 s on 4 threads.
+
+Trials on bad inputs
+--------------------
+
+Each trial used links to the built views in a scratch folder, with one file
+changed, and ran both steps of ``flow/views_check.tcl`` at the slow corner:
+
+* 0.1 ns added to every value of the setup arc of rx_data[0] in the Liberty
+  model. Exit 1::
+
+    rx_data[0]     setup          5.898     5.790   -107.5  FAIL
+    VIEWS FAIL slow_1p08V_125C: 1 of the port checks disagree or are missing
+
+* The pin scan_out[2] taken out of the abstract LEF. Exit 1 with
+  ``VIEWS FAIL: abstract LEF lacks the ports scan_out[2]``.
+* A ``set_clock_latency -source`` line added to ``dcu_func.sdc``. Both steps
+  exit 1 with ``VIEWS FAIL: unparsed SDC command``.
+
+``make views`` with the parasitics folder set to a missing one stopped with
+``views: .../slow_1p08V_125C.spef is missing, run make signoff first``, and
+after a touch of the final DEF with ``... is older than the final DEF``.
+
+What integration must know
+--------------------------
+
+The Liberty model does not carry the forwarded clock. tx_clk has no arc, and
+the model launches tx_data and tx_frame on the falling edge of clk_core,
+where the chip launches them on the falling edge of tx_clk_div. That edge
+comes with a rising edge of clk_core. The transmit window must therefore be
+timed on the flat netlist with its SPEF and ``dcu_func.sdc``.
+
+With the bounds of ``dcu_func.sdc`` as written, the model and the flat timing
+disagree by the clock insertion delay. In a trial session at the slow corner
+the wrapper read irq at -0.634 ns and rst_n at 4.052 ns, against 1.741 and
+3.042 ns flat. These pins are asynchronous, and their bounds are the chip's
+own.
+
+Not checked
+-----------
+
+* The GDS, the netlist with supplies and the shift-mode SDC are not read
+  back. The GDS is a copy of the one that sign-off checked.
+* The abstract LEF is read for its pins only. Its obstructions and pin shapes
+  are not checked against the GDS.
+* The Liberty model is checked at the ports under the function mode's own
+  load and driving cell. Other loads and slews, its pin capacitances and
+  limits, and the clock pins' own arcs (insertion, pulse width, period) are
+  not compared.
+* The shift mode has no Liberty model.

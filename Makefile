@@ -4,6 +4,7 @@ BUILD := build/$(TOP)
 include tools/tools.mk
 -include flow/layout.mk
 include mk/checks.mk
+include mk/docs.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

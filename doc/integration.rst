@@ -1,0 +1,354 @@
+Sanjo-DCU integration
+=====================
+
+Sanjo-DCU is one die with its own pad ring in IHP SG13G2 and 62 bond pads on
+its four sides. Stage positions come in from the interferometer board on the
+west side and corrected words go out to the deflection board on the east
+side. A host sets the chip up over SPI on the north side, and clock, reset,
+shot strobe and the test pins are on the south side. What each pin and
+register does is specified in the Sanjo-DCU interface, and these notes refer
+to its sections by name.
+
+Coordinates are in um from the lower left corner of the die, as drawn in the
+layout (seen from the top metal side). Every measured figure comes from run
+``release_0771ac2``, the signed-off build, and names it. Figures worked out by
+hand are marked as estimates.
+
+Die and pad ring
+----------------
+
+The die is 2,250 um wide and 2,860 um tall (6.44 mm2). The core inside the
+ring is 1,528.8 x 2,139.5 um, with its lower left corner at (360.48, 362.88).
+From every die edge inwards we have:
+
+* 70 um kept for the kit's seal ring, which the GDS step draws along the die
+  edge,
+* the bond pads (``bondpad_70x70``, 70 x 70 um), from 70 to 140 um,
+* the I/O cells, 80 um wide and 180 um deep, from 140 to 320 um, with a
+  ``sg13g2_Corner`` cell of 180 x 180 um in each corner,
+* 40 um for the core supply ring and the wiring from the pads to the core.
+
+Each I/O cell sits directly inside its bond pad, on the same centre line. The
+bond pad centres therefore all lie 105 um from their die edge. Gaps between
+I/O cells are closed with the kit's I/O fillers (165 of them), so the pad
+ring's own supply rails run unbroken round the die.
+
+=====  ====  ======  ======  =====================
+side   pads  signal  supply  bond pad pitch, um
+=====  ====  ======  ======  =====================
+west   12    8       4       100
+east   24    18      6       92
+north  9     5       4       100
+south  17    13      4       94
+all    62    44      18
+=====  ====  ======  ======  =====================
+
+The east side sets the die height. Its 24 pads are spread evenly over the
+whole side, while the other sides keep their pads in compact groups: the
+receive pads round the receive corridor, the SPI pads above the register
+logic and clk_core at the middle of the south side.
+
+Pin list
+~~~~~~~~
+
+The table below is generated from the final DEF of run ``release_0771ac2`` by
+``scripts/pin_list.py`` (``make pin-list``), and ``make pin-list-current``
+fails if it differs from what the script writes now. The centre given is that
+of the bond pad, where the wire lands, and it equals the centre of the port's
+shape in the DEF. Pads are numbered along each side from its west end (north
+and south sides) or its south end (west and east sides). Corner cells and I/O
+fillers are not listed. The direction and side of every signal
+pin are checked against the Sanjo-DCU interface (Pins), and the script fails
+on a pad without a pin there or a pin without a pad.
+
+.. include:: pins.rst
+
+Every signal pad switches between IOVSS and IOVDD. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+
+Supplies and power
+------------------
+
+The chip has two supply pairs. Every I/O cell takes all four rails through
+the ring, and only the supply pads connect them to the package.
+
+=====  ====  ==========================  =================================
+net    pads  voltage, over the corners   supplies
+=====  ====  ==========================  =================================
+VDD    4     1.2 V (1.08 to 1.32 V)      core cells, SRAMs, core side of
+                                         every I/O cell
+VSS    4     ground                      return of VDD
+IOVDD  5     3.3 V (3.0 to 3.6 V)        pin side of every I/O cell
+IOVSS  5     ground                      return of IOVDD
+=====  ====  ==========================  =================================
+
+The voltages are those of the kit's corners that sign-off used:
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` for the core,
+with the I/O library at 3.0, 3.3 and 3.6 V. The specification sets no order
+in which the supplies come up.
+
+==================================================  ====================  ===============
+figure                                              value                 run
+==================================================  ====================  ===============
+power, workload test, typical corner                42.9 mW               release_0771ac2
+of which in the I/O cells, board load included      11.3 mW               release_0771ac2
+of which the tx_clk pad                             8.3 mW                release_0771ac2
+static IR drop, VDD                                 0.381% (4.57 mV)      release_0771ac2
+static IR drop, VSS                                 0.364% (4.37 mV)      release_0771ac2
+==================================================  ====================  ===============
+
+The power comes from sign-off's power check. Its activity is that of the
+bench's workload test run without cell delays, so glitch power is not in it.
+The I/O cells' switching power counts the 10 pF board load at 3.3 V. For
+tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 31.6 mW on
+VDD, or 26 mA (estimate, because the I/O cells' own 1.4 mW was not split
+between VDD and IOVDD).
+
+The workload test fires 40 shots in 781 us, far fewer than the one shot
+every 2 us of normal operation, so it understates the transmit pins. At one
+shot every 2 us the transmit pins are busy for 192 of every 270 core cycles,
+and with 10 pF at 3.3 V they would then draw about 22 mW on IOVDD with random
+data and 44 mW if every pin changed at every beat (estimates from CV²f).
+We budget IOVDD from these, not from the workload figure.
+
+The IR drop is static. Sign-off held VDD and VSS ideal at the pin shapes of
+their four pads each and left the pads' own current out. IOVDD and IOVSS
+feed no logic cell or macro, so their drop was not analysed.
+
+Clocks
+------
+
+Three clocks come from the board and two are made inside.
+
+============  =======  ===============  ===========================================
+clock         pin      frequency        source
+============  =======  ===============  ===========================================
+clk_core      input    135 MHz          board, 25 MHz in scan shift
+rx_clk        input    80 MHz           interferometer board, with rx_data,
+                                        asynchronous to clk_core
+spi_sck       input    20 MHz           host, stopped between frames
+tx_clk_div    none     67.5 MHz         clk_core / 2, made inside
+tx_clk        output   67.5 MHz         tx_clk_div, forwarded to the board
+============  =======  ===============  ===========================================
+
+The constraints keep 3% of each period as setup uncertainty (0.2222 ns on
+clk_core, 0.375 ns on rx_clk, 1.5 ns on spi_sck), and the board clocks'
+jitter has to fit inside it. No phase relation between clk_core, rx_clk and
+spi_sck is needed, because every crossing between them ends in a
+synchronizer or in a register that a synchronized handshake enables.
+
+The transmit clock is made in the clock and reset unit. A divider flop
+toggles on every rising edge of clk_core and feeds the transmit clock mux,
+whose output is tx_clk_div. tx_clk_div clocks the 17 transmit flops beside
+the east pads on its falling edge and drives the tx_clk pad through one delay
+cell. The divider is held in reset with the core, so tx_clk stays low while
+the core is in reset and then runs without a break. In test mode the mux
+passes clk_core, and tx_clk then carries the shift clock.
+
+Timing at the pins
+------------------
+
+The budgets below are those of the function-mode constraints and are the
+same as the Sanjo-DCU interface (Pins) gives. A delay counts at the chip's
+pins from the named edge. Inputs are timed as driven by a strong buffer
+(``sg13g2_buf_8``) and every output into 10 pF. Sign-off met every budget in
+both modes and at all three corners in run ``release_0771ac2``. In function
+mode the smallest output margins were 1.741 ns for setup (irq, slow corner)
+and 2.280 ns for hold (spi_miso, fast corner).
+
+=====================  ==================  ================================================
+pins                   reference           budget at the pins
+=====================  ==================  ================================================
+rx_data, rx_frame      rx_clk, rising      change 3.0 to 6.5 ns after the launching edge,
+                                           captured at the next rising edge
+tx_data, tx_frame      tx_clk, rising      valid from 4.0 ns before to 3.0 ns after
+                                           each rising edge
+spi_mosi, spi_cs_n     spi_sck, rising     change 0 to 22 ns after a rising edge,
+                                           sampled at the next rising edge
+spi_miso               spi_sck, rising     launched at a rising edge, valid 25 ns before
+                                           the next one and held until it
+irq                    clk_core            level, at most one clk_core period from its
+                                           register to the pin
+shot_strobe            none                rising edge starts a shot, high 30 ns or more
+rst_n                  none                asynchronous, see the start-up sequence
+test_mode, scan_en     none                static, 0 in function
+=====================  ==================  ================================================
+
+Receive link
+~~~~~~~~~~~~
+
+The interferometer board launches rx_data and rx_frame on rising edges of
+rx_clk, and the chip captures them at the next rising edge. The 3.0 ns
+minimum covers the rx_clk tree inside the chip for hold (1.688 ns at the slow
+corner, project clock script in run ``release_0771ac2``). Samples must follow
+each other without gaps. Each position then arrives every 27 core cycles, and
+one that comes more than 32 core cycles after its previous arrival sets
+RX_TIMEOUT and LINK_DOWN.
+
+Transmit link
+~~~~~~~~~~~~~
+
+The data pins change together with the falling edge of tx_clk, because both
+leave the chip from the same falling edge of tx_clk_div. The deflection board
+samples them at the next rising edge of tx_clk, half a period (7.4 ns) later.
+The spread between the data transitions and tx_clk's falling edge at the pins
+was 0.280 ns at the slow corner and 0.360 ns at the fast corner (project
+clock script, run ``release_0771ac2``). Outside a drain tx_data and tx_frame
+are low.
+
+SPI
+~~~
+
+The host drives mode 0, MSB first, with spi_cs_n low for the frame and high
+for at least 100 ns between frames. The frame formats are in the Sanjo-DCU
+interface (SPI). Note that the input budget counts from the rising edge. A
+host that changes spi_mosi on the falling edge, as mode 0 hosts usually do,
+presents it 25 ns or more after the rising edge at 20 MHz and 50% duty. That
+is outside the 22 ns budget, and sign-off did not time that case.
+
+Asynchronous pins
+~~~~~~~~~~~~~~~~~
+
+shot_strobe passes a two-flop synchronizer in clk_core. From the rising edge
+of shot_strobe to irq a shot took 160 core cycles in the bench of run
+``release_0771ac2``, against the limit of 170, with SHOT_DONE enabled in
+IRQ_MASK. irq is a level, the OR of the enabled STATUS flags, and falls when
+the host clears them.
+
+Reset and start-up
+------------------
+
+rst_n low resets every domain at once. Its release reaches the clk_core and
+rx_clk domains through reset synchronizers, two clock edges later in each.
+The SPI frame logic has no synchronizer, because spi_sck stops between
+frames, so the host waits before its first frame. The sequence is:
+
+#. Bring up the supplies with rst_n, test_mode and scan_en low, and start
+   clk_core.
+#. Release rst_n. tx_clk starts, tx_data and tx_frame stay low, and STATUS
+   reads 0x0001 (LINK_DOWN only).
+#. Wait at least 1 us before the first SPI frame. A frame that ends while the
+   core is still in reset writes nothing and sets NOT_READY.
+#. Start the receive link at any time. It aligns on the first beat with
+   rx_frame high.
+#. Load and commit the settings, then re-arm (below). The first strobe after
+   reset drains nothing.
+
+First SPI frames
+~~~~~~~~~~~~~~~~
+
+A host brings the chip into operation with the frames below. Data are the 48
+bits of the frame, and the register contents are in the Sanjo-DCU interface
+(Registers, Address map).
+
+=====  =======  ===============  ==================  ===============================================
+order  command  address          data                purpose
+=====  =======  ===============  ==================  ===============================================
+1      read     0x0000           reads 0x44435531    ID, proves the SPI wiring and mode
+2      read     0x0001           reads 0x0001        STATUS after reset, NOT_READY must be 0
+3      write    0x0010 - 0x0015  settings            predictor X: segment, stride, shift, slope,
+                                                     start and gain
+4      write    0x0018 - 0x001D  settings            predictor Y, the same
+5      write    0x1000 - 0x11FF  coefficients        both predictors' coefficient memories
+6      write    0x0020 - 0x0023  settings            shot offset, dose and centre
+7      write    0x0030 - 0x0049  coefficients        field polynomials in x and y
+8      write    0x0080 - 0x009F  offsets             group offsets
+9      write    0x2000 - 0x23FF  grid points         grid residuals and dose factors
+10     write    0x0004           0x000C              CONTROL: PRED_COMMIT and LANE_COMMIT
+11     write    0x0002           host's choice       IRQ_MASK
+12     write    0x0004           0x0002              CONTROL: REARM, with RX_RESET 0
+13     read     0x0001           LINK_DOWN 0         STATUS, re-arm taken
+=====  =======  ===============  ==================  ===============================================
+
+Rows 3 to 9 are many frames each, one word a frame. Predictions are
+published from the eleventh sample after the re-arm, because the predictors
+first run ten quiet passes. After reset the correction adds no predicted
+error until then, and after a later re-arm it keeps the last published
+prediction.
+
+Re-arm after a link loss
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+LINK_DOWN is set by a frame error, by a missing arrival (RX_TIMEOUT) and
+while CONTROL.RX_RESET is 1. The predictors then stop and hold their
+published values. Re-arm copies no settings, so the host first writes the
+new start positions (START_X, START_Y), and the segments if they change, then
+PRED_COMMIT, and then REARM with RX_RESET 0. The flags it wants cleared are
+written back as ones.
+
+Test mode and scan
+------------------
+
+test_mode high selects clk_core for the receive and SPI domains, passes
+clk_core straight to tx_clk, passes rst_n directly to the flops and blocks the
+spi_cs_n reset. scan_en drives the test enable of the seven clock gates and
+switches every scan flop to its scan input. Outside test mode scan_out is low.
+
+==============================  ==============================================
+item                            value
+==============================  ==============================================
+chains                          4, scan_in[n] to scan_out[n]
+flops per chain                 2,296 (9,184 in all), traced from the final
+                                netlist of run ``release_0771ac2``
+shift clock                     clk_core, 25 MHz (40 ns)
+scan_in                         10 ns input delay after the rising edge
+scan_out                        10 ns output delay before the next rising edge
+held during shift               test_mode 1, scan_en 1, rst_n 1
+==============================  ==============================================
+
+One chain load takes 2,296 shift cycles, or 91.8 us at 25 MHz. Lockup latches
+stand where a chain passes from one clock tree to another. The scan shift
+simulation of run ``release_0771ac2`` shifted zeros, ones and a random pattern
+through all four chains of the final netlist with no wrong bit. Only shift is
+constrained. Capture with test_mode high and scan_en low has no timing mode of
+its own, and the project delivers no test patterns.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final layout into
+``build/dcu/views/``.
+
+======================================  =================  ============================================
+view                                    corners or modes   contents
+======================================  =================  ============================================
+GDS                                     none               full chip with pad ring, bond pads, seal
+                                                           ring and density fill
+Verilog netlist                         none               final netlist without supply pins, for
+                                                           simulation and timing
+Verilog netlist with supply pins        none               the same with VDD, VSS, IOVDD and IOVSS
+                                                           connected
+abstract LEF                            none               outline, pins over the bond pads,
+                                                           blockages
+Liberty timing model, function mode     slow, typical,     the chip as one cell, for timing the board
+                                        fast               or a larger system
+SPEF                                    slow, typical,     parasitics of the final layout
+                                        fast
+SDC                                     func, shift        constraints of the two modes
+======================================  =================  ============================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. In sign-off the slow and fast parasitics were the
+nominal extraction with its capacitance scaled by 1.12 and 0.88, because the
+kit's extraction rules are nominal only.
+
+What sign-off left out
+----------------------
+
+Sign-off passed on the build of run ``release_0771ac2``, and the Sanjo-DCU
+overview (Limits of the sign-off) lists what it left out. For integration
+these matter most:
+
+* The I/O cells, bond pads, pad fillers and SRAMs are black boxes to DRC and
+  LVS. 793 markers where a bond pad meets its I/O cell lie inside them and
+  were not counted. DRC ran without the kit's extra rules.
+* IR drop is static, with ideal supplies at the pads. The pads' own current
+  and the IOVDD and IOVSS nets were not analysed.
+* Power leaves out glitch power, and its workload has far fewer shots than
+  normal operation (see Supplies and power).
+* Hold at the fast corner has 0.071 ns to spare.
+* The output pads were judged with 10 pF on every output. Their delay tables
+  reach 15 pF, and their slew at the pin was not judged.
+* An SPI host that changes spi_mosi on the falling edge was not timed.
+* Scan capture timing and test patterns are not covered, and the
+  equivalence checks leave the scan outputs out.

@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/docs.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

@@ -61,18 +61,13 @@ PASS' missing`` (or ``SCAN PASS``), and make failed.
 Equivalence of the final netlist
 --------------------------------
 
-``make equiv-final`` runs ``tools/eqcheck.py --scan`` on
-``build/dcu/final/dcu.v``: the job of the placed netlist, in function
+``make equiv-final`` runs the equivalence script in ``tools/`` with the job
+of the placed netlist on ``build/dcu/final/dcu.v``, in function
 (``scan_en`` = 0, ``test_mode`` = 0, ``scan_out`` off both sides).
 ``make signoff`` runs it. The tool needed no change. On the final netlist of
-``release_0771ac2``, in 18 to 22 s::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-  with registers free (not paired one to one), assuming inputs held at constants:
-  scan_en=0, test_mode=0; the golden powers up in whatever state serves; golden_x:
-  dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks
-  and resets are not looked for); boxes, compared at their pins alone: 28; cells of the
-  candidate that only load a net let off: 2
+``release_0771ac2`` it proved the two equal in 18 to 22 s, with registers
+free and the inputs above held at constants (the verdict line is kept with
+the tool notes in ``tools/README.rst``).
 
 2,649 compare points, all compared. The two cells let off are the antenna
 diodes ``ANTENNA_1`` and ``ANTENNA_2`` (``sg13g2_antennanp``). Clock tree and

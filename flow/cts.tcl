@@ -44,6 +44,47 @@ set stage_dir $build_dir/cts
 file mkdir $stage_dir
 clock_slack_table $stage_dir/slack_tree.rpt
 
+# SRAM CLOCK PINS
+# The tree builder reaches each SRAM clock pin with two or three fewer levels
+# than the flops, so the pins came about 0.4 ns early at the slow corner, and
+# with the OCV derates that gap alone took clk_core skew over 0.6 ns. Buffers in
+# front of each pin bring it up to the early end of the flops' arrivals, which
+# keeps the SRAM read paths, which start at these pins, as short as they can be.
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+    continue
+  }
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] == "clk_core"} {
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set sram_clock_target [lindex $flop_arrivals [expr {int([llength $flop_arrivals] * $sram_clock_quantile)}]]
+puts [format "SRAM clock target %.3f ns, flops %.3f to %.3f ns" $sram_clock_target \
+  [lindex $flop_arrivals 0] [lindex $flop_arrivals end]]
+foreach master $sram_masters {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    foreach pin_name {A_CLK B_CLK} {
+      set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
+      if {$pin == ""} {
+        continue
+      }
+      set before [get_property $pin arrival_max_rise]
+      set added 0
+      while {[get_property $pin arrival_max_rise] < $sram_clock_target && $added < $sram_clock_buffers_max} {
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
+          -buffer_name sram_clock_delay -net_name sram_clock_delayed]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr added
+      }
+      puts [format "%-45s %.3f -> %.3f ns, %d buffers" [get_full_name $pin] $before \
+        [get_property $pin arrival_max_rise] $added]
+    }
+  }
+}
+
 # FORWARDED CLOCK
 # tx_clk reaches its pad about 0.6 ns before the data lanes, which leave their flops on the same edge. A delay cell in
 # front of its pad brings the clock edge into the spread of the data edges at the pins.
@@ -51,6 +92,16 @@ set tx_clk_pad [get_pins u_pad_tx_clk/c2p]
 set tx_clk_delay [insert_buffer -buffer_cell $tx_clk_delay_cell -load_pins $tx_clk_pad \
   -buffer_name tx_clk_delay -net_name tx_clk_delayed]
 set_dont_touch $tx_clk_delay
+
+# TRANSMIT LANES
+# Each transmit flop is placed beside its pad. Repair once rebuffered one of
+# these short nets and made that lane 0.05 ns later than the others, which the
+# transmit spread cannot spare, so the nets are kept as they are.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {g_pad_tx_data*u_pad} [$inst getName]] || [$inst getName] == "u_pad_tx_frame"} {
+    set_dont_touch [get_nets [[[$inst findITerm c2p] getNet] getName]]
+  }
+}
 
 # SCAN PORTS
 # In shift mode scan_in reaches the first flop of its chain long before the clock tree delivers the edge, and the
@@ -96,6 +147,25 @@ detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin $sram_hold_margin
+
+# TRANSMIT FLOP CLOCKS
+# The transmit flops take the falling edge through an inverter each, and
+# repair sized those inverters and the leaf buffers in front of them unevenly
+# (inv_1 beside inv_2, buf_4 beside buf_8). That spread the lanes' launch by
+# up to 0.07 ns at the slow corner. Every one of them gets the same cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_core.u_tx_link.tx_*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set inverter [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  set leaf [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+  foreach {cell master} [list $inverter $tx_clock_inverter $leaf $tx_clock_leaf] {
+    if {[[$cell getMaster] getName] != $master} {
+      replace_cell [get_cells [$cell getName]] $master
+    }
+    set_dont_touch [get_cells [$cell getName]]
+  }
+}
 detailed_placement
 check_placement
 

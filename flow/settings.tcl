@@ -142,6 +142,11 @@ set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks t
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.4                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals
+set sram_clock_buffers_max 6
+set tx_clock_inverter sg13g2_inv_2
+set tx_clock_leaf sg13g2_buf_8
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
 set hold_margin 0.05

@@ -66,10 +66,15 @@ $(LAYOUT_DIR)/place/dcu.odb: $(LAYOUT_DIR)/place/inputs.sha256
 $(LAYOUT_DIR)/place/dcu.def $(LAYOUT_DIR)/place/dcu.v: $(LAYOUT_DIR)/place/dcu.odb
 
 # PICTURES AND CHECK
-# doc/layout.png is a copy of the routed chip's picture, and doc/fill_metal2.png
-# of a 60 x 40 um area of the core in the GDS: Metal2 wires and their fill.
+# doc/floorplan.png is a copy of the placed cells, macros and pads of the final
+# layout, coloured by unit, doc/layout.png of the routed chip's picture, and
+# doc/fill_metal2.png of a 60 x 40 um area of the core in the GDS: Metal2 wires
+# and their fill.
 .PHONY: pictures-final
-pictures-final: $(LAYOUT_DIR)/final/dcu.png $(LAYOUT_DIR)/final/fill_metal2.png
+pictures-final: $(LAYOUT_DIR)/final/dcu.png $(LAYOUT_DIR)/final/floorplan.png $(LAYOUT_DIR)/final/fill_metal2.png
+
+$(LAYOUT_DIR)/final/floorplan.png: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds_inputs.json flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/floorplan_picture.py $< $(@D)/gds_inputs.json $@
 
 $(LAYOUT_DIR)/place/dcu.png $(LAYOUT_DIR)/final/dcu.png: %/dcu.png: %/dcu.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ $(OPENROAD) -exit flow/picture.tcl > $(@D)/picture.log 2>&1

@@ -558,6 +558,33 @@ pin within 3.5 ns of the pad with at most 0.6 ns of skew. The rx_clk tree must
 stay near 2 ns, because the 3.0 ns minimum input delay covers it for hold at
 the receive capture flops.
 
+The tree builder reaches each SRAM clock pin with two or three fewer levels
+than the flops, about 0.4 ns early at the slow corner. Buffers in front of the
+SRAM clock pins bring them up to the early end of the flops' arrivals (the 5%
+point), which keeps the SRAM read paths short. Every transmit flop gets the
+same clock inverter and leaf buffer, and its net to the pad is left as one
+wire, so that the lanes launch together.
+
+The clock figures are taken on sign-off's extracted parasitics with the
+constraints' 5% early and late derates, one corner at a time:
+
+* clk_core skew is the worst over every pair of sinks (flops and SRAM clock
+  pins) of the late arrival of one less the early arrival of the other, less
+  the late-minus-early difference at the pin where their paths part.
+* Insertion delay is the latest late arrival at a sink, from the clock port,
+  so the input pad is counted.
+* The receive spread is taken for each data edge. A lane's offset is its
+  delay from the input pad to the capture flop's D pin less the rx_clk
+  arrival at that flop, taken late (late data, early clock) and early (early
+  data, late clock). The spread is the largest late offset less the smallest
+  early one, with no credit for the shared rx_clk path. The input delays are
+  the board's and are left out.
+* The transmit spread is taken at the output pads' pins, over the data lanes'
+  rising and falling edges and tx_clk's falling edge, which launch together.
+  It is the worst over every pair of the late edge of one less the early edge
+  of the other, less the late-minus-early difference at the last clock pin
+  that their launch paths share.
+
 Latency
 ~~~~~~~
 

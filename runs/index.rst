@@ -6,22 +6,27 @@ the slow corner unless the row says otherwise; hold is the worst hold slack.
 Area is standard-cell area (macros and pads left out). Figures come from the
 reports of the run named in the first column.
 
-========================  ========  =====================  =======  ========  ======  ========  =====  ====run                       commit    stage reached          WNS ns   TNS ns    hold    overflow  DRC    cell area
-                                                                                                         um2
-========================  ========  =====================  =======  ========  ======  ========  =====  ====first_synthesis           96d4b09   synthesis              n/a      n/a       n/a     n/a       n/a    865,700
-place_scan_ports          96d4b09   global route estimate  -4.30    -51.66    n/a     14 edges  n/a    1,067,200
-place_static_scan_ports   41572fc   global route estimate  +0.80    -33.69 +  n/a     small     n/a    1,067,200
-full_signoff_1            6ff1b27 x  GDS, sign-off         met      0         -1.914 s  3 edges   0      1,082,900
-release_2cd9e0e           2cd9e0e   GDS, sign-off part     met      0         met       1 edge    0      1,092,900
-release_f879f23           f879f23   GDS, sign-off part     -0.004   -0.004    met       1 edge    0      1,082,900
-release_e695365           e695365   GDS, full sign-off     +0.666   0         +0.071    1 edge    0      1,088,700
-release_0771ac2           0771ac2   make signoff, PASS     +0.666   0         +0.071    1 edge    0      1,088,700
-========================  ========  =====================  =======  ========  ======  ========  =====  ====
+=======================  =========  =====================  ======  ========  ========  ========  ===  =============
+run                      commit     stage reached          WNS ns  TNS ns    hold ns   overflow  DRC  cell area um2
+=======================  =========  =====================  ======  ========  ========  ========  ===  =============
+first_synthesis          96d4b09    synthesis              n/a     n/a       n/a       n/a       n/a  865,700
+place_scan_ports         96d4b09    global route estimate  -4.30   -51.66    n/a       14 edges  n/a  1,067,200
+place_static_scan_ports  41572fc    global route estimate  +0.80   -33.69 +  n/a       small     n/a  1,067,200
+full_signoff_1           6ff1b27 x  GDS, sign-off          met     0         -1.914 s  3 edges   0    1,082,900
+release_2cd9e0e          2cd9e0e    GDS, sign-off part     met     0         met       1 edge    0    1,092,900
+release_f879f23          f879f23    GDS, sign-off part     -0.004  -0.004    met       1 edge    0    1,082,900
+release_e695365          e695365    GDS, full sign-off     +0.666  0         +0.071    1 edge    0    1,088,700
+release_0771ac2          0771ac2    make signoff, PASS     +0.666  0         +0.071    1 edge    0    1,088,700
+dev_ocv3                 9ca566c w  GDS, sign-off part     +0.476  0         +0.078    2 edges   0    1,086,300
+=======================  =========  =====================  ======  ========  ========  ========  ===  =============
+
 Synthesis area is its total less pads and macros. Placement and later
 areas are the placer's design area less the macros' 763,274 um2. From
 full_signoff_1 on, WNS, TNS and hold are sign-off's at the slow corner (hold:
 worst over modes and corners), and DRC is the router's marker count. ``x``
-RTL of that commit with the flow's working copy of the time. ``s`` hold in mode
+RTL of that commit with the flow's working copy of the time. ``w`` the
+working tree just before that commit, run in a development build folder
+(``runs/clock_ocv.rst``). ``s`` hold in mode
 shift. ``+`` all of it
 on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted.
@@ -41,3 +46,5 @@ Records
   inputs, equivalence of the final netlist, and CI with coverage.
 * ``views.rst``: the hand-off views, their read-back check and what the
   Liberty model can't carry.
+* ``clock_ocv.rst``: the clock figures with the OCV derates, the early SRAM
+  clock pins and the transmit lanes.

@@ -115,6 +115,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equiv-final || status=1; \
+	$(MAKE) pin-list-current || status=1; \
 	$(MAKE) clocks CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \

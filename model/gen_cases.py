@@ -22,6 +22,10 @@ expect_shot.mem     64      32 buffer words {ax, ay, x, y, start, stop}
 expect_coef_x.mem   48      {addr, value} of every X coefficient word the
                             run read or wrote, at the end of the run
 expect_coef_y.mem   48      the same for Y
+expect_hist.mem     52      {addr, value[35:0]} of the first history
+                            words of both axes, overrun only
+link.mem            32      {rx_clk half period in ps, slots sent at
+                            that rate}, overrun only
 notes.txt                   what the case exercises
 ==================  ======  ==============================================
 
@@ -52,6 +56,9 @@ relink          300    a 36-slot gap takes the link down, predictions hold
 limits          160    saturation of e, coefficients, prediction, cx, theta,
                        x and y, dose width and ticks, the 33-bit p - r across
                        the ramp wrap, shift 0 and 63, segment 15
+overrun         70     the first twelve samples with rx_clk at 8.05 ns, so
+                       arrivals come 17.4 cycles apart and samples 5 and 10
+                       find the holding register full, then the link's rate
 ==============  =====  =========================================================
 """
 
@@ -75,6 +82,7 @@ PRED_COMMIT = 0x4
 LANE_COMMIT = 0x8
 PREDICTOR_BASE = {'x': 0x10, 'y': 0x18}
 COEF_BASE = {'x': 0x1000, 'y': 0x1100}
+HIST_BASE = {'x': 0x1200, 'y': 0x1300}
 
 # Cell boundaries: the smallest u of each column
 BOUNDARY = [-(-col * 65536 // 31) for col in range(32)]
@@ -93,6 +101,8 @@ class Case:
         self.frames = {}
         self.strobes = []
         self.grid = None
+        self.dropped = {'x': (), 'y': ()}
+        self.link = None
 
     def predictor(self, axis, segment=0, stride=1, shift=0, slope=0, start=0, gain=0):
         base = PREDICTOR_BASE[axis]
@@ -477,7 +487,83 @@ def limits():
     return case
 
 
+def overrun():
+    case = Case('overrun', 6607,
+                'Holding register overrun. rx_clk runs at 8.05 ns for the first twelve samples, '
+                'so arrivals come about 17.4 core cycles apart against a 22-cycle pass. Sample 1 '
+                'waits for sample 0, sample 2 for sample 1 and so on, until sample 5 arrives while '
+                'sample 4 still waits and is dropped, and sample 10 likewise. PRED_OVERRUN is set, '
+                'the dropped samples never enter the history and r advances only for the samples '
+                'that run, so the history words, the predictions and the coefficients after the '
+                'burst differ from those of a run without drops. rx_clk then returns to 12.5 ns.')
+    rng = case.random
+    slots = 70
+    burst = 12
+    half_ps = 4025
+
+    start_x, start_y = 0x00200000, -0x00100000
+    xs = track(rng, slots, start_x, 3000, [(1500, 23, 0.5)], 40)
+    ys = track(rng, slots, start_y, -2000, [(1300, 17, 1.5)], 40)
+    yaws = track(rng, slots, 100, 0, [(900, 30, 0.0)], 8)
+    case.samples = pack_samples(xs, ys, yaws)
+
+    case.predictor('x', segment=3, stride=1, shift=1, slope=3000, start=start_x, gain=0x0800)
+    case.predictor('y', segment=4, stride=2, shift=2, slope=-2000, start=start_y, gain=0x0600)
+    case.coefficients('x', 3, small_weights(rng, 0x06000000))
+    case.coefficients('y', 4, small_weights(rng, 0x06000000))
+    case.grid = [0] * 1024
+    case.start_all()
+    case.link = (half_ps, burst)
+    case.dropped = {axis: overrun_drops(half_ps * 2e-3, burst, slots, beat)
+                    for axis, beat in (('x', 5), ('y', 10))}
+    return case
+
+
+# ARRIVALS AT A FAST RATE
+# A position reaches the core two rx_clk edges after its last beat is launched, then passes a two-flop
+# synchronizer, so its arrival cycle is known to one cycle. The drops must be the same for every phase
+# of clk_core and every such cycle, or the case would depend on the testbench's clock phases.
+
+CORE_NS = 7.4074
+RX_NS = 12.5
+
+
+def overrun_drops(fast_ns, burst, slots, beat):
+    rng = random.Random(beat)
+    patterns = set()
+    for _ in range(2000):
+        switch = 16 * burst + rng.randint(-1, 1)
+        offset = rng.uniform(0, 40)
+        cycles = []
+        for slot in range(slots):
+            edge = 16 * slot + beat + 2
+            time = edge * fast_ns if edge <= switch else switch * fast_ns + (edge - switch) * RX_NS
+            cycles.append(math.floor(time / CORE_NS + offset) + rng.randint(0, 1))
+        _, dropped = model.admit_arrivals(cycles)
+        patterns.add(tuple(cycles.index(cycle) for cycle in dropped))
+    if len(patterns) != 1:
+        raise ValueError(f'overrun: drops depend on the clock phases: {sorted(patterns)}')
+    return patterns.pop()
+
+
 # SIMULATION
+
+def run_slot(case, chip, slot, sample, frames, strobe):
+    dropped = [axis for axis in ('x', 'y') if slot in case.dropped[axis]]
+    if not dropped:
+        return chip.run_slot(sample, frames, strobe)
+
+    # A dropped position runs no pass, and yaw needs none
+    if frames or strobe or chip.link_down or sample is None:
+        raise ValueError(f'{case.name}: slot {slot} drops a sample while the link is down or with a frame')
+    position_x, position_y, yaw = sample
+    if 'x' not in dropped:
+        chip.x.run_pass(position_x)
+    if 'y' not in dropped:
+        chip.y.run_pass(position_y)
+    chip.theta = model.sat(model.to_signed(yaw, 32), 16)
+    chip.slot += 1
+    return chip.outputs()
 
 def simulate(case, setup):
     chip = model.Dcu()
@@ -487,7 +573,7 @@ def simulate(case, setup):
     strobes = set(case.strobes)
     for slot, sample in enumerate(case.samples):
         frames = [case.frames[slot]] if slot in case.frames else []
-        outputs.append(chip.run_slot(sample, frames, slot in strobes))
+        outputs.append(run_slot(case, chip, slot, sample, frames, slot in strobes))
     if chip.dropped_strobes:
         raise ValueError(f'{case.name}: strobes dropped at {chip.dropped_strobes}')
     return chip, outputs
@@ -502,7 +588,7 @@ def build(case):
     strobes = set(case.strobes)
     for slot, sample in enumerate(case.samples):
         frames = [case.frames[slot]] if slot in case.frames else []
-        probe.run_slot(sample, frames, slot in strobes)
+        run_slot(case, probe, slot, sample, frames, slot in strobes)
     grid_setup = [(0x2000 + point, case.grid[point]) for point in sorted(probe.grid_touched)]
     setup = case.setup + grid_setup + case.control
     chip, outputs = simulate(case, setup)
@@ -545,6 +631,16 @@ def coef_lines(predictor, axis):
     return lines
 
 
+def history_lines(chip, words):
+    lines = []
+    for axis, predictor in (('x', chip.x), ('y', chip.y)):
+        for index in range(min(words, predictor.index)):
+            error, older = predictor.history[index]
+            value = (error & 0x3FFFF) << 18 | (older & 0x3FFFF)
+            lines.append(f'{HIST_BASE[axis] + index:04x}{value:09x}')
+    return lines
+
+
 def write_case(case):
     setup, chip, outputs = build(case)
     folder = os.path.join(CASES, case.name)
@@ -560,6 +656,9 @@ def write_case(case):
                                           for w in words], 16)
     write_mem(folder, 'expect_coef_x.mem', coef_lines(chip.x, 'x'), 12)
     write_mem(folder, 'expect_coef_y.mem', coef_lines(chip.y, 'y'), 12)
+    if case.link:
+        write_mem(folder, 'link.mem', ['{:04x}{:04x}'.format(*case.link)], 8)
+        write_mem(folder, 'expect_hist.mem', history_lines(chip, 24), 13)
     with open(os.path.join(folder, 'notes.txt'), 'w', newline='\n') as stream:
         stream.write('Generated by model/gen_cases.py, do not edit.\n\n')
         stream.write(case.notes + '\n')
@@ -570,7 +669,7 @@ def main():
     global CASES
     if len(sys.argv) > 1:
         CASES = sys.argv[1]
-    for make in [workload, stride16, grid_edges, segment_change, relink, limits]:
+    for make in [workload, stride16, grid_edges, segment_change, relink, limits, overrun]:
         case = make()
         setup, chip, outputs = write_case(case)
         print(f'{case.name:16s} {len(case.samples):4d} slots  {len(setup):4d} setup frames  '

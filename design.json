@@ -72,7 +72,10 @@
       "+test=limits",
       "+test=resets",
       "+test=link_errors",
-      "+test=spi_access"
+      "+test=spi_access",
+      "+test=overrun",
+      "+test=pass_rate",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -56,7 +56,10 @@ module dcu_tb;
   localparam int MAX_SLOTS = 4096;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_SHOTS = 256;
-  localparam int PRED_WINDOW = 4;          // older slots a word may still carry
+  localparam real LATENCY_LIMIT = 35.0;     // core cycles from the last bit at the rx pins to a word
+  localparam real PASS_LIMIT = 25.0;
+  localparam real RESET_WINDOW_NS = 50.0;  // REARM last edge ahead of the capture of beat 0, first trial
+  localparam int RESET_TRIALS = 10;
   localparam real RX_LAUNCH_NS = 4.0;       // rx pins change this long after rx_clk rises
   localparam real RX_PHASE_NS = 1.93;
   localparam real SPI_HALF_NS = 25.0;
@@ -116,7 +119,9 @@ module dcu_tb;
   int shot_cycles_max = 0;
   int shot_measures = 0;
   int latency_max = 0;
-  bit latency_on = 1'b0;
+  int latency_measures = 0;
+  int words_checked = 0;
+  int samples_sent = 0;
   real watchdog_ns = 4.0e6;
 
   task automatic fail(input string reason);
@@ -194,21 +199,44 @@ module dcu_tb;
   bit synthetic = 1'b0;
   longint fault_slot = -1;
   int fault_beat = 0;
-  real last_bit_time [MAX_SLOTS];
+  bit synthetic_yaw = 1'b0;
+  real last_bit_time [MAX_SLOTS];          // by slot modulo MAX_SLOTS
+  longint last_bit_slot [MAX_SLOTS];
+
+  longint stream_seed = 0;                 // moves the synthetic values, so each stream of a run differs
 
   function automatic logic [31:0] synthetic_x(longint slot);
-    return 32'(32'h100 + (slot * 29) % 100000);
+    return 32'(32'h100 + ((slot + stream_seed) * 29) % 100000);
   endfunction
 
   function automatic logic [31:0] synthetic_y(longint slot);
-    return 32'(32'h200 + (slot * 23) % 100000);
+    return 32'(32'h200 + ((slot + stream_seed) * 23) % 100000);
+  endfunction
+
+  function automatic logic [31:0] synthetic_yaw_word(longint slot);
+    if (!synthetic_yaw) return 32'h0;
+    return 32'(((slot * 37) % 2001) - 1000);
   endfunction
 
   function automatic logic [99:0] sample_at(longint slot);
     if (slot < 0 || slot >= stream_end) return '0;
     if (slot < case_slots) return case_sample[slot];
-    if (synthetic) return {4'b0001, synthetic_x(slot), synthetic_y(slot), 32'h0};
+    if (synthetic) return {4'b0001, synthetic_x(slot), synthetic_y(slot), synthetic_yaw_word(slot)};
     return '0;
+  endfunction
+
+  // Time at which the last bit of a slot was launched onto the rx pins, or -1
+  function automatic real bit_time(longint slot);
+    if (slot < 0 || last_bit_slot[slot % MAX_SLOTS] != slot) return -1.0;
+    return last_bit_time[slot % MAX_SLOTS];
+  endfunction
+
+  // Newest slot whose last bit was on the rx pins at or before a given time
+  function automatic longint slot_aged(longint newest, real time_ns);
+    for (longint slot = newest; slot >= 0 && slot > newest - MAX_SLOTS; slot--) begin
+      if (bit_time(slot) >= 0.0 && bit_time(slot) <= time_ns) return slot;
+    end
+    return -1;
   endfunction
 
   task automatic launch_beat(input longint index);
@@ -228,7 +256,11 @@ module dcu_tb;
       if (word[96]) begin
         frame = (beat == 0);
         data = word[95 - 6 * beat -: 6];
-        if (beat == 15 && slot < MAX_SLOTS) last_bit_time[slot] = $realtime;
+        if (beat == 15) begin
+          last_bit_time[slot % MAX_SLOTS] = $realtime;
+          last_bit_slot[slot % MAX_SLOTS] = slot;
+          samples_sent++;
+        end
       end
       if (slot == fault_slot && beat == fault_beat) frame = ~frame;
     end
@@ -236,9 +268,12 @@ module dcu_tb;
     rx_data = data;
   endtask
 
+  real rx_edge_time = 0.0;
+
   always @(posedge rx_clk) begin
     launch_edge = rx_edge;
     rx_edge = rx_edge + 1;
+    rx_edge_time = $realtime;
     #(RX_LAUNCH_NS);
     launch_beat(launch_edge);
   end
@@ -274,7 +309,10 @@ module dcu_tb;
   endtask
 
   task automatic start_stream(input int lead_edges, input longint slots, input bit extend);
-    for (int slot = 0; slot < MAX_SLOTS; slot++) last_bit_time[slot] = -1.0;
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      last_bit_time[slot] = -1.0;
+      last_bit_slot[slot] = -1;
+    end
     synthetic = extend;
     stream_end = slots;
     stream_base = rx_edge + lead_edges;
@@ -559,43 +597,53 @@ module dcu_tb;
   real word_time = 0.0;
   longint word_slot = 0;
 
+  // Past the case, the spi_access run's synthetic yaw gives theta, and the predictions stay as they were
   function automatic logic [95:0] pred_at(longint slot);
+    if (slot >= 0 && synthetic_yaw && slot >= pred_count)
+      return {80'h0, 16'(sat(signed_field(longint'(synthetic_yaw_word(slot)), 32), 16)), 8'h00} |
+             (pred_count == 0 ? 96'h0 : pred_word[pred_count - 1] & ~96'hff_ff00);
     if (slot < 0 || pred_count == 0) return '0;
     if (slot >= pred_count) return pred_word[pred_count - 1];
     return pred_word[slot];
   endfunction
 
-  // Newest slot whose corrections give this word, or -1000 if none in the window.
+  // Newest slot whose prediction and theta give this word, or -1000 if none in the window. A word that
+  // mixes slots carries the oldest of them.
   function automatic longint match_word(logic [63:0] expected, logic [15:0] x_out, logic [15:0] y_out,
-                                        logic [15:0] ticks, longint newest_slot);
+                                        logic [15:0] ticks, longint oldest_slot, longint newest_slot);
     longint best;
     longint best_x;
     longint best_y;
+    longint carried;
     logic [15:0] theta;
     best = -1000;
     if (ticks !== expected[15:0]) return best;
-    for (longint yaw_slot = newest_slot - PRED_WINDOW; yaw_slot <= newest_slot; yaw_slot++) begin
+    for (longint yaw_slot = oldest_slot; yaw_slot <= newest_slot; yaw_slot++) begin
       theta = pred_at(yaw_slot)[23:8];
       best_x = -1000;
       best_y = -1000;
-      for (longint slot = newest_slot - PRED_WINDOW; slot <= newest_slot; slot++) begin
+      for (longint slot = oldest_slot; slot <= newest_slot; slot++) begin
         if (compose_x(expected[47:32], pred_at(slot)[55:40], theta, expected[55:48]) === x_out) best_x = slot;
         if (compose_y(expected[31:16], pred_at(slot)[39:24], theta, expected[63:56]) === y_out) best_y = slot;
       end
       if (best_x > -1000 && best_y > -1000) begin
-        if (best_x < best_y && best_x > best) best = best_x;
-        if (best_y <= best_x && best_y > best) best = best_y;
+        carried = best_x < best_y ? best_x : best_y;
+        if (yaw_slot < carried) carried = yaw_slot;
+        if (carried > best) best = carried;
       end
     end
     return best;
   endfunction
 
-  task automatic note_latency(input longint carried, input real first_beat);
+  // Age at the first beat of the oldest sample whose prediction the word does not carry yet, in started
+  // core cycles, so the figure stays at 35 or below exactly when the latency rule holds.
+  task automatic note_latency(input longint carried, input longint newest, input real first_beat);
     int cycles;
-    for (longint slot = carried + 1; slot < case_slots && slot < MAX_SLOTS; slot++) begin
-      if (case_sample[slot][96]) begin
-        if (last_bit_time[slot] >= 0.0 && last_bit_time[slot] < first_beat) begin
-          cycles = int'($floor((first_beat - last_bit_time[slot]) / core_period_actual)) + 1;
+    for (longint slot = carried + 1; slot <= newest; slot++) begin
+      if (sample_at(slot)[96]) begin
+        if (bit_time(slot) >= 0.0 && bit_time(slot) < first_beat) begin
+          cycles = int'($floor((first_beat - bit_time(slot)) / core_period_actual)) + 1;
+          latency_measures++;
           if (cycles > latency_max) latency_max = cycles;
         end
         break;
@@ -605,17 +653,23 @@ module dcu_tb;
 
   task automatic check_word(input int drain, input int word, input logic [15:0] ticks);
     longint newest;
+    longint oldest;
     longint primary;
     longint alternative;
     int index;
     if (drain >= known_shots) return;
     newest = word_slot < pred_freeze ? word_slot : pred_freeze;
     index = drain * 32 + word;
+    if (samples_sent > 0) words_checked++;
+
+    // at least the prediction of the newest sample that has been on the rx pins for 35 cycles
+    oldest = slot_aged(word_slot, word_time - LATENCY_LIMIT * core_period_actual);
+    if (oldest > newest) oldest = newest;
 
     // DR-1 DR-2 DR-5 word against the shot and recent corrections
-    primary = match_word(shot_word[index], beat_x, beat_y, ticks, newest);
+    primary = match_word(shot_word[index], beat_x, beat_y, ticks, oldest, newest);
     alternative = -1000;
-    if (drain_rule[drain] != RULE_STRICT) alternative = match_word(alt_word[index], beat_x, beat_y, ticks, newest);
+    if (drain_rule[drain] != RULE_STRICT) alternative = match_word(alt_word[index], beat_x, beat_y, ticks, oldest, newest);
     case (drain_rule[drain])
       RULE_WHOLE: begin
         if (word == 0) begin
@@ -639,8 +693,8 @@ module dcu_tb;
     endcase
     if (primary == -1000)
       fail($sformatf("drain %0d word %0d sent x 0x%04h y 0x%04h ticks 0x%04h, shot word 0x%016h, no correction from slots %0d to %0d fits",
-                     drain, word, beat_x, beat_y, ticks, shot_word[index], newest - PRED_WINDOW, newest));
-    if (latency_on) note_latency(primary, word_time);
+                     drain, word, beat_x, beat_y, ticks, shot_word[index], oldest, newest));
+    note_latency(primary, newest, word_time);
   endtask
 
   task automatic monitor_beat();
@@ -692,6 +746,13 @@ module dcu_tb;
     working = lane_reset_value();
     lane_commit_pending = 1'b0;
     measure_armed = 1'b0;
+  endtask
+
+  // Figures of every run, and a failure where the run had something to measure and measured nothing
+  task automatic report_run();
+    if (words_checked > 0 && latency_measures == 0) fail("words sent after samples were checked and no latency was measured");
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("a word left %0d cycles after a sample without its prediction", latency_max));
+    if (latency_measures > 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
   task automatic check_quiet_outputs(input string when);
@@ -877,8 +938,7 @@ module dcu_tb;
 
   task automatic run_case(input string name, input bit workload);
     logic [47:0] value;
-    int predictor_cycles;
-    latency_on = workload;
+    int max_pass;
     start_case(name, 16'h0010, 1 << 30, 1'b0);
     wait_rx_edge(slot_edge(case_slots, 0));
     #2000.0;
@@ -891,16 +951,13 @@ module dcu_tb;
     // DR-1 DR-3 coefficients against the model
     check_coefficients();
     spi_read(REG_MAX_PASS, value);
-    predictor_cycles = value[7:0] > value[15:8] ? int'(value[7:0]) : int'(value[15:8]);
+    max_pass = value[7:0] > value[15:8] ? int'(value[7:0]) : int'(value[15:8]);
+
     // DR-9 no overrun with rx_clk off nominal
     expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN));
     if (shot_measures == 0) fail("no strobe could be timed");
-    $display("case %s: %0d drains checked, longest pass %0d cycles", name, drains_seen, predictor_cycles);
+    $display("case %s: %0d drains checked, MAX_PASS %0d cycles", name, drains_seen, max_pass);
     $display("FIGURE shot_cycles %0d", shot_cycles_max);
-    if (workload) begin
-      $display("FIGURE predictor_cycles %0d", predictor_cycles);
-      $display("FIGURE latency_cycles %0d", latency_max);
-    end
   endtask
 
   task automatic run_case_list();
@@ -1313,6 +1370,7 @@ module dcu_tb;
     int width;
     int shot;
     watchdog_ns = 4.0e6;
+    synthetic_yaw = 1'b1;
     power_up();
     reserved = '{16'h0005, 16'h0017, 16'h0025, 16'h003a, 16'h004a, 16'h00a0, 16'h00ff, 16'h0fff, 16'h1400,
                  16'h2400, 16'h3020, 16'h3060};
@@ -1518,6 +1576,227 @@ module dcu_tb;
     expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN) | status_bit(FRAME_ERROR));
   endtask
 
+  // OVERRUN RUN
+  // The case's first samples come faster than one pass, and its model run drops the ones that find the
+  // holding register full.
+  task automatic run_overrun();
+    logic [31:0] link [2];
+    logic [51:0] history [64];
+    logic [17:0] x;
+    logic [17:0] y;
+    logic [15:0] theta;
+    int burst;
+    require_file("tests/cases/overrun/link.mem");
+    require_file("tests/cases/overrun/expect_hist.mem");
+    link = '{default: '1};
+    for (int i = 0; i < 64; i++) history[i] = '1;
+    $readmemh("tests/cases/overrun/link.mem", link);
+    $readmemh("tests/cases/overrun/expect_hist.mem", history);
+    burst = int'(link[0][15:0]);
+
+    start_case("overrun", 16'h0000, 1 << 30, 1'b0);
+    rx_half = real'(link[0][31:16]) / 1000.0;
+    wait_rx_edge(slot_edge(burst, 0));
+    rx_half = 6.25;
+
+    // dropped samples are flagged, and none after the burst
+    wait_slots(2);
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN), 48'h3f);
+    spi_write(REG_STATUS, status_bit(PRED_OVERRUN));
+    wait_rx_edge(slot_edge(case_slots, 0));
+    #2000.0;
+    expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN));
+
+    // predictions, history and coefficients of the samples that ran
+    read_predictions(x, y, theta);
+    if (x !== pred_at(case_slots - 1)[93:76] || y !== pred_at(case_slots - 1)[73:56] || theta !== pred_at(case_slots - 1)[23:8])
+      fail($sformatf("predictions x 0x%05h y 0x%05h theta 0x%04h after the overrun, expected 0x%05h 0x%05h 0x%04h", x, y, theta,
+                     pred_at(case_slots - 1)[93:76], pred_at(case_slots - 1)[73:56], pred_at(case_slots - 1)[23:8]));
+    for (int i = 0; i < 64 && history[i] !== '1; i++) expect_read(history[i][51:36], 48'(history[i][35:0]), 48'hf_ffff_ffff);
+    check_coefficients();
+  endtask
+
+  // PASS RATE RUN
+  // The pins show no pass, so the pass is measured as the shortest whole-cycle spacing of arrivals that the
+  // predictors take for 40 samples without PRED_OVERRUN. A held sample starts in the cycle after the pass
+  // before it publishes, so that spacing is the pass from its start to its publication.
+  task automatic run_pass_rate();
+    logic [47:0] value;
+    int sustained;
+    int max_pass;
+    watchdog_ns = 1.5e6;
+    power_up();
+    spi_write(REG_CONTROL, CTL_REARM);
+    start_stream(4, 64'h7fff_ffff, 1'b1);
+    sustained = 0;
+    for (int spacing = 27; spacing >= 18; spacing--) begin
+      rx_half = spacing * core_period_actual / 32.0;
+      wait_slots(40);
+      rx_half = 6.25;
+      wait_slots(2);
+      spi_read(REG_STATUS, value);
+      if (value[5:0] & ~status_bit(PRED_OVERRUN)) fail($sformatf("STATUS 0x%04h with arrivals %0d cycles apart", value[15:0], spacing));
+      if (value[PRED_OVERRUN]) break;
+      sustained = spacing;
+    end
+    if (sustained == 0) fail("PRED_OVERRUN with arrivals 27 cycles apart");
+    if (sustained == 18) fail("no PRED_OVERRUN with arrivals 18 cycles apart, so the pass was not measured");
+    if (sustained > PASS_LIMIT) fail($sformatf("arrivals %0d cycles apart overrun the predictors", sustained - 1));
+    spi_read(REG_MAX_PASS, value);
+    max_pass = value[7:0] > value[15:8] ? int'(value[7:0]) : int'(value[15:8]);
+    if (max_pass != sustained) fail($sformatf("MAX_PASS reads %0d cycles, and arrivals %0d cycles apart were taken", max_pass, sustained));
+    $display("FIGURE predictor_cycles %0d", sustained);
+  endtask
+
+  // RESET EDGES RUN
+  // History words {e(t), e(t-10)} of a synthetic stream after a restart, with slope and start at 0
+  task automatic expect_history(input int axis, input int address, input longint slot, input int pass);
+    logic [17:0] older;
+    older = pass < 10 ? 18'h0 : 18'(axis == 0 ? synthetic_x(slot - 10) : synthetic_y(slot - 10));
+    expect_read((axis == 0 ? MEM_HIST_X : MEM_HIST_Y) + 16'(address % 256),
+                {12'h0, 18'(axis == 0 ? synthetic_x(slot) : synthetic_y(slot)), older}, 48'hf_ffff_ffff);
+  endtask
+
+  // A write whose last sck edge falls at a given time
+  task automatic spi_write_by(input real last_edge_ns, input logic [15:0] address, input logic [47:0] data);
+    real lead;
+    logic [47:0] unused;
+    if ($realtime < spi_ready_time) #(spi_ready_time - $realtime);
+    lead = last_edge_ns - $realtime - 71.0 * 2.0 * SPI_HALF_NS;
+    if (lead < SPI_LEAD_MIN_NS) fail("bench fell behind its SPI schedule");
+    spi_frame(CMD_WRITE, address, data, 0, lead, SPI_TAIL_NS, unused);
+    note_write(address, data);
+  endtask
+
+  // First sample after a re-arm in a stream of a given seed, found from history word 0
+  task automatic find_first(input int axis, input longint earliest, input longint latest, output longint first);
+    logic [47:0] value;
+    spi_read(axis == 0 ? MEM_HIST_X : MEM_HIST_Y, value);
+    for (first = earliest; first <= latest; first++) begin
+      if (value[35:18] === 18'(axis == 0 ? synthetic_x(first) : synthetic_y(first))) return;
+    end
+    fail($sformatf("history word 0 of axis %0d holds 0x%05h, from no slot between %0d and %0d", axis, value[35:18], earliest, latest));
+  endtask
+
+  task automatic run_reset_edges();
+    logic [47:0] value;
+    longint edge_index;
+    longint rearm_slot;
+    longint first [2];
+    int address [2];
+    int taken;
+    int missed;
+    real capture;
+    longint capture_edge;
+    longint phase_edges;
+    watchdog_ns = 2.0e6;
+    for (int point = 0; point < 1024; point++) grid_known[point] = 1'b0;
+    power_up();
+    for (int point = 0; point < 2; point++) begin
+      spi_write(MEM_GRID + 16'(point), {16'(16'h0210 - point * 16'h0030), 16'(16'h0035 + point), 16'h7800});
+      spi_write(MEM_GRID + 16'(32 + point), {16'(16'h0101 + point), 16'(16'hfff0 - point), 16'h8800});
+    end
+
+    // The strobe synchronizer leaves reset at 0, so a strobe held high across the release is a rising
+    // edge after it and starts exactly one shot, the first after reset.
+    assert_reset(200.0);
+    shot_strobe = 1'b1;
+    #100.0;
+    lane_model_on = 1'b1;
+    note_strobe();
+    rst_n = 1'b1;
+    spi_ready_time = $realtime + 1000.0;
+    wait_cycles(400);
+    shot_strobe = 1'b0;
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(SHOT_DONE), 48'hffff_ffff_ffff);
+    spi_write(REG_STATUS, status_bit(SHOT_DONE));
+    if (drains_seen != 0) fail("the strobe held across reset drained a buffer");
+    strobe_pulse(50.0);
+    wait_drains(1, 600);
+    wait_cycles(300);
+    if (drains_seen != 1) fail($sformatf("%0d drains after the strobe held across reset and one more", drains_seen));
+
+    // Beat 0 on the first rx_clk edge after rst_n, whose synchronizer releases at the second edge after
+    // rst_n rises. One sample, then silence, sets FRAME_ERROR and RX_TIMEOUT only if the link took it.
+    assert_reset(200.0);
+    edge_index = rx_edge;
+    wait (rx_edge == edge_index + 1);
+    #1.0;
+    rst_n = 1'b1;
+    spi_ready_time = $realtime + 1000.0;
+    stream_seed = 1000;
+    case_slots = 0;
+    for (int slot = 0; slot < MAX_SLOTS; slot++) last_bit_slot[slot] = -1;
+    synthetic = 1'b1;
+    stream_end = 1;
+    stream_base = edge_index + 2;
+    wait_slots(4);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR) | status_bit(RX_TIMEOUT), 48'hffff_ffff_ffff);
+
+    // re-armed stream of 40 slots against the history
+    spi_write(REG_STATUS, status_bit(FRAME_ERROR) | status_bit(RX_TIMEOUT));
+    stream_seed = 2000;
+    start_stream(4, 40, 1'b1);
+    spi_write(REG_CONTROL, CTL_REARM);
+    rearm_slot = slot_now();
+    wait_rx_edge(slot_edge(42, 0));
+    for (int axis = 0; axis < 2; axis++) begin
+      find_first(axis, rearm_slot - 1, rearm_slot + 1, first[axis]);
+      for (int pass = 1; pass < 12; pass += 5) expect_history(axis, pass, first[axis] + pass, pass);
+      address[axis] = 40 - int'(first[axis]);
+    end
+
+    // Beat 0 on the first rx_clk edge after CONTROL.RX_RESET ends. The REARM write that ends it moves by
+    // 2.5 ns a trial, so the first sample taken moves from slot 1 to slot 2 exactly once, and in the last
+    // trial that takes slot 1 its beat 0 met the first edge out of reset. Every trial has the same phase
+    // between rx_clk and clk_core, or the synchronizers could move that edge back and forth.
+    phase_edges = 1;
+    while (phase_edges < 20000) begin
+      real periods;
+      periods = 2.0 * rx_half * phase_edges / core_period_actual;
+      if (periods - $floor(periods + 0.5) < 1.0e-3 && $floor(periods + 0.5) - periods < 1.0e-3) break;
+      phase_edges++;
+    end
+    while (phase_edges < 3000) phase_edges = phase_edges * 2;
+    capture_edge = rx_edge + 1000;
+    taken = 0;
+    missed = 0;
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      if (rx_edge > capture_edge - 900) fail("bench fell behind its rx soft reset trials");
+      wait_rx_edge(capture_edge - 900);
+      spi_write(REG_CONTROL, CTL_RX_RESET);
+      spi_write(REG_STATUS, 48'h3f);
+      stream_seed = 3000 + 100 * trial;
+      for (int slot = 0; slot < MAX_SLOTS; slot++) last_bit_slot[slot] = -1;
+      synthetic = 1'b1;
+      stream_end = 14;
+      stream_base = capture_edge - 17;
+      capture = rx_edge_time + (capture_edge - (rx_edge - 1)) * 2.0 * rx_half;
+      spi_write_by(capture - RESET_WINDOW_NS + 2.5 * trial, REG_CONTROL, CTL_REARM);
+      wait_rx_edge(slot_edge(16, 0));
+      spi_read(MEM_HIST_X + 16'(address[0] % 256), value);
+      if (value[35:18] === 18'(synthetic_x(1))) begin
+        if (missed > 0) fail($sformatf("trial %0d took slot 1 after an earlier trial had missed it", trial));
+        first[0] = 1;
+        taken++;
+      end else if (value[35:18] === 18'(synthetic_x(2))) begin
+        first[0] = 2;
+        missed++;
+      end else begin
+        fail($sformatf("trial %0d: history word %0d holds 0x%05h, from neither slot 1 nor 2", trial, address[0], value[35:18]));
+      end
+      expect_history(0, address[0] + 1, first[0] + 1, 1);
+      expect_history(0, address[0] + 11, first[0] + 11, 11);
+      expect_history(1, address[1], first[0], 0);
+      expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR) | status_bit(RX_TIMEOUT), 48'hff);
+      address[0] = address[0] + 14 - int'(first[0]);
+      address[1] = address[1] + 14 - int'(first[0]);
+      capture_edge = capture_edge + phase_edges;
+    end
+    if (taken == 0 || missed == 0) fail($sformatf("the release never met beat 0 (%0d trials took slot 1, %0d missed it)", taken, missed));
+    $display("rx soft reset: %0d trials took slot 1, %0d were released after its beat 0", taken, missed);
+  endtask
+
   // RUN SELECTION
   initial begin
     for (int point = 0; point < 1024; point++) begin
@@ -1530,6 +1809,9 @@ module dcu_tb;
       "resets": run_resets();
       "link_errors": run_link_errors();
       "spi_access": run_spi_access();
+      "overrun": run_overrun();
+      "pass_rate": run_pass_rate();
+      "reset_edges": run_reset_edges();
       "cases": run_case_list();
       "workload": begin
         // DR-9 rx_clk 320 ppm fast
@@ -1539,6 +1821,7 @@ module dcu_tb;
       default: run_case(test_name, 1'b0);
     endcase
     if (test_name == "resets" && shot_measures > 0) $display("FIGURE shot_cycles %0d", shot_cycles_max);
+    report_run();
     $display("BENCH PASS");
     $finish;
   end

@@ -573,6 +573,11 @@ the next falling edge of tx_clk_div, output pad (about 4.2 ns)
 About 27 cycles against the limit of 35. The path from the receive pins to the
 transmit pins gains no pipeline stage beyond these.
 
+The bench checks this limit on every word it receives, at the pads' outer pins.
+Its pad models pass signals through without delay, in the RTL and in the
+netlists alike, so its latency figure leaves out the input and output pads, and
+the timing sign-off covers them.
+
 Shot and pass
 ~~~~~~~~~~~~~
 

@@ -38,5 +38,7 @@ Records
 * ``release_builds.rst``: clean rebuilds, the skew bound and the setup
   margin.
 * ``mutants.rst``: the mutants that survive and why.
+* ``bench_checks.rst``: the pass, latency, overrun and reset edge checks of
+  the bench and the broken copies they were tried on.
 * ``density_fill.rst``: the own density fill, its trials and the kit's
   density deck on it.

@@ -2,12 +2,13 @@ Surviving mutants
 =================
 
 Sign-off's mutant check passes (29 of 30 caught over all modules and 17 of
-20 in control logic, run release_e695365). Eight mutants survived the first
-draw. Directed checks in the bench now catch four of them (one timeout per
-missing arrival, one late position at a time, repeated reads of idle
-predictor memories, writes to the read-only shot buffer space). The other
-four change nothing that the pins can show, so no expected value from the
-specification can catch them.
+20 in control logic, run ``ci`` on commit ``dee4e0f``, the first with the
+overrun, pass rate and reset edge runs). The draw is the same as in run
+``release_e695365``, and the same four mutants survive. Eight mutants survived
+the first draw. Directed checks in the bench now catch four of them (one
+timeout per missing arrival, one late position at a time, repeated reads of
+idle predictor memories, writes to the read-only shot buffer space). The
+other four change nothing that the present runs can show at the pins.
 
 =======================================  ===============================================================
 mutant                                   why no pin-level check sees it
@@ -16,10 +17,12 @@ lane settings clock gate, clock          the working copy loads half a cycle ear
 inverted                                 values, and nothing reads it before the next rising edge
 predictor Y cycle counter, bit 1         the counter is read only while a pass runs, and every pass
 flipped while idle                       start sets it
-predictor X start without the            the unit's own link-down gate repeats the gating of arrivals in
-link-down term                           the core; it differs only when link-down rises exactly one
-                                         cycle after an arrival, which the pins cannot tell from one
-                                         cycle later
+predictor X start without the            the core gates arrivals, and the holding register empties in the
+link-down term                           cycle after link-down rises. The mutant differs only when
+                                         link-down rises while a sample waits. At the link's rate that is
+                                         the cycle after an arrival, which the pins cannot tell from the
+                                         next. Above the rate a sample waits for up to 22 cycles, but no
+                                         run takes the link down during such a wait
 history read enable during writes        only write-through data reaches DOUT, which no pass or SPI read
                                          uses
 =======================================  ===============================================================

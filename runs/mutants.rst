@@ -19,10 +19,10 @@ predictor Y cycle counter, bit 1         the counter is read only while a pass r
 flipped while idle                       start sets it
 predictor X start without the            the core gates arrivals, and the holding register empties in the
 link-down term                           cycle after link-down rises. The mutant differs only when
-                                         link-down rises while a sample waits. At the link's rate that is
-                                         the cycle after an arrival, which the pins cannot tell from the
-                                         next. Above the rate a sample waits for up to 22 cycles, but no
-                                         run takes the link down during such a wait
+                                         link-down rises in the very cycle in which a held sample would
+                                         start, after a wait or not. The pins place that rise only to
+                                         within a cycle, because the delay from an SPI frame or a frame
+                                         error to link-down is not specified
 history read enable during writes        only write-through data reaches DOUT, which no pass or SPI read
                                          uses
 =======================================  ===============================================================

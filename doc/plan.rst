@@ -575,8 +575,8 @@ transmit pins gains no pipeline stage beyond these.
 
 The bench checks this limit on every word it receives, at the pads' outer pins.
 Its pad models pass signals through without delay, in the RTL and in the
-netlists alike, so its latency figure leaves out the input and output pads, and
-the timing sign-off covers them.
+netlists alike, so its latency figure leaves out the input and output pads
+(about 4.2 ns for the output pad in the table above).
 
 Shot and pass
 ~~~~~~~~~~~~~

@@ -200,6 +200,7 @@ module dcu_tb;
   longint fault_slot = -1;
   int fault_beat = 0;
   bit synthetic_yaw = 1'b0;
+  bit rx_manual = 1'b0;                    // the run drives rx_clk and the rx pins itself
   real last_bit_time [MAX_SLOTS];          // by slot modulo MAX_SLOTS
   longint last_bit_slot [MAX_SLOTS];
 
@@ -246,6 +247,7 @@ module dcu_tb;
     int beat;
     logic frame;
     logic [5:0] data;
+    if (rx_manual) return;
     frame = 1'b0;
     data = 6'h00;
     if (stream_base >= 0 && index >= stream_base) begin
@@ -1689,6 +1691,7 @@ module dcu_tb;
     real capture;
     longint capture_edge;
     longint phase_edges;
+    logic [99:0] sample;
     watchdog_ns = 2.0e6;
     for (int point = 0; point < 1024; point++) grid_known[point] = 1'b0;
     power_up();
@@ -1795,6 +1798,35 @@ module dcu_tb;
     end
     if (taken == 0 || missed == 0) fail($sformatf("the release never met beat 0 (%0d trials took slot 1, %0d missed it)", taken, missed));
     $display("rx soft reset: %0d trials took slot 1, %0d were released after its beat 0", taken, missed);
+
+    // A frame error reported in the cycle of the X and Y arrivals takes the link down before their passes
+    // start, so neither predictor runs the sample. One sample at 1.1 ns a beat flips both toggles and the
+    // error toggle inside one clk_core period. The edge counter stops here, so this comes last.
+    spi_write(REG_STATUS, 48'h3f);
+    spi_write(REG_CONTROL, CTL_REARM);
+    rx_run = 1'b0;
+    rx_manual = 1'b1;
+    #50.0;
+    @(posedge clk_core);
+    #(core_period_actual + 0.3 - 6.0 * 1.1 - 0.3);
+    sample = {4'b0001, 32'h0001_2345, 32'h0000_6789, 32'h0};
+    for (int beat = 0; beat <= 12; beat++) begin
+      rx_frame = (beat == 0 || beat == 11);
+      rx_data = beat < 11 ? sample[95 - 6 * beat -: 6] : 6'h00;
+      #0.3;
+      rx_clk = 1'b1;
+      #0.55;
+      rx_clk = 1'b0;
+      #0.25;
+    end
+    rx_frame = 1'b0;
+    rx_data = 6'h00;
+    wait_cycles(100);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR) | status_bit(RX_TIMEOUT), 48'hff);
+    spi_read(MEM_HIST_X + 16'(address[0] % 256), value);
+    if (value[35:18] === 18'h1_2345) fail("predictor X ran a sample whose link went down before its pass could start");
+    spi_read(MEM_HIST_Y + 16'(address[1] % 256), value);
+    if (value[35:18] === 18'h0_6789) fail("predictor Y ran a sample whose link went down before its pass could start");
   endtask
 
   // RUN SELECTION

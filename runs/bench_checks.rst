@@ -100,6 +100,12 @@ The ``reset_edges`` run checks three cases:
   out of reset captured beat 0 of slot 1. History words of both axes matched
   the stream in every trial.
 
+* Last, one sample at 1.1 ns a beat flips the X and Y toggles and a frame
+  error toggle inside one clk_core period. The frame error takes the link down
+  in the cycle in which both passes would start, so neither history holds the
+  sample, and RX_TIMEOUT shows that both positions arrived. The run's edge
+  counter stops there, so nothing follows it.
+
 The specification gives no delay from the SPI frame to the end of the soft
 reset, so the bench finds that edge by the sweep. A design that ignored its
 first edge out of reset would look like one with a longer release and would
@@ -123,26 +129,31 @@ predictor of commit 30765be, which          overrun         predictions x 0x00bc
 overwrites the waiting sample                               expected 0x00a50 0x3f30b
 strobe synchronizer released high           reset_edges     STATUS 0x0001, expected 0x0011 (no shot)
 rx capture live one edge after its reset    reset_edges     STATUS 0x0001, expected 0x0023 (sample 0 lost)
+predictor X start without its link-down     reset_edges     predictor X ran a sample whose link went down before
+term (the mutant that used to survive)                      its pass could start
 ==========================================  ==============  =====================================================
 
 Sign-off runs
 -------------
 
-On commit ``dee4e0f``, ``signoff run signoff/dcu.toml --only
+On commit ``fb81be6``, ``signoff run signoff/dcu.toml --only
 lock,design,bench,coverage,mutants -j 4`` (run ``ci``) passed::
 
-  PASS  bench        17 of 17 items passed, 198 s
-  PASS  coverage     3 of 3 items passed, 206 s
-  PASS  mutants      2 of 2 items passed, 543 s
+  PASS  bench        17 of 17 items passed, 241 s
+  PASS  coverage     3 of 3 items passed, 249 s
+  PASS  mutants      2 of 2 items passed, 550 s
   figures: bench_shot_cycles=160 bench_latency_cycles=22 bench_predictor_cycles=22
 
-The twelve runs took 22 s together on the RTL (spi_access 4.6 s, the new runs
-under 1 s each). The mutant figures are in ``mutants.rst``.
+The twelve runs took 24 s together on the RTL (spi_access 4.3 s, resets
+3.7 s, the new runs under 2 s each). The mutant figures are in
+``mutants.rst``.
 
-``make synth`` (51,081 cells) and ``--only gatesim`` ran all twelve runs on
-the synthesized netlist from three random starts and from all ones, and all 48
-passed with the RTL's figures. The final netlist was not built in this work
-tree, so that half of the check ended in an error and is unchecked::
+``make synth`` (51,081 cells) and ``--only gatesim`` on the same commit ran
+all twelve runs on the synthesized netlist from three random starts and from
+all ones. All 48 passed with the RTL's figures (predictor 22, latency 22 in
+the workload, the same soft reset boundary). The final netlist was not built
+in this work tree, so that half of the check ended in an error and is
+unchecked::
 
-  ERROR gatesim      12 of 13 items passed, 208 s
+  ERROR gatesim      12 of 13 items passed, 201 s
           error final/build: files.def: there is no file build/dcu/final/dcu.def

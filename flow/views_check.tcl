@@ -113,7 +113,13 @@ proc worst_slack {port delay} {
   set side [expr {[get_property $port direction] == "input" ? "-from" : "-to"}]
   set worst ""
   set clock -
-  foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+  foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1] {
+    # An antenna diode on a port net is an endpoint only of the port's bound
+    set endpoint [get_property $path endpoint]
+    if {[get_pins -quiet [get_full_name $endpoint]] != ""
+        && [get_property [get_cells -of_objects $endpoint] ref_name] == $::antenna_cell} {
+      continue
+    }
     set slack [get_property $path slack]
     if {$worst == "" || $slack < $worst} {
       set worst $slack

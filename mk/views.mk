@@ -25,7 +25,8 @@ run_view = $(if $(ROUTER),,$(error ROUTER is not set: include tools/tools.mk)) \
 views: $(VIEWS_DIR)/dcu.gds $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu_pwr.v $(VIEWS_DIR)/dcu.lef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/dcu_$(mode).sdc $(VIEWS_DIR)/dcu_$(mode)_source.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dcu_$(corner).lib $(VIEWS_DIR)/dcu_$(corner).spef) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/$(corner).pass)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/$(corner).pass) \
+  $(VIEWS_CHECK_DIR)/readback.pass $(VIEWS_CHECK_DIR)/gds.pass
 
 # INPUTS
 # A parasitics file older than the final DEF belongs to an earlier layout.
@@ -81,4 +82,24 @@ $(VIEWS_CHECK_DIR)/%.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu.lef $(VIEWS_DIR)/
 	  sed -n '/^VIEWS/,$$p' $(VIEWS_CHECK_DIR)/check_model_$*.log; \
 	  test $$status -eq 0 || { tail -n 5 $(VIEWS_CHECK_DIR)/check_model_$*.log; exit 1; }
 	@grep -q "^VIEWS PASS $*:" $(VIEWS_CHECK_DIR)/check_model_$*.log
+	touch $@
+
+# OTHER VIEWS READ BACK
+# The netlist with supplies must link with every instance of the database, the
+# shift-mode SDC must time the plain netlist with no miss, and the GDS must
+# read with one top cell on the DEF's die outline.
+$(VIEWS_CHECK_DIR)/readback.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu_pwr.v $(VIEWS_DIR)/dcu_shift.sdc \
+    $(VIEWS_DIR)/dcu_slow_1p08V_125C.spef flow/views_readback.tcl flow/settings.tcl
+	@rm -f $@
+	$(call run_view,views_readback,STEP=power,readback_power)
+	$(call run_view,views_readback,STEP=shift,readback_shift)
+	@grep -h "^VIEWS\|^shift" $(VIEWS_CHECK_DIR)/readback_power.log $(VIEWS_CHECK_DIR)/readback_shift.log
+	@test $$(cat $(VIEWS_CHECK_DIR)/readback_*.log | grep -c "^VIEWS PASS") -eq 2
+	touch $@
+
+PYTHON_EXE ?= python3
+
+$(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/dcu.gds build/dcu/final/dcu.def flow/views_gds.py
+	@rm -f $@
+	$(PYTHON_EXE) flow/views_gds.py $< build/dcu/final/dcu.def dcu
 	touch $@

@@ -9,14 +9,14 @@ layout of run ``release_0771ac2``.
 ====================  ===============================================  ==========  ====================================
 file                  content                                          corner      read back
 ====================  ===============================================  ==========  ====================================
-dcu.gds               final GDS with pad ring, seal ring and fill      all         no, a copy of the signed-off GDS
+dcu.gds               final GDS with pad ring, seal ring and fill      all         KLayout, top cell and die outline
 dcu.v                 netlist without supplies, cells without logic    all         timer, flat at each corner
                       (fill, bond pads, pad corners and fillers) out
-dcu_pwr.v             netlist with supplies, every instance            all         no
+dcu_pwr.v             netlist with supplies, every instance            all         timer, linked, instances and supplies
 dcu.lef               abstract with pins and obstructions              all         timer, in the wrapper
 dcu_func.sdc          function mode, written for the final netlist     all         timer, flat and in the wrapper
 dcu_func_source.sdc   the project's function-mode SDC with reasons     all         no, a copy
-dcu_shift.sdc         shift mode, written for the final netlist        all         no
+dcu_shift.sdc         shift mode, written for the final netlist        all         timer, flat at slow with SPEF
 dcu_shift_source.sdc  the project's shift-mode SDC with reasons        all         no, a copy
 dcu_CORNER.lib        Liberty model of the function mode               one each    timer, in the wrapper
 dcu_CORNER.spef       sign-off's extraction                            one each    timer, flat with dcu.v
@@ -128,6 +128,33 @@ changed, and ran both steps of ``flow/views_check.tcl`` at the slow corner:
 ``views: .../slow_1p08V_125C.spef is missing, run make signoff first``, and
 after a touch of the final DEF with ``... is older than the final DEF``.
 
+The other views
+---------------
+
+``make views`` also reads back the rest. The netlist with supplies must link
+in the timer with as many instances as the final DEF's COMPONENTS and with
+the four supply nets. The shift-mode SDC is timed flat on the plain netlist
+with the slow SPEF, and every command must be taken and no path missed. The
+GDS is read by KLayout, and must have one top cell, ``dcu``, on the final
+DEF's die outline. On the layout of run ``dev_ocv3``::
+
+  VIEWS PASS dcu_pwr.v: 144633 instances, as in the final DEF, with VDD, VSS, IOVDD and IOVSS
+  shift mode, slow corner, worst setup slack 1.468 ns
+  shift mode, slow corner, worst hold slack 0.274 ns
+  VIEWS PASS dcu_shift.sdc: read on dcu.v with dcu_slow_1p08V_125C.spef
+  VIEWS PASS dcu.gds: top cell dcu, 514 cells, outline 2250 x 2860 um as in the final DEF
+
+The shift slacks equal sign-off's for that mode and corner. Each failed once
+on a bad copy: one instance taken out of the netlist with supplies
+(``dcu_pwr.v holds 144632 instances, the final DEF 144633``), an unknown
+command added to the shift SDC (``invalid command name``), and the GDS's top
+cell renamed (``has top cells ['chip'], not dcu``).
+
+On the layout of ``dev_ocv3`` the port check first stopped at shot_strobe.
+Repair had put an antenna diode on that port's net, and its input pin is an
+endpoint of the port's bound, with no clock. The check now passes over
+antenna diodes when it takes a port's worst path.
+
 What integration must know
 --------------------------
 
@@ -146,8 +173,9 @@ own.
 Not checked
 -----------
 
-* The GDS, the netlist with supplies and the shift-mode SDC are not read
-  back. The GDS is a copy of the one that sign-off checked.
+* The GDS is read back for its top cell and outline only. It is a copy of
+  the one that sign-off checked. The netlist with supplies is read for its
+  instances and supply nets, not timed.
 * The abstract LEF is read for its pins only. Its obstructions and pin shapes
   are not checked against the GDS.
 * The Liberty model is checked at the ports under the function mode's own

@@ -83,7 +83,7 @@ $(LAYOUT_DIR)/final/fill_metal2.png: $(LAYOUT_DIR)/final/dcu.gds flow/gds_zoom.p
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_zoom.py $< $@ 10 1500 1900 1560 1940
 
 check-floorplan: $(LAYOUT_DIR)/place/dcu.def
-	DEF=$< SETTINGS=flow/settings.tcl INTERFACE=doc/interface.rst $(OPENROAD) -exit flow/check_floorplan.tcl
+	DEF=$< SETTINGS=flow/settings.tcl INTERFACE=doc/interface.rst $(ROUTER) -exit flow/check_floorplan.tcl
 
 # CLOCK TREES AND REPAIR
 .PHONY: cts grt route fill final gds

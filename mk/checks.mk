@@ -2,7 +2,6 @@
 # The simulator's command comes from tools/tools.mk as $(call simulate,TOP,ARGUMENTS).
 
 CHECKS_DIR := build/dcu/checks
-OPENROAD ?= openroad
 
 SCAN_NETLIST ?= build/dcu/place/dcu.v
 XCHECK_FILES ?= rtl/files.f
@@ -66,7 +65,7 @@ clocks: clocks-slow clocks-fast
 
 clocks-slow clocks-fast: clocks-%:
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* $(OPENROAD) -exit -no_init -threads 4 \
+	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* $(ROUTER) -exit -no_init -threads 4 \
 	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -E "^database|target|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \

@@ -11,7 +11,7 @@ to its sections by name.
 
 Coordinates are in um from the lower left corner of the die, as drawn in the
 layout (seen from the top metal side). Every measured figure comes from run
-``release_0771ac2``, the signed-off build, and names it. Figures worked out by
+``release_efd44d4``, the signed-off build of release 1.0, and names it. Figures worked out by
 hand are marked as estimates.
 
 Die and pad ring
@@ -51,7 +51,7 @@ logic and clk_core at the middle of the south side.
 Pin list
 ~~~~~~~~
 
-The table below is generated from the final DEF of run ``release_0771ac2`` by
+The table below is generated from the final DEF of run ``release_efd44d4`` by
 ``scripts/pin_list.py`` (``make pin-list``), and ``make pin-list-current``
 fails if it differs from what the script writes now. The centre given is that
 of the bond pad, where the wire lands, and it equals the centre of the port's
@@ -90,18 +90,18 @@ in which the supplies come up.
 ==================================================  ====================  ===============
 figure                                              value                 run
 ==================================================  ====================  ===============
-power, workload test, typical corner                42.9 mW               release_0771ac2
-of which in the I/O cells, board load included      11.3 mW               release_0771ac2
-of which the tx_clk pad                             8.3 mW                release_0771ac2
-static IR drop, VDD                                 0.381% (4.57 mV)      release_0771ac2
-static IR drop, VSS                                 0.364% (4.37 mV)      release_0771ac2
+power, workload test, typical corner                43.9 mW               release_efd44d4
+of which in the I/O cells, board load included      11.3 mW               release_efd44d4
+of which the tx_clk pad                             8.3 mW                release_efd44d4
+static IR drop, VDD                                 0.41% (4.94 mV)       release_efd44d4
+static IR drop, VSS                                 0.39% (4.70 mV)       release_efd44d4
 ==================================================  ====================  ===============
 
 The power comes from sign-off's power check. Its activity is that of the
 bench's workload test run without cell delays, so glitch power is not in it.
 The I/O cells' switching power counts the 10 pF board load at 3.3 V. For
-tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 31.6 mW on
-VDD, or 26 mA (estimate, because the I/O cells' own 1.4 mW was not split
+tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 32.6 mW on
+VDD, or 27 mA (estimate, because the I/O cells' own 1.4 mW was not split
 between VDD and IOVDD).
 
 The workload test fires 40 shots in 781 us, far fewer than the one shot
@@ -152,9 +152,10 @@ The budgets below are those of the function-mode constraints and are the
 same as the Sanjo-DCU interface (Pins) gives. A delay counts at the chip's
 pins from the named edge. Inputs are timed as driven by a strong buffer
 (``sg13g2_buf_8``) and every output into 10 pF. Sign-off met every budget in
-both modes and at all three corners in run ``release_0771ac2``. In function
-mode the smallest output margins were 1.741 ns for setup (irq, slow corner)
-and 2.280 ns for hold (spi_miso, fast corner).
+both modes and at all three corners in run ``release_efd44d4``. In function
+mode the smallest output margins were 2.100 ns for setup (irq, slow corner,
+sign-off's report) and 2.21 ns for hold (spi_miso, fast corner, the router's
+timer on sign-off's parasitics).
 
 =====================  ==================  ================================================
 pins                   reference           budget at the pins
@@ -179,8 +180,8 @@ Receive link
 
 The interferometer board launches rx_data and rx_frame on rising edges of
 rx_clk, and the chip captures them at the next rising edge. The 3.0 ns
-minimum covers the rx_clk tree inside the chip for hold (1.688 ns at the slow
-corner, project clock script in run ``release_0771ac2``). Samples must follow
+minimum covers the rx_clk tree inside the chip for hold (1.796 ns at the slow
+corner, project clock script in run ``release_efd44d4``). Samples must follow
 each other without gaps. Each position then arrives every 27 core cycles, and
 one that comes more than 32 core cycles after its previous arrival sets
 RX_TIMEOUT and LINK_DOWN.
@@ -192,8 +193,9 @@ The data pins change together with the falling edge of tx_clk, because both
 leave the chip from the same falling edge of tx_clk_div. The deflection board
 samples them at the next rising edge of tx_clk, half a period (7.4 ns) later.
 The spread between the data transitions and tx_clk's falling edge at the pins
-was 0.280 ns at the slow corner and 0.360 ns at the fast corner (project
-clock script, run ``release_0771ac2``). Outside a drain tx_data and tx_frame
+was 0.787 ns at the slow corner and 0.557 ns at the fast corner, with the
+5% early and late derates in the worst combination (project clock script,
+run ``release_efd44d4``). Outside a drain tx_data and tx_frame
 are low.
 
 SPI
@@ -204,14 +206,17 @@ for at least 100 ns between frames. The frame formats are in the Sanjo-DCU
 interface (SPI). Note that the input budget counts from the rising edge. A
 host that changes spi_mosi on the falling edge, as mode 0 hosts usually do,
 presents it 25 ns or more after the rising edge at 20 MHz and 50% duty. That
-is outside the 22 ns budget, and sign-off did not time that case.
+is outside the 22 ns budget, and sign-off did not time that case. At 22 ns
+spi_mosi had 24.44 ns of setup slack at the slow corner in run
+``release_efd44d4``, so a change up to about 46 ns after the rising edge would
+still be captured (an estimate from that slack, with the same input slew).
 
 Asynchronous pins
 ~~~~~~~~~~~~~~~~~
 
 shot_strobe passes a two-flop synchronizer in clk_core. From the rising edge
 of shot_strobe to irq a shot took 160 core cycles in the bench of run
-``release_0771ac2``, against the limit of 170, with SHOT_DONE enabled in
+``release_efd44d4``, against the limit of 170, with SHOT_DONE enabled in
 IRQ_MASK. irq is a level, the OR of the enabled STATUS flags, and falls when
 the host clears them.
 
@@ -289,7 +294,7 @@ item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
 flops per chain                 2,296 (9,184 in all), traced from the final
-                                netlist of run ``release_0771ac2``
+                                netlist of run ``release_efd44d4``
 shift clock                     clk_core, 25 MHz (40 ns)
 scan_in                         10 ns input delay after the rising edge
 scan_out                        10 ns output delay before the next rising edge
@@ -298,7 +303,7 @@ held during shift               test_mode 1, scan_en 1, rst_n 1
 
 One chain load takes 2,296 shift cycles, or 91.8 us at 25 MHz. Lockup latches
 stand where a chain passes from one clock tree to another. The scan shift
-simulation of run ``release_0771ac2`` shifted zeros, ones and a random pattern
+simulation of run ``release_efd44d4`` shifted zeros, ones and a random pattern
 through all four chains of the final netlist with no wrong bit. Only shift is
 constrained. Capture with test_mode high and scan_en low has no timing mode of
 its own, and the project delivers no test patterns.
@@ -307,25 +312,38 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/dcu/views/``.
+``build/dcu/views/`` after ``make signoff``, and reads each one back
+(``runs/views.rst``). For release 1.0 they were built from the layout of run
+``release_efd44d4``.
 
-======================================  =================  ============================================
-view                                    corners or modes   contents
-======================================  =================  ============================================
-GDS                                     none               full chip with pad ring, bond pads, seal
-                                                           ring and density fill
-Verilog netlist                         none               final netlist without supply pins, for
-                                                           simulation and timing
-Verilog netlist with supply pins        none               the same with VDD, VSS, IOVDD and IOVSS
-                                                           connected
-abstract LEF                            none               outline, pins over the bond pads,
-                                                           blockages
-Liberty timing model, function mode     slow, typical,     the chip as one cell, for timing the board
-                                        fast               or a larger system
-SPEF                                    slow, typical,     parasitics of the final layout
-                                        fast
-SDC                                     func, shift        constraints of the two modes
-======================================  =================  ============================================
+=====================  ==================  ================================================
+file                   corner or mode      contents
+=====================  ==================  ================================================
+dcu.gds                none                full chip with pad ring, bond pads, seal ring
+                                           and density fill
+dcu.v                  none                final netlist without supply pins, cells
+                                           without logic left out
+dcu_pwr.v              none                the same with every instance and the VDD, VSS,
+                                           IOVDD and IOVSS connections
+dcu.lef                none                abstract with pins over the bond pads and
+                                           obstructions
+dcu_CORNER.lib         slow, typ, fast     the chip as one cell in function mode, for
+                                           timing a board or a larger system
+dcu_CORNER.spef        slow, typ, fast     sign-off's parasitics of the final layout
+dcu_func.sdc,          func, shift         each mode's constraints written for the final
+dcu_shift.sdc                              netlist
+dcu_func_source.sdc,   func, shift         the project's SDC of each mode, with the reason
+dcu_shift_source.sdc                       for every exception in its comments
+=====================  ==================  ================================================
+
+The Liberty model does not carry the forwarded clock, so the transmit link
+must be timed on the netlist with its SPEF and ``dcu_func.sdc``. The bounds on
+the asynchronous pins (rst_n, shot_strobe, irq and scan_in) are the chip's
+own and can't be judged from the model either. The function-mode SDC
+creates the two clocks generated inside, tx_clk_div on the transmit clock
+mux's output (clk_core divided by 2) and tx_clk on the tx_clk port (tx_clk_div
+forwarded). The shift-mode SDC creates only tx_clk, as clk_core passed
+straight through.
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. In sign-off the slow and fast parasitics were the
@@ -335,7 +353,7 @@ kit's extraction rules are nominal only.
 What sign-off left out
 ----------------------
 
-Sign-off passed on the build of run ``release_0771ac2``, and the Sanjo-DCU
+Sign-off passed on the build of run ``release_efd44d4``, and the Sanjo-DCU
 overview (Limits of the sign-off) lists what it left out. For integration
 these matter most:
 
@@ -346,9 +364,11 @@ these matter most:
   and the IOVDD and IOVSS nets were not analysed.
 * Power leaves out glitch power, and its workload has far fewer shots than
   normal operation (see Supplies and power).
-* Hold at the fast corner has 0.071 ns to spare.
+* Hold at the fast corner has 0.079 ns to spare, on a scan link that hold
+  repair brought to its target.
 * The output pads were judged with 10 pF on every output. Their delay tables
   reach 15 pF, and their slew at the pin was not judged.
-* An SPI host that changes spi_mosi on the falling edge was not timed.
+* An SPI host that changes spi_mosi on the falling edge was not timed
+  against its own budget (see SPI).
 * Scan capture timing and test patterns are not covered, and the
   equivalence checks leave the scan outputs out.

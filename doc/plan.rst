@@ -479,7 +479,7 @@ Floorplan
 ---------
 
 The die is rectangular with the core about 1.4 times taller than wide, because
-the east edge must hold 24 pads (17 transmit signals and seven supply pads)
+the east edge must hold 24 pads (18 transmit signals and six supply pads)
 of 80 um. The macros sit in rows with their pins on one long edge facing the
 logic that uses them, and no macro stands between the receive pads (west) and
 the transmit pads (east).
@@ -521,9 +521,9 @@ an aspect of 1.4. The outline is set from the first full synthesis with scan
 flops, not from this estimate. That synthesis gave about 51,000 cells and
 9,200 flops (``runs/first_synthesis.rst`` gives the causes), so the frozen
 outline is a core of 1,528.8 um by 2,139.5 um (3.27 mm2, aspect 1.40) in a
-die of 2,250 um by 2,860 um. The die height is the core height plus twice the
-ring depth (70 um seal ring offset, 70 um bond pad and 180 um pad cell) and
-40 um for the core ring and pad wiring, rounded up to an even micron. Both
+die of 2,250 um by 2,860 um. The die height is the core height plus twice
+360 um (70 um seal ring offset, 70 um bond pad, 180 um pad cell and 40 um for
+the core ring and pad wiring), rounded up to an even micron. Both
 outlines are now fixed settings of the floorplan, which prints the starting
 utilization that the current netlist gives in them, and the floorplan check
 holds the layout to them.

@@ -18,6 +18,8 @@ release_f879f23          f879f23    GDS, sign-off part     -0.004  -0.004    met
 release_e695365          e695365    GDS, full sign-off     +0.666  0         +0.071    1 edge    0    1,088,700
 release_0771ac2          0771ac2    make signoff, PASS     +0.666  0         +0.071    1 edge    0    1,088,700
 dev_ocv3                 9ca566c w  GDS, sign-off part     +0.476  0         +0.078    2 edges   0    1,086,300
+dev_ocv3_full            9ca566c w  full sign-off, FAIL    +0.476  0         +0.078    2 edges   0    1,086,300
+release_efd44d4          efd44d4    make signoff, PASS     +0.476  0         +0.078    2 edges   0    1,086,300
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -50,3 +52,7 @@ Records
   Liberty model can't carry.
 * ``clock_ocv.rst``: the clock figures with the OCV derates, the early SRAM
   clock pins and the transmit lanes.
+* ``release_1_0.rst``: release 1.0, its sign-off and own checks, the release
+  bars, the hand-off views and CI.
+* ``worst_paths.rst``: the worst path of each mode, corner and check of
+  release 1.0.

@@ -172,6 +172,8 @@ passed in 563 s, while the release bars ran beside it. Its sign-off call
 passed lock, design, bench (17 of 17), coverage and mutants, and its early
 run on the placed design passed. The four-state check, the floorplan check,
 the scan shift simulation and the equivalence of the placed netlist passed.
+``.ci/run`` on a clean clone of ``ee6c7ff``, the commit that records this
+release in the documents, passed in 628 s as well.
 
 Not run or not checked
 ----------------------

@@ -2,8 +2,8 @@ Own checks, final netlist equivalence and CI
 ============================================
 
 Runs of 21 December 2026 on branch ``checks`` (commits ``f2bc0ae`` to
-``53d33ce``). The final netlist is that of run ``release_0771ac2``
-(``/var/cache/dcu-release4/build``), copied with its synthesis folder into a
+``53d33ce``). The final netlist is that of run ``release_0771ac2``,
+copied with its synthesis folder into a
 scratch build (``make ... BUILD=build/dev/dcu``), since the RTL, synthesis
 script and layout stages are unchanged since ``0771ac2``. Synthesis in CI
 wrote a netlist identical to that build's.

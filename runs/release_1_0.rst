@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 is commit ``efd44d4``. Its run, ``release_efd44d4``, is a fresh
-clone of that commit in ``/var/cache/dcu-release5`` with an empty ``HOME``,
-built and judged by the three steps of the README:
+clone of that commit in a folder outside the working checkout, with an empty
+``HOME`` and a build folder of its own, built and judged by the three steps of
+the README:
 
 #. ``make signoff`` as one target: synthesis, every layout stage to the GDS
    with pad ring, seal ring and fill, the full sign-off run, then the

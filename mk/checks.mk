@@ -70,3 +70,27 @@ clocks-slow clocks-fast: clocks-%:
 	  status=$$?; \
 	  grep -E "^database|target|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
 	  exit $$status
+
+# HOLD: THE FLOW AGAINST SIGN-OFF
+# HOLD_BUILD holds the layout stages under dcu/ and sign-off's results under signoff/dcu/. The sign-off view runs last,
+# because it joins the three views into one table.
+HOLD_BUILD ?= build
+HOLD_DIR := build/dcu/hold
+
+hold_env = SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) HOLD_DIR=$(HOLD_DIR) \
+  GRT_DB=$(HOLD_BUILD)/dcu/grt/dcu.odb FINAL_DB=$(HOLD_BUILD)/dcu/final/dcu.odb \
+  FINAL_NETLIST=$(HOLD_BUILD)/dcu/final/dcu.v \
+  SIGNOFF_SPEF=$(HOLD_BUILD)/signoff/dcu/parasitics/fast_1p32V_m40C.spef \
+  SIGNOFF_TIMING=$(HOLD_BUILD)/signoff/dcu/timing \
+  $(if $(HOLD_MARGIN),HOLD_MARGIN=$(HOLD_MARGIN)) $(if $(SRAM_HOLD_MARGIN),SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN))
+
+.PHONY: hold-compare
+hold-compare:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/*.tsv $(HOLD_DIR)/summary.txt
+	@for view in grt final signoff; do \
+	  $(hold_env) HOLD_VIEW=$$view $(ROUTER) -exit scripts/hold_compare.tcl > $(HOLD_DIR)/$$view.log 2>&1 || \
+	    { tail -n 20 $(HOLD_DIR)/$$view.log; exit 1; }; \
+	  grep -E "^worst hold" $(HOLD_DIR)/$$view.log; \
+	done
+	@cat $(HOLD_DIR)/summary.txt

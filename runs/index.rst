@@ -56,3 +56,5 @@ Records
   bars, the hand-off views and CI.
 * ``worst_paths.rst``: the worst path of each mode, corner and check of
   release 1.0.
+* ``hold_margin.rst``: hold endpoint by endpoint in the flow's views and
+  sign-off's on release 1.0, and the hold margins that cover the difference.

@@ -869,7 +869,7 @@ class Patcher:
         for instance in base.gates:
             cell = base.cell(instance)
             if cell.constant is not None:
-                self.ties[cell.constant].append(base.names[base.gate_outputs(instance)[0]])
+                self.ties[cell.constant].append((instance, base.names[base.gate_outputs(instance)[0]]))
 
     def rank(self, index):
         base = self.base
@@ -879,8 +879,10 @@ class Patcher:
         return (index in base.clock_nets, buffered, len(name), name)
 
     def tie(self, value, sink):
+        # The tie cell deepest in the hierarchy of the sink is taken, as the one most likely to be near it.
         if self.ties[value]:
-            return max(self.ties[value], key=lambda net: (shared_depth(net, sink), net))
+            instance, net = min(self.ties[value], key=lambda tie: (-shared_depth(tie[0], sink), tie[0]))
+            return net
         masters = sorted(name for name, cell in self.new.library.items() if cell.constant == value)
         if not masters:
             fail(f"the base has no tie net of value {value} and no Liberty file has a tie cell for it")

@@ -122,7 +122,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current bench-mutants xcheck synth place check-floorplan scan-sim equiv
+ci: model-test cases-current bench-mutants xcheck synth place spares check-floorplan scan-sim equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:

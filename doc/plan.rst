@@ -498,6 +498,86 @@ Signals route on Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
 Metal5 stripes cross each SRAM's Metal4 supply pins. The pads are the only
 supply sources.
 
+Spare cells
+-----------
+
+The base layers carry islands of spare cells, so that a later fix to the
+control logic can be made in metal only. Every island holds the same recipe,
+and every input in it is tied by the island's own tie cells (RESET_B high,
+all other inputs low). Outputs are left open. The gates and ties are
+dont_touch. The flops are left free, because the tree builder stops on a
+dont_touch flop, and their clock pins are tied low, so they stay outside the
+scan chains and the clock trees. Instance names start with ``spare_``.
+
+Mix
+~~~
+
+The recipe follows the cells of the control logic: the register file with
+status and interrupt, the SPI target, the shot sequencer and the predictors
+without their multipliers. ``scripts/spare_mix.py`` counts the cells of the
+synthesized netlist in the fan-in of these units' registers: 11,670 cells, of
+which 2,386 flops. Every type with 2% or more of them has a place, together
+88% of the control logic, with the design's reset scan flop, its clock gate
+and a non-inverting buffer added.
+
+====================  =============  ======
+cell                  control logic  island
+====================  =============  ======
+sg13g2_sdfrbpq_1      20.1%          2
+sg13g2_slgcp_1        (clock gate)   1
+sg13g2_a22oi_1        14.5%          2
+sg13g2_inv_1          13.6%          2
+sg13g2_nand2_1        8.3%           2
+sg13g2_o21ai_1        7.3%           1
+sg13g2_a21oi_1        5.6%           1
+sg13g2_nor2_1         4.2%           1
+sg13g2_buf_2          4.0%           1
+sg13g2_xnor2_1        3.5%           1
+sg13g2_nor2b_1        2.9%           1
+sg13g2_nand2b_1       2.3%           1
+sg13g2_a21o_1         2.2%           1
+sg13g2_tielo          (ties)         6
+sg13g2_tiehi          (ties)         1
+====================  =============  ======
+
+The 45 inputs of an island need six tie-low cells and one tie-high cell at the
+kit's fanout limit of 8. An island is 24 cells and 88.8 um of row, laid in
+three rows of at most 32 um.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A metal-only fix puts one spare gate in front of a register and adds two new
+nets, from the register's fan-in to the island and back. At the slow corner
+the gate costs about 0.29 ns (sg13g2_nand2_1 with 0.17 ns input transition
+into 39 fF), and a new net driven by an x1 gate about 0.75 ps per um (4.3 ns
+per pF of drive times the platform's 0.173 fF per um of signal wire). A fix
+at distance d then costs 0.29 ns + 2 d x 0.75 ps.
+
+The control registers' setup slack at the slow corner in release_efd44d4, on
+sign-off's parasitics (``scripts/control_slack.tcl``), was 0.65 ns at the
+worst and above 1.10 ns for 90% of them. These figures are estimates from the
+Liberty tables and the platform's wire values.
+
+* Islands lie on a checkerboard lattice of 400 um pitch, so that every point
+  of the rows outside the keep-outs is within 200 um (x plus y) of a lattice
+  point. A fix from 200 um costs 0.59 ns, under the worst control slack.
+* No island goes into a macro halo, a pad-side flop region or a channel
+  between facing SRAM edges less than 300 um apart. A lattice point that
+  falls there moves to the nearest free place within a quarter pitch, or is
+  dropped.
+* Control registers in the predictor and shot buffer channels are farther
+  from an island. The reach is 500 um, where a fix costs 1.04 ns, inside the
+  slack of 90% of the control registers. The spares stage fails if any
+  control register lies farther than that from an island.
+
+The lattice gives 30 islands, 720 cells in all, which is 1.2% of the 59,524
+placed cells (1.4% of the synthesized cells). In run dev_spares1 the farthest
+control register lay 483 um from an island, and 284 of the 2,386 lay beyond
+200 um, all of them in the channels. A fix to a register in a channel whose
+slack is below the cost from its nearest island (ten predictor write-back and
+coefficient read registers in release_efd44d4) must take an all-layer ECO.
+
 Sizes and margins
 -----------------
 

@@ -14,6 +14,43 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# SPARE CELLS
+# Every spare of the spares stage must still be there, of its master and in its place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spare_faults {}
+set spare_count 0
+set listing [open $build_dir/spares/spares.txt]
+foreach line [split [string trim [read $listing]] \n] {
+  lassign $line name master x y
+  incr spare_count
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    lappend spare_faults "$name is gone"
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  if {[[$inst getMaster] getName] != $master || $inst_x != round($x * $dbu) || $inst_y != round($y * $dbu)} {
+    lappend spare_faults "$name is now [[$inst getMaster] getName] at [$inst getLocation]"
+  }
+}
+close $listing
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count -1
+  }
+}
+if {$spare_count < 0} {
+  lappend spare_faults "the database holds [expr {-$spare_count}] spare cells more than listed"
+}
+if {[llength $spare_faults] > 0} {
+  foreach fault [lrange $spare_faults 0 19] {
+    puts "spare check: $fault"
+  }
+  exit 1
+}
+puts "spare checks: pass"
+
 # DESIGN FILES
 # The DEF and netlist are written before extraction, which drops the router's
 # patches.

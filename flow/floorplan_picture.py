@@ -14,6 +14,7 @@ import klayout.lay as lay
 # UNITS
 # First match wins; the colours are those of the legend.
 UNITS = [
+    ("spare cells", r"spare_", 0x000000),
     ("predictor X", r"u_core\.u_pred_x\.", 0x2F6FDF),
     ("predictor Y", r"u_core\.u_pred_y\.", 0x7F3FBF),
     ("lanes", r"u_core\.u_corr\.g_lane", 0xE07020),

@@ -65,6 +65,20 @@ $(LAYOUT_DIR)/place/dcu.odb: $(LAYOUT_DIR)/place/inputs.sha256
 
 $(LAYOUT_DIR)/place/dcu.def $(LAYOUT_DIR)/place/dcu.v: $(LAYOUT_DIR)/place/dcu.odb
 
+# SPARE CELLS
+# Islands of spare gates, flops and ties on a lattice over the rows, placed
+# before the clock trees so that repair and routing work round them.
+.PHONY: spares
+spares: $(LAYOUT_DIR)/spares/dcu.odb
+
+$(LAYOUT_DIR)/spares/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb flow/settings.tcl flow/spares.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/spares/dcu.odb: $(LAYOUT_DIR)/spares/inputs.sha256
+	$(call run_stage,spares)
+
+$(LAYOUT_DIR)/spares/dcu.def $(LAYOUT_DIR)/spares/spares.txt: $(LAYOUT_DIR)/spares/dcu.odb
+
 # PICTURES AND CHECK
 # doc/floorplan.png is a copy of the placed cells, macros and pads of the final
 # layout, coloured by unit, doc/layout.png of the routed chip's picture, and
@@ -89,7 +103,7 @@ check-floorplan: $(LAYOUT_DIR)/place/dcu.def
 .PHONY: cts grt route fill final gds
 cts: $(LAYOUT_DIR)/cts/dcu.odb
 
-$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/spares/dcu.odb $(FLOW_SDC) flow/settings.tcl \
     flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOKS) layout_always
 	@$(hash_inputs)
 
@@ -142,7 +156,7 @@ PYTHON_EXE ?= python3
 final: $(LAYOUT_DIR)/final/dcu.gds
 gds: $(LAYOUT_DIR)/final/dcu.gds
 
-$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/fill/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+$(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/fill/dcu.odb $(LAYOUT_DIR)/spares/spares.txt $(FLOW_SDC) flow/settings.tcl \
     flow/final.tcl flow/timing.tcl layout_always
 	@$(hash_inputs)
 
@@ -151,18 +165,23 @@ $(LAYOUT_DIR)/final/dcu.def: $(LAYOUT_DIR)/final/inputs.sha256
 
 $(LAYOUT_DIR)/final/dcu.v $(LAYOUT_DIR)/final/gds_inputs.json: $(LAYOUT_DIR)/final/dcu.def
 
+# $(call build_gds,FOLDER,DENSITY FILL OPTIONS): FOLDER/dcu.gds from FOLDER/dcu.def and FOLDER/gds_inputs.json.
+define build_gds
+	@rm -f $(1)/dcu.gds
+	$(PYTHON_EXE) flow/gds.py --def $(1)/dcu.def --inputs $(1)/gds_inputs.json --top dcu --out $(1)/merged.gds \
+	  > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; }
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(1)/dcu.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	  -rd input=$(1)/merged.gds -rd output=$(1)/sealed.gds >> $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(1)/topmetal.gds -rd no_activ -rd no_metal \
+	  $(1)/sealed.gds >> $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/density_fill.py --input $(1)/topmetal.gds --output $(1)/filled.gds --top dcu \
+	  --threads $(FILL_THREADS) --report $(1)/density_fill.rpt $(2) >> $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	mv $(1)/filled.gds $(1)/dcu.gds
+endef
+
 $(LAYOUT_DIR)/final/dcu.gds: $(LAYOUT_DIR)/final/dcu.def $(LAYOUT_DIR)/final/gds_inputs.json flow/gds.py \
     flow/density_fill.py
-	@rm -f $@
-	$(PYTHON_EXE) flow/gds.py --def $< --inputs $(@D)/gds_inputs.json --top dcu --out $(@D)/merged.gds \
-	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
-	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
-	  -rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds >> $(@D)/gds.log 2>&1 \
-	  || { tail -n 20 $(@D)/gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/topmetal.gds -rd no_activ -rd no_metal \
-	  $(@D)/sealed.gds >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
-	$(PYTHON_EXE) flow/density_fill.py --input $(@D)/topmetal.gds --output $(@D)/filled.gds --top dcu \
-	  --threads $(FILL_THREADS) --report $(@D)/density_fill.rpt >> $(@D)/gds.log 2>&1 \
-	  || { tail -n 20 $(@D)/gds.log; exit 1; }
-	mv $(@D)/filled.gds $@
+	$(call build_gds,$(@D))

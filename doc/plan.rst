@@ -665,6 +665,19 @@ constraints' 5% early and late derates, one corner at a time:
   of the other, less the late-minus-early difference at the last clock pin
   that their launch paths share.
 
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired to 0.15 ns on flop inputs and 0.22 ns on SRAM inputs, at
+the clock tree and global route stages. In release_efd44d4 sign-off read hold
+up to 0.128 ns worse than the global route stage on scan links and other flop
+inputs, and up to 0.198 ns worse on SRAM inputs, mostly because the global
+route estimate differs from the extracted routed wires
+(``runs/hold_margin.rst``). Each margin is that worst difference plus a
+0.02 ns guard, rounded up to 10 ps, so that no path repaired to the margin
+can fail at sign-off by that difference. ``make hold-compare`` derives the
+margins again whenever the extraction, the corners or the estimate change.
+
 Latency
 ~~~~~~~
 

@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
 repair_hold $hold_margin $sram_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt

@@ -176,8 +176,8 @@ set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
-set hold_margin 0.05
-set sram_hold_margin 0.1
+set hold_margin 0.15                ;# sign-off reads hold up to 0.13 ns worse than global routing
+set sram_hold_margin 0.22           ;# and up to 0.20 ns worse on SRAM inputs
 
 # GLOBAL ROUTE
 # The placement adjustments left about 80 gcell edges over their adjusted

@@ -108,8 +108,12 @@ def main():
         lengths.append(len(flops))
         print(f"chain {chain}: {len(flops)} flops, {flops[0]} to {flops[-1]}")
 
-    left_out = scan_flops - chained
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(chained)}")
+    # Spare flops stay off the chains, and every other scan flop is on one.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    left_out = scan_flops - spares - chained
+    print(f"scan flops: {len(scan_flops) - len(spares)}, on chains: {len(chained)}, spare flops: {len(spares)}")
+    if spares & chained:
+        sys.exit(f"{len(spares & chained)} spare flops are on a chain, for example {sorted(spares & chained)[0]}")
     if left_out:
         sys.exit(f"{len(left_out)} scan flops are on no chain, for example {sorted(left_out)[0]}")
 

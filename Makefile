@@ -95,7 +95,7 @@ model-test:
 cases-current:
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases > /dev/null
-	diff -r build/cases tests/cases
+	diff -r -x eco build/cases tests/cases
 
 # The RTL is frozen, so CI takes the benches' coverage with the mutants.
 bench-mutants:
@@ -135,3 +135,5 @@ check-tools:
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
+
+include mk/eco.mk

@@ -308,6 +308,24 @@ def metal_fill(layout, top, name, number, target, keepout, threads, dense):
     return [box for boxes in results for box in boxes]
 
 
+def feol_fill(layout, top, args, outlines, seal_rings, inside_seal):
+    """Drawn front-end shapes are read from the top cell and the seal ring only:
+    everything else lies inside a cell outline, which is kept out as a whole."""
+    feol_keepout = outlines.sized(OUTLINE_SPACE)
+    for spaces in (ACTIV_SPACE, GATPOLY_SPACE):
+        for layer, space in spaces.items():
+            shapes = layer_region(layout, top, layer, recursive=False)
+            for inst in seal_rings:
+                shapes += layer_region(layout, inst.cell, layer).transformed(inst.cplx_trans)
+            feol_keepout += shapes.sized(space)
+    feol_keepout.merge()
+    feol_region = inside_seal - feol_keepout
+    feol_cell = fill_cell(layout, f"{args.top}_ActGatP_density_fill",
+                          [(ACTIV_FILLER, ACTIV_BOX)] + [(GATPOLY_FILLER, box) for box in GATPOLY_BOXES])
+    top.fill_region(feol_region, feol_cell.cell_index(), FEOL_CELL_BOX, db.Vector(FEOL_STEP[0], 0),
+                    db.Vector(0, FEOL_STEP[1]), db.Point(0, 0), None, db.Vector(), None)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -315,7 +333,11 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--report")
+    parser.add_argument("--keep-fill", help="filled GDS of the base, whose fill stays on the kept layers")
+    parser.add_argument("--keep-layers", help="file with the comma-separated layers whose base fill stays")
     args = parser.parse_args()
+    if bool(args.keep_fill) != bool(args.keep_layers):
+        sys.exit("density_fill: --keep-fill and --keep-layers go together")
     start = time.time()
     lines = []
 
@@ -376,27 +398,53 @@ def main():
     before = {name: tile_areas(layout, top, chip, layers, args.threads) for name, layers in layer_sets.items()}
     say("density before fill")
 
+    # FILL KEPT FROM THE BASE
+    # After a metal-only change the base's fill stays on each layer that the
+    # change left as it was, and only the changed layers are filled anew.
+    kept = set()
+    if args.keep_fill:
+        kept = {name for name in open(args.keep_layers).read().strip().split(",") if name}
+        if not kept <= set(layer_sets):
+            sys.exit(f"density_fill: unknown layers in {args.keep_layers}: {sorted(kept - set(layer_sets))}")
+        filled = db.Layout()
+        filled.read(args.keep_fill)
+        filled_top = filled.cell(args.top)
+        if filled_top is None:
+            sys.exit(f"density_fill: no cell {args.top} in {args.keep_fill}")
+        for name in layer_sets:
+            record(f"{name}: {'unchanged, base fill kept' if name in kept else 'changed, filled anew'}")
+
+        def keep_cell(cell_name):
+            source = filled.cell(cell_name)
+            if source is None:
+                return None
+            copy = layout.create_cell(cell_name)
+            copy.copy_tree(source)
+            for inst in filled_top.each_inst():
+                if inst.cell.name == cell_name:
+                    array = inst.cell_inst.dup()
+                    array.cell_index = copy.cell_index()
+                    top.insert(array)
+            return copy
+
     # ACTIV AND GATPOLY FILL
-    # Drawn front-end shapes are read from the top cell and the seal ring only:
-    # everything else lies inside a cell outline, which is kept out as a whole.
-    feol_keepout = outlines.sized(OUTLINE_SPACE)
-    for spaces in (ACTIV_SPACE, GATPOLY_SPACE):
-        for layer, space in spaces.items():
-            shapes = layer_region(layout, top, layer, recursive=False)
-            for inst in seal_rings:
-                shapes += layer_region(layout, inst.cell, layer).transformed(inst.cplx_trans)
-            feol_keepout += shapes.sized(space)
-    feol_keepout.merge()
-    feol_region = inside_seal - feol_keepout
-    feol_cell = fill_cell(layout, f"{args.top}_ActGatP_density_fill",
-                          [(ACTIV_FILLER, ACTIV_BOX)] + [(GATPOLY_FILLER, box) for box in GATPOLY_BOXES])
-    top.fill_region(feol_region, feol_cell.cell_index(), FEOL_CELL_BOX, db.Vector(FEOL_STEP[0], 0),
-                    db.Vector(0, FEOL_STEP[1]), db.Point(0, 0), None, db.Vector(), None)
-    say("Activ and GatPoly fill")
+    if {"Activ", "GatPoly"} <= kept:
+        if keep_cell(f"{args.top}_ActGatP_density_fill") is None:
+            sys.exit("density_fill: the base's GDS has no Activ and GatPoly fill")
+        say("Activ and GatPoly fill kept")
+    else:
+        feol_fill(layout, top, args, outlines, seal_rings, inside_seal)
+        say("Activ and GatPoly fill")
 
     # METAL FILL
     metal_keepout = hard_blocks.sized(MACRO_SPACE)
     for name, number in METALS.items():
+        if name in kept:
+            if keep_cell(f"{args.top}_{name}_density_fill") is None:
+                say(f"{name}: the base had no fill")
+            else:
+                say(f"{name}: base fill kept")
+            continue
         global_target, window_target = TARGET["Metal"]
         short = [box for box, density in windows(before[name], chip) if density < window_target]
         if global_density(before[name], chip) >= global_target and not short:

@@ -1,9 +1,10 @@
 include = "signoff/dcu.limits.toml"
-design = "design.json"
+design = "$design"
 
-# A copy of the build can be judged with -D layout=FOLDER.
+# A copy of the build can be judged with -D layout=FOLDER, and a changed design with -D design=FILE.
 [vars]
 layout = "build/dcu"
+design = "design.json"
 
 [files]
 synth = "$layout/synth/dcu.v"

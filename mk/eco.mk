@@ -1,0 +1,92 @@
+# ECO
+# make eco ECO_CASE=CHANGE.patch [ECO_KIND=metal|all]
+# The change is a patch against the repository's RTL and benches. It is applied to a copy of them, the copy is
+# synthesized, and the patch between that netlist and the base's final netlist goes into the base's routed database:
+# onto spare cells (metal) or as new cells next to their loads (all). The base is the final layout that make builds
+# in this checkout. Sign-off judges the result with signoff/eco.toml:
+#   signoff run signoff/eco.toml -D layout=$(ECO_LAYOUT) -D design=$(ECO_SOURCE)/design.json -D base=build/dcu
+
+ECO_CASE ?=
+ECO_KIND ?= metal
+ECO_NAME = $(basename $(notdir $(ECO_CASE)))-$(ECO_KIND)
+ECO_DIR = build/eco/$(ECO_NAME)
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_LAYOUT = $(ECO_DIR)/dcu
+ECO_REACH ?= 500
+ECO_LIBERTY = $(foreach lib,$(ECO_LIBERTY_FILES),--liberty $(lib))
+ECO_LIBERTY_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,1P_256x64 2P_256x32 1P_256x48 1P_64x64, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: eco eco-check
+eco: eco-check $(ECO_LAYOUT)/final/dcu.gds
+
+eco-check:
+	@test -f "$(ECO_CASE)" || { echo "eco: ECO_CASE names no patch file"; exit 1; }
+	@case "$(ECO_KIND)" in metal|all) ;; *) echo "eco: ECO_KIND is $(ECO_KIND), not metal or all"; exit 1;; esac
+
+# NEW SOURCE
+# The copy's file lists name the copy, so that synthesis and sign-off read the changed files.
+$(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests design.json $(ECO_SOURCE)/
+	patch -p1 --batch -d $(ECO_SOURCE) < $(ECO_CASE)
+	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tests/#"$(ECO_SOURCE)/tests/#' \
+	  $(ECO_SOURCE)/design.json
+	sed -i -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
+
+# SYNTHESIS OF THE CHANGE
+$(ECO_LAYOUT)/synth/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
+	mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(FUNC_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(@D)/dcu.sdc
+
+# PATCH
+# The new netlist's cones of the changed registers, cut where a base net has the same function.
+$(ECO_DIR)/patch.json: $(ECO_LAYOUT)/synth/dcu.v $(LAYOUT_DIR)/final/dcu.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(LAYOUT_DIR)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
+	  $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/patch.log
+
+$(ECO_DIR)/mapped.json: $(ECO_DIR)/patch.json $(LAYOUT_DIR)/final/dcu.def scripts/eco_spares.py
+ifeq ($(ECO_KIND),metal)
+	python3 scripts/eco_spares.py --patch $< --def $(LAYOUT_DIR)/final/dcu.def --range $(ECO_REACH) --out $@ \
+	  > $(ECO_DIR)/spares.log 2>&1 || { cat $(ECO_DIR)/spares.log; exit 1; }
+	cat $(ECO_DIR)/spares.log
+else
+	cp $< $@
+endif
+
+# ROUTED DATABASE
+$(ECO_DIR)/patch.txt: $(ECO_DIR)/mapped.json flow/eco_lines.py
+	python3 flow/eco_lines.py $< $@
+
+$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final/dcu.odb flow/eco.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	ECO_BASE=$(LAYOUT_DIR)/final/dcu.odb ECO_PATCH=$< ECO_KIND=$(ECO_KIND) ECO_OUT=$(@D) $(layout_env) \
+	  $(ROUTER) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	grep -E "^eco" $(@D)/eco.log
+
+# GDS
+# A metal-only change keeps the base's density fill on every layer that its routing left as it was.
+ECO_FILL_OPTIONS = $(if $(filter metal,$(ECO_KIND)),--keep-fill $(LAYOUT_DIR)/final/dcu.gds \
+  --keep-layers $(ECO_LAYOUT)/final/kept_layers.txt)
+
+$(ECO_LAYOUT)/final/kept_layers.txt: $(ECO_LAYOUT)/final/dcu.def $(LAYOUT_DIR)/final/dcu.def flow/eco_layers.py
+	python3 flow/eco_layers.py $(LAYOUT_DIR)/final/dcu.def $< $@
+
+$(ECO_LAYOUT)/final/dcu.gds: $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/final/kept_layers.txt $(LAYOUT_DIR)/final/dcu.gds \
+    flow/gds.py flow/density_fill.py
+	$(call build_gds,$(@D),$(ECO_FILL_OPTIONS))
+
+# EQUIVALENCE OF THE CHANGED LAYOUT
+# The final netlist after the change against the changed RTL, in function mode.
+.PHONY: eco-equiv
+eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def
+	rm -f $(ECO_DIR)/equiv.pass
+	$(EQUIV_JOB) --scan --netlist $(ECO_LAYOUT)/final/dcu.v --stages $(ECO_LAYOUT)/synth/stages \
+	  --files $(ECO_SOURCE)/rtl/files.f --work $(ECO_DIR)/equiv
+	touch $(ECO_DIR)/equiv.pass

@@ -1,0 +1,12 @@
+include = "signoff/dcu.toml"
+name = "dcu"
+
+# An ECO on the routed base: -D layout=build/eco/NAME/dcu -D design=build/eco/NAME/source/design.json
+[vars]
+base = "build/dcu"
+
+[frozen]
+start = "$base/final/dcu.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["TopMetal1", "TopMetal2"]
+reason = "a metal-only change maps its gates onto spare cells of the base, so the cells, their places and the fill cells stay as they are, and the supply grid on the top metals is untouched"

@@ -308,6 +308,82 @@ through all four chains of the final netlist with no wrong bit. Only shift is
 constrained. Capture with test_mode high and scan_en low has no timing mode of
 its own, and the project delivers no test patterns.
 
+Spare cells and ECOs
+--------------------
+
+The base layers carry 720 spare cells in 30 islands, 1.2% of the placed
+cells, so that a functional fix can be made in metal only. Every island holds
+the same recipe, drawn from the cell mix of the control logic
+(``doc/plan.rst``, Spare cells).
+
+=====================================================  =====
+cell                                                   count
+=====================================================  =====
+sg13g2_sdfrbpq_1 (reset scan flop)                     2
+sg13g2_slgcp_1 (clock gate)                            1
+sg13g2_a22oi_1, sg13g2_inv_1, sg13g2_nand2_1           2 each
+sg13g2_o21ai_1, sg13g2_a21oi_1, sg13g2_nor2_1,         1 each
+sg13g2_buf_2, sg13g2_xnor2_1, sg13g2_nor2b_1,
+sg13g2_nand2b_1, sg13g2_a21o_1
+sg13g2_tielo, sg13g2_tiehi                             6, 1
+=====================================================  =====
+
+Each island's inputs are tied by its own tie cells (RESET_B high, all others
+low) and its outputs are left open. The flops' clock pins are tied low, so
+they are outside the scan chains and the clock trees. Instances are named
+``spare_NN_CELL_K`` for island NN. The gates and ties are dont_touch.
+
+Islands sit on a 400 um checkerboard lattice over the rows, away from the
+SRAM halos, the channels between SRAMs and the pad-side flop regions. They
+are drawn in black in ``doc/floorplan.png``. The table gives the lower left
+corner of each island in um, from the spares stage's listing in run
+``dev_spares3``.
+
+======  =======  =======    ======  =======  =======    ======  =======  =======
+island  x        y          island  x        y          island  x        y
+======  =======  =======    ======  =======  =======    ======  =======  =======
+0       1060.3   657.7      10      1670.4   1217.2     20      1790.4   1856.0
+1       1790.4   657.7      11      660.5    1459.1     21      370.1    2056.3
+2       460.3    937.4      12      1460.2   1459.1     22      1260.5   2056.3
+3       850.1    937.4      13      1850.4   1417.5     23      1660.3   2056.3
+4       1670.4   937.4      14      460.3    1568.7     24      1160.2   2286.9
+5       660.5    1058.4     15      850.1    1568.7     25      1460.2   2256.7
+6       1060.3   1016.8     16      1280.2   1655.6     26      1850.4   2256.7
+7       1800.5   1058.4     17      1660.3   1655.6     27      370.1    2457.0
+8       460.3    1258.7     18      1160.2   1825.7     28      1280.2   2457.0
+9       810.2    1258.7     19      1460.2   1856.0     29      1660.3   2457.0
+======  =======  =======    ======  =======  =======    ======  =======  =======
+
+A fix is written as a patch against the repository's RTL and benches (for
+example ``tests/cases/eco/id_bit18.patch``) and built with::
+
+  make eco ECO_CASE=CHANGE.patch ECO_KIND=metal
+
+* The changed copy is synthesized, and ``scripts/eco_patch.py`` takes the
+  fan-in cones of the registers whose next state differs from the base's
+  final netlist, cut at the first nets that the base already computes. Gates
+  left without loads are listed as dead.
+* ``scripts/eco_spares.py`` maps each new gate onto the nearest free spare of
+  its type within 500 um of the pins it joins, and stops when there is none.
+* The ECO stage rewires the spares on the routed base and reroutes only the
+  nets that gained or lost a pin. No cell is added, moved or removed, and the
+  dead gates stay in place with their outputs open. The base's density fill
+  is kept on every layer whose routing is unchanged, and the changed layers
+  are filled again.
+* ``ECO_KIND=all`` instead puts each new gate into the fill next to the pins
+  it joins, leaves every other cell where it is, and removes the dead gates.
+
+The result lies in ``build/eco/NAME-KIND/dcu/final``. ``make eco-equiv``
+proves its netlist against the changed RTL, and sign-off judges it with::
+
+  signoff run signoff/eco.toml -D layout=build/eco/NAME-KIND/dcu \
+    -D design=build/eco/NAME-KIND/source/design.json --out build/signoff/eco
+
+whose frozen check holds the base layers, ports, pins and the supply grid on
+the top metals against the base's final DEF. A fix that needs a gate type
+outside the recipe, or more of one type than lies within reach, needs an
+all-layer ECO. The trial of the flow is recorded in ``runs/eco_trial.rst``.
+
 Hand-off views
 --------------
 

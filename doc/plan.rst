@@ -584,15 +584,15 @@ Sizes and margins
 Area
 ~~~~
 
-=====================================  =======  ============  ==========
-macro                                  count    um each       mm2
-=====================================  =======  ============  ==========
+=====================================  =======  =============  ==========
+macro                                  count    um each        mm2
+=====================================  =======  =============  ==========
 RM_IHPSG13_1P_256x64 (history)         2        784.5 x 118.8  0.186
 RM_IHPSG13_2P_256x32 (coefficients)    2        702.8 x 137.0  0.193
 RM_IHPSG13_1P_256x48 (grid)            4        596.5 x 118.8  0.283
 RM_IHPSG13_1P_64x64 (shot buffers)     2        784.5 x 64.4   0.101
-total                                                          0.763
-=====================================  =======  ============  ==========
+total                                                           0.763
+=====================================  =======  =============  ==========
 
 We expect about 6,000 flops, which become scan flops of about 64 um2, and
 27,000 other cells, together about 0.7 mm2. At 53% starting utilization the

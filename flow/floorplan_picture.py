@@ -14,7 +14,7 @@ import klayout.lay as lay
 # UNITS
 # First match wins; the colours are those of the legend.
 UNITS = [
-    ("spare cells", r"spare_", 0x000000),
+    ("spare cell islands", r"spare_", 0x000000),
     ("predictor X", r"u_core\.u_pred_x\.", 0x2F6FDF),
     ("predictor Y", r"u_core\.u_pred_y\.", 0x7F3FBF),
     ("lanes", r"u_core\.u_corr\.g_lane", 0xE07020),
@@ -30,6 +30,7 @@ MACRO_COLOR = 0xD8D8D8
 PAD_COLOR = 0x606060
 FILLER_COLOR = 0xC8C8C8
 OUTLINE_COLOR = 0x000000
+ISLAND_MARGIN = 8
 
 # Short names of the SRAM instances for their labels
 MACRO_LABELS = [
@@ -125,6 +126,20 @@ def main():
     if missing:
         sys.exit(f"no LEF size for {sorted(missing)}")
 
+    # SPARE ISLANDS
+    # Each island is drawn as its cells' bounding box grown by ISLAND_MARGIN, so
+    # that it shows at the picture's scale.
+    islands = {}
+    for name, master, x, y, orient in components:
+        match = re.match(r"spare_(\d+)_", name)
+        if match and master in sizes:
+            width, height = sizes[master]
+            box_now = islands.get(match.group(1), (x, y, x + width, y + height))
+            islands[match.group(1)] = (min(box_now[0], x), min(box_now[1], y),
+                                       max(box_now[2], x + width), max(box_now[3], y + height))
+    for x0, y0, x1, y1 in islands.values():
+        box("spare cell islands", x0 - ISLAND_MARGIN, y0 - ISLAND_MARGIN, x1 + ISLAND_MARGIN, y1 + ISLAND_MARGIN)
+
     # LABELS AND LEGEND
     text_layer = layer("text")
     text_size = (die[3] - die[1]) / 70
@@ -170,7 +185,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.zoom_box(db.DBox(die[0] - 40, die[1] - 40, legend_x + 30 * text_size, die[3] + 40))
     view.save_image(png, 1400, 1400)
-    print(f"{png}: {len(components)} components, {len(labels)} macro labels")
+    print(f"{png}: {len(components)} components, {len(labels)} macro labels, {len(islands)} spare islands")
 
 
 if __name__ == "__main__":

@@ -70,6 +70,15 @@ proc slack_figures {label} {
   set setup [tcl::mathfunc::min {*}$setup]
   set hold [tcl::mathfunc::min {*}$hold]
   puts [format "eco timing %-6s setup %.3f ns (slow), hold %.3f ns (fast)" $label $setup $hold]
+  foreach connection $::patch_connections {
+    lassign $connection inst_name pin
+    set sink [get_pins -quiet "[string map {[ \\[ ] \\]} $inst_name]/$pin"]
+    if {$sink == ""} {
+      fail "no pin $inst_name/$pin to time"
+    }
+    puts [format "eco timing %-6s at %s/%s: setup %.3f ns, hold %.3f ns" $label $inst_name $pin \
+      [get_property $sink slack_max] [get_property $sink slack_min]]
+  }
   return [list $setup $hold]
 }
 

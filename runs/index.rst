@@ -20,6 +20,10 @@ release_0771ac2          0771ac2    make signoff, PASS     +0.666  0         +0.
 dev_ocv3                 9ca566c w  GDS, sign-off part     +0.476  0         +0.078    2 edges   0    1,086,300
 dev_ocv3_full            9ca566c w  full sign-off, FAIL    +0.476  0         +0.078    2 edges   0    1,086,300
 release_efd44d4          efd44d4    make signoff, PASS     +0.476  0         +0.078    2 edges   0    1,086,300
+dev_spares1              7b23bb0 w  GDS, flow timing       +0.618  0         +0.075    2 edges   0    1,095,900
+dev_spares2              bda4861 w  GDS, sign-off part     +0.175  0         +0.080    2 edges   0    1,117,000
+dev_spares3              bda4861    GDS, sign-off part     +0.467  0         +0.087    2 edges   0    1,107,000
+dev_spares3_full         bda4861    full sign-off, FAIL    +0.467  0         +0.087    2 edges   0    1,107,000
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -29,7 +33,8 @@ worst over modes and corners), and DRC is the router's marker count. ``x``
 RTL of that commit with the flow's working copy of the time. ``w`` the
 working tree just before that commit, run in a development build folder
 (``runs/clock_ocv.rst``). ``s`` hold in mode
-shift. ``+`` all of it
+shift. ``flow timing``: WNS and hold of the final stage's own extraction,
+because sign-off did not run. ``+`` all of it
 on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted.
 
@@ -56,5 +61,7 @@ Records
   bars, the hand-off views and CI.
 * ``worst_paths.rst``: the worst path of each mode, corner and check of
   release 1.0.
+* ``spare_base.rst``: the spare cell stage and the runs that led to the
+  layout of release 1.1, with the setup lost to downsizing at global route.
 * ``hold_margin.rst``: hold endpoint by endpoint in the flow's views and
   sign-off's on release 1.0, and the hold margins that cover the difference.

@@ -2,16 +2,16 @@ name,figure,value
 dcu,bench_latency_cycles,22
 dcu,bench_predictor_cycles,22
 dcu,bench_shot_cycles,160
-dcu,cell_area_um2,1.08628e+06
+dcu,cell_area_um2,1.10701e+06
 dcu,core_area_um2,3.27084e+06
 dcu,die_area_um2,6.435e+06
-dcu,excepted_endpoints,840
+dcu,excepted_endpoints,836
 dcu,exceptions,25
-dcu,hold_slack_ns,0.078492
+dcu,hold_slack_ns,0.08696
 dcu,max_delays_ns,7.4074
 dcu,period_ns,7.4074
-dcu,power_mw,43.8992
-dcu,setup_slack_ns,0.475787
+dcu,power_mw,43.8815
+dcu,setup_slack_ns,0.466684
 dcu,synth_cells,51053
-dcu,timed_endpoints,46687
-dcu,wire_length_um,4.60614e+06
+dcu,timed_endpoints,46685
+dcu,wire_length_um,4.62783e+06

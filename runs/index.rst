@@ -24,6 +24,7 @@ dev_spares1              7b23bb0 w  GDS, flow timing       +0.618  0         +0.
 dev_spares2              bda4861 w  GDS, sign-off part     +0.175  0         +0.080    2 edges   0    1,117,000
 dev_spares3              bda4861    GDS, sign-off part     +0.467  0         +0.087    2 edges   0    1,107,000
 dev_spares3_full         bda4861    full sign-off, FAIL    +0.467  0         +0.087    2 edges   0    1,107,000
+eco_id_bit18             bde3938    ECO, full sign-off     +0.467  0         +0.087    n/a       0    1,107,000
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -63,5 +64,7 @@ Records
   release 1.0.
 * ``spare_base.rst``: the spare cell stage and the runs that led to the
   layout of release 1.1, with the setup lost to downsizing at global route.
+* ``eco_trial.rst``: the metal-only ECO of a one-bit ID change on the spare
+  base, its spare, rerouted nets, timing and sign-off with the frozen check.
 * ``hold_margin.rst``: hold endpoint by endpoint in the flow's views and
   sign-off's on release 1.0, and the hold margins that cover the difference.

@@ -11,7 +11,7 @@ to its sections by name.
 
 Coordinates are in um from the lower left corner of the die, as drawn in the
 layout (seen from the top metal side). Every measured figure comes from run
-``release_efd44d4``, the signed-off build of release 1.0, and names it. Figures worked out by
+``release_f92aee0``, the signed-off build of release 1.1, and names it. Figures worked out by
 hand are marked as estimates.
 
 Die and pad ring
@@ -51,7 +51,7 @@ logic and clk_core at the middle of the south side.
 Pin list
 ~~~~~~~~
 
-The table below is generated from the final DEF of run ``release_efd44d4`` by
+The table below is generated from the final DEF of run ``release_f92aee0`` by
 ``scripts/pin_list.py`` (``make pin-list``), and ``make pin-list-current``
 fails if it differs from what the script writes now. The centre given is that
 of the bond pad, where the wire lands, and it equals the centre of the port's
@@ -90,11 +90,11 @@ in which the supplies come up.
 ==================================================  ====================  ===============
 figure                                              value                 run
 ==================================================  ====================  ===============
-power, workload test, typical corner                43.9 mW               release_efd44d4
-of which in the I/O cells, board load included      11.3 mW               release_efd44d4
-of which the tx_clk pad                             8.3 mW                release_efd44d4
-static IR drop, VDD                                 0.41% (4.94 mV)       release_efd44d4
-static IR drop, VSS                                 0.39% (4.70 mV)       release_efd44d4
+power, workload test, typical corner                43.9 mW               release_f92aee0
+of which in the I/O cells, board load included      11.3 mW               release_f92aee0
+of which the tx_clk pad                             8.3 mW                release_f92aee0
+static IR drop, VDD                                 0.41% (4.95 mV)       release_f92aee0
+static IR drop, VSS                                 0.40% (4.77 mV)       release_f92aee0
 ==================================================  ====================  ===============
 
 The power comes from sign-off's power check. Its activity is that of the
@@ -152,10 +152,10 @@ The budgets below are those of the function-mode constraints and are the
 same as the Sanjo-DCU interface (Pins) gives. A delay counts at the chip's
 pins from the named edge. Inputs are timed as driven by a strong buffer
 (``sg13g2_buf_8``) and every output into 10 pF. Sign-off met every budget in
-both modes and at all three corners in run ``release_efd44d4``. In function
-mode the smallest output margins were 2.100 ns for setup (irq, slow corner,
-sign-off's report) and 2.21 ns for hold (spi_miso, fast corner, the router's
-timer on sign-off's parasitics).
+both modes and at all three corners in run ``release_f92aee0``. In function
+mode the output margins were 1.698 ns for setup on irq (slow corner,
+sign-off's report) and 2.20 ns for hold on spi_miso (fast corner, the
+router's timer on sign-off's parasitics).
 
 =====================  ==================  ================================================
 pins                   reference           budget at the pins
@@ -180,8 +180,8 @@ Receive link
 
 The interferometer board launches rx_data and rx_frame on rising edges of
 rx_clk, and the chip captures them at the next rising edge. The 3.0 ns
-minimum covers the rx_clk tree inside the chip for hold (1.796 ns at the slow
-corner, project clock script in run ``release_efd44d4``). Samples must follow
+minimum covers the rx_clk tree inside the chip for hold (1.675 ns at the slow
+corner, project clock script in run ``release_f92aee0``). Samples must follow
 each other without gaps. Each position then arrives every 27 core cycles, and
 one that comes more than 32 core cycles after its previous arrival sets
 RX_TIMEOUT and LINK_DOWN.
@@ -193,9 +193,9 @@ The data pins change together with the falling edge of tx_clk, because both
 leave the chip from the same falling edge of tx_clk_div. The deflection board
 samples them at the next rising edge of tx_clk, half a period (7.4 ns) later.
 The spread between the data transitions and tx_clk's falling edge at the pins
-was 0.787 ns at the slow corner and 0.557 ns at the fast corner, with the
+was 0.788 ns at the slow corner and 0.550 ns at the fast corner, with the
 5% early and late derates in the worst combination (project clock script,
-run ``release_efd44d4``). Outside a drain tx_data and tx_frame
+run ``release_f92aee0``). Outside a drain tx_data and tx_frame
 are low.
 
 SPI
@@ -207,8 +207,8 @@ interface (SPI). Note that the input budget counts from the rising edge. A
 host that changes spi_mosi on the falling edge, as mode 0 hosts usually do,
 presents it 25 ns or more after the rising edge at 20 MHz and 50% duty. That
 is outside the 22 ns budget, and sign-off did not time that case. At 22 ns
-spi_mosi had 24.44 ns of setup slack at the slow corner in run
-``release_efd44d4``, so a change up to about 46 ns after the rising edge would
+spi_mosi had 24.62 ns of setup slack at the slow corner in run
+``release_f92aee0``, so a change up to about 46 ns after the rising edge would
 still be captured (an estimate from that slack, with the same input slew).
 
 Asynchronous pins
@@ -216,7 +216,7 @@ Asynchronous pins
 
 shot_strobe passes a two-flop synchronizer in clk_core. From the rising edge
 of shot_strobe to irq a shot took 160 core cycles in the bench of run
-``release_efd44d4``, against the limit of 170, with SHOT_DONE enabled in
+``release_f92aee0``, against the limit of 170, with SHOT_DONE enabled in
 IRQ_MASK. irq is a level, the OR of the enabled STATUS flags, and falls when
 the host clears them.
 
@@ -294,7 +294,7 @@ item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
 flops per chain                 2,296 (9,184 in all), traced from the final
-                                netlist of run ``release_efd44d4``
+                                netlist of run ``release_f92aee0``
 shift clock                     clk_core, 25 MHz (40 ns)
 scan_in                         10 ns input delay after the rising edge
 scan_out                        10 ns output delay before the next rising edge
@@ -303,7 +303,7 @@ held during shift               test_mode 1, scan_en 1, rst_n 1
 
 One chain load takes 2,296 shift cycles, or 91.8 us at 25 MHz. Lockup latches
 stand where a chain passes from one clock tree to another. The scan shift
-simulation of run ``release_efd44d4`` shifted zeros, ones and a random pattern
+simulation of run ``release_f92aee0`` shifted zeros, ones and a random pattern
 through all four chains of the final netlist with no wrong bit. Only shift is
 constrained. Capture with test_mode high and scan_en low has no timing mode of
 its own, and the project delivers no test patterns.
@@ -337,7 +337,7 @@ Islands sit on a 400 um checkerboard lattice over the rows, away from the
 SRAM halos, the channels between SRAMs and the pad-side flop regions. They
 are drawn in black in ``doc/floorplan.png``. The table gives the lower left
 corner of each island in um, from the spares stage's listing in run
-``dev_spares3``.
+``release_f92aee0``.
 
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 island  x        y          island  x        y          island  x        y
@@ -389,8 +389,8 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/dcu/views/`` after ``make signoff``, and reads each one back
-(``runs/views.rst``). For release 1.0 they were built from the layout of run
-``release_efd44d4``.
+(``runs/views.rst``). For release 1.1 they were built from the layout of run
+``release_f92aee0``.
 
 =====================  ==================  ================================================
 file                   corner or mode      contents
@@ -429,7 +429,7 @@ kit's extraction rules are nominal only.
 What sign-off left out
 ----------------------
 
-Sign-off passed on the build of run ``release_efd44d4``, and the Sanjo-DCU
+Sign-off passed on the build of run ``release_f92aee0``, and the Sanjo-DCU
 overview (Limits of the sign-off) lists what it left out. For integration
 these matter most:
 

@@ -572,11 +572,12 @@ Liberty tables and the platform's wire values.
   control register lies farther than that from an island.
 
 The lattice gives 30 islands, 720 cells in all, which is 1.2% of the 59,524
-placed cells (1.4% of the synthesized cells). In run dev_spares1 the farthest
+placed cells (1.4% of the synthesized cells). In run release_f92aee0 the farthest
 control register lay 483 um from an island, and 284 of the 2,386 lay beyond
 200 um, all of them in the channels. A fix to a register in a channel whose
-slack is below the cost from its nearest island (ten predictor write-back and
-coefficient read registers in release_efd44d4) must take an all-layer ECO.
+slack is below the cost from its nearest island must take an all-layer ECO.
+By the slack of release_efd44d4 and the islands of release 1.1 these are ten
+predictor write-back and coefficient read registers.
 
 Sizes and margins
 -----------------

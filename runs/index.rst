@@ -25,6 +25,7 @@ dev_spares2              bda4861 w  GDS, sign-off part     +0.175  0         +0.
 dev_spares3              bda4861    GDS, sign-off part     +0.467  0         +0.087    2 edges   0    1,107,000
 dev_spares3_full         bda4861    full sign-off, FAIL    +0.467  0         +0.087    2 edges   0    1,107,000
 eco_id_bit18             bde3938    ECO, full sign-off     +0.467  0         +0.087    n/a       0    1,107,000
+release_f92aee0          f92aee0    make signoff, PASS     +0.467  0         +0.087    2 edges   0    1,107,000
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -62,6 +63,8 @@ Records
   bars, the hand-off views and CI.
 * ``worst_paths.rst``: the worst path of each mode, corner and check of
   release 1.0.
+* ``release_1_1.rst``: release 1.1, its sign-off and own checks, the release
+  bars, the hand-off views and a table against release 1.0.
 * ``spare_base.rst``: the spare cell stage and the runs that led to the
   layout of release 1.1, with the setup lost to downsizing at global route.
 * ``eco_trial.rst``: the metal-only ECO of a one-bit ID change on the spare

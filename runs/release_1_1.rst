@@ -167,6 +167,16 @@ build and read each back, in 40 s::
   VIEWS PASS dcu_shift.sdc: read on dcu.v with dcu_slow_1p08V_125C.spef
   VIEWS PASS dcu.gds: top cell dcu, 514 cells, outline 2250 x 2860 um as in the final DEF
 
+CI
+--
+
+``.ci/run`` on a fresh clone of ``55a1e5e``, the commit that records this
+release, with an empty ``HOME`` passed in 516 s. Its sign-off call passed
+lock, design, bench (17 of 17), coverage and mutants, and its early run on
+the placed design passed. The four-state check, the spares stage, the
+floorplan check, the scan shift simulation and the equivalence of the placed
+netlist passed.
+
 Not run or not checked
 ----------------------
 

@@ -249,7 +249,7 @@ bits of the frame, and the register contents are in the Sanjo-DCU interface
 =====  =======  ===============  ==================  ===============================================
 order  command  address          data                purpose
 =====  =======  ===============  ==================  ===============================================
-1      read     0x0000           reads 0x44435531    ID, proves the SPI wiring and mode
+1      read     0x0000           reads 0x44435532    ID, proves the SPI wiring and mode
 2      read     0x0001           reads 0x0001        STATUS after reset, NOT_READY must be 0
 3      write    0x0010 - 0x0015  settings            predictor X: segment, stride, shift, slope,
                                                      start and gain

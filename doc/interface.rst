@@ -102,7 +102,7 @@ Registers
 =======  ===========  ======  =====  ===========  ===================================
 address  name         access  width  reset        contents
 =======  ===========  ======  =====  ===========  ===================================
-0x00     ID           R       32     0x44435531   fixed
+0x00     ID           R       32     0x44435532   fixed, the revision
 0x01     STATUS       R/W1C   16     0x0001       sticky flags, below
 0x02     IRQ_MASK     R/W     16     0x0000       ``irq`` = OR of STATUS & IRQ_MASK
 0x03     MAX_PASS     R/W     16     0x0000       longest pass, X in 7:0, Y in 15:8;
@@ -132,20 +132,27 @@ address  name         access  width  reset        contents
 
 All staged registers read back the staged value, not the working copy.
 
+ID tells the revision apart. Releases 1.0 and 1.1 read 0x44435531 and have a
+single PRED_OVERRUN flag in bit 2 for both axes. Release 1.2 reads 0x44435532
+and flags each axis on its own, X in bit 2 and Y in bit 6.
+
 STATUS bits, each set by its event and cleared by writing 1:
 
-===  ============  ==================================================
-bit  name          set by
-===  ============  ==================================================
-0    LINK_DOWN     the link-down flag (read-only copy, cleared by re-arm)
-1    FRAME_ERROR   a frame error
-2    PRED_OVERRUN  an arrival dropped by either predictor
-3    SHOT_OVERRUN  a strobe dropped
-4    SHOT_DONE     the 32nd word of a shot written
-5    RX_TIMEOUT    a missing arrival
-8    NOT_READY     an SPI frame that ended while clk_core was in reset
-===  ============  ==================================================
+===  ==============  ================================================
+bit  name            set by
+===  ==============  ================================================
+0    LINK_DOWN       the link-down flag (read-only copy, cleared by re-arm)
+1    FRAME_ERROR     a frame error
+2    PRED_OVERRUN_X  an arrival dropped by the X predictor
+3    SHOT_OVERRUN    a strobe dropped
+4    SHOT_DONE       the 32nd word of a shot written
+5    RX_TIMEOUT      a missing arrival
+6    PRED_OVERRUN_Y  an arrival dropped by the Y predictor
+8    NOT_READY       an SPI frame that ended while clk_core was in reset
+===  ==============  ================================================
 
+Every flag of bits 1 to 6 is 0 after reset. An event in the same cycle as a
+write of 1 to its bit wins, so the flag stays set. Bits 7 and 9 to 15 read 0.
 LINK_DOWN is 1 after reset, because the predictors wait for a re-arm before
 their first pass. Writing 1 to it does nothing. NOT_READY is cleared by
 ``rst_n`` or by writing 1 to it.
@@ -194,7 +201,8 @@ predictor settings: SPI against    The staged values take effect together at the
 a pass                             first pass after PRED_COMMIT. A write after the commit and
                                    before that pass is taken too.
 a sample during a pass             Held in the holding register and passed next. A third
-                                   arrival while one waits is dropped (PRED_OVERRUN).
+                                   arrival while one waits is dropped (PRED_OVERRUN_X or
+                                   PRED_OVERRUN_Y, by axis).
 a strobe during a busy shot        Dropped, SHOT_OVERRUN set. The shot in progress and its drain
                                    continue unchanged.
 SPI frames during rst_n            Ignored: the frame logic is held in reset.

@@ -195,8 +195,9 @@ over 25 cycles.
 
 An arrival during a pass waits in the holding register and starts the next
 pass as soon as the current one ends. An arrival while the holding register is
-full is dropped and sets STATUS.PRED_OVERRUN. The waiting sample keeps its
-place and runs next. The register counts as empty in the cycle in which its
+full is dropped and sets the predictor's own flag, STATUS.PRED_OVERRUN_X or
+STATUS.PRED_OVERRUN_Y. The waiting sample keeps its place and runs next. The
+register counts as empty in the cycle in which its
 pass starts, so an arrival in that cycle is taken. A dropped sample never
 enters the history, and the pass count, t and r advance only for the samples
 that run. At the link's rate arrivals come at least 26 cycles apart, so the
@@ -442,8 +443,8 @@ lane_commit
 max_pass_clear                 reg_file        MAX_PASS written
 pred_value, correction         predictor       PRED register, sat16((PRED * GAIN)
                                                >>> 12)
-max_pass, commit_pending,      predictor       status to reg_file
-overrun
+max_pass, commit_pending,      predictor       status to reg_file, overrun into
+overrun                                        STATUS bit 2 (X) or 6 (Y)
 shot_done, shot_overrun,       correction      status to reg_file
 lane_commit_pending            path
 beat_data, beat_frame          correction      next transmit beat, clk_core

@@ -32,7 +32,8 @@ def usat(value, bits):
 
 # ARRIVALS
 # A pass starts in the cycle after its arrival, or when the pass before it ends. An arrival that finds the
-# holding register full (before the cycle in which the held sample starts) is dropped with PRED_OVERRUN.
+# holding register full (before the cycle in which the held sample starts) is dropped and sets the axis's own
+# overrun flag, PRED_OVERRUN_X or PRED_OVERRUN_Y.
 
 def admit_arrivals(cycles, pass_cycles=PASS_CYCLES):
     starts = {}
@@ -315,6 +316,12 @@ def drain_beats(composed_words):
     return beats
 
 
+# REGISTERS
+ID_VALUE = 0x44435532
+STATUS_PRED_OVERRUN = {'x': 2, 'y': 6}
+STATUS_PRED_OVERRUN_MASK = sum(1 << bit for bit in STATUS_PRED_OVERRUN.values())
+
+
 # CHIP
 
 class ShotOverlap(Exception):
@@ -346,11 +353,24 @@ class Dcu:
         self.drains = []
         self.dropped_strobes = []
         self.slot = 0
+        self.status = 0  # the predictor overrun flags only
 
     # SPI WRITES
 
+    def read(self, address):
+        if address == 0x00:
+            return ID_VALUE
+        if address == 0x01:
+            return self.status
+        raise ValueError(f'the model does not read address {address:#06x}')
+
+    def drop(self, axis):
+        self.status |= 1 << STATUS_PRED_OVERRUN[axis]
+
     def write(self, address, data):
-        if address == 0x04:
+        if address == 0x01:
+            self.status &= ~data
+        elif address == 0x04:
             self.write_control(data)
         elif 0x10 <= address <= 0x15:
             self.x.write_register(address - 0x10, data)

@@ -44,6 +44,20 @@ starts, dropped = model.admit_arrivals([0, 10, 23])
 check('arrival at start', starts, {0: 1, 10: 23, 23: 45})
 check('arrival at start drops', dropped, [])
 
+# OVERRUN FLAGS AND ID
+chip = model.Dcu()
+check('ID', chip.read(0x00), 0x44435532)
+chip.drop('y')
+check('Y drop sets bit 6 only', chip.read(0x01), 0x40)
+chip.drop('x')
+check('X drop sets bit 2', chip.read(0x01), 0x44)
+chip.write(0x01, 0x04)
+check('write 1 clears bit 2 only', chip.read(0x01), 0x40)
+chip.write(0x01, 0xBB)
+check('write of 0 to bit 6 keeps it', chip.read(0x01), 0x40)
+chip.write(0x01, 0x40)
+check('write 1 clears bit 6', chip.read(0x01), 0x00)
+
 # ERROR ACROSS THE RAMP WRAP
 # p - r is taken in 33 bits, so 0x7FFFFFFF - 0x80000000 is 2^32 - 1, not -1
 predictor = model.Predictor('X')

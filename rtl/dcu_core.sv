@@ -171,7 +171,8 @@ module dcu_core #(
     .commit_pending_x(commit_pending_x),
     .commit_pending_y(commit_pending_y),
     .lane_commit_pending(lane_commit_pending),
-    .pred_overrun(overrun_x | overrun_y),
+    .pred_overrun_x(overrun_x),
+    .pred_overrun_y(overrun_y),
     .shot_overrun(shot_overrun),
     .shot_done(shot_done),
     .irq(irq)

@@ -31,7 +31,7 @@ package dcu_pkg;
   localparam logic [15:0] ADDR_CY = 16'h0040;
   localparam logic [15:0] ADDR_GROUP = 16'h0080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4443_5531;
+  localparam logic [31:0] ID_VALUE = 32'h4443_5532;
 
   // MEMORY SPACES
   localparam logic [7:0] PAGE_COEF_X = 8'h10;
@@ -45,10 +45,11 @@ package dcu_pkg;
   // STATUS BITS
   localparam int ST_LINK_DOWN = 0;
   localparam int ST_FRAME_ERROR = 1;
-  localparam int ST_PRED_OVERRUN = 2;
+  localparam int ST_PRED_OVERRUN_X = 2;
   localparam int ST_SHOT_OVERRUN = 3;
   localparam int ST_SHOT_DONE = 4;
   localparam int ST_RX_TIMEOUT = 5;
+  localparam int ST_PRED_OVERRUN_Y = 6;
   localparam int ST_NOT_READY = 8;
 
   // CONTROL BITS

@@ -40,7 +40,8 @@ module reg_file (
   input  logic        commit_pending_x,
   input  logic        commit_pending_y,
   input  logic        lane_commit_pending,
-  input  logic        pred_overrun,
+  input  logic        pred_overrun_x,
+  input  logic        pred_overrun_y,
   input  logic        shot_overrun,
   input  logic        shot_done,
   output logic        irq
@@ -58,8 +59,8 @@ module reg_file (
   logic        write_strobe;
   logic        rx_timeout;
   logic        not_ready_sync;
-  logic [5:1]  sticky;                    // FRAME_ERROR .. RX_TIMEOUT
-  logic [5:1]  event_in;
+  logic [6:1]  sticky;                    // FRAME_ERROR .. PRED_OVERRUN_Y
+  logic [6:1]  event_in;
   logic [15:0] status;
   logic [15:0] irq_mask;
   logic        write_status;
@@ -177,21 +178,21 @@ module reg_file (
   );
 
   assign write_status = write_strobe && bus_addr == ADDR_STATUS;
-  assign event_in = {rx_timeout, shot_done, shot_overrun, pred_overrun, frame_error};
+  assign event_in = {pred_overrun_y, rx_timeout, shot_done, shot_overrun, pred_overrun_x, frame_error};
 
   // A flag set in the cycle of its clearing write stays set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= '0;
     end else begin
-      sticky <= event_in | (sticky & ~(write_status ? bus_wdata[5:1] : 5'd0));
+      sticky <= event_in | (sticky & ~(write_status ? bus_wdata[6:1] : 6'd0));
     end
   end
 
   always_comb begin
     status = '0;
     status[ST_LINK_DOWN] = link_down;
-    status[ST_RX_TIMEOUT:ST_FRAME_ERROR] = sticky;
+    status[ST_PRED_OVERRUN_Y:ST_FRAME_ERROR] = sticky;
     status[ST_NOT_READY] = not_ready_sync;
   end
 

@@ -79,6 +79,23 @@ proc slack_figures {label} {
     puts [format "eco timing %-6s at %s/%s: setup %.3f ns, hold %.3f ns" $label $inst_name $pin \
       [get_property $sink slack_max] [get_property $sink slack_min]]
   }
+
+  # The spare flop that a register takes has its clock tied before the change, so its slack is only defined after.
+  foreach cell $::patch_cells {
+    lassign $cell cell_name master_name spare
+    if {$spare == "-" || [[$::db findMaster $master_name] findMTerm SCD] == "NULL"} {
+      continue
+    }
+    foreach pin {D SCD} {
+      set sink [get_pins "[string map {[ \\[ ] \\]} $spare]/$pin"]
+      puts "eco timing $label at $spare/$pin ($cell_name): setup [get_property $sink slack_max] ns,\
+        hold [get_property $sink slack_min] ns"
+    }
+    report_checks -through [get_pins $spare/D] -path_delay min_max -format full_clock_expanded \
+      > $::stage_dir/flop_$label.rpt
+    report_checks -to [get_pins $spare/SCD] -path_delay min -format full_clock_expanded \
+      >> $::stage_dir/flop_$label.rpt
+  }
   return [list $setup $hold]
 }
 

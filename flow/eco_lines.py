@@ -14,20 +14,22 @@ def main():
         sys.exit(__doc__)
     patch = json.load(open(sys.argv[1]))
     lines = []
-    for cell in patch["cells"]:
+    cells = patch["cells"] + patch.get("registers", [])
+    for cell in cells:
         pins = " ".join(f"{pin} {net}" for pin, net in cell["pins"].items())
         lines.append(f"cell {cell['name']} {cell['master']} {cell.get('spare', '-')} {pins}")
     for connection in patch["connect"]:
         lines.append(f"connect {connection['inst']} {connection['pin']} {connection['net']}")
     for name in patch["dead"]:
         lines.append(f"dead {name}")
-    names = [cell["name"] for cell in patch["cells"]] + [c["inst"] for c in patch["connect"]] + patch["dead"]
-    names += [net for cell in patch["cells"] for net in cell["pins"].values()]
+    names = [cell["name"] for cell in cells] + [c["inst"] for c in patch["connect"]] + patch["dead"]
+    names += [net for cell in cells for net in cell["pins"].values()]
     if any(not name or any(character.isspace() for character in name) for name in names):
         sys.exit("eco_lines: an empty name or a name with a space")
     with open(sys.argv[2], "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"eco_lines: {len(patch['cells'])} cells, {len(patch['connect'])} connections, {len(patch['dead'])} dead")
+    print(f"eco_lines: {len(patch['cells'])} cells, {len(patch.get('registers', []))} registers, "
+          f"{len(patch['connect'])} connections, {len(patch['dead'])} dead")
 
 
 if __name__ == "__main__":

@@ -225,6 +225,7 @@ class Cell:
         self.inputs = []
         self.outputs = []
         self.constant = None  # value of a tie cell
+        self.register = False
 
     def is_buffer(self):
         return self.kind == "comb" and len(self.inputs) == 1 and self.functions[self.outputs[0]] == ("pin", self.inputs[0])
@@ -267,6 +268,7 @@ def build_cell(group, types, path):
     others = [bit for bit, direction in cell.directions.items() if direction not in ("input", "output", "internal")]
     if cell.pad or any(child.kind in STATE_GROUPS for child in group.groups):
         cell.kind = "boundary"
+        cell.register = any(child.kind == "ff" for child in group.groups)
         return cell
     if others:
         cell.reason = f"pin {others[0]} is {cell.directions[others[0]]}"
@@ -844,6 +846,52 @@ class Comparison:
         return equal, ones
 
 
+    def deltas(self, sinks, extras, seed, stage, count):
+        # For each sink, a base net x with new = old | x, new = old | (x & extra) or new = old & !x, where old is the
+        # sink's present net and extra the output of an added register. Such a sink takes one gate.
+        base = self.base
+        nets = [index for index in range(len(base.names))
+                if index in base.driver and index not in base.clock_nets and index not in base.constants]
+        entries = []
+        for sink in sinks:
+            entries.append([sink, "andnot", None, None])
+            for extra in [None] + extras:
+                entries.append([sink, "or", extra, None])
+        ones = Counter()
+        for words, rng, mask in batches(self.keys, self.held, seed, stage, count):
+            base_values = base.run(words, rng, mask)
+            new_values = self.new.run(words, rng, mask)
+            for entry in entries:
+                sink, form, extra, candidates = entry
+                if candidates == []:
+                    continue
+                old = base_values[base.sinks[sink]]
+                new = new_values[self.new.sinks[sink]]
+                if form == "or":
+                    if old & (mask ^ new):
+                        entry[3] = []
+                        continue
+                    need_one, need_zero = new & (mask ^ old), mask ^ new
+                    gate = mask if extra is None else base_values[base.sources[extra]]
+                else:
+                    if new & (mask ^ old):
+                        entry[3] = []
+                        continue
+                    need_one, need_zero = old & (mask ^ new), old & new
+                    gate = mask
+                keep = []
+                for index in (nets if candidates is None else candidates):
+                    value = base_values[index] & gate
+                    if value & need_one == need_one and not value & need_zero:
+                        keep.append(index)
+                entry[3] = keep
+        found = {}
+        for sink, form, extra, candidates in entries:
+            if candidates and sink not in found:
+                found[sink] = (form, extra, candidates)
+        return found
+
+
 # PATCH
 
 def shared_depth(first, second):
@@ -982,6 +1030,18 @@ def apply_patch(base, patch, library):
         for net in cell["pins"].values():
             known(net, f"patch cell {name}")
         instances[name] = (master, dict(cell["pins"]))
+    for register in patch.get("registers", []):
+        name, master = register["name"], register["master"]
+        if name in instances:
+            fail(f"patch register {name} is already an instance")
+        if library.get(master) is None or not library[master].register:
+            fail(f"patch register {name} is a {master}, which is no flip-flop")
+        pins = set(library[master].inputs + library[master].outputs)
+        if set(register["pins"]) != pins:
+            fail(f"patch register {name} connects {sorted(register['pins'])}, but {master} has {sorted(pins)}")
+        for net in register["pins"].values():
+            known(net, f"patch register {name}")
+        instances[name] = (master, dict(register["pins"]))
     for connection in patch["connect"]:
         name, pin, net = connection["inst"], connection["pin"], connection["net"]
         if name not in netlist.instances or pin not in netlist.instances[name][1]:
@@ -1024,6 +1084,136 @@ def check_patch(path, base, new, library, seed):
     return differences, len(comparison.sinks)
 
 
+# SPARE TYPES
+# A gate whose type has no spare is rebuilt from the spare types: first a type of the same function and pins, else
+# one of these networks. A number names the output of an earlier gate of the network.
+NETWORKS = {
+    "nand3": [("nand2", {"A": "A", "B": "B"}), ("nand2b", {"A_N": 0, "B": "C"})],
+    "nand4": [("nand2", {"A": "A", "B": "B"}), ("nor2b", {"A": 0, "B_N": "C"}), ("nand2", {"A": 1, "B": "D"})],
+    "nor3": [("nor2", {"A": "A", "B": "B"}), ("nor2b", {"A": "C", "B_N": 0})],
+    "nor4": [("nor2", {"A": "A", "B": "B"}), ("nor2", {"A": "C", "B": "D"}), ("nand2", {"A": 0, "B": 1}),
+             ("inv", {"A": 2})],
+    "and2": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "and3": [("nand2", {"A": "A", "B": "B"}), ("nor2b", {"A": 0, "B_N": "C"})],
+    "and4": [("nand2", {"A": "A", "B": "B"}), ("nor2b", {"A": 0, "B_N": "C"}), ("nand2", {"A": 1, "B": "D"}),
+             ("inv", {"A": 2})],
+    "or2": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "or3": [("nor2", {"A": "A", "B": "B"}), ("nand2b", {"A_N": "C", "B": 0})],
+    "xor2": [("xnor2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "mux2": [("inv", {"A": "S"}), ("a22oi", {"A1": "A0", "A2": 0, "B1": "A1", "B2": "S"}), ("inv", {"A": 1})],
+    "o21a": [("o21ai", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("inv", {"A": 0})],
+    "a22o": [("a22oi", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}), ("inv", {"A": 0})],
+}
+
+
+def type_name(master):
+    return re.sub(r"^sg13g2_|_\d+$", "", master)
+
+
+def network_masters(network, allowed):
+    masters = []
+    for kind, pins in network:
+        found = sorted(master for master in allowed if type_name(master) == kind)
+        if not found:
+            return None
+        masters.append(found[0])
+    return masters
+
+
+def network_matches(cell, network, masters, library):
+    # Every input combination, one bit each, in one word.
+    count = len(cell.inputs)
+    mask = (1 << (1 << count)) - 1
+    values = {}
+    for position, pin in enumerate(cell.inputs):
+        word = 0
+        for row in range(1 << count):
+            if row >> position & 1:
+                word |= 1 << row
+        values[pin] = word
+    outputs = []
+    for (kind, pins), master in zip(network, masters):
+        gate = library[master]
+        if set(pins) != set(gate.inputs) or len(gate.outputs) != 1:
+            return False
+        inputs = {pin: outputs[source] if isinstance(source, int) else values.get(source) for pin, source in pins.items()}
+        if any(value is None for value in inputs.values()):
+            return False
+        outputs.append(evaluate(gate.functions[gate.outputs[0]], inputs, mask))
+    return outputs[-1] == evaluate(cell.functions[cell.outputs[0]], values, mask)
+
+
+def to_spare_types(patcher, library, allowed):
+    cells = patcher.cells
+    patcher.cells = []
+    rebuilt = Counter()
+    for cell in cells:
+        master = cell["master"]
+        gate = library[master]
+        if master in allowed:
+            patcher.cells.append(cell)
+            continue
+        same = sorted(other for other in allowed if library.get(other) is not None and library[other].kind == "comb"
+                      and library[other].inputs == gate.inputs and library[other].outputs == gate.outputs
+                      and network_matches(gate, [(type_name(other), {pin: pin for pin in gate.inputs})], [other], library))
+        if same:
+            patcher.cells.append({**cell, "master": same[0]})
+            rebuilt[f"{master} as {same[0]}"] += 1
+            continue
+        network = NETWORKS.get(type_name(master))
+        masters = network_masters(network, allowed) if network else None
+        if masters is None or not network_matches(gate, network, masters, library):
+            fail(f"patch cell {cell['name']} is a {master}, which has no spare and no network of spare types")
+        outputs = []
+        for step, ((kind, pins), part) in enumerate(zip(network, masters)):
+            inputs = {pin: outputs[source] if isinstance(source, int) else cell["pins"][source]
+                      for pin, source in pins.items()}
+            if step < len(network) - 1:
+                outputs.append(patcher.add_cell(part, inputs))
+            else:
+                output = library[part].outputs[0]
+                patcher.cells.append({"name": cell["name"], "master": part, "pins": {**inputs, output: cell["pins"][cell["output"]]},
+                                      "output": output})
+        rebuilt[f"{master} as {' + '.join(masters)}"] += 1
+    for number, cell in enumerate(patcher.cells):
+        cell["name"] = f"eco_{number}"
+    return rebuilt
+
+
+# ADDED REGISTERS
+# A register that only the new netlist has joins the base with its inputs tied low, so that its output is a source
+# of both. Its inputs then differ and are patched like any other sink.
+
+def added_registers(base, new, library):
+    added = []
+    for name, (master, pins) in sorted(new.instances.items()):
+        if name in base.instances:
+            continue
+        cell = library[master]
+        if cell.kind == "boundary" and not cell.register:
+            fail(f"new cell {name} is a {master}; a patch adds registers and gates only")
+        if cell.register:
+            added.append(name)
+    return added
+
+
+def with_registers(base, new, names, library):
+    extended = Netlist(f"{base.path} with the added registers")
+    extended.module = base.module
+    extended.ports = base.ports
+    extended.instances = dict(base.instances)
+    outputs = {}
+    for number, name in enumerate(names):
+        master, pins = new.instances[name]
+        cell = library[master]
+        if len(cell.outputs) != 1:
+            fail(f"added register {name} is a {master} with {len(cell.outputs)} outputs")
+        net = f"eco_net_reg_{number}"
+        extended.instances[name] = (master, {**{pin: ZERO for pin in cell.inputs}, cell.outputs[0]: net})
+        outputs[name] = (cell.outputs[0], net)
+    return extended, outputs
+
+
 # MAIN
 
 def main():
@@ -1034,6 +1224,8 @@ def main():
     parser.add_argument("--out", help="patch file to write")
     parser.add_argument("--verify", help="check this patch file against the new netlist and write nothing")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cones-only", action="store_true", help="copy every changed cone, with no one-gate fixes")
+    parser.add_argument("--cells", help="comma-separated gate types that the patch may use (the spare types)")
     arguments = parser.parse_args()
     if not arguments.out and not arguments.verify:
         parser.error("give --out or --verify")
@@ -1043,12 +1235,21 @@ def main():
         os.remove(arguments.out)
 
     library = read_library(arguments.liberty)
-    base = Circuit(read_netlist(arguments.base, library), library)
-    new = Circuit(read_netlist(arguments.new, library), library)
+    base_netlist = read_netlist(arguments.base, library)
+    new_netlist = read_netlist(arguments.new, library)
+    base = Circuit(base_netlist, library)
+    new = Circuit(new_netlist, library)
     print(f"base       {arguments.base}: {len(base.netlist.instances)} cells, {len(base.names)} nets")
     print(f"new        {arguments.new}: {len(new.netlist.instances)} cells, {len(new.names)} nets")
-    comparison = Comparison(base, new)
-    skipped = len(set(base.sinks) - set(new.sinks) - comparison.skipped)
+    registers = added_registers(base_netlist, new_netlist, library)
+    extended = base
+    register_outputs = {}
+    if registers:
+        extended_netlist, register_outputs = with_registers(base_netlist, new_netlist, registers, library)
+        extended = Circuit(extended_netlist, library)
+    print(f"registers  {len(registers)} added" + "".join(f", {name}" for name in registers))
+    comparison = Comparison(extended, new)
+    skipped = len(set(extended.sinks) - set(new.sinks) - comparison.skipped)
     print(f"boundary   {len(comparison.keys)} common sources, {len(comparison.sinks)} sinks compared, "
           f"{skipped} base-only sinks and the {', '.join(SKIPPED_PORTS)} pads skipped, "
           f"{', '.join(sorted(HELD_PORTS))} held")
@@ -1070,17 +1271,65 @@ def main():
         sinks = sorted(changed)
         cone_gates, cone_nets = new.cone([new.sinks[key] for key in sinks])
         equal, ones = comparison.classes(cone_nets, arguments.seed, "detect", DETECT_BATCHES)
-        patcher = Patcher(base, new, equal, ones, total)
+        patcher = Patcher(extended, new, equal, ones, total)
         connect = []
-        for instance, pin in sinks:
-            net = patcher.resolve(new.sinks[(instance, pin)], instance)
+        added = {}
+        simple = {}
+        if not arguments.cones_only:
+            extras = [(name, register_outputs[name][0]) for name in registers]
+            simple = comparison.deltas([sink for sink in sinks if sink[0] not in registers], extras,
+                                       arguments.seed, "detect", DETECT_BATCHES)
+        for (instance, pin), (form, extra, candidates) in sorted(simple.items()):
+            old = extended.names[extended.sinks[(instance, pin)]]
+            term = extended.names[min(candidates, key=patcher.rank)]
+            if form == "or":
+                second = term if extra is None else register_outputs[extra[0]][1]
+                net = patcher.add_cell("sg13g2_a21o_1", {"A1": term, "A2": second, "B1": old})
+            else:
+                net = patcher.add_cell("sg13g2_nor2b_1", {"A": term, "B_N": old})
             connect.append({"inst": instance, "pin": pin, "net": net})
-        dead = dead_cells(base, sinks, patcher.cells)
+            print(f"one gate   {instance}/{pin} = {old} {'|' if form == 'or' else '& !'} {term}"
+                  + (f" & {extra[0]}" if form == "or" and extra is not None else ""))
+        for name in registers:
+            output, net = register_outputs[name]
+            added[name] = {"name": name, "master": new.netlist.instances[name][0], "pins": {output: net},
+                           "output": output, "choices": {}}
+        for instance, pin in sinks:
+            if (instance, pin) in simple:
+                continue
+            index = new.sinks[(instance, pin)]
+            net = patcher.resolve(index, instance)
+            if instance not in added:
+                connect.append({"inst": instance, "pin": pin, "net": net})
+                continue
+            added[instance]["pins"][pin] = net
+            # Clock and reset may come from any base net of the same function, so the layout can take a near one.
+            if pin != "D" and net in extended.ids:
+                added[instance]["choices"][pin] = sorted(extended.names[other] for other in equal.get(index, [])
+                                                         if not extended.names[other].startswith("eco_net_"))
+        for name, register in added.items():
+            missing = set(new.cell(name).inputs) - set(register["pins"])
+            if missing:
+                fail(f"added register {name}: input {sorted(missing)[0]} did not differ from a tied-low one")
+        if arguments.cells:
+            allowed = set(arguments.cells.split(","))
+            unknown = sorted(master for master in allowed if master not in library)
+            if unknown:
+                fail(f"spare type {unknown[0]} is in no Liberty file")
+            for change, count in sorted(to_spare_types(patcher, library, allowed).items()):
+                print(f"spare type {count} {change}")
+        dead = dead_cells(extended, [sink for sink in sinks if sink[0] not in added and sink not in simple],
+                          patcher.cells)
         masters = Counter(cell["master"] for cell in patcher.cells)
         print(f"cone       {len(cone_gates)} cells in the new netlist behind the changed sinks")
         print(f"patch      {len(patcher.cells)} cell{'s' * (len(patcher.cells) != 1)}" + "".join(f", {count} {master}" for master, count in sorted(masters.items())))
         for connection in connect:
             print(f"  {connection['inst']}/{connection['pin']} <- {connection['net']}")
+        for register in added.values():
+            print(f"register   {register['name']} ({register['master']})")
+            for pin, net in sorted(register["pins"].items()):
+                choices = register["choices"].get(pin)
+                print(f"  {pin:8s} {net}" + (f"  ({len(choices)} base nets of the same function)" if choices else ""))
         print(f"dead       {len(dead)} cell{'s' * (len(dead) != 1)}" + (f": {' '.join(dead[:8])}" + (" ..." if len(dead) > 8 else "") if dead else ""))
 
         patch = {
@@ -1088,7 +1337,8 @@ def main():
             "new": arguments.new,
             "changed_sinks": [{"inst": instance, "pin": pin} for instance, pin in sinks],
             "cells": patcher.cells,
-            "nets": patcher.nets,
+            "registers": list(added.values()),
+            "nets": patcher.nets + [net for output, net in register_outputs.values()],
             "connect": connect,
             "dead": dead,
         }

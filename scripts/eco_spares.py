@@ -137,12 +137,25 @@ def net_points(layout, patch):
     return points
 
 
+# A register of the patch takes a spare scan flop of the same function, which the layout then puts on a chain.
+def spare_master(cell):
+    if "choices" not in cell:
+        return cell["master"]
+    return re.sub(r"^sg13g2_(.*)_\d+$", r"sg13g2_s\1_1", cell["master"])
+
+
+PLACING_PINS = {"D", "Q"}  # a register goes by its data, not by its clock or reset
+HOLD_BUFFER = "sg13g2_buf_2"
+
+
 def map_spares(layout, patch, reach):
     outputs = {}
-    for cell in patch["cells"]:
+    for cell in patch["cells"] + patch.get("registers", []):
         if "output" not in cell:
             fail(f"patch cell {cell['name']} does not name its output pin")
-        outputs.setdefault(cell["master"], set()).add(cell["output"])
+        outputs.setdefault(spare_master(cell), set()).add(cell["output"])
+    if patch.get("registers"):
+        outputs.setdefault(HOLD_BUFFER, set()).add("X")
 
     # FREE SPARES
     spares = {}
@@ -165,17 +178,20 @@ def map_spares(layout, patch, reach):
     base_points = net_points(layout, patch)
     added = set(patch["nets"])
     placed = {}
-    remaining = list(patch["cells"])
+    every = patch["cells"] + patch.get("registers", [])
+    remaining = list(every)
     while remaining:
         # The cell with most of its nets already placed goes first, so that chains of patch cells follow their sinks.
         def known(cell):
             points = []
-            for net in cell["pins"].values():
+            for pin, net in cell["pins"].items():
+                if "choices" in cell and pin not in PLACING_PINS:
+                    continue
                 if net not in added:
                     points.append(base_points[net])
                     continue
                 others = list(ends.get(net, []))
-                others += [placed[other["name"]][1] for other in patch["cells"]
+                others += [placed[other["name"]][1] for other in every
                            if other["name"] in placed and net in other["pins"].values()]
                 if others:
                     points.append(centre(others))
@@ -186,18 +202,117 @@ def map_spares(layout, patch, reach):
         if not points:
             fail(f"patch cell {cell['name']} has no placed net to go by")
         target = centre(points)
-        free = spares[cell["master"]]
+        master = spare_master(cell)
+        free = spares[master]
         if not free:
-            fail(f"no free spare {cell['master']} is left for {cell['name']}")
+            fail(f"no free spare {master} is left for {cell['name']}")
         best = min(free, key=lambda name: (distance(layout.places[name], target), name))
         gap = distance(layout.places[best], target)
         if gap > reach:
-            fail(f"no free spare {cell['master']} within {reach:g} um of {cell['name']} at "
+            fail(f"no free spare {master} within {reach:g} um of {cell['name']} at "
                  f"({target[0]:.1f}, {target[1]:.1f}); the nearest free one is {best} at {gap:.1f} um")
         free.remove(best)
         placed[cell["name"]] = (best, layout.places[best], gap)
         remaining.remove(cell)
-    return placed
+    return placed, spares
+
+
+# REGISTER HOOK-UP
+# The clock comes from a leaf net of the same tree, the reset from a net of the same reset, each the nearest with
+# room under the fanout limit. The flop joins a chain ahead of the nearest chained flop on the same clock, and a
+# spare buffer on its scan output keeps the new link's hold.
+FANOUT_LIMIT = 8
+OUTPUT_PINS = {"Q", "Q_N", "Y", "X", "GCLK", "L_HI", "L_LO", "p2c"}
+
+
+def loads(layout, net):
+    return [(component, pin) for component, pin in layout.nets[net] if pin not in OUTPUT_PINS]
+
+
+def sink_centre(layout, net):
+    places = [layout.places[component] for component, pin in loads(layout, net) if component in layout.places]
+    return centre(places) if places else None
+
+
+def nearest_net(layout, nets, place, what, pin_name):
+    candidates = []
+    for net in nets:
+        if net not in layout.nets:
+            continue
+        pins = loads(layout, net)
+        if not any(pin == pin_name for component, pin in pins) or len(pins) >= FANOUT_LIMIT:
+            continue
+        point = sink_centre(layout, net)
+        if point is not None:
+            candidates.append((distance(point, place), net, len(pins)))
+    if not candidates:
+        fail(f"no {what} net with a {pin_name} load and fewer than {FANOUT_LIMIT} loads")
+    return min(candidates)
+
+
+def scan_driver(layout, net, drivers):
+    # Through buffers and delay cells back to the flop or latch that drives the scan net.
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        component, pin = drivers[net]
+        master = layout.masters.get(component, "")
+        if not re.match(r"sg13g2_(buf|dlygate|inv)", master):
+            return component, master
+        net = layout.pin_nets[component].get("A")
+    return None, None
+
+
+def hook_up(layout, register, spare, spares, reach):
+    place = layout.places[spare]
+    clock_nets = set(register["choices"].get("CLK", []))
+    reset_nets = register["choices"].get("RESET_B", [])
+    drivers = {}
+    for net, pins in layout.nets.items():
+        for component, pin in pins:
+            if pin in OUTPUT_PINS:
+                drivers[net] = (component, pin)
+
+    clock_gap, clock, clock_loads = nearest_net(layout, clock_nets, place, "clock leaf", "CLK")
+    reset_gap, reset, reset_loads = nearest_net(layout, reset_nets, place, "reset", "RESET_B")
+
+    # Chained flops on the same clock, with a flop of the same clock ahead of them.
+    links = []
+    for component, pins in layout.pin_nets.items():
+        if component.startswith(SPARE_PREFIX) or "SCD" not in pins or pins.get("CLK") not in clock_nets:
+            continue
+        if component not in layout.places:
+            continue
+        source, master = scan_driver(layout, pins["SCD"], drivers)
+        if source is None or "SCD" not in layout.pin_nets.get(source, {}):
+            continue
+        if layout.pin_nets[source].get("CLK") not in clock_nets:
+            continue
+        links.append((distance(layout.places[component], place), component, source))
+    if not links:
+        fail(f"no chained flop on the clock of {register['name']}")
+    link_gap, follower, leader = min(links)
+    scan_net = layout.pin_nets[follower]["SCD"]
+    enable_nets = {pins["SCE"] for component, pins in layout.pin_nets.items()
+                   if "SCE" in pins and not component.startswith(SPARE_PREFIX)}
+    enable_gap, enable, enable_loads = nearest_net(layout, enable_nets, place, "scan enable", "SCE")
+
+    free = spares.get(HOLD_BUFFER, [])
+    middle = centre([place, layout.places[follower]])
+    if not free:
+        fail(f"no free spare {HOLD_BUFFER} for the scan link of {register['name']}")
+    buffer = min(free, key=lambda name: (distance(layout.places[name], middle), name))
+    buffer_gap = distance(layout.places[buffer], middle)
+    if buffer_gap > reach:
+        fail(f"no free spare {HOLD_BUFFER} within {reach:g} um of the scan link of {register['name']}")
+    free.remove(buffer)
+    return {
+        "clock": {"net": clock, "loads": clock_loads, "distance": round(clock_gap, 1)},
+        "reset": {"net": reset, "loads": reset_loads, "distance": round(reset_gap, 1)},
+        "scan_enable": {"net": enable, "loads": enable_loads, "distance": round(enable_gap, 1)},
+        "chain": {"leader": leader, "follower": follower, "net": scan_net, "distance": round(link_gap, 1)},
+        "buffer": {"spare": buffer, "distance": round(buffer_gap, 1)},
+    }
 
 
 def main():
@@ -219,7 +334,7 @@ def main():
         if field not in patch:
             fail(f"patch {arguments.patch} has no {field!r}")
     layout = read_def(arguments.layout)
-    placed = map_spares(layout, patch, arguments.range)
+    placed, spares = map_spares(layout, patch, arguments.range)
 
     print(f"{'patch cell':12s} {'master':18s} {'spare':32s} {'distance (um)':>13s}")
     for cell in patch["cells"]:
@@ -227,6 +342,26 @@ def main():
         cell["spare"] = spare
         cell["distance"] = round(gap, 2)
         print(f"{cell['name']:12s} {cell['master']:18s} {spare:32s} {gap:13.1f}")
+
+    for number, register in enumerate(patch.get("registers", [])):
+        spare, place, gap = placed[register["name"]]
+        hookup = hook_up(layout, register, spare, spares, arguments.range)
+        scan_out = f"eco_net_scan_{number}"
+        register["master"] = spare_master(register)
+        register["spare"] = spare
+        register["distance"] = round(gap, 2)
+        register["pins"].update({"CLK": hookup["clock"]["net"], "RESET_B": hookup["reset"]["net"],
+                                 "SCD": hookup["chain"]["net"], "SCE": hookup["scan_enable"]["net"]})
+        register["hookup"] = hookup
+        del register["choices"]
+        patch["cells"].append({"name": f"eco_scan_{number}", "master": HOLD_BUFFER, "spare": hookup["buffer"]["spare"],
+                               "distance": hookup["buffer"]["distance"],
+                               "pins": {"A": register["pins"][register["output"]], "X": scan_out}, "output": "X"})
+        patch["connect"].append({"inst": hookup["chain"]["follower"], "pin": "SCD", "net": scan_out})
+        patch["nets"].append(scan_out)
+        print(f"register {register['name']} on {spare}, {gap:.1f} um")
+        for role, entry in hookup.items():
+            print(f"  {role:12s} " + ", ".join(f"{key} {value}" for key, value in entry.items()))
     try:
         with open(arguments.out, "w") as handle:
             json.dump(patch, handle, indent=2)

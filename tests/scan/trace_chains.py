@@ -5,6 +5,7 @@ import sys
 
 PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
 LOCKUP_LATCH = "sg13g2_dllrq_"
+TIE_CELL = "sg13g2_tie"
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -19,7 +20,7 @@ def read_netlist(path):
         master, name, body = match.groups()
         pins = {pin: net.strip() for pin, net in PIN.findall(body) if net}
         cells[name] = (master, pins)
-        for pin in ("Q", "Y", "X", "p2c", "L_HI", "GCLK"):
+        for pin in ("Q", "Y", "X", "p2c", "L_HI", "L_LO", "GCLK"):
             if pin in pins:
                 driver[pins[pin]] = name
     return cells, driver
@@ -108,12 +109,20 @@ def main():
         lengths.append(len(flops))
         print(f"chain {chain}: {len(flops)} flops, {flops[0]} to {flops[-1]}")
 
-    # Spare flops stay off the chains, and every other scan flop is on one.
+    # Unused spare flops stay off the chains, and every other scan flop is on one. A spare is in use once its clock
+    # leaves the island's tie cell, as an ECO that takes it leaves it.
     spares = {name for name in scan_flops if name.startswith("spare_")}
-    left_out = scan_flops - spares - chained
-    print(f"scan flops: {len(scan_flops) - len(spares)}, on chains: {len(chained)}, spare flops: {len(spares)}")
-    if spares & chained:
-        sys.exit(f"{len(spares & chained)} spare flops are on a chain, for example {sorted(spares & chained)[0]}")
+    tied = set()
+    for name in spares:
+        source_cell = driver.get(cells[name][1].get("CLK"))
+        if source_cell is None or cells[source_cell][0].startswith(TIE_CELL):
+            tied.add(name)
+    used = spares - tied
+    left_out = scan_flops - tied - chained
+    print(f"scan flops: {len(scan_flops) - len(tied)}, on chains: {len(chained)}, "
+          f"spare flops: {len(tied)} unused, {len(used)} in use" + "".join(f", {name}" for name in sorted(used)))
+    if tied & chained:
+        sys.exit(f"{len(tied & chained)} unused spare flops are on a chain, for example {sorted(tied & chained)[0]}")
     if left_out:
         sys.exit(f"{len(left_out)} scan flops are on no chain, for example {sorted(left_out)[0]}")
 

@@ -18,7 +18,7 @@ foreach lef $lef_files {
 # It must link and hold every instance of the final DEF, the cells without
 # logic included, with the four supply nets.
 if {$::env(STEP) == "power"} {
-  set handle [open $build_dir/final/dcu.def]
+  set handle [open $::env(VIEWS_LAYOUT)/final/dcu.def]
   regexp -line {^COMPONENTS (\d+) ;} [read $handle] -> database_count
   close $handle
   if {![info exists database_count]} {

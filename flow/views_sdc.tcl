@@ -4,7 +4,7 @@ set_thread_count $thread_count
 foreach lib $liberty_files {
   read_liberty $lib
 }
-read_db $build_dir/final/dcu.odb
+read_db $::env(VIEWS_LAYOUT)/final/dcu.odb
 
 # Names of the written SDC are those of the final netlist. Scan enable is held
 # low in function, as sign-off holds it.

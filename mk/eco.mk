@@ -1,18 +1,27 @@
 # ECO
-# make eco ECO_CASE=CHANGE.patch [ECO_KIND=metal|all]
-# The change is a patch against the repository's RTL and benches. It is applied to a copy of them, the copy is
-# synthesized, and the patch between that netlist and the base's final netlist goes into the base's routed database:
-# onto spare cells (metal) or as new cells next to their loads (all). The base is the final layout that make builds
-# in this checkout. Sign-off judges the result with signoff/eco.toml:
-#   signoff run signoff/eco.toml -D layout=$(ECO_LAYOUT) -D design=$(ECO_SOURCE)/design.json -D base=build/dcu
-
+# make eco                                     the RTL of this checkout on the base of release 1.1, metal only
+# make eco ECO_CASE=CHANGE.patch [ECO_KIND=..]  a trial change on the layout that make builds in this checkout
+# The change is synthesized, and the patch between that netlist and the base's final netlist goes into the base's
+# routed database: onto spare cells (metal) or as new cells next to their loads (all). Sign-off judges the result
+# with signoff/eco.toml, whose defaults name the release's folders.
 ECO_CASE ?=
 ECO_KIND ?= metal
-ECO_NAME = $(basename $(notdir $(ECO_CASE)))-$(ECO_KIND)
-ECO_DIR = build/eco/$(ECO_NAME)
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_LAYOUT = $(ECO_DIR)/dcu
 ECO_REACH ?= 500
+
+ifeq ($(ECO_CASE),)
+ECO_NAME := release
+ECO_BASE := $(BASE_LAYOUT)
+ECO_SOURCE := .
+ECO_SYNTH_DIR := $(SYNTH_DIR)
+else
+ECO_NAME = $(basename $(notdir $(ECO_CASE)))-$(ECO_KIND)
+ECO_BASE := $(LAYOUT_DIR)
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+endif
+ECO_DIR = build/eco/$(ECO_NAME)
+ECO_LAYOUT = $(ECO_DIR)/dcu
+ECO_FILES = $(ECO_SOURCE)/rtl/files.f
 ECO_LIBERTY = $(foreach lib,$(ECO_LIBERTY_FILES),--liberty $(lib))
 ECO_LIBERTY_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -23,10 +32,12 @@ ECO_LIBERTY_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
 eco: eco-check $(ECO_LAYOUT)/final/dcu.gds
 
 eco-check:
-	@test -f "$(ECO_CASE)" || { echo "eco: ECO_CASE names no patch file"; exit 1; }
 	@case "$(ECO_KIND)" in metal|all) ;; *) echo "eco: ECO_KIND is $(ECO_KIND), not metal or all"; exit 1;; esac
+	@test -z "$(ECO_CASE)" -o -f "$(ECO_CASE)" || { echo "eco: ECO_CASE names no patch file"; exit 1; }
+	@test -n "$(ECO_CASE)" -o "$(ECO_KIND)" = metal || { echo "eco: the release change is metal only"; exit 1; }
 
-# NEW SOURCE
+ifneq ($(ECO_CASE),)
+# NEW SOURCE OF A TRIAL
 # The copy's file lists name the copy, so that synthesis and sign-off read the changed files.
 $(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json
 	rm -rf $(ECO_SOURCE)
@@ -37,25 +48,44 @@ $(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json
 	  $(ECO_SOURCE)/design.json
 	sed -i -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
 
-# SYNTHESIS OF THE CHANGE
-$(ECO_LAYOUT)/synth/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
+$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(FUNC_SDC) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+endif
+
+# SYNTHESIS OF THE CHANGE
+# Sign-off compares the changed layout with this netlist.
+$(ECO_LAYOUT)/synth/dcu.v: $(ECO_SYNTH_DIR)/dcu.v
+	mkdir -p $(@D)
+	cp $< $@
 	cp $(FUNC_SDC) $(@D)/dcu.sdc
 
 # PATCH
-# The new netlist's cones of the changed registers, cut where a base net has the same function.
-$(ECO_DIR)/patch.json: $(ECO_LAYOUT)/synth/dcu.v $(LAYOUT_DIR)/final/dcu.v scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(LAYOUT_DIR)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
-	  $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+# The new netlist's cones of the changed registers, cut where a base net has the same function, or one gate on
+# the old input where that does. Its gates keep to the spare types of the base.
+$(ECO_DIR)/spare_types.txt: $(ECO_BASE)/final/dcu.def
+	mkdir -p $(@D)
+	awk '$$1 == "-" && $$2 ~ /^spare_/ && $$3 ~ /^sg13g2_/ {print $$3}' $< | sort -u > $@
+	@test -s $@ || { echo "eco: the base has no spare cells"; rm -f $@; exit 1; }
+
+$(ECO_DIR)/patch.json: $(ECO_LAYOUT)/synth/dcu.v $(ECO_BASE)/final/dcu.v $(ECO_DIR)/spare_types.txt \
+    scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
+	  $(ECO_LIBERTY) $(if $(filter metal,$(ECO_KIND)),--cells $$(paste -sd, $(ECO_DIR)/spare_types.txt)) \
+	  --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 	cat $(ECO_DIR)/patch.log
 
-$(ECO_DIR)/mapped.json: $(ECO_DIR)/patch.json $(LAYOUT_DIR)/final/dcu.def scripts/eco_spares.py
+# The mapped patch, with the clock, reset and scan hook-up of any new register, is checked again before use.
+$(ECO_DIR)/mapped.json: $(ECO_DIR)/patch.json $(ECO_BASE)/final/dcu.def scripts/eco_spares.py
 ifeq ($(ECO_KIND),metal)
-	python3 scripts/eco_spares.py --patch $< --def $(LAYOUT_DIR)/final/dcu.def --range $(ECO_REACH) --out $@ \
+	python3 scripts/eco_spares.py --patch $< --def $(ECO_BASE)/final/dcu.def --range $(ECO_REACH) --out $@.new \
 	  > $(ECO_DIR)/spares.log 2>&1 || { cat $(ECO_DIR)/spares.log; exit 1; }
 	cat $(ECO_DIR)/spares.log
+	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
+	  $(ECO_LIBERTY) --verify $@.new > $(ECO_DIR)/verify.log 2>&1 || { cat $(ECO_DIR)/verify.log; exit 1; }
+	grep -E "^check" $(ECO_DIR)/verify.log
+	mv $@.new $@
 else
 	cp $< $@
 endif
@@ -64,29 +94,29 @@ endif
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/mapped.json flow/eco_lines.py
 	python3 flow/eco_lines.py $< $@
 
-$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(LAYOUT_DIR)/final/dcu.odb flow/eco.tcl flow/settings.tcl
+$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_BASE)/final/dcu.odb flow/eco.tcl flow/settings.tcl
 	mkdir -p $(@D)
-	ECO_BASE=$(LAYOUT_DIR)/final/dcu.odb ECO_PATCH=$< ECO_KIND=$(ECO_KIND) ECO_OUT=$(@D) $(layout_env) \
+	ECO_BASE=$(ECO_BASE)/final/dcu.odb ECO_PATCH=$< ECO_KIND=$(ECO_KIND) ECO_OUT=$(@D) $(layout_env) \
 	  $(ROUTER) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	grep -E "^eco" $(@D)/eco.log
 
 # GDS
 # A metal-only change keeps the base's density fill on every layer that its routing left as it was.
-ECO_FILL_OPTIONS = $(if $(filter metal,$(ECO_KIND)),--keep-fill $(LAYOUT_DIR)/final/dcu.gds \
+ECO_FILL_OPTIONS = $(if $(filter metal,$(ECO_KIND)),--keep-fill $(ECO_BASE)/final/dcu.gds \
   --keep-layers $(ECO_LAYOUT)/final/kept_layers.txt)
 
-$(ECO_LAYOUT)/final/kept_layers.txt: $(ECO_LAYOUT)/final/dcu.def $(LAYOUT_DIR)/final/dcu.def flow/eco_layers.py
-	python3 flow/eco_layers.py $(LAYOUT_DIR)/final/dcu.def $< $@
+$(ECO_LAYOUT)/final/kept_layers.txt: $(ECO_LAYOUT)/final/dcu.def $(ECO_BASE)/final/dcu.def flow/eco_layers.py
+	python3 flow/eco_layers.py $(ECO_BASE)/final/dcu.def $< $@
 
-$(ECO_LAYOUT)/final/dcu.gds: $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/final/kept_layers.txt $(LAYOUT_DIR)/final/dcu.gds \
+$(ECO_LAYOUT)/final/dcu.gds: $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/final/kept_layers.txt $(ECO_BASE)/final/dcu.gds \
     flow/gds.py flow/density_fill.py
 	$(call build_gds,$(@D),$(ECO_FILL_OPTIONS))
 
 # EQUIVALENCE OF THE CHANGED LAYOUT
 # The final netlist after the change against the changed RTL, in function mode.
 .PHONY: eco-equiv
-eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def
+eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/synth/dcu.v
 	rm -f $(ECO_DIR)/equiv.pass
-	$(EQUIV_JOB) --scan --netlist $(ECO_LAYOUT)/final/dcu.v --stages $(ECO_LAYOUT)/synth/stages \
-	  --files $(ECO_SOURCE)/rtl/files.f --work $(ECO_DIR)/equiv
+	$(EQUIV_JOB) --scan --netlist $(ECO_LAYOUT)/final/dcu.v --stages $(ECO_SYNTH_DIR)/stages \
+	  --files $(ECO_FILES) --work $(ECO_DIR)/equiv
 	touch $(ECO_DIR)/equiv.pass

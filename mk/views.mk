@@ -3,8 +3,9 @@
 # extracted parasitics, so `make views` expects `make signoff` (or `make final`
 # and a sign-off run) first. The inputs are hashed into a stamp rather than
 # named as prerequisites, so that the layout stages are never redone from here.
-VIEWS_DIR := build/dcu/views
-VIEWS_CHECK_DIR := build/dcu/views_check
+VIEWS_LAYOUT ?= build/eco/release/dcu
+VIEWS_DIR := $(VIEWS_LAYOUT)/views
+VIEWS_CHECK_DIR := $(VIEWS_LAYOUT)/views_check
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
 
@@ -13,10 +14,10 @@ VIEW_MODES := func shift
 # signed off. The final stage's own SPEF puts about 1.5 pF of pad metal on each
 # port net, so it is not handed off.
 VIEWS_SPEF_DIR := build/signoff/dcu/parasitics
-VIEWS_INPUTS := build/dcu/final/dcu.odb build/dcu/final/dcu.gds \
+VIEWS_INPUTS := $(VIEWS_LAYOUT)/final/dcu.odb $(VIEWS_LAYOUT)/final/dcu.gds \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef)
 
-view_env = VIEWS_DIR=$(VIEWS_DIR) SCRATCH_DIR=$(VIEWS_CHECK_DIR)
+view_env = VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) SCRATCH_DIR=$(VIEWS_CHECK_DIR)
 run_view = $(if $(ROUTER),,$(error ROUTER is not set: include tools/tools.mk)) \
   $(view_env) $(2) $(ROUTER) -exit flow/$(1).tcl > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 || \
   { tail -n 30 $(VIEWS_CHECK_DIR)/$(3).log; exit 1; }
@@ -36,14 +37,14 @@ $(VIEWS_CHECK_DIR)/inputs.sha256: FORCE
 	  test -f $$file || { echo "views: $$file is missing, run make signoff first"; exit 1; }; \
 	done
 	@for spef in $(filter %.spef,$(VIEWS_INPUTS)); do \
-	  test $$spef -nt build/dcu/final/dcu.def || { echo "views: $$spef is older than the final DEF"; exit 1; }; \
+	  test $$spef -nt $(VIEWS_LAYOUT)/final/dcu.def || { echo "views: $$spef is older than the final DEF"; exit 1; }; \
 	done
 	@sha256sum $(VIEWS_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # COPIES
 $(VIEWS_DIR)/dcu.gds: $(VIEWS_CHECK_DIR)/inputs.sha256
-	cp build/dcu/final/dcu.gds $@
+	cp $(VIEWS_LAYOUT)/final/dcu.gds $@
 
 $(VIEWS_DIR)/dcu_%.spef: $(VIEWS_CHECK_DIR)/inputs.sha256
 	cp $(VIEWS_SPEF_DIR)/$*.spef $@
@@ -99,7 +100,7 @@ $(VIEWS_CHECK_DIR)/readback.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu_pwr.v $(VI
 
 PYTHON_EXE ?= python3
 
-$(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/dcu.gds build/dcu/final/dcu.def flow/views_gds.py
+$(VIEWS_CHECK_DIR)/gds.pass: $(VIEWS_DIR)/dcu.gds $(VIEWS_LAYOUT)/final/dcu.def flow/views_gds.py
 	@rm -f $@
-	$(PYTHON_EXE) flow/views_gds.py $< build/dcu/final/dcu.def dcu
+	$(PYTHON_EXE) flow/views_gds.py $< $(VIEWS_LAYOUT)/final/dcu.def dcu
 	touch $@

@@ -1,9 +1,13 @@
-include = "signoff/dcu.toml"
+include = "signoff/dcu_design.toml"
 name = "dcu"
 
-# An ECO on the routed base: -D layout=build/eco/NAME/dcu -D design=build/eco/NAME/source/design.json
+# The release: the RTL of this checkout as a metal-only change of release 1.1's layout (make eco). A trial on the
+# layout of this checkout takes -D layout=build/eco/NAME/dcu -D design=build/eco/NAME/source/design.json
+# -D base=build/dcu.
 [vars]
-base = "build/dcu"
+layout = "build/eco/release/dcu"
+design = "design.json"
+base = "build/base/source/build/dcu"
 
 [frozen]
 start = "$base/final/dcu.def"

@@ -76,11 +76,128 @@ file mkdir $out_dir
 set sdc [required_file SDC]
 set shift_sdc [required_file SHIFT_SDC]
 
-# FLOW VIEWS
-# Both layout stages run with SCAN_EN_FREE=1 and time the slow and fast corners
-# in function mode, with the shift scenes added as in the global route stage.
-if {$view == "grt" || $view == "final"} {
-  set database [required_file [expr {$view == "grt" ? "GRT_DB" : "FINAL_DB"}]]
+# STAGE'S OWN FIGURE
+# The view must give the worst fast hold slack of the stage's own slack report
+# within 2 ps.
+proc check_stage_report {view report worst} {
+  if {![file isfile $report]} {
+    stop "no stage report $report"
+  }
+  set reported {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\S+\s+fast\s+hold\s+(\S+)} $line -> slack]} {
+      if {![string is double -strict $slack]} {
+        stop "$report: cannot read line '$line'"
+      }
+      lappend reported $slack
+    }
+  }
+  close $stream
+  if {$reported == {}} {
+    stop "no fast hold line in $report"
+  }
+  if {[compare_worst "$view func" [tcl::mathfunc::min {*}$reported] $worst]} {
+    stop "the $view view does not reproduce the stage's worst hold slack"
+  }
+}
+
+proc write_flow_endpoints {file} {
+  set out [open $file w]
+  set worst [write_endpoints $out hold func fast]
+  write_endpoints $out hold shift shift_fast
+  write_endpoints $out setup func slow
+  close $out
+  return $worst
+}
+
+proc file_hash {file} {
+  lindex [exec sha256sum $file] 0
+}
+
+# GLOBAL ROUTE VIEW
+# The stage is run again from the clock tree stage's database, in a folder of
+# its own, and the design is timed where the stage wrote its reports. A new
+# session on the saved routes reads other capacitances than the estimate at the
+# end of the stage's repair session, and moved hold by up to 30 ps at an
+# endpoint of release_f92aee0. Every input must hash as the stage recorded it,
+# and the replay must write the stage's DEF again.
+if {$view == "grt"} {
+  set database [file normalize [required_file GRT_DB]]
+  set grt_dir [file dirname $database]
+  set layout_dir [file dirname $grt_dir]
+  set stage_def [file rootname $database].def
+  if {![file isfile $stage_def]} {
+    stop "no stage DEF $stage_def"
+  }
+  set inputs $grt_dir/inputs.sha256
+  if {![file isfile $inputs]} {
+    stop "no input hashes $inputs"
+  }
+
+  set stream [open $inputs]
+  set recorded [split [string trim [read $stream]] \n]
+  close $stream
+  if {[lsearch -regexp $recorded {\sflow/grt\.tcl$}] < 0} {
+    stop "$inputs names no flow/grt.tcl: $database is not the grt stage's database"
+  }
+  set checked 0
+  foreach line $recorded {
+    if {![regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> hash name]} {
+      stop "$inputs: cannot read line '$line'"
+    }
+    set file $name
+    if {[string match build/dcu/* $name]} {
+      set file $layout_dir/[string range $name [string length build/dcu/] end]
+    }
+    if {![file isfile $file]} {
+      stop "no file $file, an input of the grt stage"
+    }
+    if {[file_hash $file] != $hash} {
+      stop "$file differs from the $name that the grt stage ran on (hash in $inputs)"
+    }
+    incr checked
+  }
+  if {[file normalize $sdc] != [file normalize constraints/func.sdc] ||
+      [file normalize $shift_sdc] != [file normalize constraints/shift.sdc]} {
+    stop "SDC and SHIFT_SDC must be the stage's constraints/func.sdc and constraints/shift.sdc"
+  }
+  puts "grt stage inputs: $checked files as recorded in $inputs"
+
+  # REPLAY
+  # Only the clock tree stage's folder is linked. The replay writes its own
+  # grt folder, which must never be the layout's.
+  set out_dir [file normalize $out_dir]
+  set replay_dir $out_dir/grt_replay
+  file delete -force $replay_dir
+  file mkdir $replay_dir/build/dcu
+  file link -symbolic $replay_dir/build/dcu/cts $layout_dir/cts
+  file link -symbolic $replay_dir/flow [file normalize flow]
+  set ::env(SDC) [file normalize $sdc]
+  set ::env(SHIFT_SDC) [file normalize $shift_sdc]
+  set ::env(SCAN_EN_FREE) 1
+  set work_dir [pwd]
+  cd $replay_dir
+  source flow/grt.tcl
+  cd $work_dir
+
+  set replay_def $replay_dir/build/dcu/grt/dcu.def
+  if {![file isfile $replay_def] || [file_hash $replay_def] != [file_hash $stage_def]} {
+    stop "the replay did not write the stage's DEF again: $replay_def differs from $stage_def"
+  }
+  puts "replayed grt stage: DEF equal to $stage_def"
+  file delete $replay_dir/build/dcu/grt/dcu.odb
+
+  set worst [write_flow_endpoints $out_dir/grt.tsv]
+  check_stage_report grt $grt_dir/slack.rpt $worst
+  exit 0
+}
+
+# FINAL VIEW
+# As the final stage, with SCAN_EN_FREE=1 and the slow and fast corners in
+# function mode, and with the shift scenes of the global route stage added.
+if {$view == "final"} {
+  set database [required_file FINAL_DB]
   set ::env(SCAN_EN_FREE) 1
 
   define_corners slow fast
@@ -104,44 +221,12 @@ if {$view == "grt" || $view == "final"} {
   set_propagated_clock [all_clocks]
   set_mode func
 
-  if {$view == "grt"} {
-    estimate_parasitics -global_routing
-  } else {
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out_dir/final.spef
-    read_spef $out_dir/final.spef
-  }
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $out_dir/final.spef
+  read_spef $out_dir/final.spef
 
-  set out [open $out_dir/$view.tsv w]
-  set worst [write_endpoints $out hold func fast]
-  write_endpoints $out hold shift shift_fast
-  write_endpoints $out setup func slow
-  close $out
-
-  # STAGE'S OWN FIGURE
-  # The view must give the worst fast hold slack of the stage's own slack
-  # report within 2 ps.
-  set report [file dirname $database]/slack.rpt
-  if {![file isfile $report]} {
-    stop "no stage report $report"
-  }
-  set reported {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\S+\s+fast\s+hold\s+(\S+)} $line -> slack]} {
-      if {![string is double -strict $slack]} {
-        stop "$report: cannot read line '$line'"
-      }
-      lappend reported $slack
-    }
-  }
-  close $stream
-  if {$reported == {}} {
-    stop "no fast hold line in $report"
-  }
-  if {[compare_worst "$view func" [tcl::mathfunc::min {*}$reported] $worst]} {
-    stop "the $view view does not reproduce the stage's worst hold slack"
-  }
+  set worst [write_flow_endpoints $out_dir/final.tsv]
+  check_stage_report final [file dirname $database]/slack.rpt $worst
   exit 0
 }
 

@@ -71,3 +71,7 @@ Records
   base, its spare, rerouted nets, timing and sign-off with the frozen check.
 * ``hold_margin.rst``: hold endpoint by endpoint in the flow's views and
   sign-off's on release 1.0, and the hold margins that cover the difference.
+* ``review_1_1.rst``: the hold comparison's global route view, which now runs
+  that stage again, the flow-to-sign-off hold differences of release 1.1
+  against its margins, the later lane 1 clock path behind its larger skew,
+  and the hold cells of both releases by class.

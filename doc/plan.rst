@@ -580,6 +580,31 @@ slack is below the cost from its nearest island must take an all-layer ECO.
 By the slack of release_efd44d4 and the islands of release 1.1 these are ten
 predictor write-back and coefficient read registers.
 
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+A change of the RTL after tape-out goes onto the spares as follows
+(``mk/eco.mk``).
+
+* A register whose next state changes takes the fan-in cone of the new
+  netlist, cut at the first nets that the base already computes. Where the
+  new input is the old one ORed with a base net (or with that net ANDed with a
+  new register), or the old one masked by a base net, one gate on the old
+  input serves instead, and the old cone stays as it is.
+* Gates keep to the spare types. A gate of another type is rebuilt from them
+  (sg13g2_nand3_1 as sg13g2_nand2_1 and sg13g2_nand2b_1, for example), and
+  each network is checked against the Liberty function of the gate it
+  replaces.
+* A new register takes a spare scan flop. Its clock comes from the nearest
+  leaf net of the same clock tree that has fewer than 8 loads, its reset from
+  the nearest net of the same reset, and it joins the scan chain ahead of the
+  nearest chained flop on that clock. A spare sg13g2_buf_2 on its scan output
+  adds hold margin to the new link, whose two flops hang on different leaf
+  nets.
+* The mapped patch is simulated again against the new netlist before the
+  routed database is touched, and the result must pass the ECO equivalence
+  check and sign-off with the frozen check against the base.
+
 Sizes and margins
 -----------------
 

@@ -68,7 +68,7 @@ clocks-slow clocks-fast: clocks-%:
 	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* $(ROUTER) -exit -no_init -threads 4 \
 	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks/$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^database|target|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
+	  grep -E "^database|target|^  spare|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
 	  exit $$status
 
 # HOLD: THE FLOW AGAINST SIGN-OFF

@@ -240,6 +240,15 @@ puts [format "  latest late %.3f ns at %s, earliest early %.3f ns at %s" \
 judge "clk_core skew" $worst_skew 0.6
 judge "clk_core insertion delay" $latest_late 3.5
 
+# Spare flops that an ECO put on the tree, against the spread of every sink.
+foreach sink $core_sinks {
+  set name [get_full_name $sink]
+  if {[string match spare_* $name]} {
+    puts [format "  spare    late %6.3f ns, early %6.3f ns  %s (sinks: latest late %.3f, earliest early %.3f)" \
+      [get_property $sink arrival_max_rise] [get_property $sink arrival_min_rise] $name $latest_late $earliest_early]
+  }
+}
+
 # RX_CLK TREE
 set rx_arrivals {}
 foreach sink $rx_sinks {

@@ -1,6 +1,7 @@
 # ECO
 # make eco                                     the RTL of this checkout on the base of release 1.1, metal only
 # make eco ECO_CASE=CHANGE.patch [ECO_KIND=..]  a trial change on the layout that make builds in this checkout
+# make eco-picture                             the change's spare cells and changed nets, build/eco/release/eco.png
 # The change is synthesized, and the patch between that netlist and the base's final netlist goes into the base's
 # routed database: onto spare cells (metal) or as new cells next to their loads (all). Sign-off judges the result
 # with signoff/eco.toml, whose defaults name the release's folders.
@@ -120,3 +121,14 @@ eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/synth/dcu.v
 	$(EQUIV_JOB) --scan --netlist $(ECO_LAYOUT)/final/dcu.v --stages $(ECO_SYNTH_DIR)/stages \
 	  --files $(ECO_FILES) --work $(ECO_DIR)/equiv
 	touch $(ECO_DIR)/equiv.pass
+
+# PICTURE
+# The release's picture is copied by hand to doc/eco.png.
+.PHONY: eco-picture
+eco-picture: eco-check $(ECO_DIR)/eco.png
+
+$(ECO_LAYOUT)/final/gds_inputs.json: $(ECO_LAYOUT)/final/dcu.def
+
+$(ECO_DIR)/eco.png: $(ECO_LAYOUT)/final/dcu.def $(ECO_BASE)/final/dcu.def $(ECO_DIR)/mapped.json \
+    $(ECO_LAYOUT)/final/gds_inputs.json flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(wordlist 1,4,$^) $@

@@ -34,15 +34,18 @@ module dcu_tb;
   localparam logic [15:0] MEM_SHOT_A = 16'h3000;
   localparam logic [15:0] MEM_SHOT_B = 16'h3040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4443_5531;
+  localparam logic [31:0] ID_VALUE = 32'h4443_5532;
 
   localparam int LINK_DOWN = 0;
   localparam int FRAME_ERROR = 1;
-  localparam int PRED_OVERRUN = 2;
+  localparam int PRED_OVERRUN_X = 2;
   localparam int SHOT_OVERRUN = 3;
   localparam int SHOT_DONE = 4;
   localparam int RX_TIMEOUT = 5;
+  localparam int PRED_OVERRUN_Y = 6;
   localparam int NOT_READY = 8;
+  localparam logic [47:0] FLAGS = 48'h7f;  // LINK_DOWN .. PRED_OVERRUN_Y
+  localparam logic [47:0] PRED_OVERRUNS = (48'h1 << PRED_OVERRUN_X) | (48'h1 << PRED_OVERRUN_Y);
 
   localparam logic [47:0] CTL_RX_RESET = 48'h1;
   localparam logic [47:0] CTL_REARM = 48'h2;
@@ -956,7 +959,7 @@ module dcu_tb;
     max_pass = value[7:0] > value[15:8] ? int'(value[7:0]) : int'(value[15:8]);
 
     // DR-9 no overrun with rx_clk off nominal
-    expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN));
+    expect_read(REG_STATUS, 48'h0, PRED_OVERRUNS | status_bit(SHOT_OVERRUN));
     if (shot_measures == 0) fail("no strobe could be timed");
     $display("case %s: %0d drains checked, MAX_PASS %0d cycles", name, drains_seen, max_pass);
     $display("FIGURE shot_cycles %0d", shot_cycles_max);
@@ -1236,7 +1239,7 @@ module dcu_tb;
     join
     watchdog_ns = $realtime + 2.0e6;
     known_shots = case_strobes_sent - 1;
-    expect_read(REG_STATUS, status_bit(SHOT_OVERRUN), 48'h2f);
+    expect_read(REG_STATUS, status_bit(SHOT_OVERRUN), 48'h6f);
     spi_write(REG_STATUS, status_bit(SHOT_OVERRUN));
     spi_write(REG_IRQ_MASK, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR));
     if (irq !== 1'b0) fail("irq high after SHOT_OVERRUN was cleared");
@@ -1248,7 +1251,7 @@ module dcu_tb;
     wait_rx_edge(slot_edge(slot, 7));
     pred_freeze = slot;
     wait_irq(1'b1, 100, "a frame error");
-    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR), 48'h0f);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(FRAME_ERROR), 48'h4f);
     read_predictions(x, y, theta);
     if (!prediction_in(x, y, theta, slot))
       fail($sformatf("predictions after a frame error in slot %0d are from neither slot %0d nor %0d", slot, slot - 1, slot));
@@ -1259,10 +1262,10 @@ module dcu_tb;
 
     // realigned, then re-armed
     spi_write(REG_STATUS, status_bit(FRAME_ERROR) | status_bit(RX_TIMEOUT));
-    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
     spi_write(REG_CONTROL, CTL_REARM);
     wait_slots(12);
-    expect_read(REG_STATUS, 48'h0, 48'h2f);
+    expect_read(REG_STATUS, 48'h0, 48'h6f);
     if (irq !== 1'b0) fail("irq high after re-arm");
     expect_max_pass(1'b0);
 
@@ -1273,11 +1276,11 @@ module dcu_tb;
     rx_run = 1'b0;
     #600.0;
     if (irq !== 1'b1) fail("irq not raised by a stopped rx_clk");
-    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(RX_TIMEOUT), 48'h2f);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(RX_TIMEOUT), 48'h6f);
 
     // one timeout per missing arrival
     spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
-    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
     if (irq !== 1'b0) fail("RX_TIMEOUT set again while rx_clk stayed stopped");
     rx_run = 1'b1;
     read_predictions(x, y, theta);
@@ -1293,7 +1296,7 @@ module dcu_tb;
     // passes 32 cycles (255 ns, against 227.5 ns for the others).
     for (int position = 0; position < 3; position++) begin
       longint complete_edge;
-      expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+      expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
       slot = slot_now() + 2;
       complete_edge = slot_edge(slot, 5 + 5 * position) + 2;
       stretch_rx_after(complete_edge + 1, 27.5);
@@ -1302,7 +1305,7 @@ module dcu_tb;
       if (irq !== 1'b1) fail($sformatf("no RX_TIMEOUT with position %0d (X, Y, yaw) 255 ns late", position));
       spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
     end
-    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h2f);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
   endtask
 
   // SPI ACCESS RUN
@@ -1575,7 +1578,7 @@ module dcu_tb;
     shot = shots_modelled - 2;
     expect_read((shot % 2 ? MEM_SHOT_B : MEM_SHOT_A) + 16'd30, shot_word[shot * 32 + 30][47:0], 48'hffff_ffff_ffff);
     expect_read(REG_ID, 48'(ID_VALUE), 48'hffff_ffff_ffff);
-    expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN) | status_bit(FRAME_ERROR));
+    expect_read(REG_STATUS, 48'h0, PRED_OVERRUNS | status_bit(SHOT_OVERRUN) | status_bit(FRAME_ERROR));
   endtask
 
   // OVERRUN RUN
@@ -1583,31 +1586,38 @@ module dcu_tb;
   // holding register full.
   task automatic run_overrun();
     logic [31:0] link [2];
+    logic [31:0] status [2];               // {flags, bits compared}
     logic [51:0] history [64];
+    logic [47:0] flags;
     logic [17:0] x;
     logic [17:0] y;
     logic [15:0] theta;
     int burst;
     require_file("tests/cases/overrun/link.mem");
     require_file("tests/cases/overrun/expect_hist.mem");
+    require_file("tests/cases/overrun/expect_status.mem");
     link = '{default: '1};
+    status = '{default: '1};
     for (int i = 0; i < 64; i++) history[i] = '1;
     $readmemh("tests/cases/overrun/link.mem", link);
     $readmemh("tests/cases/overrun/expect_hist.mem", history);
+    $readmemh("tests/cases/overrun/expect_status.mem", status);
+    if (status[0] === '1 || status[1] !== '1) fail("expect_status.mem of case overrun must hold exactly one line");
     burst = int'(link[0][15:0]);
+    flags = 48'(status[0][31:16] & status[0][15:0]);
 
     start_case("overrun", 16'h0000, 1 << 30, 1'b0);
     rx_half = real'(link[0][31:16]) / 1000.0;
     wait_rx_edge(slot_edge(burst, 0));
     rx_half = 6.25;
 
-    // dropped samples are flagged, and none after the burst
+    // dropped samples are flagged by axis as the model states, no other flag is set, and none after the burst
     wait_slots(2);
-    expect_read(REG_STATUS, status_bit(PRED_OVERRUN), 48'h3f);
-    spi_write(REG_STATUS, status_bit(PRED_OVERRUN));
+    expect_read(REG_STATUS, flags, FLAGS | 48'(status[0][15:0]));
+    spi_write(REG_STATUS, PRED_OVERRUNS);
     wait_rx_edge(slot_edge(case_slots, 0));
     #2000.0;
-    expect_read(REG_STATUS, 48'h0, status_bit(PRED_OVERRUN) | status_bit(SHOT_OVERRUN));
+    expect_read(REG_STATUS, 48'h0, PRED_OVERRUNS | status_bit(SHOT_OVERRUN));
 
     // predictions, history and coefficients of the samples that ran
     read_predictions(x, y, theta);
@@ -1620,7 +1630,7 @@ module dcu_tb;
 
   // PASS RATE RUN
   // The pins show no pass, so the pass is measured as the shortest whole-cycle spacing of arrivals that the
-  // predictors take for 40 samples without PRED_OVERRUN. A held sample starts in the cycle after the pass
+  // predictors take for 40 samples without a predictor overrun. A held sample starts in the cycle after the pass
   // before it publishes, so that spacing is the pass from its start to its publication.
   task automatic run_pass_rate();
     logic [47:0] value;
@@ -1637,12 +1647,12 @@ module dcu_tb;
       rx_half = 6.25;
       wait_slots(2);
       spi_read(REG_STATUS, value);
-      if (value[5:0] & ~status_bit(PRED_OVERRUN)) fail($sformatf("STATUS 0x%04h with arrivals %0d cycles apart", value[15:0], spacing));
-      if (value[PRED_OVERRUN]) break;
+      if (value & FLAGS & ~PRED_OVERRUNS) fail($sformatf("STATUS 0x%04h with arrivals %0d cycles apart", value[15:0], spacing));
+      if (value & PRED_OVERRUNS) break;
       sustained = spacing;
     end
-    if (sustained == 0) fail("PRED_OVERRUN with arrivals 27 cycles apart");
-    if (sustained == 18) fail("no PRED_OVERRUN with arrivals 18 cycles apart, so the pass was not measured");
+    if (sustained == 0) fail("predictor overrun with arrivals 27 cycles apart");
+    if (sustained == 18) fail("no predictor overrun with arrivals 18 cycles apart, so the pass was not measured");
     if (sustained > PASS_LIMIT) fail($sformatf("arrivals %0d cycles apart overrun the predictors", sustained - 1));
     spi_read(REG_MAX_PASS, value);
     max_pass = value[7:0] > value[15:8] ? int'(value[7:0]) : int'(value[15:8]);
@@ -1768,7 +1778,7 @@ module dcu_tb;
       if (rx_edge > capture_edge - 900) fail("bench fell behind its rx soft reset trials");
       wait_rx_edge(capture_edge - 900);
       spi_write(REG_CONTROL, CTL_RX_RESET);
-      spi_write(REG_STATUS, 48'h3f);
+      spi_write(REG_STATUS, FLAGS);
       stream_seed = 3000 + 100 * trial;
       for (int slot = 0; slot < MAX_SLOTS; slot++) last_bit_slot[slot] = -1;
       synthetic = 1'b1;
@@ -1802,7 +1812,7 @@ module dcu_tb;
     // A frame error reported in the cycle of the X and Y arrivals takes the link down before their passes
     // start, so neither predictor runs the sample. One sample at 1.1 ns a beat flips both toggles and the
     // error toggle inside one clk_core period. The edge counter stops here, so this comes last.
-    spi_write(REG_STATUS, 48'h3f);
+    spi_write(REG_STATUS, FLAGS);
     spi_write(REG_CONTROL, CTL_REARM);
     rx_run = 1'b0;
     rx_manual = 1'b1;

@@ -137,6 +137,9 @@ module dcu_tb;
   real core_period_actual = 7.4074;
   real rx_half = 6.25;
   real rx_stretch = 0.0;                   // added once to the next low phase of rx_clk
+  real rx_cycle_ns [longint];              // own length of the rx_clk cycle from a rising edge, by edge
+  longint rx_rises = 0;
+  real core_edge_time = 0.0;
   bit core_run = 1'b1;
   bit rx_run = 1'b1;
 
@@ -155,12 +158,28 @@ module dcu_tb;
     core_period_actual = $realtime - first_edge;
   end
 
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  // Time of the first clk_core rising edge plus an offset that is not before a given time
+  function automatic real core_edge_after(real time_ns, real offset_ns);
+    return core_edge_time + offset_ns +
+           $ceil((time_ns - core_edge_time - offset_ns) / core_period_actual - 1.0e-6) * core_period_actual;
+  endfunction
+
+  function automatic real rx_phase_ns();
+    if (rx_rises > 0 && rx_cycle_ns.exists(rx_rises - 1)) return rx_cycle_ns[rx_rises - 1] / 2.0;
+    return rx_half;
+  endfunction
+
   // rx_clk starts at an odd phase and its rate is set per run
   initial begin
     #(RX_PHASE_NS);
     forever begin
-      #(rx_half);
-      if (rx_run || rx_clk) rx_clk = ~rx_clk;
+      #(rx_phase_ns());
+      if (rx_run || rx_clk) begin
+        rx_clk = ~rx_clk;
+        if (rx_clk) rx_rises++;
+      end
       if (!rx_clk && rx_stretch > 0.0) begin
         #(rx_stretch);
         rx_stretch = 0.0;
@@ -275,11 +294,16 @@ module dcu_tb;
 
   real rx_edge_time = 0.0;
 
+  function automatic real rx_launch_ns(longint index);
+    if (rx_cycle_ns.exists(index) && rx_cycle_ns[index] < 2.0 * RX_LAUNCH_NS) return rx_cycle_ns[index] / 2.0;
+    return RX_LAUNCH_NS;
+  endfunction
+
   always @(posedge rx_clk) begin
     launch_edge = rx_edge;
     rx_edge = rx_edge + 1;
     rx_edge_time = $realtime;
-    #(RX_LAUNCH_NS);
+    #(rx_launch_ns(launch_edge));
     launch_beat(launch_edge);
   end
 
@@ -307,6 +331,23 @@ module dcu_tb;
     if (rx_edge > index) fail("bench fell behind its rx stretch schedule");
     wait_rx_edge(index);
     rx_stretch = delay_ns;
+  endtask
+
+  // count rx_clk cycles from rising edge index on, of a length of their own
+  task automatic shape_rx(input longint index, input int count, input real period_ns);
+    if (rx_edge + 1 >= index) fail("bench fell behind its rx_clk shaping");
+    for (longint edge_index = index; edge_index < index + count; edge_index++) rx_cycle_ns[edge_index] = period_ns;
+  endtask
+
+  // Lengthens the cycle before rising edge index, so that the edge comes offset_ns after a clk_core edge
+  task automatic land_rx_edge(input longint index, input real offset_ns, output real landing);
+    real natural;
+    if (rx_edge + 1 >= index) fail("bench fell behind its rx_clk shaping");
+    for (longint edge_index = rx_edge - 1; edge_index < index; edge_index++)
+      if (rx_cycle_ns.exists(edge_index)) fail("rx_clk shaped ahead of an edge that the bench lands");
+    natural = rx_edge_time + (index - (rx_edge - 1)) * 2.0 * rx_half;
+    landing = core_edge_after(natural, offset_ns);
+    rx_cycle_ns[index - 1] = 2.0 * rx_half + landing - natural;
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -1626,6 +1667,202 @@ module dcu_tb;
                      pred_at(case_slots - 1)[93:76], pred_at(case_slots - 1)[73:56], pred_at(case_slots - 1)[23:8]));
     for (int i = 0; i < 64 && history[i] !== '1; i++) expect_read(history[i][51:36], 48'(history[i][35:0]), 48'hf_ffff_ffff);
     check_coefficients();
+    run_overrun_flags();
+  endtask
+
+  // OVERRUN FLAGS BY AXIS
+  // Drops come from rx_clk timing alone, because the bench reaches nothing inside dut. An axis drops slot 2 of
+  // a burst when that slot arrives within one pass (22 cycles) of slot 0, with slot 1 waiting in the holding
+  // register. X completes at the rising edge of beat 7 and Y at that of beat 12, so the cycles between those
+  // edges move one axis's arrivals against the other's. No arrival gap exceeds 28 cycles, against a timeout
+  // of 32, and a cycle under 8 ns launches its beat at half its length.
+  localparam real BURST_LAND_NS = 3.7;     // beat 0 of a burst after a clk_core edge
+  localparam real WRITE_LAND_NS = 3.7;     // last sck edge of a timed write after a clk_core edge
+
+  int irq_rises = 0;
+  int irq_falls = 0;
+  real irq_rise_time = 0.0;
+  real irq_fall_time = 0.0;
+
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+    irq_rises++;
+  end
+
+  always @(negedge irq) begin
+    irq_fall_time = $realtime;
+    irq_falls++;
+  end
+
+  function automatic int cycles_between(real from_ns, real to_ns);
+    return int'($floor((to_ns - from_ns) / core_period_actual + 0.5));
+  endfunction
+
+  task automatic overrun_burst(input longint slot, input bit drop_x, input bit drop_y, output real start);
+    land_rx_edge(slot_edge(slot, 0), BURST_LAND_NS, start);
+    if (drop_x && drop_y) begin
+      shape_rx(slot_edge(slot, 7), 32, 3.0);
+    end else if (drop_x) begin
+      // Y of slot 2 held back by slow cycles just before it completes
+      shape_rx(slot_edge(slot, 7), 32, 4.0);
+      shape_rx(slot_edge(slot + 2, 7), 5, 25.0);
+      shape_rx(slot_edge(slot + 2, 12), 11, 8.0);
+    end else begin
+      // Y of slot 0 late against X, then Y of slots 1 and 2 early
+      shape_rx(slot_edge(slot, 0), 7, 8.0);
+      shape_rx(slot_edge(slot, 7), 5, 17.5);
+      shape_rx(slot_edge(slot, 12), 32, 4.0);
+    end
+  endtask
+
+  task automatic drop_samples(input bit drop_x, input bit drop_y, output real start);
+    longint slot;
+    slot = slot_now() + 3;
+    overrun_burst(slot, drop_x, drop_y, start);
+    wait_rx_edge(slot_edge(slot + 4, 0));
+  endtask
+
+  // A write of 1 to PRED_OVERRUN_Y, which is set, timed to clear it offset cycles after the cycle in which a Y
+  // drop sets it again. lead_cycles is the drop's latency to irq less the write's.
+  task automatic clear_against_drop(input int offset, input int lead_cycles);
+    longint slot;
+    real start;
+    int falls;
+    if (irq !== 1'b1) fail("irq low before a write of 1 to PRED_OVERRUN_Y against a drop");
+    slot = slot_now() + 22;
+    overrun_burst(slot, 1'b0, 1'b1, start);
+    falls = irq_falls;
+    spi_write_by(start - BURST_LAND_NS + (lead_cycles + offset) * core_period_actual + WRITE_LAND_NS, REG_STATUS,
+                 status_bit(PRED_OVERRUN_Y));
+    wait_rx_edge(slot_edge(slot + 4, 0));
+    falls = irq_falls - falls;
+    case (offset)
+      0: begin
+        if (falls != 0 || irq !== 1'b1) fail("a write of 1 to PRED_OVERRUN_Y in the cycle of a Y drop cleared the flag");
+        expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+      end
+      -1: begin
+        if (falls != 1 || irq !== 1'b1 || cycles_between(irq_fall_time, irq_rise_time) != 1)
+          fail("a write of 1 to PRED_OVERRUN_Y one cycle before a Y drop did not take irq low for exactly one cycle");
+        expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+      end
+      default: begin
+        if (falls != 1 || irq !== 1'b0) fail("a write of 1 to PRED_OVERRUN_Y one cycle after a Y drop left the flag set");
+        expect_read(REG_STATUS, 48'h0, FLAGS);
+      end
+    endcase
+  endtask
+
+  task automatic run_overrun_flags();
+    logic [47:0] unused;
+    real start;
+    real last_edge;
+    int drop_cycles;
+    int write_cycles;
+    int rises;
+    watchdog_ns = $realtime + 4.0e5;
+
+    // traffic again after the case, with passes on both axes
+    spi_write(REG_STATUS, FLAGS);
+    spi_write(REG_MAX_PASS, 48'h0);
+    case_slots = 0;
+    stream_seed = 500;
+    start_stream(4, 64'h7fff_ffff, 1'b1);
+    spi_write(REG_CONTROL, CTL_REARM);
+    wait_slots(6);
+    expect_read(REG_STATUS, 48'h0, FLAGS);
+    expect_max_pass(1'b0);
+
+    // Y alone, with every flag but PRED_OVERRUN_Y unmasked
+    spi_write(REG_IRQ_MASK, (FLAGS | status_bit(NOT_READY)) & ~status_bit(PRED_OVERRUN_Y));
+    rises = irq_rises;
+    drop_samples(1'b0, 1'b1, start);
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+    if (irq_rises != rises || irq !== 1'b0) fail("irq rose for PRED_OVERRUN_Y with IRQ_MASK bit 6 clear");
+
+    // IRQ_MASK bit 6 alone passes it, and a write of 1 clears it at a time the bench takes from irq
+    spi_write(REG_IRQ_MASK, status_bit(PRED_OVERRUN_Y));
+    wait_irq(1'b1, 10, "IRQ_MASK bit 6 with PRED_OVERRUN_Y set");
+    last_edge = core_edge_after($realtime + 4000.0, WRITE_LAND_NS);
+    spi_write_by(last_edge, REG_STATUS, status_bit(PRED_OVERRUN_Y));
+    wait_irq(1'b0, 20, "a write of 1 to PRED_OVERRUN_Y");
+    write_cycles = cycles_between(last_edge - WRITE_LAND_NS, irq_fall_time);
+    expect_read(REG_STATUS, 48'h0, FLAGS);
+
+    // X alone, which IRQ_MASK bit 6 does not pass
+    rises = irq_rises;
+    drop_samples(1'b1, 1'b0, start);
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_X), FLAGS);
+    if (irq_rises != rises || irq !== 1'b0) fail("irq rose for PRED_OVERRUN_X through IRQ_MASK bit 6");
+
+    // Y alone raises irq through bit 6
+    rises = irq_rises;
+    drop_samples(1'b0, 1'b1, start);
+    if (irq_rises != rises + 1 || irq !== 1'b1) fail("no irq from PRED_OVERRUN_Y through IRQ_MASK bit 6");
+    drop_cycles = cycles_between(start - BURST_LAND_NS, irq_rise_time);
+    expect_read(REG_STATUS, PRED_OVERRUNS, FLAGS);
+    $display("overrun flags: irq %0d cycles after a Y burst starts, %0d after the last edge of a STATUS write",
+             drop_cycles, write_cycles);
+
+    // a write of 1 to bit 2 alone leaves bit 6
+    spi_write(REG_STATUS, status_bit(PRED_OVERRUN_X));
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+
+    // Only the write in the drop's own cycle tells whether the drop wins. The trials one cycle either side
+    // prove that the timing taken from irq is exact.
+    clear_against_drop(0, drop_cycles - write_cycles);
+    clear_against_drop(-1, drop_cycles - write_cycles);
+    clear_against_drop(1, drop_cycles - write_cycles);
+
+    // both axes in one sample, then a write of 1 to bit 6 alone leaves bit 2
+    drop_samples(1'b1, 1'b1, start);
+    expect_read(REG_STATUS, PRED_OVERRUNS, FLAGS);
+    spi_write(REG_STATUS, status_bit(PRED_OVERRUN_Y));
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_X), FLAGS);
+    if (irq !== 1'b0) fail("irq high with PRED_OVERRUN_Y cleared and PRED_OVERRUN_X set");
+    spi_write(REG_STATUS, status_bit(PRED_OVERRUN_X));
+    expect_read(REG_STATUS, 48'h0, FLAGS);
+
+    // RESETS WITH PRED_OVERRUN_Y SET
+    drop_samples(1'b0, 1'b1, start);
+    wait_irq(1'b1, 10, "a Y drop");
+
+    // spi_cs_n rising before the last edge of a write of 1
+    spi_frame(CMD_WRITE, REG_STATUS, status_bit(PRED_OVERRUN_Y), 71, SPI_LEAD_NS, SPI_TAIL_NS, unused);
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+
+    // CONTROL.RX_RESET resets the rx domain only
+    spi_write(REG_CONTROL, CTL_RX_RESET);
+    wait_slots(4);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(PRED_OVERRUN_Y), FLAGS & ~status_bit(RX_TIMEOUT));
+    spi_write(REG_CONTROL, 48'h0);
+    spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
+    spi_write(REG_CONTROL, CTL_REARM);
+    wait_slots(6);
+    expect_read(REG_STATUS, status_bit(PRED_OVERRUN_Y), FLAGS);
+    if (irq !== 1'b1) fail("irq low after an rx soft reset with PRED_OVERRUN_Y set");
+
+    // rst_n clears it, in traffic
+    assert_reset(200.0);
+    release_reset(1'b0, REG_STATUS, status_bit(LINK_DOWN));
+    expect_read(REG_IRQ_MASK, 48'h0, 48'hffff_ffff_ffff);
+    if (irq !== 1'b0) fail("irq high after rst_n");
+
+    // and with clk_core stopped, before the core clock returns
+    spi_write(REG_IRQ_MASK, status_bit(PRED_OVERRUN_Y));
+    spi_write(REG_CONTROL, CTL_REARM);
+    wait_slots(6);
+    drop_samples(1'b0, 1'b1, start);
+    wait_irq(1'b1, 10, "a Y drop after rst_n");
+    core_run = 1'b0;
+    #20.0;
+    assert_reset(100.0);
+    rst_n = 1'b1;
+    #1000.0;
+    core_run = 1'b1;
+    spi_ready_time = 0.0;
+    wait_cycles(20);
+    expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'hffff_ffff_ffff);
   endtask
 
   // PASS RATE RUN

@@ -11,7 +11,7 @@ CLOCK_SPEF_fast ?=
 
 need_simulator = $(if $(simulate),,$(error simulate is not set: include tools/tools.mk))
 
-.PHONY: checks scan-sim xcheck xcheck-netlist clocks clocks-slow clocks-fast
+.PHONY: checks scan-sim xcheck xcheck-netlist clocks clocks-slow clocks-fast new-mutants
 
 checks: scan-sim xcheck clocks
 
@@ -94,3 +94,57 @@ hold-compare:
 	  grep -E "^worst hold" $(HOLD_DIR)/$$view.log; \
 	done
 	@cat $(HOLD_DIR)/summary.txt
+
+# OWN MUTANTS
+# make new-mutants [MUTANT_CASES=FOLDER] [MUTANT_TESTS="RUN ..."]
+# Each patch in MUTANT_CASES is applied to its own copy of the RTL, and the bench's runs of MUTANT_TESTS must
+# fail on it with the bench's FAIL line. The copy without a patch must pass them first. A patch that does not apply,
+# or a run that ends without a verdict of the bench (a compile error, a crash), fails the check.
+MUTANT_DIR := $(CHECKS_DIR)/mutants
+MUTANT_CASES ?= tests/cases/mutants
+MUTANT_PATCHES = $(sort $(wildcard $(MUTANT_CASES)/*.patch))
+MUTANT_NAMES = $(basename $(notdir $(MUTANT_PATCHES)))
+MUTANT_TESTS ?= overrun
+BENCH_FILES := tb/dcu_tb_math.sv tb/dcu_tb.sv
+
+new-mutants: $(MUTANT_DIR)/unchanged/done $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/done)
+	@status=0; \
+	for test in $(MUTANT_TESTS); do \
+	  log=$(MUTANT_DIR)/unchanged/$$test.log; \
+	  if [ "$$(cat $(MUTANT_DIR)/unchanged/$$test.status)" = 0 ] && grep -qx 'BENCH PASS' $$log; then \
+	    echo "passes    unchanged  $$test"; \
+	  else \
+	    echo "FAIL: the unchanged RTL fails $$test, see $$log"; status=1; \
+	  fi; \
+	done; \
+	for name in $(MUTANT_NAMES); do \
+	  verdict=survived; \
+	  for test in $(MUTANT_TESTS); do \
+	    log=$(MUTANT_DIR)/$$name/$$test.log; \
+	    if grep -q '^BENCH FAIL ' $$log; then \
+	      verdict=caught; echo "caught    $$name  $$test: $$(grep -m 1 '^BENCH FAIL ' $$log)"; break; \
+	    elif [ "$$(cat $(MUTANT_DIR)/$$name/$$test.status)" != 0 ] || ! grep -qx 'BENCH PASS' $$log; then \
+	      verdict=unjudged; echo "FAIL: $$name $$test ended without the bench's verdict, see $$log"; break; \
+	    fi; \
+	  done; \
+	  if [ $$verdict = survived ]; then echo "SURVIVED  $$name  $(MUTANT_TESTS)"; fi; \
+	  if [ $$verdict != caught ]; then status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "MUTANTS PASS: $(words $(MUTANT_NAMES)) of $(words $(MUTANT_NAMES)) caught"; \
+	else echo "MUTANTS FAIL"; fi; \
+	exit $$status
+
+$(MUTANT_DIR)/%/done: FORCE
+	$(need_simulator)
+	@test -n "$(MUTANT_PATCHES)" || { echo "FAIL: no patches in $(MUTANT_CASES)"; exit 1; }
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/rtl
+	@sed -e 's@^rtl/@$(@D)/rtl/@' rtl/files.f > $(@D)/files.f
+	$(if $(filter unchanged,$*),,patch -p1 --batch --forward --no-backup-if-mismatch -d $(@D) < $(MUTANT_CASES)/$*.patch)
+	@for test in $(MUTANT_TESTS); do \
+	  $(call simulate,dcu_tb,-f tests/kit_models.f -f $(@D)/files.f $(BENCH_FILES) +test=$$test) \
+	    > $(@D)/$$test.log 2>&1; \
+	  echo $$? > $(@D)/$$test.status; \
+	done
+	@touch $@

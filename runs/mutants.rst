@@ -24,3 +24,91 @@ flipped while idle                       start sets it
 history read enable during writes        only write-through data reaches DOUT, which no pass or SPI read
                                          uses
 =======================================  ===============================================================
+
+Overrun flags by axis (release 1.2)
+-----------------------------------
+
+Release 1.2 splits PRED_OVERRUN into PRED_OVERRUN_X (STATUS bit 2) and
+PRED_OVERRUN_Y (bit 6). No mutant of sign-off's draw falls in the new flag
+logic of ``reg_file``, so we wrote our own against it. The bench's overrun
+run now goes on in traffic after its case and drops samples by X alone, by Y
+alone and by both axes in one sample, using rx_clk timing only. It writes 1 to
+each flag while the other is set, lines a write of 1 to bit 6 up with a Y drop
+in the same cycle (and one cycle either side), checks ``irq`` with and without
+IRQ_MASK bit 6, and takes bit 6 through an ``spi_cs_n`` cut, CONTROL.RX_RESET,
+``rst_n`` and ``rst_n`` with clk_core stopped.
+
+``make new-mutants`` applies each patch of ``tests/cases/mutants`` to a copy of
+the RTL under ``build/dcu/checks/mutants`` and runs the overrun run on it in
+the four-state simulator. The unchanged copy must pass first. On commit
+``cfabd42`` it caught all seven (24 s)::
+
+  passes    unchanged  overrun
+  caught    overrun_y_clear  overrun: BENCH FAIL a write of 1 to PRED_OVERRUN_Y in the cycle of a Y drop cleared the flag (overrun, 637979.9 ns)
+  MUTANTS PASS: 7 of 7 caught
+
+=======================  ===============================  ============================================
+patch                    change in ``reg_file.sv``        first failure in the overrun run
+=======================  ===============================  ============================================
+overrun_y_set            bit 6 set by X's overrun         STATUS 0x00 after a Y drop, expected 0x40
+overrun_y_clear          a write of 1 wins over the Y     write of 1 in the cycle of a Y drop cleared
+                         drop in the same cycle           the flag
+overrun_y_irq_term       bit 6 left out of ``irq``        irq not high with IRQ_MASK bit 6 and the
+                                                          flag set
+overrun_y_irq_unmasked   bit 6 drives ``irq`` whatever    irq rose with IRQ_MASK bit 6 clear
+                         its mask bit
+overrun_y_read           bit 6 reads 0                    STATUS 0x04 after the case's burst,
+                                                          expected 0x44
+overrun_x_event          bit 2 set by either axis         STATUS 0x44 after a Y drop, expected 0x40
+overrun_y_rx_reset       CONTROL.RX_RESET clears bit 6    STATUS 0x21 in rx soft reset, expected 0x41
+=======================  ===============================  ============================================
+
+The write against the drop is timed from ``irq``. A Y drop raised ``irq`` 43
+cycles after the clk_core edge before its burst began, and a write of 1 took
+it low 5 cycles after the edge before its last sck edge. Only the write in the
+drop's own cycle can tell whether the drop wins. The written RTL keeps the flag
+there, drops ``irq`` for exactly one cycle when the write comes one cycle
+early, and clears the flag when it comes one cycle late, so the timing is exact.
+
+The check was seen to fail on four bad inputs, each given as MUTANT_CASES:
+
+* a patch that changes only a comment survives (``SURVIVED comment_only``,
+  exit 2),
+* the ``overrun_y_set`` patch with one context line altered does not apply
+  (``Hunk #1 FAILED at 178``, exit 2),
+* a patch with a syntax error ends without the bench's verdict (exit 2),
+* an empty folder has no patches (exit 2).
+
+``MUTANT_TESTS=no_such_run`` fails as well, because the unchanged RTL then
+fails too.
+
+Sign-off's coverage and mutant checks (``make bench-mutants``, run ``ci`` on
+commit ``44d7a1d``, whose bench and RTL are those of ``cfabd42``) passed with
+the figures of release 1.1 and the same three survivors::
+
+  PASS  bench        17 of 17 items passed, 125 s
+  PASS  coverage     3 of 3 items passed, 127 s
+  PASS  mutants      2 of 2 items passed, 411 s
+
+=======================  ===================  ===================
+figure                   release_f92aee0      ci, ``44d7a1d``
+=======================  ===================  ===================
+lines covered            100%                 100% (992 of 992)
+branches covered         99.8%                99.8% (443 of 444)
+mutants caught, all      29 of 30             29 of 30
+mutants caught, control  18 of 20             18 of 20
+=======================  ===================  ===================
+
+Release 1.1's mutant counts follow from the three survivors its report lists.
+The branch left is still the ``else`` at ``rtl/spi_target.sv:77``.
+
+The overrun run grew from 571 to 743 us of simulated time (``make bench`` on
+``999d962`` and on ``cfabd42``). The twelve runs took 25.7 s together in run
+``ci`` and 22.5 s in ``make bench`` on ``cfabd42``, against the 40 s budget.
+Other jobs shared the machine, and during this work the twelve runs took
+between 19.8 and 29.3 s.
+
+Not checked: the four-state simulator ran only the overrun run, and gate-level
+simulation was not run. ``make cases-current`` now fails with ``Only in
+tests/cases: mutants``, because the patches are not written by the generator.
+Its ``diff`` needs ``-x mutants`` beside ``-x eco`` in the Makefile.

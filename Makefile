@@ -95,7 +95,7 @@ model-test:
 cases-current:
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases > /dev/null
-	diff -r -x eco build/cases tests/cases
+	diff -r -x eco -x mutants build/cases tests/cases
 
 # The RTL is frozen, so CI takes the benches' coverage with the mutants.
 bench-mutants:
@@ -127,7 +127,7 @@ signoff: eco-check
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current bench-mutants xcheck synth place spares check-floorplan scan-sim equiv
+ci: model-test cases-current bench-mutants new-mutants xcheck synth place spares check-floorplan scan-sim equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:

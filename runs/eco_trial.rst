@@ -5,7 +5,9 @@ We tried the ECO stage once, metal only, on a throwaway change: bit 18 of
 the ID register's constant goes from 0 to 1 (0x44435531 to 0x44475531). The
 change is ``tests/cases/eco/id_bit18.patch``, against the RTL, the
 testbench's expected ID and the four-state bench's expected ID. It is not part
-of the RTL of release 1.1.
+of the RTL of release 1.1. The patch file now sets the same bit in release
+1.2's ID (0x44435532 to 0x44475532), so that it applies to the current RTL;
+the trial below ran with the 1.1 version of commit ``bde3938``.
 
 The run, ``eco_id_bit18``, used a fresh clone of commit ``bde3938`` with the
 layout of run ``dev_spares3`` as its base, which is the layout that release

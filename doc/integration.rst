@@ -293,18 +293,22 @@ switches every scan flop to its scan input. Outside test mode scan_out is low.
 item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
-flops per chain                 2,296 (9,184 in all), traced from the final
-                                netlist of run ``release_f92aee0``
+flops per chain                 2,296 on chains 0 to 2 and 2,297 on chain 3
+                                (9,185 in all), traced from the final
+                                netlist of release 1.2
 shift clock                     clk_core, 25 MHz (40 ns)
 scan_in                         10 ns input delay after the rising edge
 scan_out                        10 ns output delay before the next rising edge
 held during shift               test_mode 1, scan_en 1, rst_n 1
 ==============================  ==============================================
 
-One chain load takes 2,296 shift cycles, or 91.8 us at 25 MHz. Lockup latches
-stand where a chain passes from one clock tree to another. The scan shift
-simulation of run ``release_f92aee0`` shifted zeros, ones and a random pattern
-through all four chains of the final netlist with no wrong bit. Only shift is
+One chain load takes 2,297 shift cycles, or 91.9 us at 25 MHz. Lockup latches
+stand where a chain passes from one clock tree to another. Release 1.2's new
+STATUS flag sits in a spare flop on chain 3, between
+``u_core.u_pred_y.cycle[1]`` and ``cycle[2]`` (releases 1.0 and 1.1 had 2,296
+flops on every chain). The scan shift simulation of the release run shifted
+zeros, ones and a random pattern through all four chains of the final
+netlist with no wrong bit. Only shift is
 constrained. Capture with test_mode high and scan_en low has no timing mode of
 its own, and the project delivers no test patterns.
 
@@ -354,41 +358,74 @@ island  x        y          island  x        y          island  x        y
 9       810.2    1258.7     19      1460.2   1856.0     29      1660.3   2457.0
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 
-A fix is written as a patch against the repository's RTL and benches (for
-example ``tests/cases/eco/id_bit18.patch``) and built with::
+Release 1.2 is the first change made this way. Its layout is release 1.1's
+with the per-axis overrun flags and the new ID wired onto 20 spares in five
+islands, and no cell added, moved or removed (``runs/eco_1_2.rst``,
+``doc/eco.png``). The spares left after it:
 
-  make eco ECO_CASE=CHANGE.patch ECO_KIND=metal
+=================  ====    =================  ====    =================  ====
+type               left    type               left    type               left
+=================  ====    =================  ====    =================  ====
+sg13g2_sdfrbpq_1   59      sg13g2_o21ai_1     28      sg13g2_nor2b_1     28
+sg13g2_slgcp_1     30      sg13g2_a21oi_1     28      sg13g2_nand2b_1    29
+sg13g2_a22oi_1     58      sg13g2_nor2_1      28      sg13g2_a21o_1      28
+sg13g2_inv_1       57      sg13g2_buf_2       29      ties               210
+sg13g2_nand2_1     58      sg13g2_xnor2_1     30
+=================  ====    =================  ====    =================  ====
 
-* The changed copy is synthesized, and ``scripts/eco_patch.py`` takes the
-  fan-in cones of the registers whose next state differs from the base's
-  final netlist, cut at the first nets that the base already computes. Gates
-  left without loads are listed as dead.
-* ``scripts/eco_spares.py`` maps each new gate onto the nearest free spare of
-  its type within 500 um of the pins it joins, and stops when there is none.
+Island 22, next to the register file, has 12 of its 24 cells in use.
+
+``make eco`` builds the release's change: it rebuilds the layout of release
+1.1 from commit ``f92aee0`` (the clone needs the full history), checks its
+final DEF against the digest of run ``release_f92aee0`` and applies the RTL of
+the checkout to it.
+
+* The changed RTL is synthesized, and ``scripts/eco_patch.py`` compares that
+  netlist with the base's final netlist. A register input whose new function
+  is its old one ORed with, or masked by, one net of the base takes one gate.
+  Other changed inputs take the fan-in cone of the new netlist, cut at the
+  first nets that the base already computes. Gates of a type that no island
+  holds are rebuilt from the island types. Gates left without loads are
+  listed as dead.
+* ``scripts/eco_spares.py`` maps each gate onto the nearest free spare of its
+  type within 500 um of the pins it joins, and stops when there is none. A
+  register that the base lacks takes a spare scan flop, with its clock from
+  the nearest leaf net of the same tree, its reset from the nearest net of
+  the same reset and a place on the nearest scan chain of that clock, behind
+  a spare buffer. The mapped patch is checked again by simulation.
 * The ECO stage rewires the spares on the routed base and reroutes only the
   nets that gained or lost a pin. No cell is added, moved or removed, and the
   dead gates stay in place with their outputs open. The base's density fill
   is kept on every layer whose routing is unchanged, and the changed layers
   are filled again.
-* ``ECO_KIND=all`` instead puts each new gate into the fill next to the pins
-  it joins, leaves every other cell where it is, and removes the dead gates.
 
-The result lies in ``build/eco/NAME-KIND/dcu/final``. ``make eco-equiv``
-proves its netlist against the changed RTL, and sign-off judges it with::
+The result lies in ``build/eco/release/dcu/final``. ``make eco-equiv`` proves
+its netlist against the RTL, and ``signoff run signoff/eco.toml`` judges it.
+The frozen check holds the base layers, ports, pins and the supply grid on
+the top metals against the base's final DEF. ``make signoff`` runs all of
+this. ``make final`` still builds the same RTL on all layers, which is not
+released.
 
-  signoff run signoff/eco.toml -D layout=build/eco/NAME-KIND/dcu \
-    -D design=build/eco/NAME-KIND/source/design.json --out build/signoff/eco
+A trial change is written as a patch against the repository's RTL and
+benches (``tests/cases/eco/id_bit18.patch``) and applied to the layout that
+``make final`` builds, with::
 
-whose frozen check holds the base layers, ports, pins and the supply grid on
-the top metals against the base's final DEF. A fix that needs a gate type
-outside the recipe, or more of one type than lies within reach, needs an
-all-layer ECO. The trial of the flow is recorded in ``runs/eco_trial.rst``.
+  make eco ECO_CASE=CHANGE.patch ECO_KIND=metal
+
+``ECO_KIND=all`` instead puts each new gate into the fill next to the pins it
+joins, leaves every other cell where it is, and removes the dead gates. A
+trial is judged with ``-D layout=build/eco/NAME-KIND/dcu -D
+design=build/eco/NAME-KIND/source/design.json -D base=build/dcu``. A fix
+that needs more gates of a type than lie within reach, or one on the
+predictor's write-back and coefficient read registers in the SRAM channels,
+needs an all-layer ECO. The first trial of the flow is recorded in
+``runs/eco_trial.rst``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into
-``build/dcu/views/`` after ``make signoff``, and reads each one back
+``make views`` writes the hand-off views of the release layout into
+``build/eco/release/dcu/views/`` after ``make signoff``, and reads each one back
 (``runs/views.rst``). For release 1.1 they were built from the layout of run
 ``release_f92aee0``.
 

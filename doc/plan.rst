@@ -621,7 +621,7 @@ RM_IHPSG13_1P_64x64 (shot buffers)     2        784.5 x 64.4   0.101
 total                                                           0.763
 =====================================  =======  =============  ==========
 
-We expect about 6,000 flops, which become scan flops of about 64 um2, and
+The estimate is about 6,000 flops, which become scan flops of about 64 um2, and
 27,000 other cells, together about 0.7 mm2. At 53% starting utilization the
 core is then about (0.763 + 0.7) / 0.53 = 2.8 mm2, or 1,400 um by 1,980 um at
 an aspect of 1.4. The outline is set from the first full synthesis with scan

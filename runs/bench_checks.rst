@@ -3,15 +3,15 @@ Bench checks by observation
 
 The bench used to take the predictor pass from MAX_PASS, which the design
 sets from its own schedule, and checked the 35-cycle latency only in the
-workload run. We replaced both with measurements at the pins, added runs for
-the holding register overrun and for the first edges after each reset, and
-tried each new check on a scratch copy of the RTL that breaks it. All runs
+workload run. Both were replaced with measurements at the pins, runs were
+added for the holding register overrun and for the first edges after each
+reset, and each new check was tried on a scratch copy of the RTL that breaks it. All runs
 below are sign-off's bench check unless a row says otherwise.
 
 Predictor pass
 --------------
 
-We first bound probes to the coefficient memory's ports and to the predictor,
+Probes were first bound to the coefficient memory's ports and to the predictor,
 so that each pass could be timed from its arrival to the PRED load and to the
 last write-back. Sign-off's design check refuses a bench that reaches inside
 the design::
@@ -34,7 +34,7 @@ It gives ``FIGURE predictor_cycles 22`` (drops at 21), and MAX_PASS reads the
 same. The last write-back falls inside that span and is not seen on its own
 at the pins.
 
-We moved the publish cycle from 21 to 25 in a scratch copy of the RTL. The
+The publish cycle was moved from 21 to 25 in a scratch copy of the RTL. The
 RTL assertion fired in 11 of the 12 runs (grid_edges runs no pass)::
 
   %Error: predictor.sv:581: Assertion failed in dcu_tb.dut.u_core.u_pred_x.pass_limit: 'assert' failed.

@@ -1,7 +1,7 @@
 ECO trial
 =========
 
-We tried the ECO stage once, metal only, on a throwaway change: bit 18 of
+The ECO stage was tried once, metal only, on a throwaway change: bit 18 of
 the ID register's constant goes from 0 to 1 (0x44435531 to 0x44475531). The
 change is ``tests/cases/eco/id_bit18.patch``, against the RTL, the
 testbench's expected ID and the four-state bench's expected ID. It is not part

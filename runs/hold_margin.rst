@@ -6,7 +6,7 @@ routing, to 0.05 ns on flop inputs and 0.1 ns on SRAM inputs. Release 1.0
 (run ``release_efd44d4``) signed off with a worst hold slack of +0.078 ns at
 the fast corner, on a scan link into a clock-gated lane register, and
 ``release_e695365`` and ``release_0771ac2`` read +0.071 ns with the same
-margins. We measured how much worse sign-off reads hold than the flow, to
+margins. This run measured how much worse sign-off reads hold than the flow, to
 set margins that no path repaired to them can lose at sign-off.
 
 What was run

@@ -30,7 +30,7 @@ Overrun flags by axis (release 1.2)
 
 Release 1.2 splits PRED_OVERRUN into PRED_OVERRUN_X (STATUS bit 2) and
 PRED_OVERRUN_Y (bit 6). No mutant of sign-off's draw falls in the new flag
-logic of ``reg_file``, so we wrote our own against it. The bench's overrun
+logic of ``reg_file``, so the project has its own against it. The bench's overrun
 run now goes on in traffic after its case and drops samples by X alone, by Y
 alone and by both axes in one sample, using rx_clk timing only. It writes 1 to
 each flag while the other is set, lines a write of 1 to bit 6 up with a Y drop

@@ -5,7 +5,7 @@ Release 1.1 (commit ``f92aee0``) added the spare cell islands and raised the
 hold margins to 0.15 ns on flop inputs and 0.22 ns on SRAM inputs. Its review
 left three findings open: the hold comparison stopped on the new layout,
 clk_core skew at the slow corner grew by 80 ps, and the flow put in almost
-three times as many hold cells. We looked into each on the layouts of the two
+three times as many hold cells. Each was looked into on the layouts of the two
 releases, without changing either layout or the flow:
 
 * the release_f92aee0 layout, with the sign-off outputs of that run;
@@ -37,9 +37,9 @@ view what the stage does besides (routing layers and their adjustments, the
 dont-use list, the derate reset of the clock tree table, an incremental global
 route, detailed placement, the antenna steps) left it at 0.1461 ns.
 
-The difference lies in the global route estimate itself. We ran the stage
+The difference lies in the global route estimate itself. The stage ran
 again on its own inputs in a scratch folder. It wrote a DEF and database byte
-for byte equal to the layout's, and the same ``slack.rpt``. We then wrote the
+for byte equal to the layout's, and the same ``slack.rpt``. The script then wrote the
 estimate of that session and of a new session on the saved database as SPEF
 files:
 
@@ -97,8 +97,8 @@ release_f92aee0 layout and its sign-off outputs passed in about 70 s::
   worst hold sign-off shift report  0.0870 ns, this view  0.0872 ns  PASS
 
 The release_efd44d4 layout was built by older flow scripts, which today's
-checkout does not hold, so the target fails on it (below). We ran the three
-views of the fixed script from a copy of ``flow/`` and ``constraints/`` at
+checkout does not hold, so the target fails on it (below). The three
+views of the fixed script ran from a copy of ``flow/`` and ``constraints/`` at
 ``efd44d4``, whose files match that layout's recorded hashes, with the same
 variables as the target. Views a, b and c gave 0.0814, 0.0753 and 0.0785 ns
 against reports of 0.0810, 0.0750 and 0.0785 ns.
@@ -217,7 +217,7 @@ with one level fewer but 1,720 um more wire. Its branch runs from the gate
 ``buf_8`` drives 1,160 um of wire to the leaf. The slower edge into the gate adds
 0.039 ns in the gate itself.
 
-To find what moved the gate we ran the clock tree stage again in a scratch
+To find what moved the gate, the clock tree stage ran again in a scratch
 folder, from a copy of ``flow/cts.tcl`` that only prints the gate's place and
 the register's arrival (placement estimate, slow corner):
 
@@ -338,7 +338,7 @@ Not run or not checked
   same variables. The replay depends on the router's version too. A different
   version would fail the DEF check rather than pass.
 * Why the estimate of the repair session differs from a new one is inside the
-  router. We saw where the two part, not why.
+  router. The runs show where the two part, not why.
 * Why a few microns of legalization move the lane 1 gate by 410 um is inside
   the tree builder, and neither proposed fix was tried. The fast corner and
   the other lanes' trees were not examined.

@@ -34,7 +34,7 @@ SDCs are read from the project's SDC on the final database, with scan enable
 held low in function as at sign-off. They lose the comments, so the source SDC
 goes beside each one.
 
-We hand off sign-off's SPEF rather than the final stage's own. Sign-off
+The hand-off carries sign-off's SPEF rather than the final stage's own. Sign-off
 scales one extraction to each corner, and it leaves the pads' pin metal off
 the port nets. The final stage's extraction puts about 1.5 pF of it on each
 port net.
@@ -70,7 +70,7 @@ Some figures can't be compared as they stand, and are changed on both sides:
 The model's arcs carry no derate, so the wrapper keeps the SDC's derates. The
 tolerance is 25 ps a port, check and corner. Its derivation is next to the
 value in ``flow/views_check.tcl``, and one term of it is a measured 19 ps
-whose cause we did not trace.
+whose cause was not traced.
 
 Results
 -------

@@ -8,7 +8,7 @@ set scratch_dir $::env(SCRATCH_DIR)
 foreach lib [dict get $corner_liberty_files $corner] {
   read_liberty $lib
 }
-read_db $build_dir/final/dcu.odb
+read_db $::env(VIEWS_LAYOUT)/final/dcu.odb
 read_spef $views_dir/dcu_$corner.spef
 
 # FUNCTION MODE WITHOUT DRIVING CELLS

@@ -10,16 +10,19 @@ register does is specified in the Sanjo-DCU interface, and these notes refer
 to its sections by name.
 
 Coordinates are in um from the lower left corner of the die, as drawn in the
-layout (seen from the top metal side). Every measured figure comes from run
-``release_f92aee0``, the signed-off build of release 1.1, and names it. Figures worked out by
-hand are marked as estimates.
+layout (seen from the top metal side). Release 1.2 keeps the layout of
+release 1.1 and changes only its metal wiring around the register file.
+Every measured figure names its run: ``release_f92aee0``, the signed-off
+build of release 1.1, for what the change in metal does not touch, and
+``release_ea08940``, the signed-off build of release 1.2, for the rest.
+Figures worked out by hand are marked as estimates.
 
 Die and pad ring
 ----------------
 
 The die is 2,250 um wide and 2,860 um tall (6.44 mm2). The core inside the
 ring is 1,528.8 x 2,139.5 um, with its lower left corner at (360.48, 362.88).
-From every die edge inwards we have:
+From every die edge inwards lie:
 
 * 70 um kept for the kit's seal ring, which the GDS step draws along the die
   edge,
@@ -51,9 +54,10 @@ logic and clk_core at the middle of the south side.
 Pin list
 ~~~~~~~~
 
-The table below is generated from the final DEF of run ``release_f92aee0`` by
-``scripts/pin_list.py`` (``make pin-list``), and ``make pin-list-current``
-fails if it differs from what the script writes now. The centre given is that
+The table below is generated from the final DEF of release 1.2's metal change
+(run ``release_ea08940``, whose pads, ports and pins equal those of release
+1.1) by ``scripts/pin_list.py`` (``make pin-list``), and ``make
+pin-list-current`` fails if it differs from what the script writes now. The centre given is that
 of the bond pad, where the wire lands, and it equals the centre of the port's
 shape in the DEF. Pads are numbered along each side from its west end (north
 and south sides) or its south end (west and east sides). Corner cells and I/O
@@ -109,7 +113,7 @@ every 2 us of normal operation, so it understates the transmit pins. At one
 shot every 2 us the transmit pins are busy for 192 of every 270 core cycles,
 and with 10 pF at 3.3 V they would then draw about 22 mW on IOVDD with random
 data and 44 mW if every pin changed at every beat (estimates from CV²f).
-We budget IOVDD from these, not from the workload figure.
+Budget IOVDD from these, not from the workload figure.
 
 The IR drop is static. Sign-off held VDD and VSS ideal at the pin shapes of
 their four pads each and left the pads' own current out. IOVDD and IOVSS
@@ -426,8 +430,9 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the release layout into
 ``build/eco/release/dcu/views/`` after ``make signoff``, and reads each one back
-(``runs/views.rst``). For release 1.1 they were built from the layout of run
-``release_f92aee0``.
+(``runs/views.rst``). For release 1.2 they were built from the changed
+layout of run ``release_ea08940`` and read back there
+(``runs/release_1_2.rst``, Hand-off views).
 
 =====================  ==================  ================================================
 file                   corner or mode      contents
@@ -466,7 +471,7 @@ kit's extraction rules are nominal only.
 What sign-off left out
 ----------------------
 
-Sign-off passed on the build of run ``release_f92aee0``, and the Sanjo-DCU
+Sign-off passed on the build of run ``release_ea08940``, and the Sanjo-DCU
 overview (Limits of the sign-off) lists what it left out. For integration
 these matter most:
 
@@ -477,8 +482,10 @@ these matter most:
   and the IOVDD and IOVSS nets were not analysed.
 * Power leaves out glitch power, and its workload has far fewer shots than
   normal operation (see Supplies and power).
-* Hold at the fast corner has 0.079 ns to spare, on a scan link that hold
-  repair brought to its target.
+* Hold at the fast corner has 0.087 ns to spare, on an SRAM input of grid
+  bank oo. On this layout sign-off reads hold up to 0.27 ns worse than the
+  flow's global route estimate, more than the flow's margins allow for
+  (Sanjo-DCU overview, Limits of the sign-off).
 * The output pads were judged with 10 pF on every output. Their delay tables
   reach 15 pF, and their slew at the pin was not judged.
 * An SPI host that changes spi_mosi on the falling edge was not timed

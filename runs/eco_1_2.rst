@@ -59,18 +59,18 @@ Spares used
 Distance is from the spare to the centre of the pins that its nets join in
 the base (Manhattan, um).
 
-==============  ================  ======================  ========  ====================================
-patch cell      type              spare                   distance  output drives
-==============  ================  ======================  ========  ====================================
-eco_0           sg13g2_a21o_1     spare_24_a21o_1_0       245.3     irq D
-eco_1           sg13g2_nor2b_1    spare_22_nor2b_1_0      136.3     read_data[0] D
-eco_2           sg13g2_a21o_1     spare_22_a21o_1_0       129.4     read_data[1] D
-eco_3           sg13g2_nor2b_1    spare_19_nor2b_1_0      237.5     sticky[2] D
-eco_4 - eco_14  eleven gates      islands 15, 18 and 22   10 - 204  read_data[6] D
-eco_15 - eco_17 a21oi, nor2, inv  island 18               10 - 164  sticky[6] D
-sticky[6]       sg13g2_sdfrbpq_1  spare_22_sdfrbpq_1_1    122.3     STATUS bit 6
-eco_scan_0      sg13g2_buf_2      spare_22_buf_2_0        30.3      scan link to cycle[2] SCD
-==============  ================  ======================  ========  ====================================
+===============  ================  ======================  ========  ====================================
+patch cell       type              spare                   distance  output drives
+===============  ================  ======================  ========  ====================================
+eco_0            sg13g2_a21o_1     spare_24_a21o_1_0       245.3     irq D
+eco_1            sg13g2_nor2b_1    spare_22_nor2b_1_0      136.3     read_data[0] D
+eco_2            sg13g2_a21o_1     spare_22_a21o_1_0       129.4     read_data[1] D
+eco_3            sg13g2_nor2b_1    spare_19_nor2b_1_0      237.5     sticky[2] D
+eco_4 - eco_14   eleven gates      islands 15, 18 and 22   10 - 204  read_data[6] D
+eco_15 - eco_17  a21oi, nor2, inv  island 18               10 - 164  sticky[6] D
+sticky[6]        sg13g2_sdfrbpq_1  spare_22_sdfrbpq_1_1    122.3     STATUS bit 6
+eco_scan_0       sg13g2_buf_2      spare_22_buf_2_0        30.3      scan link to cycle[2] SCD
+===============  ================  ======================  ========  ====================================
 
 Twenty spares in five islands (12 in island 22, 4 in 18, 2 in 15, 1 each in
 19 and 24). ``doc/eco.png`` draws them with the changed nets. The five dead
@@ -128,7 +128,25 @@ new flop SCD                     none to 6.441      none to 0.194
 worst of the chip                0.661 to 0.661     0.067 to 0.067
 ===============================  =================  =================
 
-sticky[2] lost most (1.49 ns): its gate sits in island 19, 237 um from the
+On sign-off's parasitics (``scripts/pin_slack.tcl``, one corner a session,
+the project's SDC without sign-off's derates) the same pins read as below,
+before on run ``release_f92aee0`` and after on ``dev_eco1``. The extraction
+gives the new nets more delay than the stage's own did:
+
+===============================  =================  =================
+pin                              setup, ns (slow)   hold, ns (fast)
+===============================  =================  =================
+irq D                            3.919 to 3.212     0.350 to 0.363
+read_data[0] D                   1.712 to 0.984     0.265 to 0.483
+read_data[1] D                   1.755 to 1.028     0.301 to 0.459
+read_data[6] D                   1.891 to 0.791     0.275 to 0.404
+sticky[2] D                      2.267 to 0.652     0.237 to 0.395
+pred_y.cycle[2] SCD (chain)      6.451 to 5.988     0.188 to 0.319
+new flop D                       none to 1.482      none to 0.384
+new flop SCD                     none to 6.439      none to 0.190
+===============================  =================  =================
+
+sticky[2] lost most (1.6 ns): its gate sits in island 19, 237 um from the
 register's inputs. The buffer on the new scan link keeps 0.330 ns of hold at
 ``cycle[2]``.
 
@@ -136,13 +154,13 @@ The clock script on sign-off's parasitics of ``dev_eco1`` finds the new flop
 inside the spread of the clk_core sinks at both corners, so skew and
 insertion are those of the base:
 
-======  =====================  =====================  ======  =========
+======  ======================  ======================  ======  =========
 corner  new flop, late / early  all sinks, latest late  skew    insertion
                                 / earliest early
-======  =====================  =====================  ======  =========
-slow    2.446 / 2.187 ns       2.651 / 2.090 ns       0.458   2.651
-fast    1.038 / 0.930 ns       1.168 / 0.910 ns       0.214   1.168
-======  =====================  =====================  ======  =========
+======  ======================  ======================  ======  =========
+slow    2.446 / 2.187 ns        2.651 / 2.090 ns        0.458   2.651
+fast    1.038 / 0.930 ns        1.168 / 0.910 ns        0.214   1.168
+======  ======================  ======================  ======  =========
 
 Spares left
 -----------
@@ -185,8 +203,10 @@ Checks
   given a wrong digest.
 * The gate networks were seen to fail on a recipe without sg13g2_nand2b_1 and
   on a wrong network for sg13g2_nand3_1, each with no spare and no network.
-* ``signoff run signoff/eco.toml`` of ``dev_eco1`` passed frozen (7 of 7),
-  equiv, slack, clocks, electrical and the other layout and timing checks.
-  Its bench, power and IR checks failed there because the bench of
-  ``d4375dc`` still expected the old ID. The full sign-off is the release
-  run's.
+* ``signoff run signoff/eco.toml --only lock,logic,layout,decks,timing,record``
+  of ``dev_eco1`` passed 23 checks, frozen (7 of 7), equiv, rtl, routing,
+  DRC, LVS, slack and clocks among them. Power and IR failed there, because
+  their workload is the bench of ``d4375dc``, which still expected the old ID.
+  A second run with the new bench passed design, bench (17 of 17) and gatesim
+  (24 of 24) on the changed netlist. The full sign-off is the release run's
+  (``runs/release_1_2.rst``).

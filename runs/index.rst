@@ -26,6 +26,9 @@ dev_spares3              bda4861    GDS, sign-off part     +0.467  0         +0.
 dev_spares3_full         bda4861    full sign-off, FAIL    +0.467  0         +0.087    2 edges   0    1,107,000
 eco_id_bit18             bde3938    ECO, full sign-off     +0.467  0         +0.087    n/a       0    1,107,000
 release_f92aee0          f92aee0    make signoff, PASS     +0.467  0         +0.087    2 edges   0    1,107,000
+dev_eco1                 d4375dc    ECO, sign-off part     +0.467  0         +0.087    n/a       0    1,107,000
+release_ecb56a4          ecb56a4    make signoff, exit 2   +0.467  0         +0.087    n/a       0    1,107,000
+release_ea08940          ea08940    make signoff, PASS     +0.467  0         +0.087    n/a       0    1,107,000
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -38,7 +41,10 @@ working tree just before that commit, run in a development build folder
 shift. ``flow timing``: WNS and hold of the final stage's own extraction,
 because sign-off did not run. ``+`` all of it
 on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
-counted.
+counted. From dev_eco1 on, the rows are metal changes of release 1.1's
+layout (``runs/eco_1_2.rst``), with no global route of their own, and
+release_ecb56a4 passed sign-off but stopped in two own steps
+(``runs/release_1_2.rst``, The first attempt).
 
 Records
 -------
@@ -75,3 +81,11 @@ Records
   that stage again, the flow-to-sign-off hold differences of release 1.1
   against its margins, the later lane 1 clock path behind its larger skew,
   and the hold cells of both releases by class.
+* ``eco_1_2.rst``: release 1.2's change in metal on release 1.1's layout: the
+  patch, the spares it took, the new flag's flop on the clock tree and a scan
+  chain, slack at the changed registers and the spares left.
+* ``release_1_2.rst``: release 1.2, its sign-off with the frozen check, own
+  checks, release bars, hand-off views and a table against release 1.1.
+* ``signoff.csv``: the figures of the sign-off report of run
+  ``release_ea08940`` (release 1.2), copied from its ``report.json``, which
+  sign-off's record check holds the next full run to.

@@ -7,11 +7,11 @@ dcu,core_area_um2,3.27084e+06
 dcu,die_area_um2,6.435e+06
 dcu,excepted_endpoints,836
 dcu,exceptions,25
-dcu,hold_slack_ns,0.08696
+dcu,hold_slack_ns,0.087257
 dcu,max_delays_ns,7.4074
 dcu,period_ns,7.4074
-dcu,power_mw,43.8815
+dcu,power_mw,43.8905
 dcu,setup_slack_ns,0.466684
-dcu,synth_cells,51053
-dcu,timed_endpoints,46685
-dcu,wire_length_um,4.62783e+06
+dcu,synth_cells,51026
+dcu,timed_endpoints,46690
+dcu,wire_length_um,4.63542e+06

@@ -5,18 +5,18 @@ The worst setup and hold path of each mode at the slow and fast corners, from
 sign-off's timing reports of run ``release_efd44d4``
 (``build/signoff/dcu/timing/MODE/CORNER/{setup,hold}.rpt``). Slacks are in ns.
 
-=====  ======  =====  ======  =============================================  ============
-mode   corner  check  slack   class of path                                  structural
-=====  ======  =====  ======  =============================================  ============
-func   slow    setup  0.476   SPI bus read of the lane settings               no
-func   slow    hold   0.274   lane settings to a lane's coefficient register  no
-func   fast    setup  2.858   transmit flop to its pin, against tx_clk        yes
-func   fast    hold   0.079   scan link into a clock-gated lane register      yes
-shift  slow    setup  1.468   spi_miso flop to its pin, one-period bound      yes
-shift  slow    hold   0.274   same path as func, slow                         no
-shift  fast    setup  4.959   same path as shift, slow                        yes
-shift  fast    hold   0.079   same path as func, fast                         yes
-=====  ======  =====  ======  =============================================  ============
+=====  ======  =====  ======  ==============================================  ============
+mode   corner  check  slack   class of path                                   structural
+=====  ======  =====  ======  ==============================================  ============
+func   slow    setup  0.476   SPI bus read of the lane settings                no
+func   slow    hold   0.274   lane settings to a lane's coefficient register   no
+func   fast    setup  2.858   transmit flop to its pin, against tx_clk         yes
+func   fast    hold   0.079   scan link into a clock-gated lane register       yes
+shift  slow    setup  1.468   spi_miso flop to its pin, one-period bound       yes
+shift  slow    hold   0.274   same path as func, slow                          no
+shift  fast    setup  4.959   same path as shift, slow                         yes
+shift  fast    hold   0.079   same path as func, fast                          yes
+=====  ======  =====  ======  ==============================================  ============
 
 Function mode, slow corner, setup
 ---------------------------------

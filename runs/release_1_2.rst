@@ -267,7 +267,15 @@ from the changed layout and read each back, in 38 s::
 CI
 --
 
-TBD_CI
+``.ci/run`` on a fresh clone of ``d1b3c2d``, the commit that records this
+release, with an empty ``HOME`` passed in 597 s. Its sign-off call passed
+lock, design, bench (17 of 17), coverage and mutants, the own mutants of the
+overrun flags were all caught (``MUTANTS PASS: 7 of 7 caught``), and its
+early run on the placed design passed. The model's self-test, the
+generated-case check, the four-state check, the spares stage, the floorplan
+check, the scan shift simulation and the equivalence of the placed netlist
+passed. CI builds the RTL on all layers through placement (``make final``'s
+first stages), not the metal change.
 
 Not run or not checked
 ----------------------

@@ -102,26 +102,21 @@ bench-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # FULL SIGN-OFF
-# Release 1.2 is the RTL of this checkout as a metal-only change of release 1.1's layout (mk/base.mk, mk/eco.mk).
-# From a clean checkout: the base rebuilt from its commit, the change on its spare cells, the sign-off command with
-# the frozen check against the base, then the project's own checks on the changed layout with the parasitics that
-# sign-off extracted, and the changed netlist's equivalence with the RTL. Every part runs even when an earlier one
-# fails. make final builds the same RTL on all layers, which is not released.
+# From a clean checkout: every stage to GDS, the sign-off command, then the project's own checks on the final layout
+# with the parasitics that sign-off extracted, and the final netlist's equivalence with the RTL. Every part runs even
+# when an earlier one fails.
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_DIR := $(BUILD)/final
-RELEASE_CONFIG := signoff/eco.toml
-RELEASE_LAYOUT := build/eco/release/dcu
 
-signoff: eco-check
-	$(MAKE) eco ECO_CASE=
+signoff: $(FINAL_DIR)/$(TOP).gds
 	status=0; \
-	signoff run $(RELEASE_CONFIG) -j 8 || status=1; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_LAYOUT)/final/$(TOP).v || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(RELEASE_LAYOUT)/final/$(TOP).v || status=1; \
-	$(MAKE) eco-equiv ECO_CASE= || status=1; \
-	$(MAKE) pin-list-current PIN_DEF=$(RELEASE_LAYOUT)/final/$(TOP).def || status=1; \
-	$(MAKE) clocks CLOCK_DEF=$(RELEASE_LAYOUT)/final/$(TOP).def \
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) equiv-final || status=1; \
+	$(MAKE) pin-list-current || status=1; \
+	$(MAKE) clocks CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
 	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
@@ -141,5 +136,4 @@ check-tools:
 clean:
 	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
 
-include mk/base.mk
 include mk/eco.mk

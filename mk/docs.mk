@@ -1,7 +1,6 @@
 # PIN LIST
 # doc/pins.rst is made by scripts/pin_list.py from the released final DEF and the pin table of the interface document.
-# Release 1.2's layout is the metal change of release 1.1's (mk/eco.mk), so the list is made from that DEF.
-PIN_DEF ?= build/eco/release/dcu/final/dcu.def
+PIN_DEF ?= build/dcu/final/dcu.def
 PIN_LIST := doc/pins.rst
 
 .PHONY: pin-list pin-list-current

@@ -1,25 +1,18 @@
 # ECO
-# make eco                                     the RTL of this checkout on the base of release 1.1, metal only
-# make eco ECO_CASE=CHANGE.patch [ECO_KIND=..]  a trial change on the layout that make builds in this checkout
-# make eco-picture                             the change's spare cells and changed nets, build/eco/release/eco.png
+# make eco ECO_CASE=CHANGE.patch [ECO_KIND=..]  a change on the layout that make builds in this checkout
+# make eco-picture ECO_CASE=CHANGE.patch        the change's spare cells and changed nets, build/eco/NAME/eco.png
 # The change is synthesized, and the patch between that netlist and the base's final netlist goes into the base's
 # routed database: onto spare cells (metal) or as new cells next to their loads (all). Sign-off judges the result
-# with signoff/eco.toml, whose defaults name the release's folders.
+# with signoff/eco.toml, whose defaults name the folders of the trial tests/cases/eco/id_bit18.patch, metal only.
+# Release 1.2's own change on release 1.1's layout builds from its commit.
 ECO_CASE ?=
 ECO_KIND ?= metal
 ECO_REACH ?= 500
 
-ifeq ($(ECO_CASE),)
-ECO_NAME := release
-ECO_BASE := $(BASE_LAYOUT)
-ECO_SOURCE := .
-ECO_SYNTH_DIR := $(SYNTH_DIR)
-else
 ECO_NAME = $(basename $(notdir $(ECO_CASE)))-$(ECO_KIND)
 ECO_BASE := $(LAYOUT_DIR)
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-endif
 ECO_DIR = build/eco/$(ECO_NAME)
 ECO_LAYOUT = $(ECO_DIR)/dcu
 ECO_FILES = $(ECO_SOURCE)/rtl/files.f
@@ -34,11 +27,9 @@ eco: eco-check $(ECO_LAYOUT)/final/dcu.gds
 
 eco-check:
 	@case "$(ECO_KIND)" in metal|all) ;; *) echo "eco: ECO_KIND is $(ECO_KIND), not metal or all"; exit 1;; esac
-	@test -z "$(ECO_CASE)" -o -f "$(ECO_CASE)" || { echo "eco: ECO_CASE names no patch file"; exit 1; }
-	@test -n "$(ECO_CASE)" -o "$(ECO_KIND)" = metal || { echo "eco: the release change is metal only"; exit 1; }
+	@test -n "$(ECO_CASE)" -a -f "$(ECO_CASE)" || { echo "eco: ECO_CASE names no patch file"; exit 1; }
 
-ifneq ($(ECO_CASE),)
-# NEW SOURCE OF A TRIAL
+# NEW SOURCE OF THE CHANGE
 # The copy's file lists name the copy, so that synthesis and sign-off read the changed files.
 $(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json
 	rm -rf $(ECO_SOURCE)
@@ -53,7 +44,6 @@ $(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
 	mkdir -p $(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(FUNC_SDC) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
-endif
 
 # SYNTHESIS OF THE CHANGE
 # Sign-off compares the changed layout with this netlist.
@@ -123,7 +113,6 @@ eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/synth/dcu.v
 	touch $(ECO_DIR)/equiv.pass
 
 # PICTURE
-# The release's picture is copied by hand to doc/eco.png.
 .PHONY: eco-picture
 eco-picture: eco-check $(ECO_DIR)/eco.png
 

@@ -1,13 +1,13 @@
 include = "signoff/dcu_design.toml"
 name = "dcu"
 
-# The release: the RTL of this checkout as a metal-only change of release 1.1's layout (make eco). A trial on the
-# layout of this checkout takes -D layout=build/eco/NAME/dcu -D design=build/eco/NAME/source/design.json
-# -D base=build/dcu.
+# A change made by make eco on the layout of this checkout. The defaults name the metal-only trial
+# tests/cases/eco/id_bit18.patch; another change takes -D layout=build/eco/NAME/dcu
+# -D design=build/eco/NAME/source/design.json.
 [vars]
-layout = "build/eco/release/dcu"
-design = "design.json"
-base = "build/base/source/build/dcu"
+layout = "build/eco/id_bit18-metal/dcu"
+design = "build/eco/id_bit18-metal/source/design.json"
+base = "build/dcu"
 
 [frozen]
 start = "$base/final/dcu.def"

@@ -113,6 +113,7 @@ module correction_path
   ) u_grid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lane_read(grid_read),
     .lane_address(grid_address),
     .grid_data(grid_data),
@@ -138,6 +139,7 @@ module correction_path
   ) u_shot (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .strobe(strobe),
     .shot_accept(shot_accept),
     .lane_start(lane_start),

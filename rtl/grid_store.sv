@@ -6,6 +6,7 @@ module grid_store
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [N_LANES-1:0]   lane_read,
   input  logic [N_LANES*16-1:0] lane_address,
   output logic [191:0]         grid_data,      // {oo, oe, eo, ee}
@@ -81,6 +82,8 @@ module grid_store
 
   dcu_sram_256x48 u_grid_ee (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write[0]),
     .addr(bank_address[0]),
@@ -90,6 +93,8 @@ module grid_store
 
   dcu_sram_256x48 u_grid_eo (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write[1]),
     .addr(bank_address[1]),
@@ -99,6 +104,8 @@ module grid_store
 
   dcu_sram_256x48 u_grid_oe (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(bank_enable[2]),
     .write(bank_write[2]),
     .addr(bank_address[2]),
@@ -108,6 +115,8 @@ module grid_store
 
   dcu_sram_256x48 u_grid_oo (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(bank_enable[3]),
     .write(bank_write[3]),
     .addr(bank_address[3]),

@@ -51,44 +51,145 @@ module lane_settings
 
   assign write_access = bus_valid && bus_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // STAGED CLOCK GATES
+  // Every register has its own gate, opened by a write to its address. The
+  // gates also run in reset, as in the lanes.
+  logic              shot_u_load;
+  logic              shot_v_load;
+  logic              dose_load;
+  logic              centre_load;
+  logic [9:0]        cx_load;
+  logic [9:0]        cy_load;
+  logic [GROUPS-1:0] group_load;
+
+  always_comb begin
+    shot_u_load = write_access && bus_addr == ADDR_SHOT_U;
+    shot_v_load = write_access && bus_addr == ADDR_SHOT_V;
+    dose_load = write_access && bus_addr == ADDR_DOSE;
+    centre_load = write_access && bus_addr == ADDR_CENTRE;
+    for (int index = 0; index < 10; index++) begin
+      cx_load[index] = write_access && bus_addr == ADDR_CX + 16'(index);
+      cy_load[index] = write_access && bus_addr == ADDR_CY + 16'(index);
+    end
+    for (int index = 0; index < GROUPS; index++) begin
+      group_load[index] = write_access && bus_addr == ADDR_GROUP + 16'(index);
+    end
+  end
+
+  logic              shot_u_clk;
+  logic              shot_v_clk;
+  logic              dose_clk;
+  logic              centre_clk;
+  logic [9:0]        cx_clk;
+  logic [9:0]        cy_clk;
+  logic [GROUPS-1:0] group_clk;
+
+  dcu_clock_gate u_gate_shot_u (
+    .clk(clk),
+    .enable(shot_u_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(shot_u_clk)
+  );
+
+  dcu_clock_gate u_gate_shot_v (
+    .clk(clk),
+    .enable(shot_v_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(shot_v_clk)
+  );
+
+  dcu_clock_gate u_gate_dose (
+    .clk(clk),
+    .enable(dose_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(dose_clk)
+  );
+
+  dcu_clock_gate u_gate_centre (
+    .clk(clk),
+    .enable(centre_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(centre_clk)
+  );
+
+  dcu_clock_gate u_gate_cx [10] (
+    .clk(clk),
+    .enable(cx_load | {10{!rst_n}}),
+    .test_enable(scan_en),
+    .gated_clk(cx_clk)
+  );
+
+  dcu_clock_gate u_gate_cy [10] (
+    .clk(clk),
+    .enable(cy_load | {10{!rst_n}}),
+    .test_enable(scan_en),
+    .gated_clk(cy_clk)
+  );
+
+  dcu_clock_gate u_gate_group [GROUPS] (
+    .clk(clk),
+    .enable(group_load | {GROUPS{!rst_n}}),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  // STAGED LOADS
+  always_ff @(posedge shot_u_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_shot_u <= '0;
+    end else begin
+      staged_shot_u <= bus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge shot_v_clk or negedge rst_n) begin
+    if (!rst_n) begin
       staged_shot_v <= '0;
+    end else begin
+      staged_shot_v <= bus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge dose_clk or negedge rst_n) begin
+    if (!rst_n) begin
       staged_dose <= '0;
+    end else begin
+      staged_dose <= bus_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge centre_clk or negedge rst_n) begin
+    if (!rst_n) begin
       staged_centre <= CENTRE_RESET;
-      for (int index = 0; index < 10; index++) begin
+    end else begin
+      staged_centre <= bus_wdata[7:0];
+    end
+  end
+
+  for (genvar index = 0; index < 10; index++) begin : g_coefficient
+    always_ff @(posedge cx_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
         staged_cx[index] <= '0;
+      end else begin
+        staged_cx[index] <= bus_wdata[17:0];
+      end
+    end
+
+    always_ff @(posedge cy_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
         staged_cy[index] <= '0;
+      end else begin
+        staged_cy[index] <= bus_wdata[17:0];
       end
-      for (int index = 0; index < GROUPS; index++) begin
+    end
+  end
+
+  for (genvar index = 0; index < GROUPS; index++) begin : g_group
+    always_ff @(posedge group_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
         staged_group[index] <= '0;
-      end
-    end else if (write_access) begin
-      if (bus_addr == ADDR_SHOT_U) begin
-        staged_shot_u <= bus_wdata[15:0];
-      end
-      if (bus_addr == ADDR_SHOT_V) begin
-        staged_shot_v <= bus_wdata[15:0];
-      end
-      if (bus_addr == ADDR_DOSE) begin
-        staged_dose <= bus_wdata[7:0];
-      end
-      if (bus_addr == ADDR_CENTRE) begin
-        staged_centre <= bus_wdata[7:0];
-      end
-      for (int index = 0; index < 10; index++) begin
-        if (bus_addr == ADDR_CX + 16'(index)) begin
-          staged_cx[index] <= bus_wdata[17:0];
-        end
-        if (bus_addr == ADDR_CY + 16'(index)) begin
-          staged_cy[index] <= bus_wdata[17:0];
-        end
-      end
-      for (int index = 0; index < GROUPS; index++) begin
-        if (bus_addr == ADDR_GROUP + 16'(index)) begin
-          staged_group[index] <= bus_wdata[31:0];
-        end
+      end else begin
+        staged_group[index] <= bus_wdata[31:0];
       end
     end
   end

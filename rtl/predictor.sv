@@ -368,6 +368,8 @@ module predictor
 
   dcu_sram_2p_256x32 u_coef (
     .clk(gated_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_enable(coef_read_enable),
     .read_addr(coef_read_addr),
     .rdata(coef_rdata),
@@ -401,6 +403,8 @@ module predictor
 
   dcu_sram_256x64 u_hist (
     .clk(gated_clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(hist_enable),
     .write(hist_write),
     .addr(hist_addr),

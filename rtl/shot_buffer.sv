@@ -6,6 +6,7 @@ module shot_buffer
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  strobe,
   output logic                  shot_accept,
   output logic [N_LANES-1:0]    lane_start,
@@ -211,6 +212,8 @@ module shot_buffer
 
   dcu_sram_64x64 u_shot_a (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(a_enable),
     .write(write_valid && !fill_b),
     .addr(a_address),
@@ -220,6 +223,8 @@ module shot_buffer
 
   dcu_sram_64x64 u_shot_b (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(b_enable),
     .write(write_valid && fill_b),
     .addr(b_address),

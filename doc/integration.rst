@@ -290,13 +290,18 @@ Test mode and scan
 
 test_mode high selects clk_core for the receive and SPI domains, passes
 clk_core straight to tx_clk, passes rst_n directly to the flops and blocks the
-spi_cs_n reset. scan_en drives the test enable of the seven clock gates and
-switches every scan flop to its scan input. Outside test mode scan_out is low.
+spi_cs_n reset. scan_en drives the test enable of every clock gate, so that
+shift clocks every flop, and switches every scan flop to its scan input.
+Outside test mode scan_out is low.
 
 ==============================  ==============================================
 item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
+clock gates                     73 sg13g2_slgcp_1 in the RTL of release 1.3
+                                (7 in release 1.2), each with its test
+                                enable on scan_en (``doc/plan.rst``, Clock
+                                gates)
 flops per chain                 2,296 on chains 0 to 2 and 2,297 on chain 3
                                 (9,185 in all), traced from the final
                                 netlist of release 1.2
@@ -312,7 +317,9 @@ STATUS flag sits in a spare flop on chain 3, between
 ``u_core.u_pred_y.cycle[1]`` and ``cycle[2]`` (releases 1.0 and 1.1 had 2,296
 flops on every chain). The scan shift simulation of the release run shifted
 zeros, ones and a random pattern through all four chains of the final
-netlist with no wrong bit. Only shift is
+netlist with no wrong bit. The RTL of release 1.3 has ten more flops (9,195
+after synthesis), one read record in each SRAM wrapper, so its chains will be
+traced from its own layout. Only shift is
 constrained. Capture with test_mode high and scan_en low has no timing mode of
 its own, and the project delivers no test patterns.
 

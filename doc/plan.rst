@@ -384,14 +384,60 @@ SPI frames that end while clk_core is still in reset set STATUS.NOT_READY and
 write nothing. The host waits 1 us after ``rst_n`` rises before its first
 frame.
 
+Clock gates
+~~~~~~~~~~~
+
+Register banks that load rarely take clk_core through a ``dcu_clock_gate``
+(sg13g2_slgcp_1) in place of an enable on every flop. A gated flop loads on
+each edge of its gated clock. Every gate but the predictors' also opens while
+``rst_n`` is low, because a simulation that starts in reset would otherwise
+keep the power-up values of the flops behind it. The register file's bus
+registers are not gated, since they launch release 1.2's worst setup path,
+into the read-back of the lane settings.
+
+Instances are under ``u_core``. Flops are counted in the netlist that ``make
+synth`` wrote from the RTL of commit ``7d64da3``.
+
+==================================  =====  ================================  ============
+gate                                count  enable                            flops each
+==================================  =====  ================================  ============
+``u_pred_{x,y}.u_clock_gate``       2      sample held, pass running,        693, with
+                                           memory access or correction       both macros
+                                           pending                           and their
+                                                                             read gates
+``u_corr.g_lane[k].u_lane.``        4      start or running, or reset        739 (lane 3
+``u_clock_gate``                                                             721)
+``u_corr.u_settings.u_clock_gate``  1      commit at an accepted strobe, or  1,432
+                                           reset                             (working
+                                                                             copy)
+``u_corr.u_settings.u_gate_NAME``   4      write to SHOT_U, SHOT_V, DOSE or  16, 16, 8, 8
+(shot_u, shot_v, dose, centre)             CENTRE (0x20 - 0x23), or reset
+``u_corr.u_settings.u_gate_cx[n]``  20     write to CXn (0x30 + n) or CYn    18
+and ``u_gate_cy[n]``                       (0x40 + n), or reset
+``u_corr.u_settings.``              32     write to GROUPn (0x80 + n), or    32
+``u_gate_group[n]``                        reset
+``UNIT.MEMORY.u_read_gate``         10     read of its macro in the          36, 32, 48,
+                                           previous cycle, or reset          64
+==================================  =====  ================================  ============
+
+The staged lane settings are gated register by register, 1,432 flops behind
+56 gates. Each SRAM wrapper has a read gate: ``u_hist`` (36 flops) and
+``u_coef`` (32) in each predictor, ``u_grid_ee`` to ``u_grid_oo`` (48) in
+``u_corr.u_grid``, and ``u_shot_a`` and ``u_shot_b`` (64) in
+``u_corr.u_shot``. A read gate passes one edge after each read, since the
+macro's DOUT changes only on a read. A one-flop record of the read access
+(enable and not write, or the read port's enable) opens it. The history
+register has 64 flops in the RTL, of which synthesis keeps the 36 that the
+predictor reads. In the predictors the read gates sit behind the predictor's
+own gate.
+
 Test mode
 ~~~~~~~~~
 
 ``test_mode`` selects clk_core for the rx and SPI domains through clock muxes,
 bypasses the tx divider, passes ``rst_n`` straight to the flops and blocks the
-``spi_cs_n`` reset. ``scan_en`` drives the test enable of the seven clock gates (one per
-predictor axis, one per lane and one on the working copy of the lane
-settings).
+``spi_cs_n`` reset. ``scan_en`` drives the test enable of all 73 clock gates,
+so that shift clocks every flop.
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test
 mode ``scan_out`` is low.
 
@@ -473,8 +519,9 @@ wrapper                    contents
 ``dcu_reset_sync``         reset synchronizer with test bypass
 =========================  =======================================================
 
-Every SRAM wrapper registers DOUT in the same clock, so read data is available
-two cycles after the address. DOUT feeds that register and nothing else.
+Every SRAM wrapper registers DOUT in the same clock behind its read gate
+(Clock gates), so read data is available two cycles after the address. DOUT
+feeds that register and nothing else.
 
 Floorplan
 ---------

@@ -6,6 +6,7 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
+include mk/power.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

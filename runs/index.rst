@@ -86,6 +86,9 @@ Records
   chain, slack at the changed registers and the spares left.
 * ``release_1_2.rst``: release 1.2, its sign-off with the frozen check, own
   checks, release bars, hand-off views and a table against release 1.1.
+* ``power_1_2.rst``: release 1.2's power by class, clock power by unit and
+  register bank, the banks' load rates and slack, and the banks selected for
+  clock gates in release 1.3.
 * ``signoff.csv``: the figures of the sign-off report of run
   ``release_ea08940`` (release 1.2), copied from its ``report.json``, which
   sign-off's record check holds the next full run to.

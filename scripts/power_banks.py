@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import statistics
 from collections import defaultdict
 from pathlib import Path
 

@@ -272,7 +272,7 @@ if {[catch {
     if {[lsearch -exact $scan_swap $master] >= 0 && $master ni $scan_masters} {
       miss "[$inst getName] is still a plain $master"
     }
-    if {$master in $scan_masters} {
+    if {$master in $scan_masters && ![string match spare_* [$inst getName]]} {
       incr flop_total
     }
   }

@@ -12,7 +12,7 @@ foreach lib $liberty_files {
 foreach lib $fast_liberty_files {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/spares/dcu.odb
+read_db $build_dir/place/dcu.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 

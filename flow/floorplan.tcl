@@ -82,6 +82,50 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source flow/macros.tcl
 source flow/pads.tcl
 
+# PAD-SIDE FLOPS
+# The transmit flops and the rx capture flops are kept in a region beside
+# their own pad, reaching rx_flop_reach or tx_flop_reach from the pad. The
+# regions are made here so that the spare islands can keep clear of them.
+set core [$block getCoreArea]
+set pad_regions 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flops {}
+  if {[$box xMin] > [$core xMax] && [$inst findITerm c2p] != "NULL"} {
+    set net [[$inst findITerm c2p] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    set reach [expr {round($tx_flop_reach * $dbu) - ([$box xMin] - [$core xMax])}]
+    set region_box [list [expr {[$core xMax] - $reach}] [$box yMin] [$core xMax] [$box yMax]]
+  } elseif {[$box xMax] < [$core xMin] && [$inst findITerm p2c] != "NULL"} {
+    set net [[$inst findITerm p2c] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getMTerm] != "NULL" \
+          && [[$iterm getMTerm] getName] == "D" && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    set reach [expr {round($rx_flop_reach * $dbu) - ([$core xMin] - [$box xMax])}]
+    set region_box [list [$core xMin] [$box yMin] [expr {[$core xMin] + $reach}] [$box yMax]]
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set region [odb::dbRegion_create $block "pad_region_$pad_regions"]
+  odb::dbBox_create $region {*}$region_box
+  foreach flop $flops {
+    $region addInst $flop
+  }
+  incr pad_regions
+}
+puts "pad regions: $pad_regions"
+
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/dcu.odb
 write_def $build_dir/floorplan/dcu.def

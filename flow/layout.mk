@@ -55,8 +55,24 @@ $(LAYOUT_DIR)/pdn/inputs.sha256: $(LAYOUT_DIR)/scan/dcu.odb flow/settings.tcl \
 $(LAYOUT_DIR)/pdn/dcu.odb: $(LAYOUT_DIR)/pdn/inputs.sha256
 	$(call run_stage,pdn)
 
+# SPARE CELLS
+# Islands of spare gates, flops and ties on a lattice over the rows, fixed
+# before global placement so that the placer works round them and no cell is
+# moved after it. Their reach is checked once the registers are placed.
+.PHONY: islands spares
+islands: $(LAYOUT_DIR)/spares/dcu.odb
+spares: $(LAYOUT_DIR)/spares/check.rpt
+
+$(LAYOUT_DIR)/spares/inputs.sha256: $(LAYOUT_DIR)/pdn/dcu.odb flow/settings.tcl flow/spares.tcl layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/spares/dcu.odb: $(LAYOUT_DIR)/spares/inputs.sha256
+	$(call run_stage,spares)
+
+$(LAYOUT_DIR)/spares/dcu.def $(LAYOUT_DIR)/spares/spares.txt: $(LAYOUT_DIR)/spares/dcu.odb
+
 # PLACEMENT AND SCAN CHAINS
-$(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/pdn/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+$(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/spares/dcu.odb $(FLOW_SDC) flow/settings.tcl \
     flow/place.tcl flow/scan_stitch.tcl layout_always
 	@$(hash_inputs)
 
@@ -65,19 +81,13 @@ $(LAYOUT_DIR)/place/dcu.odb: $(LAYOUT_DIR)/place/inputs.sha256
 
 $(LAYOUT_DIR)/place/dcu.def $(LAYOUT_DIR)/place/dcu.v: $(LAYOUT_DIR)/place/dcu.odb
 
-# SPARE CELLS
-# Islands of spare gates, flops and ties on a lattice over the rows, placed
-# before the clock trees so that repair and routing work round them.
-.PHONY: spares
-spares: $(LAYOUT_DIR)/spares/dcu.odb
-
-$(LAYOUT_DIR)/spares/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb flow/settings.tcl flow/spares.tcl layout_always
+# SPARE CHECK
+$(LAYOUT_DIR)/spares/check.sha256: $(LAYOUT_DIR)/place/dcu.odb $(LAYOUT_DIR)/spares/spares.txt \
+    flow/settings.tcl flow/spare_check.tcl layout_always
 	@$(hash_inputs)
 
-$(LAYOUT_DIR)/spares/dcu.odb: $(LAYOUT_DIR)/spares/inputs.sha256
-	$(call run_stage,spares)
-
-$(LAYOUT_DIR)/spares/dcu.def $(LAYOUT_DIR)/spares/spares.txt: $(LAYOUT_DIR)/spares/dcu.odb
+$(LAYOUT_DIR)/spares/check.rpt: $(LAYOUT_DIR)/spares/check.sha256
+	$(call run_stage,spare_check)
 
 # PICTURES AND CHECK
 # doc/floorplan.png is a copy of the placed cells, macros and pads of the final
@@ -103,7 +113,7 @@ check-floorplan: $(LAYOUT_DIR)/place/dcu.def
 .PHONY: cts grt route fill final gds
 cts: $(LAYOUT_DIR)/cts/dcu.odb
 
-$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/spares/dcu.odb $(FLOW_SDC) flow/settings.tcl \
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/dcu.odb $(LAYOUT_DIR)/spares/check.rpt $(FLOW_SDC) flow/settings.tcl \
     flow/cts.tcl flow/timing.tcl $(LAYOUT_HOOKS) layout_always
 	@$(hash_inputs)
 

@@ -7,7 +7,7 @@ foreach lef $lef_files {
 foreach lib $liberty_files {
   read_liberty $lib
 }
-read_db $build_dir/pdn/dcu.odb
+read_db $build_dir/spares/dcu.odb
 utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
@@ -25,48 +25,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_timing_derate -late [expr {1.0 + $timing_derate}]
 set_timing_derate -early [expr {1.0 - $timing_derate}]
-
-# PAD-SIDE FLOPS
-# The transmit flops and the rx capture flops are kept in a region beside
-# their own pad, reaching rx_flop_reach or tx_flop_reach from the pad.
-set pad_regions 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set flops {}
-  if {[$box xMin] > [$core xMax] && [$inst findITerm c2p] != "NULL"} {
-    set net [[$inst findITerm c2p] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend flops [$iterm getInst]
-      }
-    }
-    set reach [expr {round($tx_flop_reach * $dbu) - ([$box xMin] - [$core xMax])}]
-    set region_box [list [expr {[$core xMax] - $reach}] [$box yMin] [$core xMax] [$box yMax]]
-  } elseif {[$box xMax] < [$core xMin] && [$inst findITerm p2c] != "NULL"} {
-    set net [[$inst findITerm p2c] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getMTerm] != "NULL" \
-          && [[$iterm getMTerm] getName] == "D" && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend flops [$iterm getInst]
-      }
-    }
-    set reach [expr {round($rx_flop_reach * $dbu) - ([$core xMin] - [$box xMax])}]
-    set region_box [list [$core xMin] [$box yMin] [expr {[$core xMin] + $reach}] [$box yMax]]
-  }
-  if {[llength $flops] == 0} {
-    continue
-  }
-  set region [odb::dbRegion_create $block "pad_region_$pad_regions"]
-  odb::dbBox_create $region {*}$region_box
-  foreach flop $flops {
-    $region addInst $flop
-  }
-  incr pad_regions
-}
-puts "pad regions: $pad_regions"
 
 # GLOBAL PLACEMENT
 # The first pass only gives the flops a place for stitching. It is not timing

@@ -64,6 +64,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
+
+  # Spare flops have their clock tied and stay off the chains until an ECO takes one.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set tree [clock_tree [$inst findITerm CLK]]
   set tree_of([$inst getName]) $tree
   lassign [$inst getLocation] x y

@@ -26,7 +26,8 @@ if {$scan_en_net == ""} {
 # FLOP SWAP
 # The kit's scan flops have the pins of the plain ones plus SCD and SCE, which
 # the database cannot swap in place, so each flop is made again under its own name.
-# Every flop is swapped, the rx capture flops included.
+# Every flop is swapped, the rx capture flops included, and a flop of a
+# pad-side region goes back into its region.
 set swapped 0
 foreach inst [$block getInsts] {
   set swap [lsearch -exact $scan_swap [[$inst getMaster] getName]]
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
       lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name]
@@ -48,6 +50,9 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm $pin] connect $net
   }
   [$scan_inst findITerm SCE] connect $scan_en_net
+  if {$region != "NULL"} {
+    $region addInst $scan_inst
+  }
   incr swapped
 }
 puts "scan flops: $swapped"

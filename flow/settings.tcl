@@ -123,16 +123,11 @@ set scan_swap {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
-# PLACE
-set place_density 0.62
-set timing_derate 0.05
-set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
-
 # SPARE CELLS
 # Islands of one recipe on a checkerboard lattice: every point of the core lies
 # within half the pitch (x plus y) of a lattice point. The recipe follows the
-# cell mix of the control logic.
+# cell mix of the control logic. The islands are fixed before global placement,
+# and their reach is checked after it.
 set spare_recipe {
   sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1
   sg13g2_a22oi_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
@@ -148,6 +143,7 @@ set spare_pitch 400
 set spare_search_step 10
 set spare_reach 500
 set spare_channel_max 300            ;# facing SRAM edges closer than this enclose a channel
+set spare_pad_clearance 30           ;# round the pad-side regions of each core edge
 set spare_control_units {
   u_core.u_reg_file. u_core.u_spi_target. u_core.u_corr.u_shot. u_core.u_pred_x. u_core.u_pred_y.
 }
@@ -155,6 +151,12 @@ set spare_control_excluded {
   u_core.u_pred_x.u_predict_mult. u_core.u_pred_x.u_update_mult.
   u_core.u_pred_y.u_predict_mult. u_core.u_pred_y.u_update_mult.
 }
+
+# PLACE
+set place_density 0.62
+set timing_derate 0.05
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # CLOCK TREE
 # The fast corner is loaded from the clock tree on, so that hold is repaired

@@ -7,7 +7,7 @@ foreach lef $lef_files {
 foreach lib $liberty_files {
   read_liberty $lib
 }
-read_db $build_dir/place/dcu.odb
+read_db $build_dir/pdn/dcu.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -15,12 +15,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
-set core_cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "CORE"} {
-    incr core_cells
-  }
-}
 
 # KEEP-OUTS
 # Islands stay off the macro halos, the pad-side regions and the channels
@@ -30,10 +24,32 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# The pad-side regions of one core edge are kept out as a whole, with the gaps
+# between pads, and with spare_pad_clearance round them. An island there would
+# take room from the transmit or rx capture flops, whose spread at the pins has
+# little to give.
+set clearance [expr {round($spare_pad_clearance * $dbu)}]
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set side [expr {[$box xMin] == [$core xMin] ? "west" : [$box xMax] == [$core xMax] ? "east" : "inside"}]
+    if {$side == "inside"} {
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {![info exists strip($side)]} {
+      set strip($side) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $strip($side) x0 y0 x1 y1
+      set strip($side) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
   }
+}
+foreach side [array names strip] {
+  lassign $strip($side) x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+    [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+  puts [format "spare keep-out, %s pad regions: %.1f %.1f %.1f %.1f um" $side \
+    {*}[lmap value [lindex $keepouts end] {expr {double($value) / $dbu}}]]
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -252,11 +268,6 @@ foreach island $islands {
 global_connect
 puts "spare cells: $spare_count in [llength $islands] islands"
 
-# LEGALIZE
-# The islands are FIRM, so the placed cells under them move aside.
-detailed_placement
-check_placement
-
 # DONT TOUCH
 # Gates and ties are kept from repair. The flops stay free until the clock
 # trees are built, because the tree builder stops on a dont_touch flop.
@@ -265,76 +276,6 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-
-# CHECKS
-# Every register of the control logic must have an island within reach.
-set faults {}
-set reach [expr {round($spare_reach * $dbu)}]
-set centres {}
-foreach island $islands {
-  lassign $island x y
-  lappend centres [list [expr {$x + round($spare_island_width * $dbu) / 2}] \
-    [expr {$y + $row_height * 3 / 2}]]
-}
-set checked 0
-set farthest 0
-set beyond_half_pitch 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master getType] != "CORE" || ![string match *df* [$master getName]] \
-      || [string match spare_* [$inst getName]]} {
-    continue
-  }
-  set control 0
-  foreach prefix $spare_control_units {
-    if {[string match $prefix* [$inst getName]]} {
-      set control 1
-    }
-  }
-  foreach prefix $spare_control_excluded {
-    if {[string match $prefix* [$inst getName]]} {
-      set control 0
-    }
-  }
-  if {!$control} {
-    continue
-  }
-  incr checked
-  lassign [$inst getLocation] x y
-  set nearest {}
-  foreach centre $centres {
-    lassign $centre cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$nearest == "" || $distance < $nearest} {
-      set nearest $distance
-    }
-  }
-  set farthest [expr {max($farthest, $nearest)}]
-  if {$nearest > $half} {
-    incr beyond_half_pitch
-  }
-  if {$nearest > $reach} {
-    lappend faults [format "%s at (%.0f %.0f) is %.0f um from the nearest island" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($nearest) / $dbu}]]
-  }
-}
-puts [format "control registers: %d, farthest from an island %.0f um, reach %.0f um, %d beyond %.0f um" \
-  $checked [expr {double($farthest) / $dbu}] $spare_reach $beyond_half_pitch [expr {$spare_pitch / 2.0}]]
-set spare_share [expr {100.0 * $spare_count / $core_cells}]
-puts [format "spare share: %.2f %% of %d placed cells" $spare_share $core_cells]
-if {$spare_share < 1.0 || $spare_share > 2.0} {
-  lappend faults [format "spare cells are %.2f %% of the placed cells, outside 1 to 2 %%" $spare_share]
-}
-if {$checked == 0} {
-  lappend faults "no control registers found"
-}
-foreach fault [lrange $faults 0 [expr {[info exists ::env(SPARE_FAULTS)] ? $::env(SPARE_FAULTS) : 19}]] {
-  puts "spare check: $fault"
-}
-if {[llength $faults] > 0} {
-  puts "spare check: [llength $faults] faults"
-  exit 1
-}
-puts "spare checks: pass"
 
 set stage_dir $build_dir/spares
 file mkdir $stage_dir

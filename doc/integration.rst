@@ -347,6 +347,24 @@ are drawn in black in ``doc/floorplan.png``. The table gives the lower left
 corner of each island in um, from the spares stage's listing in run
 ``release_f92aee0``.
 
+From release 1.3 on, the islands are fixed before global placement and the
+placer works round them (``doc/plan.rst``, Spare cells). The pad-side
+regions of each core edge are then kept out as one block with 30 um round
+it, so islands 1, 7, 13, 20 and 26 stand elsewhere in such a layout:
+
+======  =======  =======
+island  x        y
+======  =======  =======
+1       1850.4   555.7
+7       1760.2   1058.4
+13      1760.2   1459.1
+20      1760.2   1856.0
+26      1850.4   2286.9
+======  =======  =======
+
+The other 25 keep the places in the table above. The spare flops stay off
+the chains, whose lengths are unchanged (``runs/spares_first.rst``).
+
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 island  x        y          island  x        y          island  x        y
 ======  =======  =======    ======  =======  =======    ======  =======  =======

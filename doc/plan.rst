@@ -492,7 +492,8 @@ the transmit pads (east).
 * The four grid banks and the lanes take the south.
 * The SPI target and register file sit in the north-east under the SPI pads.
 * Transmit flops stand beside the east pads and receive capture flops within
-  100 um of the west pads.
+  100 um of the west pads. Their regions are made with the floorplan, so that
+  the spare islands can keep clear of them.
 
 Signals route on Metal1 to Metal5. TopMetal1 (vertical) and TopMetal2
 (horizontal) carry the core ring and straps, Metal1 carries the rails, and
@@ -563,14 +564,23 @@ Liberty tables and the platform's wire values.
 * Islands lie on a checkerboard lattice of 400 um pitch, so that every point
   of the rows outside the keep-outs is within 200 um (x plus y) of a lattice
   point. A fix from 200 um costs 0.59 ns, under the worst control slack.
-* No island goes into a macro halo, a pad-side flop region or a channel
-  between facing SRAM edges less than 300 um apart. A lattice point that
-  falls there moves to the nearest free place within a quarter pitch, or is
-  dropped.
+* No island goes into a macro halo or a channel between facing SRAM edges
+  less than 300 um apart. The pad-side flop regions of each core edge are
+  kept out as one block, with the gaps between pads and 30 um round it,
+  because the transmit spread has little to give. A lattice point that falls
+  in a keep-out moves to the nearest free place within a quarter pitch, or
+  is dropped.
 * Control registers in the predictor and shot buffer channels are farther
   from an island. The reach is 500 um, where a fix costs 1.04 ns, inside the
-  slack of 90% of the control registers. The spares stage fails if any
-  control register lies farther than that from an island.
+  slack of 90% of the control registers. The spare check after placement
+  fails if any control register lies farther than that from an island.
+
+The islands are fixed after the power grid and before global placement, so
+the placer works round them and no placed cell is moved for them. The spare
+check then confirms that every spare stands where it was put, with the
+recipe, its inputs on its own island's ties and its outputs open, each island
+within a quarter pitch of its lattice point, and the reach. The stitcher
+leaves the spare flops off the chains.
 
 The lattice gives 30 islands, 720 cells in all, which is 1.2% of the 59,524
 placed cells (1.4% of the synthesized cells). In run release_f92aee0 the farthest

@@ -29,6 +29,8 @@ release_f92aee0          f92aee0    make signoff, PASS     +0.467  0         +0.
 dev_eco1                 d4375dc    ECO, sign-off part     +0.467  0         +0.087    n/a       0    1,107,000
 release_ecb56a4          ecb56a4    make signoff, exit 2   +0.467  0         +0.087    n/a       0    1,107,000
 release_ea08940          ea08940    make signoff, PASS     +0.467  0         +0.087    n/a       0    1,107,000
+dcu-build9               ff97620    GDS, flow timing       +0.592  0         +0.119    n/a       n/a  1,116,500
+dcu-wt-place             5d47dc2    GDS, flow timing       +0.617  0         +0.083    1 edge    0    1,113,300
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -67,6 +69,8 @@ Records
   clock pins and the transmit lanes.
 * ``release_1_0.rst``: release 1.0, its sign-off and own checks, the release
   bars, the hand-off views and CI.
+* ``spares_first.rst``: the spare islands fixed before global placement,
+  against the flow that placed them after it.
 * ``worst_paths.rst``: the worst path of each mode, corner and check of
   release 1.0.
 * ``release_1_1.rst``: release 1.1, its sign-off and own checks, the release

@@ -169,6 +169,7 @@ module correction_path
   tx_compose u_compose (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .yaw_arrive(yaw_arrive),
     .yaw_word(yaw_word),
     .corr_x(corr_x),

@@ -114,6 +114,7 @@ module dcu_core #(
     .rx_data(rx_data),
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .soft_reset(rx_soft_reset),
     .x_arrive(x_arrive),
     .y_arrive(y_arrive),
@@ -143,6 +144,7 @@ module dcu_core #(
   reg_file u_reg_file (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_toggle(request_toggle),
     .request_write(request_write),
     .request_addr(request_addr),

@@ -1,8 +1,6 @@
 // 256-word by 32-bit two-port SRAM, port A reads and port B writes, read data registered at the macro pins.
 module dcu_sram_2p_256x32 (
   input  logic clk,
-  input  logic rst_n,
-  input  logic scan_en,
   input  logic read_enable,
   input  logic [7:0] read_addr,
   output logic [31:0] rdata,
@@ -51,28 +49,7 @@ module dcu_sram_2p_256x32 (
     .B_BIST_BM(32'd0)
   );
 
-  // READ REGISTER
-  // DOUT changes only on a read, so the register loads in the cycle after
-  // one. The gate also runs in reset, as in the lanes.
-  logic read_done;
-  logic read_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= read_enable;
-    end
-  end
-
-  dcu_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_done || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     rdata <= dout;
   end
 

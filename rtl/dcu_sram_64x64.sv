@@ -1,8 +1,6 @@
 // 64-word by 64-bit single-port SRAM, read data registered at the macro pins.
 module dcu_sram_64x64 (
   input  logic clk,
-  input  logic rst_n,
-  input  logic scan_en,
   input  logic enable,
   input  logic write,
   input  logic [5:0] addr,
@@ -32,28 +30,7 @@ module dcu_sram_64x64 (
     .A_BIST_BM('0)
   );
 
-  // READ REGISTER
-  // DOUT changes only on a read, so the register loads in the cycle after
-  // one. The gate also runs in reset, as in the lanes.
-  logic read_done;
-  logic read_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= enable && !write;
-    end
-  end
-
-  dcu_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(read_done || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     rdata <= dout;
   end
 

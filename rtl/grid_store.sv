@@ -40,24 +40,40 @@ module grid_store
   logic [47:0] buffer_data;
   logic        commit;
   logic [1:0]  read_delay;
+  logic        access;
+  logic        buffer_clk;
 
+  assign access = bus_valid && bus_addr[15:10] == PAGE_GRID;
   assign commit = pending && !any_lane_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+    end else if (access) begin
+      pending <= 1'b1;
+    end else if (commit) begin
+      pending <= 1'b0;
+    end
+  end
+
+  dcu_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(access || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       buffer_write <= 1'b0;
       buffer_bank <= '0;
       buffer_word <= '0;
       buffer_data <= '0;
-    end else if (bus_valid && bus_addr[15:10] == PAGE_GRID) begin
-      pending <= 1'b1;
+    end else begin
       buffer_write <= bus_write;
       buffer_bank <= {bus_addr[5], bus_addr[0]};
       buffer_word <= {bus_addr[9:6], bus_addr[4:1]};
       buffer_data <= bus_wdata;
-    end else if (commit) begin
-      pending <= 1'b0;
     end
   end
 
@@ -129,10 +145,27 @@ module grid_store
     if (!rst_n) begin
       read_delay <= '0;
       bus_ack <= 1'b0;
-      bus_rdata <= '0;
     end else begin
       read_delay <= {read_delay[0], commit && !buffer_write};
       bus_ack <= (commit && buffer_write) || read_delay[1];
+    end
+  end
+
+  // The answer's gate also opens in the cycle of the acknowledge, so that
+  // bus_rdata returns to zero after it.
+  logic answer_clk;
+
+  dcu_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(read_delay[1] || bus_ack || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+    end else begin
       bus_rdata <= read_delay[1] ? grid_data[buffer_bank*48 +: 48] : '0;
     end
   end

@@ -47,9 +47,28 @@ module lane_settings
   logic [17:0] staged_cx [10];
   logic [17:0] staged_cy [10];
   logic [31:0] staged_group [GROUPS];
-  logic        write_access;
 
-  assign write_access = bus_valid && bus_write;
+  // WRITE STAGE
+  // Writes reach the staged registers one cycle after their request, so that
+  // the decode starts from local flops rather than the register file's bus.
+  // Read-back still answers in the request cycle, and no read or commit comes
+  // that soon after a write. Free clock, since the bus holds address and data
+  // through an access and an enable would save little.
+  logic        write_valid;
+  logic [15:0] write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_valid <= bus_valid && bus_write;
+      write_addr <= bus_addr;
+      write_data <= bus_wdata;
+    end
+  end
 
   // STAGED CLOCK GATES
   // Every register has its own gate, opened by a write to its address. The
@@ -63,16 +82,16 @@ module lane_settings
   logic [GROUPS-1:0] group_load;
 
   always_comb begin
-    shot_u_load = write_access && bus_addr == ADDR_SHOT_U;
-    shot_v_load = write_access && bus_addr == ADDR_SHOT_V;
-    dose_load = write_access && bus_addr == ADDR_DOSE;
-    centre_load = write_access && bus_addr == ADDR_CENTRE;
+    shot_u_load = write_valid && write_addr == ADDR_SHOT_U;
+    shot_v_load = write_valid && write_addr == ADDR_SHOT_V;
+    dose_load = write_valid && write_addr == ADDR_DOSE;
+    centre_load = write_valid && write_addr == ADDR_CENTRE;
     for (int index = 0; index < 10; index++) begin
-      cx_load[index] = write_access && bus_addr == ADDR_CX + 16'(index);
-      cy_load[index] = write_access && bus_addr == ADDR_CY + 16'(index);
+      cx_load[index] = write_valid && write_addr == ADDR_CX + 16'(index);
+      cy_load[index] = write_valid && write_addr == ADDR_CY + 16'(index);
     end
     for (int index = 0; index < GROUPS; index++) begin
-      group_load[index] = write_access && bus_addr == ADDR_GROUP + 16'(index);
+      group_load[index] = write_valid && write_addr == ADDR_GROUP + 16'(index);
     end
   end
 
@@ -138,7 +157,7 @@ module lane_settings
     if (!rst_n) begin
       staged_shot_u <= '0;
     end else begin
-      staged_shot_u <= bus_wdata[15:0];
+      staged_shot_u <= write_data[15:0];
     end
   end
 
@@ -146,7 +165,7 @@ module lane_settings
     if (!rst_n) begin
       staged_shot_v <= '0;
     end else begin
-      staged_shot_v <= bus_wdata[15:0];
+      staged_shot_v <= write_data[15:0];
     end
   end
 
@@ -154,7 +173,7 @@ module lane_settings
     if (!rst_n) begin
       staged_dose <= '0;
     end else begin
-      staged_dose <= bus_wdata[7:0];
+      staged_dose <= write_data[7:0];
     end
   end
 
@@ -162,7 +181,7 @@ module lane_settings
     if (!rst_n) begin
       staged_centre <= CENTRE_RESET;
     end else begin
-      staged_centre <= bus_wdata[7:0];
+      staged_centre <= write_data[7:0];
     end
   end
 
@@ -171,7 +190,7 @@ module lane_settings
       if (!rst_n) begin
         staged_cx[index] <= '0;
       end else begin
-        staged_cx[index] <= bus_wdata[17:0];
+        staged_cx[index] <= write_data[17:0];
       end
     end
 
@@ -179,7 +198,7 @@ module lane_settings
       if (!rst_n) begin
         staged_cy[index] <= '0;
       end else begin
-        staged_cy[index] <= bus_wdata[17:0];
+        staged_cy[index] <= write_data[17:0];
       end
     end
   end
@@ -189,7 +208,7 @@ module lane_settings
       if (!rst_n) begin
         staged_group[index] <= '0;
       end else begin
-        staged_group[index] <= bus_wdata[31:0];
+        staged_group[index] <= write_data[31:0];
       end
     end
   end

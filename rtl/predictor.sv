@@ -99,7 +99,17 @@ module predictor
 
   assign gain_write = reg_write && (bus_addr[2:0] == 3'(PRED_GAIN));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for the bank, with the register chosen by address behind it
+  logic staged_clk;
+
+  dcu_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(reg_write || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_staged <= '0;
       stride_staged <= '0;
@@ -107,7 +117,7 @@ module predictor
       slope_staged <= '0;
       start_staged <= '0;
       gain <= '0;
-    end else if (reg_write) begin
+    end else begin
       case (bus_addr[2:0])
         3'(PRED_SEG): segment_staged <= bus_wdata[3:0];
         3'(PRED_STRIDE): stride_staged <= bus_wdata[3:0];
@@ -137,15 +147,28 @@ module predictor
 
   // A held arrival is dropped when the link goes down, so that no stale position runs after re-arm.
   // An arrival that finds the register still full is dropped, and the waiting one runs next.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic hold_clk;
+
+  dcu_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable((arrival && !dropped) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
+    end else begin
+      hold <= position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_full <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      if (arrival && !dropped) begin
-        hold <= position;
-      end
       hold_full <= arrival || (hold_full && !start && !link_down);
       overrun <= dropped;
     end
@@ -368,8 +391,6 @@ module predictor
 
   dcu_sram_2p_256x32 u_coef (
     .clk(gated_clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .read_enable(coef_read_enable),
     .read_addr(coef_read_addr),
     .rdata(coef_rdata),
@@ -403,8 +424,6 @@ module predictor
 
   dcu_sram_256x64 u_hist (
     .clk(gated_clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .enable(hist_enable),
     .write(hist_write),
     .addr(hist_addr),

@@ -2,6 +2,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SPI SIDE
   input  logic        request_toggle,
@@ -197,14 +198,27 @@ module reg_file (
   end
 
   // INTERRUPT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mask_clk;
+
+  dcu_clock_gate u_mask_gate (
+    .clk(clk),
+    .enable((write_strobe && bus_addr == ADDR_IRQ_MASK) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_mask <= '0;
+    end else begin
+      irq_mask <= bus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      if (write_strobe && bus_addr == ADDR_IRQ_MASK) begin
-        irq_mask <= bus_wdata[15:0];
-      end
       irq <= |(status & irq_mask);
     end
   end

@@ -6,6 +6,7 @@ module rx_link (
   input  logic [5:0]  rx_data,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        soft_reset,           // CONTROL.RX_RESET, clk domain
   output logic        x_arrive,
   output logic        y_arrive,
@@ -153,9 +154,6 @@ module rx_link (
       y_arrive <= 1'b0;
       yaw_arrive <= 1'b0;
       frame_error <= 1'b0;
-      x_word <= '0;
-      y_word <= '0;
-      yaw_word <= '0;
     end else begin
       x_prev <= x_sync;
       y_prev <= y_sync;
@@ -165,15 +163,56 @@ module rx_link (
       y_arrive <= y_sync ^ y_prev;
       yaw_arrive <= yaw_sync ^ yaw_prev;
       frame_error <= error_sync ^ error_prev;
-      if (x_sync ^ x_prev) begin
-        x_word <= x_hold;
-      end
-      if (y_sync ^ y_prev) begin
-        y_word <= y_hold;
-      end
-      if (yaw_sync ^ yaw_prev) begin
-        yaw_word <= yaw_hold;
-      end
+    end
+  end
+
+  // CORE WORDS
+  logic x_clk;
+  logic y_clk;
+  logic yaw_clk;
+
+  dcu_clock_gate u_x_gate (
+    .clk(clk),
+    .enable((x_sync ^ x_prev) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(x_clk)
+  );
+
+  dcu_clock_gate u_y_gate (
+    .clk(clk),
+    .enable((y_sync ^ y_prev) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(y_clk)
+  );
+
+  dcu_clock_gate u_yaw_gate (
+    .clk(clk),
+    .enable((yaw_sync ^ yaw_prev) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(yaw_clk)
+  );
+
+  always_ff @(posedge x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_word <= '0;
+    end else begin
+      x_word <= x_hold;
+    end
+  end
+
+  always_ff @(posedge y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_word <= '0;
+    end else begin
+      y_word <= y_hold;
+    end
+  end
+
+  always_ff @(posedge yaw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yaw_word <= '0;
+    end else begin
+      yaw_word <= yaw_hold;
     end
   end
 

@@ -64,20 +64,36 @@ module shot_buffer
 
   // LANE RESULTS
   // Registered before any arithmetic because the lanes stand away from the
-  // buffers. Data here and in the next two stages count only with their valid.
+  // buffers. Data here and in the next two stages count only with their valid,
+  // so each stage's gate opens only for a valid and otherwise holds the last
+  // one. The buffers and the next stage read them only with that valid.
   logic        receive_valid;
   logic [4:0]  receive_group;
   logic [47:0] receive_position;   // {ax, ay, x, y}
   logic [15:0] receive_dose;
+  logic        receive_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_valid <= 1'b0;
+    end else begin
+      receive_valid <= |result_valid;
+    end
+  end
+
+  dcu_clock_gate u_receive_gate (
+    .clk(clk),
+    .enable(|result_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_n) begin
+    if (!rst_n) begin
       receive_group <= '0;
       receive_position <= '0;
       receive_dose <= '0;
     end else begin
-      receive_valid <= |result_valid;
       receive_group <= '0;
       receive_position <= '0;
       receive_dose <= '0;
@@ -98,16 +114,31 @@ module shot_buffer
   logic [7:0]  width;
   logic [8:0]  full_width;         // DOSE * f >> 15
 
+  logic        width_clk;
+
   assign full_width = 9'((24'(dose) * 24'(receive_dose)) >> 15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       width_valid <= 1'b0;
+    end else begin
+      width_valid <= receive_valid;
+    end
+  end
+
+  dcu_clock_gate u_width_gate (
+    .clk(clk),
+    .enable(receive_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(width_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge rst_n) begin
+    if (!rst_n) begin
       width_group <= '0;
       width_position <= '0;
       width <= '0;
     end else begin
-      width_valid <= receive_valid;
       width_group <= receive_group;
       width_position <= receive_position;
       width <= full_width[8] ? 8'hFF : full_width[7:0];
@@ -129,21 +160,36 @@ module shot_buffer
   assign stop_sum = {1'b0, start_tick} + {1'b0, width};
   assign stop_tick = stop_sum[8] ? 8'hFF : stop_sum[7:0];
 
+  logic        write_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
-      write_group <= '0;
-      write_data <= '0;
       write_count <= '0;
       shot_done <= 1'b0;
     end else begin
       write_valid <= width_valid;
       shot_done <= width_valid && write_count == 6'(GROUPS - 1);
-      write_group <= width_group;
-      write_data <= {width_position, start_tick, stop_tick};
       if (width_valid) begin
         write_count <= (write_count == 6'(GROUPS - 1)) ? 6'd0 : write_count + 6'd1;
       end
+    end
+  end
+
+  dcu_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(width_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_group <= '0;
+      write_data <= '0;
+    end else begin
+      write_group <= width_group;
+      write_data <= {width_position, start_tick, stop_tick};
     end
   end
 
@@ -166,7 +212,6 @@ module shot_buffer
       read_pending <= 1'b0;
       read_delay <= '0;
       bus_ack <= 1'b0;
-      bus_rdata <= '0;
     end else begin
       if (bus_valid && owned && !bus_write) begin
         read_pending <= 1'b1;
@@ -175,11 +220,27 @@ module shot_buffer
       end
       read_delay <= {read_delay[0], read_issue};
       bus_ack <= (bus_valid && owned && bus_write) || read_delay[1];
-      if (read_delay[1]) begin
-        bus_rdata <= bus_addr[6] ? buffer_b_data[47:0] : buffer_a_data[47:0];
-      end else begin
-        bus_rdata <= '0;
-      end
+    end
+  end
+
+  // The answer's gate also opens in the cycle of the acknowledge, so that
+  // bus_rdata returns to zero after it.
+  logic answer_clk;
+
+  dcu_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(read_delay[1] || bus_ack || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_rdata <= '0;
+    end else if (read_delay[1]) begin
+      bus_rdata <= bus_addr[6] ? buffer_b_data[47:0] : buffer_a_data[47:0];
+    end else begin
+      bus_rdata <= '0;
     end
   end
 
@@ -212,8 +273,6 @@ module shot_buffer
 
   dcu_sram_64x64 u_shot_a (
     .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .enable(a_enable),
     .write(write_valid && !fill_b),
     .addr(a_address),
@@ -223,8 +282,6 @@ module shot_buffer
 
   dcu_sram_64x64 u_shot_b (
     .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .enable(b_enable),
     .write(write_valid && fill_b),
     .addr(b_address),

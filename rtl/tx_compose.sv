@@ -2,6 +2,7 @@
 module tx_compose (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        yaw_arrive,
   input  logic [31:0] yaw_word,
   input  logic [15:0] corr_x,
@@ -101,17 +102,31 @@ module tx_compose (
       yaw_y_product <= '0;
       word_x <= '0;
       word_y <= '0;
-      word_ticks <= '0;
-      first_word <= 1'b0;
     end else begin
       yaw_x_product <= $signed(theta) * negative_ay;
       yaw_y_product <= $signed(theta) * $signed(drain_data[63:56]);
       word_x <= drain_data[47:32];
       word_y <= drain_data[31:16];
-      if (slot == 3'd2) begin
-        word_ticks <= drain_data[15:0];
-        first_word <= word_count == 6'd1;
-      end
+    end
+  end
+
+  // ticks and the first-word flag, loaded in slot 2
+  logic ticks_clk;
+
+  dcu_clock_gate u_ticks_gate (
+    .clk(clk),
+    .enable(slot == 3'd2 || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(ticks_clk)
+  );
+
+  always_ff @(posedge ticks_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_ticks <= '0;
+      first_word <= 1'b0;
+    end else begin
+      word_ticks <= drain_data[15:0];
+      first_word <= word_count == 6'd1;
     end
   end
 

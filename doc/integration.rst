@@ -298,7 +298,7 @@ Outside test mode scan_out is low.
 item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
-clock gates                     73 sg13g2_slgcp_1 in the RTL of release 1.3
+clock gates                     82 sg13g2_slgcp_1 in the RTL of release 1.3
                                 (7 in release 1.2), each with its test
                                 enable on scan_en (``doc/plan.rst``, Clock
                                 gates)
@@ -317,11 +317,11 @@ STATUS flag sits in a spare flop on chain 3, between
 ``u_core.u_pred_y.cycle[1]`` and ``cycle[2]`` (releases 1.0 and 1.1 had 2,296
 flops on every chain). The scan shift simulation of the release run shifted
 zeros, ones and a random pattern through all four chains of the final
-netlist with no wrong bit. The RTL of release 1.3 has ten more flops (9,195
-after synthesis), one read record in each SRAM wrapper, so its chains will be
-traced from its own layout. Only shift is
-constrained. Capture with test_mode high and scan_en low has no timing mode of
-its own, and the project delivers no test patterns.
+netlist with no wrong bit. The RTL of release 1.3 has 53 more flops (9,238
+after synthesis), the write stage of the staged lane settings (49) and a read
+record in each grid SRAM wrapper (4), so its chains will be traced from its
+own layout. Only shift is constrained. Capture with test_mode high and scan_en
+low has no timing mode of its own, and the project delivers no test patterns.
 
 Spare cells and ECOs
 --------------------

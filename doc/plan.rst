@@ -389,54 +389,106 @@ Clock gates
 
 Register banks that load rarely take clk_core through a ``dcu_clock_gate``
 (sg13g2_slgcp_1) in place of an enable on every flop. A gated flop loads on
-each edge of its gated clock. Every gate but the predictors' also opens while
-``rst_n`` is low, because a simulation that starts in reset would otherwise
-keep the power-up values of the flops behind it. The register file's bus
-registers are not gated, since they launch release 1.2's worst setup path,
-into the read-back of the lane settings.
+each edge of its gated clock. Every gate but the predictors' pass gates also
+opens while ``rst_n`` is low, because a simulation that starts in reset would
+otherwise keep the power-up values of the flops behind it.
+
+A bank gets a gate of its own when it loads in under about 10% of the
+workload's cycles, has at least two flops (a gate is about 1.7 enable
+multiplexers in area), and launches or captures no path with under 1 ns of
+setup slack at the slow corner in release 1.2, unless that path first gets a
+register stage. The load rates and slacks are in ``runs/power_1_2.rst``
+(Register banks).
 
 Instances are under ``u_core``. Flops are counted in the netlist that ``make
-synth`` wrote from the RTL of commit ``7d64da3``.
+synth`` wrote from the RTL of commit ``c41209e``.
 
-==================================  =====  ================================  ============
-gate                                count  enable                            flops each
-==================================  =====  ================================  ============
-``u_pred_{x,y}.u_clock_gate``       2      sample held, pass running,        693, with
-                                           memory access or correction       both macros
-                                           pending                           and their
-                                                                             read gates
-``u_corr.g_lane[k].u_lane.``        4      start or running, or reset        739 (lane 3
-``u_clock_gate``                                                             721)
-``u_corr.u_settings.u_clock_gate``  1      commit at an accepted strobe, or  1,432
-                                           reset                             (working
-                                                                             copy)
-``u_corr.u_settings.u_gate_NAME``   4      write to SHOT_U, SHOT_V, DOSE or  16, 16, 8, 8
-(shot_u, shot_v, dose, centre)             CENTRE (0x20 - 0x23), or reset
-``u_corr.u_settings.u_gate_cx[n]``  20     write to CXn (0x30 + n) or CYn    18
-and ``u_gate_cy[n]``                       (0x40 + n), or reset
-``u_corr.u_settings.``              32     write to GROUPn (0x80 + n), or    32
-``u_gate_group[n]``                        reset
-``UNIT.MEMORY.u_read_gate``         10     read of its macro in the          36, 32, 48,
-                                           previous cycle, or reset          64
-==================================  =====  ================================  ============
+======================================  =====  ==============================  ===========
+gate                                    count  enable                          flops each
+======================================  =====  ==============================  ===========
+``u_pred_{x,y}.u_clock_gate``           2      sample held, pass running,      759, with
+                                               memory access or correction     both macros
+                                               pending
+``u_pred_{x,y}.u_staged_gate``          2      write to the predictor's        94
+                                               registers, or reset
+``u_pred_{x,y}.u_hold_gate``            2      arrival taken, or reset         32
+``u_corr.g_lane[k].u_lane.``            4      start or running, or reset      739 (lane 3
+``u_clock_gate``                                                               721)
+``u_corr.u_settings.u_clock_gate``      1      commit at an accepted strobe,   1,432
+                                               or reset                        (working
+                                                                               copy)
+``u_corr.u_settings.u_gate_NAME``       4      staged write to SHOT_U,         16, 16, 8, 8
+(shot_u, shot_v, dose, centre)                 SHOT_V, DOSE or CENTRE
+                                               (0x20 - 0x23), or reset
+``u_corr.u_settings.u_gate_cx[n]``      20     staged write to CXn (0x30 + n)  18
+and ``u_gate_cy[n]``                           or CYn (0x40 + n), or reset
+``u_corr.u_settings.``                  32     staged write to GROUPn          32
+``u_gate_group[n]``                            (0x80 + n), or reset
+``u_corr.u_grid.u_grid_NN.``            4      read of its macro in the        48
+``u_read_gate``                                previous cycle, or reset
+``u_corr.u_grid.u_buffer_gate``         1      bus access to the grid page,    59
+                                               or reset
+``u_corr.u_grid.u_answer_gate``         1      answer due or acknowledge, or   48
+                                               reset
+``u_corr.u_shot.u_receive_gate``        1      lane result valid, or reset     69
+``u_corr.u_shot.u_width_gate``          1      receive_valid, or reset         61
+``u_corr.u_shot.u_write_gate``          1      width_valid, or reset           69
+``u_corr.u_shot.u_answer_gate``         1      answer due or acknowledge, or   48
+                                               reset
+``u_corr.u_compose.u_ticks_gate``       1      slot 2 of a word, or reset      17
+``u_rx_link.u_{x,y,yaw}_gate``          3      arrival of the word in          32
+                                               clk_core, or reset
+``u_reg_file.u_mask_gate``              1      write to IRQ_MASK, or reset     16
+======================================  =====  ==============================  ===========
 
-The staged lane settings are gated register by register, 1,432 flops behind
-56 gates. Each SRAM wrapper has a read gate: ``u_hist`` (36 flops) and
-``u_coef`` (32) in each predictor, ``u_grid_ee`` to ``u_grid_oo`` (48) in
-``u_corr.u_grid``, and ``u_shot_a`` and ``u_shot_b`` (64) in
-``u_corr.u_shot``. A read gate passes one edge after each read, since the
+The 82 gates hold 8,247 of the 9,238 flops. The staged lane settings are
+gated register by register, 1,432 flops behind 56 gates. A write reaches them
+through a write stage in ``lane_settings`` (write flag, address and data, 49
+flops on the free clock), so a staged register takes its value one cycle after
+the bus request and its gate decodes from local flops rather than from the
+register file's bus. Read-back still answers from the request cycle. SPI
+frames are hundreds of clk_core cycles apart, so neither a read nor a commit
+can tell the difference. The shot strobe is asynchronous to the frames, and
+the last write that a pending commit copies at an accepted strobe now has to
+reach the bus one cycle earlier. That boundary had no fixed cycle at the pins
+before either, since the strobe and the SPI request both pass two-flop
+synchronizers. In each predictor one gate
+serves the six staged registers, and the address still selects the register
+behind it.
+
+The shot buffer's receive, width and write stages load only with their valid,
+and between results they keep the last one where they used to load zeros.
+The next stage and the buffers read them only with that valid, so every value
+that is used stays the same. The answer registers of the grid store and the
+shot buffer must be zero outside their acknowledge, since answers are ORed, so
+their gates also open in the acknowledge cycle and clear the register.
+
+A read gate passes one edge after each read of its grid bank, since the
 macro's DOUT changes only on a read. A one-flop record of the read access
-(enable and not write, or the read port's enable) opens it. The history
-register has 64 flops in the RTL, of which synthesis keeps the 36 that the
-predictor reads. In the predictors the read gates sit behind the predictor's
-own gate.
+(enable and not write) opens it. The shot buffer and predictor SRAMs have no
+read gate. The shot buffers' read registers have +0.646 and +0.662 ns of slack,
+and the predictors' already sit behind the predictor's own gate, where a
+second gate would save about 0.03 mW a bank.
+
+These banks are not gated:
+
+* the register file's bus registers, which launch release 1.2's worst setup
+  path into the read-back of the lane settings (+0.526 ns), and the banks
+  with under 1 ns of slack (the settings answer, the register file's read
+  data, and the word composition's products, words, beats and theta)
+* the link monitor and the receive shift register, which load in over 10% of
+  their cycles
+* the receive link's rx_clk holds and the SPI request, because their clock
+  trees carry targets of this specification (rx_clk insertion and the receive
+  lane spread, the SPI timing at the pins) and the gates would save only about
+  0.34 and 0.05 mW (estimates in ``runs/power_1_2.rst``)
 
 Test mode
 ~~~~~~~~~
 
 ``test_mode`` selects clk_core for the rx and SPI domains through clock muxes,
 bypasses the tx divider, passes ``rst_n`` straight to the flops and blocks the
-``spi_cs_n`` reset. ``scan_en`` drives the test enable of all 73 clock gates,
+``spi_cs_n`` reset. ``scan_en`` drives the test enable of all 82 clock gates,
 so that shift clocks every flop.
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test
 mode ``scan_out`` is low.
@@ -519,8 +571,9 @@ wrapper                    contents
 ``dcu_reset_sync``         reset synchronizer with test bypass
 =========================  =======================================================
 
-Every SRAM wrapper registers DOUT in the same clock behind its read gate
-(Clock gates), so read data is available two cycles after the address. DOUT
+Every SRAM wrapper registers DOUT in the same clock, the grid banks behind a
+read gate (Clock gates), so read data is available two cycles after the
+address. DOUT
 feeds that register and nothing else.
 
 Floorplan

@@ -99,34 +99,70 @@ module predictor
 
   assign gain_write = reg_write && (bus_addr[2:0] == 3'(PRED_GAIN));
 
-  // One gate for the bank, with the register chosen by address behind it
-  logic staged_clk;
+  // One gate for each register, opened by a write to its address
+  logic [5:0] staged_write;
+  logic [5:0] staged_clk;
 
-  dcu_clock_gate u_staged_gate (
-    .clk(clk),
-    .enable(reg_write || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(staged_clk)
-  );
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      staged_write[index] = reg_write && (bus_addr[2:0] == 3'(index));
+    end
+  end
 
-  always_ff @(posedge staged_clk or negedge rst_n) begin
+  for (genvar index = 0; index < 6; index++) begin : g_staged_gate
+    dcu_clock_gate u_gate (
+      .clk(clk),
+      .enable(staged_write[index] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(staged_clk[index])
+    );
+  end
+
+  always_ff @(posedge staged_clk[PRED_SEG] or negedge rst_n) begin
     if (!rst_n) begin
       segment_staged <= '0;
+    end else begin
+      segment_staged <= bus_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_STRIDE] or negedge rst_n) begin
+    if (!rst_n) begin
       stride_staged <= '0;
+    end else begin
+      stride_staged <= bus_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_SHIFT] or negedge rst_n) begin
+    if (!rst_n) begin
       shift_staged <= '0;
+    end else begin
+      shift_staged <= bus_wdata[5:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_SLOPE] or negedge rst_n) begin
+    if (!rst_n) begin
       slope_staged <= '0;
+    end else begin
+      slope_staged <= bus_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_START] or negedge rst_n) begin
+    if (!rst_n) begin
       start_staged <= '0;
+    end else begin
+      start_staged <= bus_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_GAIN] or negedge rst_n) begin
+    if (!rst_n) begin
       gain <= '0;
     end else begin
-      case (bus_addr[2:0])
-        3'(PRED_SEG): segment_staged <= bus_wdata[3:0];
-        3'(PRED_STRIDE): stride_staged <= bus_wdata[3:0];
-        3'(PRED_SHIFT): shift_staged <= bus_wdata[5:0];
-        3'(PRED_SLOPE): slope_staged <= bus_wdata[31:0];
-        3'(PRED_START): start_staged <= bus_wdata[31:0];
-        3'(PRED_GAIN): gain <= bus_wdata[15:0];
-        default: ;
-      endcase
+      gain <= bus_wdata[15:0];
     end
   end
 

@@ -298,7 +298,7 @@ Outside test mode scan_out is low.
 item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
-clock gates                     82 sg13g2_slgcp_1 in the RTL of release 1.3
+clock gates                     92 sg13g2_slgcp_1 in the RTL of release 1.3
                                 (7 in release 1.2), each with its test
                                 enable on scan_en (``doc/plan.rst``, Clock
                                 gates)

@@ -409,8 +409,9 @@ gate                                    count  enable                          f
 ``u_pred_{x,y}.u_clock_gate``           2      sample held, pass running,      759, with
                                                memory access or correction     both macros
                                                pending
-``u_pred_{x,y}.u_staged_gate``          2      write to the predictor's        94
-                                               registers, or reset
+``u_pred_{x,y}.g_staged_gate[n].``      12     write to register n of the      4, 4, 6, 32,
+``u_gate``                                     predictor (SEG to GAIN), or     32, 16
+                                               reset
 ``u_pred_{x,y}.u_hold_gate``            2      arrival taken, or reset         32
 ``u_corr.g_lane[k].u_lane.``            4      start or running, or reset      739 (lane 3
 ``u_clock_gate``                                                               721)
@@ -441,7 +442,7 @@ and ``u_gate_cy[n]``                           or CYn (0x40 + n), or reset
 ``u_reg_file.u_mask_gate``              1      write to IRQ_MASK, or reset     16
 ======================================  =====  ==============================  ===========
 
-The 82 gates hold 8,247 of the 9,238 flops. The staged lane settings are
+The 92 gates hold 8,247 of the 9,238 flops. The staged lane settings are
 gated register by register, 1,432 flops behind 56 gates. A write reaches them
 through a write stage in ``lane_settings`` (write flag, address and data, 49
 flops on the free clock), so a staged register takes its value one cycle after
@@ -488,7 +489,7 @@ Test mode
 
 ``test_mode`` selects clk_core for the rx and SPI domains through clock muxes,
 bypasses the tx divider, passes ``rst_n`` straight to the flops and blocks the
-``spi_cs_n`` reset. ``scan_en`` drives the test enable of all 82 clock gates,
+``spi_cs_n`` reset. ``scan_en`` drives the test enable of all 92 clock gates,
 so that shift clocks every flop.
 Four scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``. Outside test
 mode ``scan_out`` is low.

@@ -99,24 +99,70 @@ module predictor
 
   assign gain_write = reg_write && (bus_addr[2:0] == 3'(PRED_GAIN));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for each register, opened by a write to its address
+  logic [5:0] staged_write;
+  logic [5:0] staged_clk;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      staged_write[index] = reg_write && (bus_addr[2:0] == 3'(index));
+    end
+  end
+
+  for (genvar index = 0; index < 6; index++) begin : g_staged_gate
+    dcu_clock_gate u_gate (
+      .clk(clk),
+      .enable(staged_write[index] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(staged_clk[index])
+    );
+  end
+
+  always_ff @(posedge staged_clk[PRED_SEG] or negedge rst_n) begin
     if (!rst_n) begin
       segment_staged <= '0;
+    end else begin
+      segment_staged <= bus_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_STRIDE] or negedge rst_n) begin
+    if (!rst_n) begin
       stride_staged <= '0;
+    end else begin
+      stride_staged <= bus_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_SHIFT] or negedge rst_n) begin
+    if (!rst_n) begin
       shift_staged <= '0;
+    end else begin
+      shift_staged <= bus_wdata[5:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_SLOPE] or negedge rst_n) begin
+    if (!rst_n) begin
       slope_staged <= '0;
+    end else begin
+      slope_staged <= bus_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_START] or negedge rst_n) begin
+    if (!rst_n) begin
       start_staged <= '0;
+    end else begin
+      start_staged <= bus_wdata[31:0];
+    end
+  end
+
+  always_ff @(posedge staged_clk[PRED_GAIN] or negedge rst_n) begin
+    if (!rst_n) begin
       gain <= '0;
-    end else if (reg_write) begin
-      case (bus_addr[2:0])
-        3'(PRED_SEG): segment_staged <= bus_wdata[3:0];
-        3'(PRED_STRIDE): stride_staged <= bus_wdata[3:0];
-        3'(PRED_SHIFT): shift_staged <= bus_wdata[5:0];
-        3'(PRED_SLOPE): slope_staged <= bus_wdata[31:0];
-        3'(PRED_START): start_staged <= bus_wdata[31:0];
-        3'(PRED_GAIN): gain <= bus_wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      gain <= bus_wdata[15:0];
     end
   end
 
@@ -137,15 +183,28 @@ module predictor
 
   // A held arrival is dropped when the link goes down, so that no stale position runs after re-arm.
   // An arrival that finds the register still full is dropped, and the waiting one runs next.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic hold_clk;
+
+  dcu_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable((arrival && !dropped) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
+    end else begin
+      hold <= position;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold_full <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      if (arrival && !dropped) begin
-        hold <= position;
-      end
       hold_full <= arrival || (hold_full && !start && !link_down);
       overrun <= dropped;
     end
@@ -368,8 +427,6 @@ module predictor
 
   dcu_sram_2p_256x32 u_coef (
     .clk(gated_clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .read_enable(coef_read_enable),
     .read_addr(coef_read_addr),
     .rdata(coef_rdata),
@@ -403,8 +460,6 @@ module predictor
 
   dcu_sram_256x64 u_hist (
     .clk(gated_clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
     .enable(hist_enable),
     .write(hist_write),
     .addr(hist_addr),

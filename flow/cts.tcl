@@ -22,6 +22,166 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK GATE CLONES
+# A gate whose registers spread over the die gets one copy per region, each
+# placed at the centre of its region's registers and fixed there before the
+# tree is built. The tree builder otherwise puts the single gate somewhere in
+# the middle, and a subtree that spans 1.2 mm sets the latest arrival on the
+# clock. Spare gates have tied inputs and are left alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spare_names [dict create]
+set listing [open $build_dir/spares/spares.txt]
+foreach line [split [string trim [read $listing]] \n] {
+  dict set spare_names [lindex $line 0] 1
+}
+close $listing
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc spread {values} {
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# Regions by k-means on the sink places, seeded on a grid of the given pitch.
+# Regions under the minimum count are merged into the nearest other one.
+proc sink_regions {points pitch min_count} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set seeds [dict create]
+  foreach point $points {
+    set key [list [expr {int(([lindex $point 0] - $x0) / $pitch)}] [expr {int(([lindex $point 1] - $y0) / $pitch)}]]
+    dict lappend seeds $key $point
+  }
+  set centres [lmap {key members} $seeds {centroid $members}]
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach point $points index [nearest_all $points $centres] {
+      lset members $index [concat [lindex $members $index] [list $point]]
+    }
+    set kept {}
+    set small {}
+    foreach centre $centres group $members {
+      if {[llength $group] >= $min_count} {
+        lappend kept [centroid $group]
+      } elseif {[llength $group] > 0} {
+        lappend small $group
+      }
+    }
+    if {$kept == {}} {
+      return [list $points]
+    }
+    if {$kept == $centres && $small == {}} {
+      break
+    }
+    set centres $kept
+  }
+  set members [lrepeat [llength $centres] {}]
+  foreach point $points index [nearest_all $points $centres] {
+    lset members $index [concat [lindex $members $index] [list $point]]
+  }
+  return [lmap group $members {if {$group == {}} continue; set group}]
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc nearest_all {points centres} {
+  lmap point $points {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set best
+  }
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $clock_gate_master && ![dict exists $spare_names [$inst getName]]} {
+    lappend clock_gates $inst
+  }
+}
+set gate_cells {}
+foreach gate $clock_gates {
+  set output [$gate findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2 * $clock_gate_min_sinks} {
+    lappend gate_cells $gate
+    continue
+  }
+  set points {}
+  foreach iterm $sinks {
+    lappend points [concat [pin_centre $iterm] [list $iterm]]
+  }
+  set span [expr {max([spread [lmap point $points {lindex $point 0}]], [spread [lmap point $points {lindex $point 1}]]) / $dbu}]
+  if {$span <= $clock_gate_region} {
+    lappend gate_cells $gate
+    continue
+  }
+  set regions [sink_regions $points [expr {$clock_gate_region * $dbu}] $clock_gate_min_sinks]
+  set regions [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $regions]
+  set index 0
+  foreach region $regions {
+    lassign [centroid $region] x y
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set name [$gate getName]_region$index
+      set cell [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach point $region {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    $cell setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+    $cell setPlacementStatus PLACED
+    puts [format "clock gate %s: %d of %d registers, centre %.1f %.1f um" [$cell getName] [llength $region] \
+      [llength $sinks] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    lappend gate_cells $cell
+    incr index
+  }
+}
+global_connect
+detailed_placement
+foreach cell $gate_cells {
+  $cell setPlacementStatus FIRM
+}
+check_placement
+
 # CLOCK TREES
 # The SRAM clock pins are sinks of the clk_core tree like the flops, so both
 # are balanced together.

@@ -4,7 +4,7 @@ set_thread_count $thread_count
 foreach lef $lef_files {
   read_lef $lef
 }
-read_db $build_dir/route/dcu.odb
+read_db $build_dir/post_route/dcu.odb
 
 # FILL
 filler_placement $fill_cells

@@ -70,13 +70,10 @@ puts $manifest [format {{"lef": ["%s"], "gds": ["%s"], "map": "%s"}} \
 close $manifest
 
 # TIMING ON EXTRACTED WIRES
-# This extraction puts the metal of each I/O cell's pad pin (about 1.5 pF) on
-# the port net, which sign-off's does not. Paths from the input pads read
-# about 1.3 ns slower here at the slow corner than at sign-off.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/dcu.spef
-read_spef -corner slow $stage_dir/dcu.spef
-read_spef -corner fast $stage_dir/dcu.spef
+source flow/extract_corners.tcl
+extract_corners $stage_dir/dcu.def $stage_dir
+read_spef -corner slow $stage_dir/slow.spef
+read_spef -corner fast $stage_dir/fast.spef
 clock_tree_table $stage_dir/clock_tree.rpt
 clock_slack_table $stage_dir/slack.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 LAYOUT_HOOKS ?=
 
 layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD)
 
 hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out layout_always,$^) > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -130,10 +130,25 @@ $(LAYOUT_DIR)/route/inputs.sha256: $(LAYOUT_DIR)/grt/dcu.odb $(FLOW_SDC) flow/se
 $(LAYOUT_DIR)/route/dcu.odb: $(LAYOUT_DIR)/route/inputs.sha256
 	$(call run_stage,route)
 
+# REPAIR ON SIGN-OFF'S EXTRACTION
+# Each corner is extracted in a session of its own as sign-off does, then power
+# and hold are repaired on those parasitics, routed again and extracted again
+# until hold is met.
+.PHONY: post_route
+post_route: $(LAYOUT_DIR)/post_route/dcu.odb
+
+$(LAYOUT_DIR)/post_route/inputs.sha256: $(LAYOUT_DIR)/route/dcu.odb $(FLOW_SDC) $(SHIFT_SDC) flow/settings.tcl \
+    flow/timing.tcl flow/extract.tcl flow/extract_corners.tcl flow/post_route.tcl flow/post_route_repair.tcl \
+    layout_always
+	@$(hash_inputs)
+
+$(LAYOUT_DIR)/post_route/dcu.odb: $(LAYOUT_DIR)/post_route/inputs.sha256
+	$(call run_stage,post_route)
+
 # FILL CELLS
 fill: $(LAYOUT_DIR)/fill/dcu.odb
 
-$(LAYOUT_DIR)/fill/inputs.sha256: $(LAYOUT_DIR)/route/dcu.odb flow/settings.tcl flow/fill.tcl layout_always
+$(LAYOUT_DIR)/fill/inputs.sha256: $(LAYOUT_DIR)/post_route/dcu.odb flow/settings.tcl flow/fill.tcl layout_always
 	@$(hash_inputs)
 
 $(LAYOUT_DIR)/fill/dcu.odb: $(LAYOUT_DIR)/fill/inputs.sha256
@@ -157,7 +172,7 @@ final: $(LAYOUT_DIR)/final/dcu.gds
 gds: $(LAYOUT_DIR)/final/dcu.gds
 
 $(LAYOUT_DIR)/final/inputs.sha256: $(LAYOUT_DIR)/fill/dcu.odb $(LAYOUT_DIR)/spares/spares.txt $(FLOW_SDC) flow/settings.tcl \
-    flow/final.tcl flow/timing.tcl layout_always
+    flow/final.tcl flow/timing.tcl flow/extract.tcl flow/extract_corners.tcl layout_always
 	@$(hash_inputs)
 
 $(LAYOUT_DIR)/final/dcu.def: $(LAYOUT_DIR)/final/inputs.sha256

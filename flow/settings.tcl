@@ -165,6 +165,9 @@ set fast_liberty_files [list \
 foreach master $sram_masters {
   lappend fast_liberty_files $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_region 450            ;# gates whose sinks span more are copied, one copy a region of this pitch
+set clock_gate_min_sinks 32
 set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -176,8 +179,8 @@ set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
-set hold_margin 0.15                ;# sign-off reads hold up to 0.13 ns worse than global routing
-set sram_hold_margin 0.22           ;# and up to 0.20 ns worse on SRAM inputs
+set hold_margin 0.05                 ;# small, since hold is repaired again on sign-off's extraction
+set sram_hold_margin 0.10
 
 # GLOBAL ROUTE
 # The placement adjustments left about 80 gcell edges over their adjusted
@@ -195,8 +198,19 @@ set route_thread_count 8
 # Decap cells are left out, because placed after routing they break M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# FINAL
-set extraction_rules $platform_dir/rcx_patterns.rules
+# EXTRACTION
+# As sign-off: the kit's rules with fixed cut resistances in ohms, one corner
+# a session, capacitance scaled up at the slow corner and down at the fast.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_capacitance_scale {slow 1.12 fast 0.88}
+
+# ROUTED REPAIR
+set route_hold_margin 0.02
+set route_sram_hold_margin 0.03
+set route_hold_cell sg13g2_dlygate4sd3_1   ;# where the repair leaves an endpoint
+set route_repair_rounds 4
+set recover_power 1                  ;# size down for power on the extracted wires, setup margin kept
 
 # GDS
 set gds_files [list \

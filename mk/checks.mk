@@ -68,7 +68,7 @@ clocks-slow clocks-fast: clocks-%:
 	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* $(ROUTER) -exit -no_init -threads 4 \
 	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks/$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^database|target|^  spare|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
+	  grep -E "^database|target|^  spare|^  gate|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
 	  exit $$status
 
 # HOLD: THE FLOW AGAINST SIGN-OFF
@@ -148,3 +148,15 @@ $(MUTANT_DIR)/%/done: FORCE
 	  echo $$? > $(@D)/$$test.status; \
 	done
 	@touch $@
+
+# HOLD CELLS BY CLASS
+HOLD_CELLS_DB ?= build/dcu/final/dcu.odb
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(CHECKS_DIR)/hold_cells
+	@DESIGN=$(HOLD_CELLS_DB) OUT=$(CHECKS_DIR)/hold_cells/cells.tsv $(ROUTER) -exit scripts/hold_cells.tcl \
+	  > $(CHECKS_DIR)/hold_cells/hold_cells.log 2>&1; \
+	  status=$$?; \
+	  sed -n '/hold cells$$/,$$p' $(CHECKS_DIR)/hold_cells/hold_cells.log; \
+	  exit $$status

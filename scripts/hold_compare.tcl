@@ -195,7 +195,8 @@ if {$view == "grt"} {
 
 # FINAL VIEW
 # As the final stage, with SCAN_EN_FREE=1 and the slow and fast corners in
-# function mode, and with the shift scenes of the global route stage added.
+# function mode on the stage's own extraction of each corner, and with the
+# shift scenes of the global route stage added.
 if {$view == "final"} {
   set database [required_file FINAL_DB]
   set ::env(SCAN_EN_FREE) 1
@@ -214,16 +215,23 @@ if {$view == "final"} {
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
 
+  set final_dir [file dirname $database]
+  foreach corner {slow fast} {
+    if {![file isfile $final_dir/$corner.spef]} {
+      stop "no $corner SPEF of the final stage in $final_dir"
+    }
+  }
+  read_spef -corner slow $final_dir/slow.spef
+  read_spef -corner fast $final_dir/fast.spef
+  read_spef -name slow_rc $final_dir/slow.spef
+  read_spef -name fast_rc $final_dir/fast.spef
+
   read_sdc -mode shift $shift_sdc
-  define_scene shift_slow -mode shift -liberty $liberty_files
-  define_scene shift_fast -mode shift -liberty $fast_liberty_files
+  define_scene shift_slow -mode shift -liberty $liberty_files -spef slow_rc
+  define_scene shift_fast -mode shift -liberty $fast_liberty_files -spef fast_rc
   set_mode shift
   set_propagated_clock [all_clocks]
   set_mode func
-
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $out_dir/final.spef
-  read_spef $out_dir/final.spef
 
   set worst [write_flow_endpoints $out_dir/final.tsv]
   check_stage_report final [file dirname $database]/slack.rpt $worst

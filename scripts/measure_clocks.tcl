@@ -240,6 +240,58 @@ puts [format "  latest late %.3f ns at %s, earliest early %.3f ns at %s" \
 judge "clk_core skew" $worst_skew 0.6
 judge "clk_core insertion delay" $latest_late 3.5
 
+# CLOCK GATES AND THEIR COPIES
+# Per gate: the registers below it, its distance from their centre (x plus y)
+# and the arrivals at its clock pin and at those registers.
+proc gate_sinks {output} {
+  set sinks {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[dict exists $::sink_set [get_full_name $load]]} {
+      lappend sinks $load
+      continue
+    }
+    set below [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    if {[llength $below] == 1} {
+      lappend sinks {*}[gate_sinks [lindex $below 0]]
+    }
+  }
+  return $sinks
+}
+
+proc inst_centre {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_master"] {
+  set name [get_full_name $gate]
+  if {[string match spare_* $name]} {
+    continue
+  }
+  set sinks [gate_sinks [get_pins -of_objects $gate -filter "direction == output"]]
+  if {$sinks == {}} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set late {}
+  set early {}
+  foreach sink $sinks {
+    lassign [inst_centre [get_full_name [get_cells -of_objects $sink]]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    lappend late [get_property $sink arrival_max_rise]
+    lappend early [get_property $sink arrival_min_rise]
+  }
+  lassign [inst_centre $name] gate_x gate_y
+  set distance [expr {abs($gate_x - $x / [llength $sinks]) + abs($gate_y - $y / [llength $sinks])}]
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  puts [format "  gate %-58s %4d flops  %6.1f um  clock pin %6.3f ns  flops %6.3f to %6.3f ns" $name \
+    [llength $sinks] $distance [get_property $clock_pin arrival_max_rise] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
 # Spare flops that an ECO put on the tree, against the spread of every sink.
 foreach sink $core_sinks {
   set name [get_full_name $sink]

@@ -6,11 +6,13 @@ proc extract_corners {def out_dir} {
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_CORNER) $corner
     set ::env(EXTRACT_SPEF) $out_dir/$corner.spef
-    set log $out_dir/extract_$corner.log
-    lappend pipes $corner [open "|$::env(OPENROAD) -no_init -exit flow/extract.tcl > $log 2>@1" r]
+    file delete -force $out_dir/$corner.spef
+    lappend pipes $corner [open "|$::env(OPENROAD) -no_init -exit flow/extract.tcl 2>@1" r]
   }
   foreach {corner pipe} $pipes {
-    read $pipe
+    set log [open $out_dir/extract_$corner.log w]
+    puts -nonewline $log [read $pipe]
+    close $log
     if {[catch {close $pipe}] || ![file exists $out_dir/$corner.spef]} {
       puts "FAIL: extraction of the $corner corner stopped, see $out_dir/extract_$corner.log"
       exit 1

@@ -49,8 +49,11 @@ proc hold_misses {} {
 }
 
 proc worst {delay scenes} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 1] 0]
-  expr {$path == "" ? 1e3 : [get_property $path slack]}
+  set slack 1e3
+  foreach path [find_timing_paths -path_delay $delay -scenes $scenes -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
 }
 
 set round $::env(ROUND)

@@ -288,7 +288,7 @@ foreach pad $scan_in_pads {
     }
   }
   for {set index 0} {$index < $scan_in_delay_cells} {incr index} {
-    set cell [insert_buffer -buffer_cell $tx_clk_delay_cell -load_pins $loads \
+    set cell [insert_buffer -buffer_cell $scan_in_delay_cell -load_pins $loads \
       -buffer_name scan_in_delay -net_name scan_in_delayed]
     set_dont_touch $cell
   }
@@ -324,6 +324,35 @@ foreach inst [[ord::get_db_block] getInsts] {
       replace_cell [get_cells [$cell getName]] $master
     }
     set_dont_touch [get_cells [$cell getName]]
+  }
+}
+
+# TRANSMIT PAD DRIVERS
+# Placement puts an inverter pair between some transmit flops and their pads,
+# and repair sized the pad's inverter from inv_1 to inv_8 lane by lane. With
+# power recovery after routing taking them down again, the lanes' rise at the
+# pins spread the transmit window to 0.93 ns. Every such inverter gets the
+# same cell, and the cells from flop to pad are kept from later repair.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {g_pad_tx_data*u_pad} [$inst getName]] && [$inst getName] != "u_pad_tx_frame"} {
+    continue
+  }
+  set net [[$inst findITerm c2p] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    if {$level == 0 && [string match sg13g2_inv_* [[$driver getMaster] getName]] &&
+        [[$driver getMaster] getName] != $tx_pad_inverter} {
+      replace_cell [get_cells [$driver getName]] $tx_pad_inverter
+    }
+    set_dont_touch [get_cells [$driver getName]]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
   }
 }
 detailed_placement

@@ -171,16 +171,17 @@ set clock_gate_min_sinks 32
 set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_max_skew 0.4                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
+set cts_max_skew 0.3                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals
 set sram_clock_buffers_max 6
 set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
+set tx_pad_inverter sg13g2_inv_8   ;# every transmit lane's pad driver, where repair put inverters
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
-set hold_margin 0.05                 ;# small, since hold is repaired again on sign-off's extraction
-set sram_hold_margin 0.10
+set hold_margin 0.04                 ;# small, since hold is repaired again on sign-off's extraction
+set sram_hold_margin 0.06
 
 # GLOBAL ROUTE
 # The placement adjustments left about 80 gcell edges over their adjusted
@@ -227,7 +228,8 @@ foreach master $sram_masters {
 set gds_layer_map $platform_dir/sg13g2.map
 
 # FORWARDED CLOCK AND SCAN PORTS
-set tx_clk_delay_cell sg13g2_dlygate4sd3_1
+set tx_clk_delay_cell sg13g2_dlygate4sd2_1
+set scan_in_delay_cell sg13g2_dlygate4sd3_1
 set scan_in_delay_cells 4
 set scan_out_buffer_cell sg13g2_buf_8
 

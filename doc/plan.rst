@@ -670,7 +670,19 @@ than the flops, about 0.4 ns early at the slow corner. Buffers in front of the
 SRAM clock pins bring them up to the early end of the flops' arrivals (the 5%
 point), which keeps the SRAM read paths short. Every transmit flop gets the
 same clock inverter and leaf buffer, and its net to the pad is left as one
-wire, so that the lanes launch together.
+wire, so that the lanes launch together. Where placement put an inverter in
+front of a transmit pad, every such inverter is the same cell and is kept
+from later repair.
+
+A clock gate whose registers span more than 450 um is copied once for every
+region of its registers, and each copy drives the registers of its region.
+The regions come from k-means on the register places, seeded on a 450 um
+grid, with regions under 32 registers merged into their neighbours. Each copy
+is placed at the centre of its registers and fixed before the tree is built.
+One gate cannot serve registers spread over 1.2 mm, because its subtree then
+ends in long wires wherever the gate stands. The clock script lists every
+gate and copy with its registers, its distance from their centre and the
+arrivals at both corners.
 
 The clock figures are taken on sign-off's extracted parasitics with the
 constraints' 5% early and late derates, one corner at a time:
@@ -695,15 +707,22 @@ constraints' 5% early and late derates, one corner at a time:
 Hold margin
 ~~~~~~~~~~~
 
-Hold is repaired to 0.15 ns on flop inputs and 0.22 ns on SRAM inputs, at
-the clock tree and global route stages. In release_efd44d4 sign-off read hold
-up to 0.128 ns worse than the global route stage on scan links and other flop
-inputs, and up to 0.198 ns worse on SRAM inputs, mostly because the global
-route estimate differs from the extracted routed wires
-(``runs/hold_margin.rst``). Each margin is that worst difference plus a
-0.02 ns guard, rounded up to 10 ps, so that no path repaired to the margin
-can fail at sign-off by that difference. ``make hold-compare`` derives the
-margins again whenever the extraction, the corners or the estimate change.
+Hold is repaired to small margins at the clock tree and global route stages
+(0.04 ns on flop inputs, 0.06 ns on SRAM inputs). In release 1.1 sign-off
+read hold up to 0.15 ns worse than global routing on flop inputs and 0.27 ns
+worse on SRAM inputs (``runs/review_1_1.rst``), and margins that covered that
+put in 2,175 hold cells. The margins now only keep the routed repair short.
+
+After detailed routing, the post_route stage extracts each corner in its own
+session as sign-off does: the kit's OpenRCX rules, the cut resistances of
+sign-off (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2 2.2 ohm) and the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast. Power is
+recovered there with the setup margin kept, and hold is repaired to 0.02 ns
+(0.03 ns on SRAM inputs) on those parasitics. The new cells are placed and
+routed incrementally, and the layout is extracted and timed again, for at
+most four rounds, until no endpoint misses hold. The final stage reports on
+the same extraction. ``make hold-compare`` checks that the flow's final view
+and sign-off agree.
 
 Latency
 ~~~~~~~

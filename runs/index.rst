@@ -29,6 +29,8 @@ release_f92aee0          f92aee0    make signoff, PASS     +0.467  0         +0.
 dev_eco1                 d4375dc    ECO, sign-off part     +0.467  0         +0.087    n/a       0    1,107,000
 release_ecb56a4          ecb56a4    make signoff, exit 2   +0.467  0         +0.087    n/a       0    1,107,000
 release_ea08940          ea08940    make signoff, PASS     +0.467  0         +0.087    n/a       0    1,107,000
+route1                   eb6fd86    GDS, sign-off part     +0.477  0         +0.095    2 edges   0    1,100,900
+route2                   25ef1ef    GDS, sign-off part     +0.489  0         +0.095    1 edge    0    1,097,500
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -86,6 +88,9 @@ Records
   chain, slack at the changed registers and the spares left.
 * ``release_1_2.rst``: release 1.2, its sign-off with the frozen check, own
   checks, release bars, hand-off views and a table against release 1.1.
+* ``hold_on_signoff_rc.rst``: clock gates copied by region, hold and power
+  repaired after routing on sign-off's extraction, the transmit pad drivers,
+  hold cells by class and a table of every gate and copy.
 * ``signoff.csv``: the figures of the sign-off report of run
   ``release_ea08940`` (release 1.2), copied from its ``report.json``, which
   sign-off's record check holds the next full run to.

@@ -13,16 +13,17 @@ groups.
 Runs
 ----
 
-======  ===========  ======================================  ==========================
-run     commit       build folder                            sign-off folder
-======  ===========  ======================================  ==========================
-route1  ``eb6fd86``  ``build/run1`` (a copy of ``build/dcu``)  ``build/signoff/route``
-route2  ``25ef1ef``  ``build/dcu``                             ``build/signoff/route2``
-======  ===========  ======================================  ==========================
+======  ===========  =======================================  ========================
+run     commit       build folder                             sign-off folder
+======  ===========  =======================================  ========================
+route1  ``eb6fd86``  ``build/run1``, a copy of ``build/dcu``  ``build/signoff/route``
+route2  ``25ef1ef``  ``build/dcu``                            ``build/signoff/route2``
+======  ===========  =======================================  ========================
 
-Run route1 ran the round report of ``97dbf20`` uncorrected. That commit only
-changes a printed figure of the post_route stage. The figures before are those
-of run ``release_ea08940`` (release 1.2).
+Run route1 ran before ``97dbf20``, which only mends a printed figure of the
+post_route stage (its round line took the worst slack of the first path group
+alone). The figures before are those of run ``release_ea08940`` (release
+1.2).
 
 Clock gate copies
 -----------------

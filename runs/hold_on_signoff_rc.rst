@@ -17,7 +17,8 @@ Runs
 run     commit       build folder                             sign-off folder
 ======  ===========  =======================================  ========================
 route1  ``eb6fd86``  ``build/run1``, a copy of ``build/dcu``  ``build/signoff/route``
-route2  ``25ef1ef``  ``build/dcu``                            ``build/signoff/route2``
+route2  ``25ef1ef``  ``build/run2``, a copy of ``build/dcu``  ``build/signoff/route2``
+route3  trial        ``build/dcu``, up to post_route          none
 ======  ===========  =======================================  ========================
 
 Run route1 ran before ``97dbf20``, which only mends a printed figure of the
@@ -213,6 +214,12 @@ Not met or not checked
   worst pair parts near the root (0.107 ns of common-path credit), and each
   copy's subtree still spans 0.25 to 0.38 ns with the 5% derates. The tree
   builder's skew bound of 0.3 ns did not help against 0.4 ns in route1.
+  Run route3, a trial from ``25ef1ef`` with 350 um regions (49 gates and
+  copies) and the bound back at 0.4 ns, was taken to the post_route stage
+  and measured on that stage's extraction: skew 0.424 / 0.198 ns, insertion
+  2.650 / 1.177 ns, rx_clk insertion 1.726 / 0.725 ns, transmit spread
+  0.773 / 0.543 ns, 1,301 hold cells and clk_core setup +0.502 ns. It
+  missed the skew target as well, with more hold cells, and was not kept.
 * Cell area is 1,097,549 um2, 9,458 um2 under release 1.2 but above the
   1,063,000 um2 target. The repair table of the power recovery gives -0.5%
   of area; the rest must come from other changes. A smaller setup margin

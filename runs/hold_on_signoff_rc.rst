@@ -103,13 +103,14 @@ this record and the comparison is not like for like.
 Hold on sign-off's extraction
 -----------------------------
 
-The router's own extraction, run on release_ea08940's layout with the kit's
-rules, read its worst fast hold 12 ps under sign-off's (0.0755 against
-0.0875 ns). The new extraction sessions therefore run OpenROAD on the DEF,
+The router's own extraction, run with the kit's rules on the layout of an
+earlier sign-off run, read its worst fast hold 12 ps under sign-off's (0.0755
+against 0.0875 ns). The new extraction sessions therefore run OpenROAD on the DEF,
 one corner a session, with the kit's OpenRCX rules, sign-off's cut
 resistances and the capacitance scaled by 1.12 at the slow corner and 0.88 at
-the fast. On release_ea08940's layout and on both runs here, the SPEF files
-equal sign-off's apart from the header's date.
+the fast. On that layout and on run route1, the SPEF files equal sign-off's
+apart from the header's date. On run route2 the final view and sign-off read
+the same hold at every endpoint (below).
 
 The clock tree and global route stages repair hold to 0.04 ns (0.06 ns on
 SRAM inputs) in run route2 and to 0.05 and 0.10 ns in run route1. Setup
@@ -127,9 +128,9 @@ runs were clean after one round::
 
 (run route2). Power recovery resized 2,076 cells (1,952 down, 124 up) and
 hold repair added 18 cells. The design area went from 1,869,936 um2 at
-global route to 1,860,823 um2 after the routed repair. Note that recovery with the setup margin also
-sized up: clk_core setup on the routed layout read 0.112 ns before the round
-and 0.487 ns after it. The final stage times on its own extraction of each
+global route to 1,860,823 um2 after the routed repair. Note that recovery
+with the setup margin also sized cells up. The worst setup slack of the
+routed layout read 0.112 ns before the round and 0.487 ns after it. The final stage times on its own extraction of each
 corner, which gives sign-off's worst hold and setup.
 
 Transmit spread
@@ -184,9 +185,8 @@ area, um2         22,402           12,763           9,705
 Release 1.2 keeps release 1.1's cells, so its column is that of
 release_f92aee0 (``runs/review_1_1.rst``). Of route2's 882 cells, 6 came
 from placement, 383 from the clock tree stage, 475 from global route and 18
-from the routed repair.
-The SRAM inputs keep most of them: the tree stage's repair still pads them
-to 0.06 ns on placement estimates.
+from the routed repair. The SRAM inputs keep most of them, because the tree
+and global route stages still pad them to 0.06 ns on estimated wires.
 
 Hold comparison
 ~~~~~~~~~~~~~~~

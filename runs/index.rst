@@ -31,6 +31,8 @@ release_ecb56a4          ecb56a4    make signoff, exit 2   +0.467  0         +0.
 release_ea08940          ea08940    make signoff, PASS     +0.467  0         +0.087    n/a       0    1,107,000
 dcu-build9               ff97620    GDS, flow timing       +0.592  0         +0.119    n/a       n/a  1,116,500
 dcu-wt-place             5d47dc2    GDS, flow timing       +0.617  0         +0.083    1 edge    0    1,113,300
+route1                   eb6fd86    GDS, sign-off part     +0.477  0         +0.095    2 edges   0    1,100,900
+route2                   25ef1ef    GDS, sign-off part     +0.489  0         +0.095    1 edge    0    1,097,500
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -93,6 +95,9 @@ Records
 * ``power_1_2.rst``: release 1.2's power by class, clock power by unit and
   register bank, the banks' load rates and slack, and the banks selected for
   clock gates in release 1.3.
+* ``hold_on_signoff_rc.rst``: clock gates copied by region, hold and power
+  repaired after routing on sign-off's extraction, the transmit pad drivers,
+  hold cells by class and a table of every gate and copy.
 * ``signoff.csv``: the figures of the sign-off report of run
   ``release_ea08940`` (release 1.2), copied from its ``report.json``, which
   sign-off's record check holds the next full run to.

@@ -96,7 +96,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--scan", action="store_true", help="the netlist holds stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600)
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                        help="an input held at 0 or 1, without the scan job's other changes")
+    parser.add_argument("--pads-as-wires", action="store_true",
+                        help="pads read as wires, so that a constant at a pin reaches the logic, as in the scan job")
+    parser.add_argument("--race-hold", action="store_true",
+                        help="a clear that ends at a clock edge still holds the flop at that edge")
     args = parser.parse_args()
+    pads_as_wires = args.scan or args.pads_as_wires
 
     # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder and
     # reads everything from a folder below it.
@@ -133,7 +140,7 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
-    if args.scan:
+    if pads_as_wires:
         # The stages guide the search only if they know the pads as the designs do.
         for name in os.listdir(os.path.join(inputs, "stages")):
             if name.endswith(".v"):
@@ -144,7 +151,7 @@ def main():
     golden = ["in/ref.v", "in/ref.v.boxes"]
     candidate = ["in/net.v", "in/ref.v.boxes"]
     liberty = [CELLS, PADS] + SRAMS
-    if args.scan:
+    if pads_as_wires:
         # The constants are held at the pins, and a pad taken as a box would hide them from the logic behind it.
         with open(os.path.join(inputs, "pads.v"), "w") as models:
             models.write(PAD_MODELS)
@@ -170,9 +177,14 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'check.log'",
     ]
+    constants = dict(item.split("=", 1) for item in args.constant)
     if args.scan:
         # Scan is compared in function only.
-        lines.append("constants: {scan_en: 0, test_mode: 0}")
+        constants.update({"scan_en": "0", "test_mode": "0"})
+    if constants:
+        lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
+    if args.race_hold:
+        lines.append("race: hold")
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 

@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv equiv-synth equiv-final early bench ci check-tools clean model-test cases-current bench-mutants signoff FORCE
+.PHONY: synth equiv equiv-synth equiv-gates equiv-final early bench ci check-tools clean model-test cases-current bench-mutants signoff FORCE
 
 # INPUT STAMPS
 # A stage's stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is redone
@@ -78,6 +78,63 @@ $(EQUIV_DIR)/final.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILE
 $(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/final.sha
 	@rm -f $@
 	$(EQUIV_JOB) --scan --netlist $(FINAL_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) --work $(EQUIV_DIR)/final
+	touch $@
+
+# GATES AGAINST RELEASE 1.2
+# A proof copy of the RTL takes each gate that release 1.2 lacks as a plain enable flop on the ungated clock. Release
+# 1.2's RTL is the reference and the synthesized proof copy the candidate, in function (scan_en and test_mode at 0).
+# The macros are boxes whose DOUT may change in any cycle, so the chip proof takes the read registers as release 1.2
+# has them, and each wrapper's gated read register is proved on its own against a macro whose DOUT changes only on a
+# read. GATE_CHANGE=GATE=EXPRESSION (or MODULE.GATE=EXPRESSION, with no blanks) gives gates another enable in both
+# proof copies, to see the proof fail.
+GATE_BASE := ea08940
+GATE_DIR := $(BUILD)/equiv_gates
+GATE_WRAPPERS := dcu_sram_256x64 dcu_sram_2p_256x32 dcu_sram_256x48 dcu_sram_64x64
+GATE_ENABLES := $(GATE_CHANGE)
+
+equiv-gates: $(GATE_DIR)/chip.pass
+
+$(GATE_DIR)/options.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(GATE_BASE) "$(GATE_ENABLES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATE_DIR)/chip.sha: $(GATE_DIR)/options.txt $(RTL_LIST) $(RTL_FILES) scripts/gate_model.py \
+  scripts/read_register_model.py $(FUNC_SDC) $(SYNTH_SCRIPT) $(EQUIV_SCRIPT) $(EQUIV_UNIT_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
+	@rm -f $@
+	rm -rf $(GATE_DIR)/base
+	mkdir -p $(GATE_DIR)/base
+	git archive $(GATE_BASE) rtl | tar -x -C $(GATE_DIR)/base
+	sed -e 's@^rtl/@$(GATE_DIR)/base/rtl/@' $(GATE_DIR)/base/rtl/files.f > $(GATE_DIR)/base/files.f
+
+	@echo "PROOF COPY, READ REGISTERS AS ENABLES"
+	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/gated \
+	  $(foreach item,$(GATE_ENABLES),--enable "$(item)")
+
+	@echo "READ REGISTERS AGAINST RELEASE 1.2, ONE WRAPPER AT A TIME"
+	python3 scripts/read_register_model.py --model $(GATE_DIR)/gated/rtl --base $(GATE_DIR)/base/rtl \
+	  --out $(GATE_DIR)/read
+	@for wrapper in $(GATE_WRAPPERS); do \
+	  echo "$$wrapper"; \
+	  $(EQUIV_UNIT_JOB) --golden $(GATE_DIR)/read/$$wrapper/golden/files.f \
+	    --candidate $(GATE_DIR)/read/$$wrapper/candidate/files.f --top read_register_proof --clock clk \
+	    --reset rst_n=0 --constant scan_en=0 --blackbox dcu_read_source --work $(GATE_DIR)/read/$$wrapper/job \
+	    || exit 1; \
+	done
+
+	@echo "PROOF COPY, READ REGISTERS AS IN RELEASE 1.2"
+	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/model --enable "u_read_gate=1'b1" \
+	  $(foreach item,$(GATE_ENABLES),--enable "$(item)") | tee $(GATE_DIR)/model.txt
+
+	@echo "CHIP AGAINST RELEASE 1.2"
+	$(SYNTH) $(SYNTH_SCRIPT) $(GATE_DIR)/model/files.f $(FUNC_SDC) $(GATE_DIR)/synth > $(GATE_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(GATE_DIR)/synth.log; exit 1; }
+	$(EQUIV_JOB) --netlist $(GATE_DIR)/synth/$(TOP).v --stages $(GATE_DIR)/synth/stages \
+	  --files $(GATE_DIR)/base/files.f --work $(GATE_DIR)/chip --constant scan_en=0 --constant test_mode=0 --pads-as-wires \
+	  --race-hold
 	touch $@
 
 # SIGN-OFF

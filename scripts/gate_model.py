@@ -1,0 +1,176 @@
+import argparse
+import os
+import re
+import shutil
+import sys
+
+GATE = re.compile(r"^([ \t]*)dcu_clock_gate\s+(\w+)\s*(?:\[\s*([^\]]+?)\s*\])?\s*\(", re.M)
+PIN = re.compile(r"\.(\w+)\s*\(")
+WORD = re.compile(r"\b(begin|end)\b")
+
+
+def read_list(path):
+    names = []
+    with open(path) as file_list:
+        for line in file_list:
+            line = re.sub(r"(//|#).*", "", line).strip()
+            if line:
+                names.append(line)
+    return names
+
+
+def closing(text, start):
+    # Index just past the parenthesis that closes the one before start.
+    depth = 1
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("unbalanced parentheses")
+
+
+def connections(text):
+    pins = {}
+    position = 0
+    while True:
+        found = PIN.search(text, position)
+        if not found:
+            return pins
+        end = closing(text, found.end())
+        pins[found.group(1)] = " ".join(text[found.end():end - 1].split())
+        position = end
+
+
+def matching_end(text, start):
+    # Index of the end that closes the begin found at start.
+    depth = 0
+    for found in WORD.finditer(text, start):
+        depth += 1 if found.group(1) == "begin" else -1
+        if depth == 0:
+            return found.start()
+    sys.exit("unbalanced begin and end")
+
+
+def gates_in(text):
+    gates = []
+    for found in GATE.finditer(text):
+        end = closing(text, found.end())
+        tail = re.match(r"\s*;[ \t]*\n?", text[end:])
+        gates.append({
+            "indent": found.group(1),
+            "name": found.group(2),
+            "count": found.group(3),
+            "pins": connections(text[found.end():end - 1]),
+            "span": (found.start(), end + tail.end()),
+        })
+    return gates
+
+
+def model_flops(text, gate, enable):
+    # Every flop on the gated clock moves to the gate's input clock and loads only when the enable is true. An
+    # asynchronous clear keeps its place ahead of the enable.
+    clock = re.escape(gate["pins"]["gated_clk"])
+    header = re.compile(r"always_ff\s*@\(\s*posedge\s+%s\s*(\[\s*(\w+)\s*\])?\s*(or\s+negedge\s+(\w+)\s*)?\)\s*begin\b"
+                        % clock)
+    count = 0
+    while True:
+        found = header.search(text)
+        if not found:
+            return text, count
+        count += 1
+        select = f"{enable}[{found.group(2)}]" if found.group(1) else enable
+        clear = found.group(4)
+        head = f"always_ff @(posedge {gate['pins']['clk']}" + (f" or negedge {clear}" if clear else "") + ") begin"
+        body_start = found.end() - len("begin")
+        body_end = matching_end(text, body_start)
+        body = text[found.end():body_end]
+        if clear:
+            branch = re.match(r"\s*if\s*\(\s*!\s*%s\s*\)\s*begin\b" % re.escape(clear), body)
+            if not branch:
+                sys.exit(f"{gate['name']}: a flop with a clear that does not start with if (!{clear})")
+            clear_end = matching_end(body, branch.end() - len("begin"))
+            rest = re.match(r"end\s*else\s*begin\b", body[clear_end:])
+            if not rest:
+                sys.exit(f"{gate['name']}: no else after the clear of a flop")
+            body = body[:clear_end] + f"end else if ({select}) begin" + body[clear_end + rest.end():]
+        else:
+            indent = re.match(r"\n?([ \t]*)", body).group(1)
+            body = "\n".join(("  " + line) if line.strip() else line for line in body.rstrip().split("\n"))
+            body = f"\n{indent}if ({select}) begin" + body + f"\n{indent}end\n{indent[:-2]}"
+        text = text[:found.start()] + head + body + text[body_end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--base", required=True, help="RTL folder of the release whose gates stay as cells")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--enable", action="append", default=[], metavar="GATE=EXPRESSION",
+                        help="another enable for every gate of the name, or for one module's (MODULE.GATE)")
+    args = parser.parse_args()
+
+    overrides = {}
+    for item in args.enable:
+        name, expression = item.split("=", 1)
+        overrides[name.strip()] = expression.strip()
+
+    files = read_list(os.path.join(args.rtl, "files.f"))
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.makedirs(os.path.join(args.out, "rtl"))
+
+    modelled = 0
+    used = set()
+    for path in files:
+        with open(path) as source:
+            text = source.read()
+        base_path = os.path.join(args.base, os.path.basename(path))
+        base_gates = set()
+        if os.path.exists(base_path):
+            with open(base_path) as base:
+                base_gates = {gate["name"] for gate in gates_in(base.read())}
+
+        # NEW GATES
+        for gate in reversed(gates_in(text)):
+            if gate["name"] in base_gates:
+                continue
+            enable = gate["name"] + "_enable"
+            key = f"{os.path.splitext(os.path.basename(path))[0]}.{gate['name']}"
+            key = key if key in overrides else gate["name"]
+            expression = overrides.get(key, gate["pins"]["enable"])
+            test = gate["pins"]["test_enable"]
+            if gate["count"]:
+                expression = f"({expression}) | {{{gate['count']}{{{test}}}}}"
+            else:
+                expression = f"({expression}) || {test}"
+            if key in overrides:
+                used.add(key)
+            width = f"[{gate['count']}-1:0] " if gate["count"] else ""
+            indent = gate["indent"]
+            start, end = gate["span"]
+            text = (text[:start] + f"{indent}logic {width}{enable};\n{indent}assign {enable} = {expression};\n"
+                    + text[end:])
+            text, flops = model_flops(text, gate, enable)
+            if flops == 0:
+                sys.exit(f"{path}: gate {gate['name']} drives no flop")
+            print(f"{os.path.basename(path)}  {gate['name']}{'[' + gate['count'] + ']' if gate['count'] else ''}"
+                  f"  {flops} always_ff  enable {expression}")
+            modelled += 1
+
+        with open(os.path.join(args.out, path), "w") as copy:
+            copy.write(text)
+
+    unused = set(overrides) - used
+    if unused:
+        sys.exit(f"no new gate named {', '.join(sorted(unused))}")
+
+    with open(os.path.join(args.out, "files.f"), "w") as file_list:
+        for path in files:
+            file_list.write(os.path.join(args.out, path) + "\n")
+    print(f"{modelled} gate instances modelled as enables")
+
+
+if __name__ == "__main__":
+    main()

@@ -104,7 +104,7 @@ MUTANT_DIR := $(CHECKS_DIR)/mutants
 MUTANT_CASES ?= tests/cases/mutants
 MUTANT_PATCHES = $(sort $(wildcard $(MUTANT_CASES)/*.patch))
 MUTANT_NAMES = $(basename $(notdir $(MUTANT_PATCHES)))
-MUTANT_TESTS ?= overrun
+MUTANT_TESTS ?= overrun workload
 BENCH_FILES := tb/dcu_tb_math.sv tb/dcu_tb.sv
 
 new-mutants: $(MUTANT_DIR)/unchanged/done $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/done)

@@ -29,6 +29,8 @@ release_f92aee0          f92aee0    make signoff, PASS     +0.467  0         +0.
 dev_eco1                 d4375dc    ECO, sign-off part     +0.467  0         +0.087    n/a       0    1,107,000
 release_ecb56a4          ecb56a4    make signoff, exit 2   +0.467  0         +0.087    n/a       0    1,107,000
 release_ea08940          ea08940    make signoff, PASS     +0.467  0         +0.087    n/a       0    1,107,000
+mutants                  58de52d    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
+equiv_gates              58de52d    RTL proof, PASS        n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -44,7 +46,9 @@ on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted. From dev_eco1 on, the rows are metal changes of release 1.1's
 layout (``runs/eco_1_2.rst``), with no global route of their own, and
 release_ecb56a4 passed sign-off but stopped in two own steps
-(``runs/release_1_2.rst``, The first attempt).
+(``runs/release_1_2.rst``, The first attempt). Rows mutants and
+equiv_gates judge release 1.3's gated RTL alone (``runs/mutants.rst``, Clock
+gates, and ``runs/equiv_gates.rst``).
 
 Records
 -------
@@ -54,7 +58,11 @@ Records
 * ``full_signoff_1.rst``: the first routed GDS through every check.
 * ``release_builds.rst``: clean rebuilds, the skew bound and the setup
   margin.
-* ``mutants.rst``: the mutants that survive and why.
+* ``mutants.rst``: the mutants that survive and why, and the own mutants
+  of the overrun flags and of release 1.3's clock gates.
+* ``equiv_gates.rst``: release 1.3's gated RTL proved against release 1.2's,
+  gate by gate as enables, with the read registers proved one wrapper at a
+  time.
 * ``bench_checks.rst``: the pass, latency, overrun and reset edge checks of
   the bench and the broken copies they were tried on.
 * ``density_fill.rst``: the own density fill, its trials and the kit's

@@ -25,6 +25,95 @@ history read enable during writes        only write-through data reaches DOUT, w
                                          uses
 =======================================  ===============================================================
 
+Clock gates (release 1.3)
+-------------------------
+
+Sign-off's function checks on the gated RTL of ``58de52d`` (run ``mutants``,
+``signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants -j
+8``, 10 minutes) passed::
+
+  PASS  bench        17 of 17 items passed, 207 s
+  PASS  coverage     3 of 3 items passed, 214 s
+  PASS  mutants      2 of 2 items passed, 528 s
+
+=======================  ===================  ===================
+figure                   release_ea08940      mutants, ``58de52d``
+=======================  ===================  ===================
+lines covered            100%                 100% (1,031 of 1,031)
+branches covered         99.8%                99.8% (448 of 449)
+mutants caught, all      29 of 30             28 of 30 (bar 26)
+mutants caught, control  18 of 20             18 of 20 (bar 14)
+=======================  ===================  ===================
+
+The gates changed the text of nine RTL files, so the draw moved. Two
+survivors of release 1.2 are drawn again (the predictor Y cycle counter and
+the history read enable during writes), and the working copy's gate clock is
+not in this draw. Two new survivors sit in the SRAM read gates. One mutant of
+control logic (``lane_lerp`` ``quantity`` never reset) was proved equivalent
+and replaced. No survivor changes anything that the pins can show with the
+kit's macro models, so no bench patch can catch one, and
+``tests/bench_patches`` has none.
+
+=======================================  ===============================================================
+mutant (number in ``mutants.csv``)       why no pin-level check sees it
+=======================================  ===============================================================
+shot buffer A read gate, ``!rst_n``      the gate is open in every cycle out of reset, so the read
+inverted (10, all)                       register loads as in release 1.2, and DOUT holds between reads
+grid bank oe ``read_done`` never reset   ``read_done`` still follows the last cycle's read, so only its
+(14, all)                                power-up value is free, and a stray 1 loads an unchanged DOUT
+predictor Y cycle counter, bit 1         the counter is read only while a pass runs, and every pass
+flipped while idle (99, control)         start sets it
+history read enable during writes        only write-through data reaches DOUT, and the gated read
+(101, control)                           register does not load after a write
+=======================================  ===============================================================
+
+The first two take only power. The equivalence proof of the read registers
+(``runs/equiv_gates.rst``) covers the gate's function, and neither mutant
+changes it with a macro whose DOUT changes only on a read.
+
+Own mutants of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven patches of the overrun flags apply to the gated RTL unchanged,
+without offset or fuzz, since ``reg_file.sv`` is as in release 1.2. Six
+patches of the new gates' enables were tried first in a scratch folder
+(``make new-mutants MUTANT_CASES=... MUTANT_TESTS="workload grid_edges
+spi_access"``). Three are caught and joined ``tests/cases/mutants``:
+
+=======================  ==================================  ====================================================
+patch                    change                              first failure
+=======================  ==================================  ====================================================
+read_gate_early          shot buffer read gate opened in     workload: no correction from slots 13 to 15 fits,
+                         the read cycle (``64x64``)          sent x 0xxxxx
+coef_read_gate_early     predictor coefficient read gate     overrun: predictions x 0x00b9e y 0x3f2cc after the
+                         opened in the read cycle            overrun, expected 0x00a50 0x3f30b
+centre_gate_on_dose      staged CENTRE loaded by writes to   workload: no correction from slots 13 to 15 fits
+                         DOSE
+=======================  ==================================  ====================================================
+
+Three survived all three runs and stay out of the folder:
+
+* ``staged_gate_no_reset`` (the dose gate without ``!rst_n``): the register
+  is cleared asynchronously, so the gate's state in reset changes nothing.
+  The proof copy shows the same, since its enable term for reset sits behind
+  the clear.
+* ``read_gate_no_reset`` (the grid ``ee`` read gate without ``!rst_n``):
+  ``rdata`` keeps its power-up value until the first read, and nothing uses
+  it before then.
+* ``group_gate_on_read`` (a group offset register also loaded by a read of
+  its address): not analysed further. The bench's reads of those addresses
+  may be missing, or may carry the written value on the write data bus.
+
+The check now runs the overrun and workload runs (``MUTANT_TESTS`` in
+``mk/checks.mk``), and the unchanged copy must pass both. ``make
+new-mutants`` on the tree of ``58de52d`` with the ten patches caught all ten
+in 54 s::
+
+  passes    unchanged  overrun
+  passes    unchanged  workload
+  caught    read_gate_early  workload: BENCH FAIL drain 0 word 0 sent x 0xxxxx y 0xxxxx ticks 0xxxxx, ...
+  MUTANTS PASS: 10 of 10 caught
+
 Overrun flags by axis (release 1.2)
 -----------------------------------
 

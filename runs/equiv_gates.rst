@@ -61,7 +61,9 @@ Results
 Both jobs run in function mode (``scan_en`` and ``test_mode`` at 0, pads read
 as wires so that the constants reach the logic) with ``race: hold``.
 ``tools/README.rst``, Equivalence, says why. The make target took 39 s,
-synthesis of the proof copy included. From the run in ``58de52d``'s tree::
+synthesis of the proof copy included, on ``58de52d``'s RTL with the scripts
+as committed, and 43 s again on a clean copy of ``0c74c46``. From the first
+run::
 
   dcu_sram_256x64     Verdict: EQUIVALENT (exit 0)
   dcu_sram_2p_256x32  Verdict: EQUIVALENT (exit 0)
@@ -132,8 +134,19 @@ The target was seen to fail on a bad input given as ``GATE_CHANGE``:
     make: *** [Makefile:115: build/dcu/equiv_gates/chip.pass] Error 1
 
 * ``GATE_CHANGE='u_gate_dose=centre_load||!rst_n'``, the staged dose register
-  loaded by writes to CENTRE. The chip proof had no answer after 190 s and
-  was stopped. The second attempt is recorded below.
+  loaded by writes to CENTRE. The wrapper proofs passed, and the chip proof
+  ended without an answer after 809 s (a first attempt was stopped by hand
+  after 190 s). Make failed, as it must on exit 2, but the checker found no
+  trace of the difference, which needs an SPI write, a commit and a shot to
+  reach a pin::
+
+    diagnosis: no trace: no run was found that reaches a case in which the designs
+    part; 136 registers of the golden stayed unknown
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+    make: *** [Makefile:120: build/dcu/equiv_gates/chip.pass] Error 2
+
+So a wrong lane setting gate makes the target fail, but only as an
+unanswered proof, after about 14 minutes.
 
 Before the job had its constants and ``race: hold``, the chip proof ended as
 ``NOT-EQUIVALENT (exit 1)`` after 104 s, and in a copy with the constants

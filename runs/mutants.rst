@@ -101,13 +101,14 @@ Three survived all three runs and stay out of the folder:
   ``rdata`` keeps its power-up value until the first read, and nothing uses
   it before then.
 * ``group_gate_on_read`` (a group offset register also loaded by a read of
-  its address): not analysed further. The bench's reads of those addresses
-  may be missing, or may carry the written value on the write data bus.
+  its address): not analysed further. The spi_access run reads those
+  addresses, but whether a later commit and shot could show the value that a
+  read loads was not looked into.
 
 The check now runs the overrun and workload runs (``MUTANT_TESTS`` in
 ``mk/checks.mk``), and the unchanged copy must pass both. ``make
 new-mutants`` on the tree of ``58de52d`` with the ten patches caught all ten
-in 54 s::
+in 54 s, and again in 59 s on a clean copy of ``0c74c46``::
 
   passes    unchanged  overrun
   passes    unchanged  workload

@@ -85,8 +85,8 @@ dcu_sram_256x64             release 1.2       65: 64 ``rdata`` bits, 1 box pin  
 dcu_sram_2p_256x32          release 1.2       33: 32 ``rdata`` bits, 1 box pin        EQUIVALENT    0.9 s
 dcu_sram_256x48             release 1.2       49: 48 ``rdata`` bits, 1 box pin        EQUIVALENT    1.1 s
 dcu_sram_64x64              release 1.2       65: 64 ``rdata`` bits, 1 box pin        EQUIVALENT    1.5 s
-gated netlist (``make       gated RTL         2,895: 24 outputs, 2,652 macro and      EQUIVALENT    28.9 s
-equiv-synth``)                                pad pins, 219 register inputs
+gated netlist               gated RTL         2,895: 24 outputs, 2,652 macro and      EQUIVALENT    28.9 s
+(equiv-synth)                                 pad pins, 219 register inputs
 ==========================  ================  ======================================  ============  ========
 
 ``make equiv-synth`` took 70 s with synthesis (47,346 cells, 73 of them

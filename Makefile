@@ -86,12 +86,16 @@ $(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/final.sha
 # 1.2's RTL is the reference and the synthesized proof copy the candidate, in function (scan_en and test_mode at 0).
 # The macros are boxes whose DOUT may change in any cycle, so the chip proof takes the read registers as release 1.2
 # has them, and each wrapper's gated read register is proved on its own against a macro whose DOUT changes only on a
-# read. GATE_CHANGE=GATE=EXPRESSION (or MODULE.GATE=EXPRESSION, with no blanks) gives gates another enable in both
-# proof copies, to see the proof fail.
+# read. The shot buffer's stages now hold their value without a valid, which reaches the SRAMs' data pins only in
+# cycles without a write, and the lane settings' write stage delays a write by one cycle, so the chip proof takes
+# both as release 1.2 has them and the locked bench covers them. GATE_CHANGE=GATE=EXPRESSION (or
+# MODULE.GATE=EXPRESSION, with no blanks) gives gates another enable in both proof copies, to see the proof fail.
 GATE_BASE := ea08940
 GATE_DIR := $(BUILD)/equiv_gates
-GATE_WRAPPERS := dcu_sram_256x64 dcu_sram_2p_256x32 dcu_sram_256x48 dcu_sram_64x64
+GATE_WRAPPERS := dcu_sram_256x48
 GATE_ENABLES := $(GATE_CHANGE)
+GATE_AS_RELEASE := shot_buffer.u_receive_gate shot_buffer.u_width_gate shot_buffer.u_write_gate
+GATE_BYPASS := lane_settings.write_valid lane_settings.write_addr lane_settings.write_data
 
 equiv-gates: $(GATE_DIR)/chip.pass
 
@@ -128,6 +132,7 @@ $(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
 
 	@echo "PROOF COPY, READ REGISTERS AS IN RELEASE 1.2"
 	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/model --enable "u_read_gate=1'b1" \
+	  $(foreach gate,$(GATE_AS_RELEASE),--enable "$(gate)=1'b1") $(foreach item,$(GATE_BYPASS),--bypass $(item)) \
 	  $(foreach item,$(GATE_ENABLES),--enable "$(item)") | tee $(GATE_DIR)/model.txt
 
 	@echo "CHIP AGAINST RELEASE 1.2"

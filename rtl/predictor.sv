@@ -109,14 +109,12 @@ module predictor
     end
   end
 
-  for (genvar index = 0; index < 6; index++) begin : g_staged_gate
-    dcu_clock_gate u_gate (
-      .clk(clk),
-      .enable(staged_write[index] || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(staged_clk[index])
-    );
-  end
+  dcu_clock_gate u_staged_gate [6] (
+    .clk(clk),
+    .enable(staged_write | {6{!rst_n}}),
+    .test_enable(scan_en),
+    .gated_clk(staged_clk)
+  );
 
   always_ff @(posedge staged_clk[PRED_SEG] or negedge rst_n) begin
     if (!rst_n) begin

@@ -93,9 +93,17 @@ def model_flops(text, gate, enable):
                 sys.exit(f"{gate['name']}: a flop with a clear that does not start with if (!{clear})")
             clear_end = matching_end(body, branch.end() - len("begin"))
             rest = re.match(r"end\s*else\s*begin\b", body[clear_end:])
-            if not rest:
+            chain = re.match(r"end\s*else\s+if\b", body[clear_end:])
+            if rest:
+                body = body[:clear_end] + f"end else if ({select}) begin" + body[clear_end + rest.end():]
+            elif chain:
+                # An if-else chain after the clear goes whole under the enable.
+                tail = body[clear_end + len("end"):].rstrip()
+                indent = re.search(r"\n([ \t]*)$", body[:clear_end]).group(1)
+                body = (body[:clear_end] + f"end else if ({select}) begin\n{indent}  "
+                        + tail[len(" else "):].lstrip() + f"\n{indent}end\n{indent[:-2]}")
+            else:
                 sys.exit(f"{gate['name']}: no else after the clear of a flop")
-            body = body[:clear_end] + f"end else if ({select}) begin" + body[clear_end + rest.end():]
         else:
             indent = re.match(r"\n?([ \t]*)", body).group(1)
             body = "\n".join(("  " + line) if line.strip() else line for line in body.rstrip().split("\n"))
@@ -110,6 +118,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--enable", action="append", default=[], metavar="GATE=EXPRESSION",
                         help="another enable for every gate of the name, or for one module's (MODULE.GATE)")
+    parser.add_argument("--bypass", action="append", default=[], metavar="MODULE.REGISTER",
+                        help="a register of a write stage taken out: it follows its input in the same cycle")
     args = parser.parse_args()
 
     overrides = {}
@@ -131,6 +141,26 @@ def main():
         if os.path.exists(base_path):
             with open(base_path) as base:
                 base_gates = {gate["name"] for gate in gates_in(base.read())}
+
+        # WRITE STAGES TAKEN OUT
+        for item in args.bypass:
+            module, name = item.split(".", 1)
+            if module != os.path.splitext(os.path.basename(path))[0]:
+                continue
+            loads = list(re.finditer(r"\n([ \t]*)%s\s*<=\s*([^;]+);" % re.escape(name), text))
+            if not loads:
+                continue
+            if len(loads) != 2:
+                sys.exit(f"{path}: {name} is not a register with one clear and one load")
+            expression = loads[1].group(2).strip()
+            for load in reversed(loads):
+                text = text[:load.start()] + text[load.end():]
+            declaration = re.search(r"logic\s*(\[[^\]]*\])?\s*%s\s*;" % re.escape(name), text)
+            if not declaration:
+                sys.exit(f"{path}: no declaration of {name}")
+            text = text[:declaration.end()] + f"\n  assign {name} = {expression};" + text[declaration.end():]
+            used.add("bypass:" + item)
+            print(f"{os.path.basename(path)}  {name}  follows {expression} in the same cycle")
 
         # NEW GATES
         for gate in reversed(gates_in(text)):
@@ -162,7 +192,7 @@ def main():
         with open(os.path.join(args.out, path), "w") as copy:
             copy.write(text)
 
-    unused = set(overrides) - used
+    unused = (set(overrides) | {"bypass:" + item for item in args.bypass}) - used
     if unused:
         sys.exit(f"no new gate named {', '.join(sorted(unused))}")
 

@@ -64,3 +64,38 @@ R-4     A stopped rx_clk was never reported and a      serious   32-cycle arriva
 R-5     An rx soft reset could clear a position word   minor     word registers reset by rst_n only, soft reset  resets
         while the core was taking it                             a synchronous clear in rx_clk
 ======  =============================================  ========  ==============================================  ========================
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 (``doc/plan.rst``, clock gates, clock tree, hold
+and spare cells) was reviewed in the same way against the requirements and
+the design of release 1.2. Its findings reuse the numbers DR-17 to DR-21 in
+their own table. The last column names the run or record that covers each.
+
+======  =============================================  ========  ==============================================  ========================
+id      failing case                                   severity  fix                                             covered by
+======  =============================================  ========  ==============================================  ========================
+DR-17   Gating and early sizing can lose 135 MHz at    serious   no gate on a bank with under 1 ns of slow       sign-off slack, func and
+        the slow corner                                          setup slack in release 1.2 unless the path      shift, every corner;
+                                                                 gets a register stage (the lane settings'       ``runs/worst_paths.rst``
+                                                                 write stage); 0.5 ns setup margin and no
+                                                                 sizing down at global route; sizing for power
+                                                                 only after routing
+DR-18   One gate cannot be near registers spread over  serious   gates copied by region before the tree, one     clock script at both
+        1.2 mm                                                   copy per placement cluster, placed at its       corners with each gate
+                                                                 registers' centre and fixed                     and copy,
+                                                                                                                 ``runs/release_1_3.rst``
+DR-19   The final stage's extraction is not            serious   each corner extracted as sign-off does, one     ``make hold-compare``,
+        sign-off's at the fast corner                            corner a session; hold repaired on it after     hold cells by class,
+                                                                 routing, routed again and checked until clean   ``runs/release_1_3.rst``
+DR-20   Spares placed before global placement break    minor     pad regions in the floorplan stage, islands     scan trace and scan
+        scan stitching and the pad regions                       kept out of them, spare flops skipped by the    shift simulation, spare
+                                                                 stitcher, reach checked after placement         check, transmit spread,
+                                                                                                                 ``runs/spares_first.rst``
+DR-21   A locked bench cannot answer a new mutant      minor     a survivor that only a bench change can catch   sign-off mutants on the
+        survivor                                                 gets its test as a patch to the bench; own      gated RTL, ``make
+                                                                 mutants rebased onto the gated RTL              new-mutants``,
+                                                                                                                 ``runs/mutants.rst``
+======  =============================================  ========  ==============================================  ========================
+

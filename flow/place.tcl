@@ -139,6 +139,64 @@ stop_on_faults $faults
 # The scan enable and the new chain nets get their buffer trees here.
 estimate_parasitics -placement
 repair_design
+
+# TIE CELLS
+# repair_design gives every constant pin a tie cell of its own, about 1,300 of
+# them on the SRAMs' test, mask and delay pins. Ties whose loads lie within
+# tie_share_reach of each other share one cell again, up to the kit's fanout
+# limit, and their nets are kept from later repairs, which would split them
+# again. The spare islands keep their own ties.
+set tie_count_before 0
+set tie_count_after 0
+foreach {master pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $pin]]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set box [[$load getInst] getBBox]
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend ties [list $inst $net $load $x $y]
+  }
+  incr tie_count_before [llength $ties]
+  set ties [lsort -integer -index 3 [lsort -integer -index 4 $ties]]
+  set reach [expr {$tie_share_reach * $dbu}]
+  while {[llength $ties] > 0} {
+    lassign [lindex $ties 0] keeper keeper_net keeper_load x0 y0
+    set ties [lrange $ties 1 end]
+    set group [list $keeper_load]
+    set rest {}
+    foreach tie $ties {
+      lassign $tie inst net load x y
+      if {[llength $group] < $tie_share_fanout && abs($x - $x0) <= $reach && abs($y - $y0) <= $reach} {
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend group $load
+      } else {
+        lappend rest $tie
+      }
+    }
+    set ties $rest
+    incr tie_count_after
+    $keeper_net setDoNotTouch 1
+  }
+}
+puts "tie cells shared: $tie_count_before ties for single loads now $tie_count_after"
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement

@@ -156,6 +156,8 @@ set spare_control_excluded {
 set place_density 0.62
 set timing_derate 0.05
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set tie_share_reach 20              ;# um between the loads of one shared tie cell
+set tie_share_fanout 8              ;# the kit's fanout limit
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # CLOCK TREE

@@ -404,10 +404,9 @@ sg13g2_nand2_1     58      sg13g2_xnor2_1     30
 
 Island 22, next to the register file, has 12 of its 24 cells in use.
 
-``make eco`` builds the release's change: it rebuilds the layout of release
-1.1 from commit ``f92aee0`` (the clone needs the full history), checks its
-final DEF against the digest of run ``release_f92aee0`` and applies the RTL of
-the checkout to it.
+``make eco ECO_CASE=CHANGE.patch`` makes a change on the layout that ``make
+final`` builds. The change is written as a patch against the repository's
+RTL and benches, and applied to a copy of them.
 
 * The changed RTL is synthesized, and ``scripts/eco_patch.py`` compares that
   netlist with the base's final netlist. A register input whose new function
@@ -428,36 +427,33 @@ the checkout to it.
   is kept on every layer whose routing is unchanged, and the changed layers
   are filled again.
 
-The result lies in ``build/eco/release/dcu/final``. ``make eco-equiv`` proves
-its netlist against the RTL, and ``signoff run signoff/eco.toml`` judges it.
-The frozen check holds the base layers, ports, pins and the supply grid on
-the top metals against the base's final DEF. ``make signoff`` runs all of
-this. ``make final`` still builds the same RTL on all layers, which is not
-released.
+The result lies in ``build/eco/NAME-KIND/dcu/final``. ``make eco-equiv
+ECO_CASE=CHANGE.patch`` proves its netlist against the changed RTL, and
+``signoff run signoff/eco.toml`` judges it. The frozen check holds the base
+layers, ports, pins and the supply grid on the top metals against the base's
+final DEF. Release 1.2's change on release 1.1's layout builds from commit
+``ea08940``.
 
-A trial change is written as a patch against the repository's RTL and
-benches (``tests/cases/eco/id_bit18.patch``) and applied to the layout that
-``make final`` builds, with::
+The trial change ``tests/cases/eco/id_bit18.patch`` is made with::
 
-  make eco ECO_CASE=CHANGE.patch ECO_KIND=metal
+  make eco ECO_CASE=tests/cases/eco/id_bit18.patch ECO_KIND=metal
 
 ``ECO_KIND=all`` instead puts each new gate into the fill next to the pins it
-joins, leaves every other cell where it is, and removes the dead gates. A
-trial is judged with ``-D layout=build/eco/NAME-KIND/dcu -D
-design=build/eco/NAME-KIND/source/design.json -D base=build/dcu``. A fix
+joins, leaves every other cell where it is, and removes the dead gates. The
+defaults of ``signoff/eco.toml`` name the folders of that trial, metal only,
+and another change is judged with ``-D layout=build/eco/NAME-KIND/dcu -D
+design=build/eco/NAME-KIND/source/design.json``. A fix
 that needs more gates of a type than lie within reach, or one on the
 predictor's write-back and coefficient read registers in the SRAM channels,
-needs an all-layer ECO. The first trial of the flow is recorded in
+needs an all-layer ECO. The trials of the flow are recorded in
 ``runs/eco_trial.rst``.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the release layout into
-``build/eco/release/dcu/views/`` after ``make signoff``, and reads each one back
-(``runs/views.rst``). For release 1.2 they were built from the changed
-layout of run ``release_ea08940`` and read back there
-(``runs/release_1_2.rst``, Hand-off views).
+``build/dcu/views/`` after ``make signoff``, and reads each one back
+(``runs/views.rst``).
 
 =====================  ==================  ================================================
 file                   corner or mode      contents

@@ -174,7 +174,7 @@ set clock_gate_region 450            ;# gates whose sinks span more are copied, 
 set clock_gate_min_sinks 32
 set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals

@@ -102,6 +102,9 @@ def main():
                         help="pads read as wires, so that a constant at a pin reaches the logic, as in the scan job")
     parser.add_argument("--race-hold", action="store_true",
                         help="a clear that ends at a clock edge still holds the flop at that edge")
+    parser.add_argument("--reset", metavar="PORT=LEVEL",
+                        help="both designs start from this reset, held for --reset-cycles ticks")
+    parser.add_argument("--reset-cycles", type=int, default=1)
     args = parser.parse_args()
     pads_as_wires = args.scan or args.pads_as_wires
 
@@ -185,6 +188,9 @@ def main():
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     if args.race_hold:
         lines.append("race: hold")
+    if args.reset:
+        port, level = args.reset.split("=")
+        lines += [f"reset: {{{port}: {level}}}", f"reset_cycles: {args.reset_cycles}"]
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 

@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--golden", required=True, help="file list of the reference RTL")
     parser.add_argument("--candidate", required=True, help="file list of the RTL to synthesize")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--clock", required=True)
+    parser.add_argument("--clock", required=True, action="append")
     parser.add_argument("--reset", required=True, metavar="PORT=LEVEL")
     parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--blackbox", action="append", default=[])
@@ -63,7 +63,7 @@ def main():
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
-        f"clock: ['{args.clock}']",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
         f"reset: {{{port}: {level}}}",
         "reset_cycles: 1",
         "race: hold",

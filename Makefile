@@ -83,19 +83,35 @@ $(EQUIV_DIR)/final.pass: $(EQUIV_DIR)/final.sha
 
 # GATES AGAINST RELEASE 1.2
 # A proof copy of the RTL takes each gate that release 1.2 lacks as a plain enable flop on the ungated clock. Release
-# 1.2's RTL is the reference and the synthesized proof copy the candidate, in function (scan_en and test_mode at 0).
-# The macros are boxes whose DOUT may change in any cycle, so the chip proof takes the read registers as release 1.2
-# has them, and each wrapper's gated read register is proved on its own against a macro whose DOUT changes only on a
-# read. The shot buffer's stages now hold their value without a valid, which reaches the SRAMs' data pins only in
-# cycles without a write, and the lane settings' write stage delays a write by one cycle, so the chip proof takes
-# both as release 1.2 has them and the locked bench covers them. GATE_CHANGE=GATE=EXPRESSION (or
-# MODULE.GATE=EXPRESSION, with no blanks) gives gates another enable in both proof copies, to see the proof fail.
+# 1.2's RTL is the reference and the synthesized proof copy the candidate, in function (scan_en at 0). The macros are
+# boxes whose DOUT may change in any cycle, so the unit proofs take the read registers as release 1.2 has them, and
+# each wrapper's gated read register is proved on its own against a macro whose DOUT changes only on a read. The shot
+# buffer's stages hold their value without a valid, which reaches the SRAMs' data pins only in cycles without a write,
+# and the lane settings' write stage delays a write by one cycle, so the proof copy takes both as release 1.2 has them
+# and the locked bench covers them. GATE_CHANGE=GATE=EXPRESSION (or MODULE.GATE=EXPRESSION, with no blanks) gives
+# gates another enable in both proof copies, to see the proof fail.
+#
+# The chip as one job found no relation between the registers within 15 minutes, so every changed module is proved
+# on its own, from a reset released by a clock edge as after the core's synchronizers. A module changed only by its
+# scan_en connections needs no proof. Any other changed file stops the target.
 GATE_BASE := ea08940
 GATE_DIR := $(BUILD)/equiv_gates
 GATE_WRAPPERS := dcu_sram_256x48
 GATE_ENABLES := $(GATE_CHANGE)
 GATE_AS_RELEASE := shot_buffer.u_receive_gate shot_buffer.u_width_gate shot_buffer.u_write_gate
 GATE_BYPASS := lane_settings.write_valid lane_settings.write_addr lane_settings.write_data
+GATE_WIRING := dcu_core correction_path
+GATE_UNITS := rx_link reg_file predictor lane_settings grid_store shot_buffer tx_compose
+GATE_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# FILES AND CLOCKS OF EACH UNIT
+GATE_UNIT_rx_link := --uses dcu_sync2.sv --reset rst_n=clk --reset rx_rst_n=rx_clk
+GATE_CLOCKS_rx_link := --clock clk --clock rx_clk
+GATE_UNIT_reg_file := --uses dcu_sync2.sv --uses link_monitor.sv
+GATE_UNIT_predictor := --uses dcu_sram_256x64.sv --uses dcu_sram_2p_256x32.sv --uses predictor_mult.sv
+GATE_UNIT_grid_store := --uses dcu_sram_256x48.sv
+GATE_UNIT_shot_buffer := --uses dcu_sram_64x64.sv
 
 equiv-gates: $(GATE_DIR)/chip.pass
 
@@ -105,7 +121,7 @@ $(GATE_DIR)/options.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GATE_DIR)/chip.sha: $(GATE_DIR)/options.txt $(RTL_LIST) $(RTL_FILES) scripts/gate_model.py \
-  scripts/read_register_model.py $(FUNC_SDC) $(SYNTH_SCRIPT) $(EQUIV_SCRIPT) $(EQUIV_UNIT_SCRIPT) tools/tools.mk FORCE
+  scripts/read_register_model.py scripts/unit_model.py $(EQUIV_UNIT_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 
 $(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
@@ -114,6 +130,18 @@ $(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
 	mkdir -p $(GATE_DIR)/base
 	git archive $(GATE_BASE) rtl | tar -x -C $(GATE_DIR)/base
 	sed -e 's@^rtl/@$(GATE_DIR)/base/rtl/@' $(GATE_DIR)/base/rtl/files.f > $(GATE_DIR)/base/files.f
+
+	@echo "CHANGED FILES"
+	@for path in $(RTL_FILES); do \
+	  name=$$(basename $$path .sv); \
+	  if cmp -s $$path $(GATE_DIR)/base/$$path; then continue; fi; \
+	  case " $(GATE_WRAPPERS) $(GATE_UNITS) " in *" $$name "*) echo "$$name  proved"; continue ;; esac; \
+	  case " $(GATE_WIRING) " in *" $$name "*) ;; *) echo "FAIL: $$path changed and is proved nowhere"; exit 1 ;; esac; \
+	  if diff $(GATE_DIR)/base/$$path $$path | grep '^[<>]' | grep -qv '^> *\.scan_en(scan_en),$$'; then \
+	    echo "FAIL: $$path changed beyond its scan_en connections"; exit 1; \
+	  fi; \
+	  echo "$$name  scan_en connections alone"; \
+	done
 
 	@echo "PROOF COPY, READ REGISTERS AS ENABLES"
 	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/gated \
@@ -131,16 +159,20 @@ $(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
 	done
 
 	@echo "PROOF COPY, READ REGISTERS AS IN RELEASE 1.2"
-	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/model --enable "u_read_gate=1'b1" \
-	  $(foreach gate,$(GATE_AS_RELEASE),--enable "$(gate)=1'b1") $(foreach item,$(GATE_BYPASS),--bypass $(item)) \
-	  $(foreach item,$(GATE_ENABLES),--enable "$(item)") | tee $(GATE_DIR)/model.txt
+	python3 scripts/gate_model.py --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/model --drop-reset-terms \
+	  --enable "u_read_gate=1'b1" $(foreach gate,$(GATE_AS_RELEASE),--enable "$(gate)=1'b1") \
+	  $(foreach item,$(GATE_BYPASS),--bypass $(item)) $(foreach item,$(GATE_ENABLES),--enable "$(item)") \
+	  | tee $(GATE_DIR)/model.txt
 
-	@echo "CHIP AGAINST RELEASE 1.2"
-	$(SYNTH) $(SYNTH_SCRIPT) $(GATE_DIR)/model/files.f $(FUNC_SDC) $(GATE_DIR)/synth > $(GATE_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(GATE_DIR)/synth.log; exit 1; }
-	$(EQUIV_JOB) --netlist $(GATE_DIR)/synth/$(TOP).v --stages $(GATE_DIR)/synth/stages \
-	  --files $(GATE_DIR)/base/files.f --work $(GATE_DIR)/chip --constant scan_en=0 --constant test_mode=0 --pads-as-wires \
-	  --race-hold
+	@echo "EACH CHANGED MODULE AGAINST RELEASE 1.2"
+	rm -rf $(GATE_DIR)/unit
+	@$(foreach unit,$(GATE_UNITS),python3 scripts/unit_model.py --module $(unit) --model $(GATE_DIR)/model/rtl \
+	  --base $(GATE_DIR)/base/rtl --out $(GATE_DIR)/unit $(GATE_UNIT_$(unit)) || exit 1;)
+	@$(foreach unit,$(GATE_UNITS),echo "$(unit)"; \
+	  $(EQUIV_UNIT_JOB) --golden $(GATE_DIR)/unit/$(unit)/golden/files.f \
+	    --candidate $(GATE_DIR)/unit/$(unit)/candidate/files.f --top unit_proof $(or $(GATE_CLOCKS_$(unit)),--clock clk) \
+	    --reset rst_n=0 --constant scan_en=0 $(foreach macro,$(GATE_MACROS),--blackbox $(macro)) \
+	    --work $(GATE_DIR)/unit/$(unit)/job || exit 1;)
 	touch $@
 
 # SIGN-OFF

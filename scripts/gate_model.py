@@ -111,6 +111,39 @@ def model_flops(text, gate, enable):
         text = text[:found.start()] + head + body + text[body_end:]
 
 
+def top_level(text, symbols):
+    # True when one of the symbols stands outside every parenthesis and brace of the text.
+    depth = 0
+    for character in text:
+        if character in "({[":
+            depth += 1
+        elif character in ")}]":
+            depth -= 1
+        elif depth == 0 and character in symbols:
+            return True
+    return False
+
+
+def without_reset_term(expression, clears):
+    # A term that opens the gate in reset is dropped when every flop behind the gate is cleared by that reset, since
+    # the clear then holds the flop in every cycle in which the term is true. Any other term stays.
+    for clear in clears:
+        found = re.match(r"^(.*?)\s*\|\|\s*!\s*%s$" % re.escape(clear), expression)
+        if found and not top_level(found.group(1), "?"):
+            return f"({found.group(1)})"
+        found = re.match(r"^(.*?)\s*\|\s*\{\s*\w+\s*\{\s*!\s*%s\s*\}\s*\}$" % re.escape(clear), expression)
+        if found and not top_level(found.group(1), "&|?^"):
+            return f"({found.group(1)})"
+    return expression
+
+
+def clears_of(text, gate):
+    clock = re.escape(gate["pins"]["gated_clk"])
+    heads = re.findall(r"always_ff\s*@\(\s*posedge\s+%s\s*(?:\[\s*\w+\s*\])?\s*(?:or\s+negedge\s+(\w+)\s*)?\)" % clock,
+                       text)
+    return set(heads) if heads and all(heads) and len(set(heads)) == 1 else set()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
@@ -120,6 +153,8 @@ def main():
                         help="another enable for every gate of the name, or for one module's (MODULE.GATE)")
     parser.add_argument("--bypass", action="append", default=[], metavar="MODULE.REGISTER",
                         help="a register of a write stage taken out: it follows its input in the same cycle")
+    parser.add_argument("--drop-reset-terms", action="store_true",
+                        help="a gate's term !CLEAR is left out where every flop behind it has that clear")
     args = parser.parse_args()
 
     overrides = {}
@@ -170,6 +205,8 @@ def main():
             key = f"{os.path.splitext(os.path.basename(path))[0]}.{gate['name']}"
             key = key if key in overrides else gate["name"]
             expression = overrides.get(key, gate["pins"]["enable"])
+            if args.drop_reset_terms:
+                expression = without_reset_term(expression, clears_of(text, gate))
             test = gate["pins"]["test_enable"]
             if gate["count"]:
                 expression = f"({expression}) | {{{gate['count']}{{{test}}}}}"

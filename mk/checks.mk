@@ -160,3 +160,48 @@ hold-cells:
 	  status=$$?; \
 	  sed -n '/hold cells$$/,$$p' $(CHECKS_DIR)/hold_cells/hold_cells.log; \
 	  exit $$status
+
+# BENCH PATCHES
+# make bench-patches [BENCH_PATCH_TESTS="RUN ..."]
+# The bench is locked, so a test that only a look inside the design can make is kept as a patch of a copy of it.
+# Each NAME.patch in tests/bench_patches is applied to that copy, and NAME.mutant, a patch of the RTL, is the
+# survivor it answers. The patched bench must pass its runs on the RTL and fail one with its FAIL line on the mutant.
+BENCH_PATCH_DIR := $(CHECKS_DIR)/bench_patches
+BENCH_PATCHES = $(sort $(wildcard tests/bench_patches/*.patch))
+BENCH_PATCH_TESTS ?= workload
+
+.PHONY: bench-patches
+bench-patches:
+	$(need_simulator)
+	@test -n "$(BENCH_PATCHES)" || { echo "FAIL: no patches in tests/bench_patches"; exit 1; }
+	@status=0; \
+	for bench_patch in $(BENCH_PATCHES); do \
+	  name=$$(basename $$bench_patch .patch); \
+	  for design in rtl mutant; do \
+	    dir=$(BENCH_PATCH_DIR)/$$name/$$design; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    cp -r rtl tb $$dir/; \
+	    sed -e "s@^rtl/@$$dir/rtl/@" rtl/files.f > $$dir/files.f; \
+	    patch -s -p1 --batch --forward --no-backup-if-mismatch -d $$dir < $$bench_patch || { status=1; continue; }; \
+	    if [ $$design = mutant ]; then \
+	      patch -s -p1 --batch --forward --no-backup-if-mismatch -d $$dir < tests/bench_patches/$$name.mutant \
+	        || { status=1; continue; }; \
+	    fi; \
+	    verdict=passes; \
+	    for test in $(BENCH_PATCH_TESTS); do \
+	      $(call simulate,dcu_tb,-f tests/kit_models.f -f $$dir/files.f $$dir/tb/dcu_tb_math.sv $$dir/tb/dcu_tb.sv \
+	        +test=$$test) > $$dir/$$test.log 2>&1; \
+	      result=$$?; \
+	      if grep -q '^BENCH FAIL ' $$dir/$$test.log; then verdict="fails     $$test: $$(grep -m 1 '^BENCH FAIL ' $$dir/$$test.log)"; break; \
+	      elif [ $$result != 0 ] || ! grep -qx 'BENCH PASS' $$dir/$$test.log; then verdict=unjudged; break; fi; \
+	    done; \
+	    echo "$$name  $$design  $$verdict"; \
+	    case "$$design $$verdict" in \
+	      "rtl passes"|"mutant fails"*) ;; \
+	      *) status=1 ;; \
+	    esac; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "BENCH PATCHES PASS: $(words $(BENCH_PATCHES)) of $(words $(BENCH_PATCHES))"; \
+	else echo "BENCH PATCHES FAIL"; fi; \
+	exit $$status

@@ -1,165 +1,180 @@
 Gated RTL against release 1.2
 =============================
 
-Release 1.3's RTL (commit ``7d64da3``, merged in ``58de52d``) puts a clock
-gate (``dcu_clock_gate``, an ``sg13g2_slgcp_1`` with ``scan_en`` on its test
-enable) in front of registers that release 1.2 loads through an enable or on
-every cycle. Synthesis of the gated RTL keeps 73 gates, 66 of them new:
+Release 1.3's RTL puts a clock gate (``dcu_clock_gate``, an
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable) in front of registers
+that release 1.2 loads through an enable or on every cycle. Synthesis of the
+final RTL (commit ``18371b0``) keeps 92 gates, 85 of them new:
 
-================================  =========  ====================================  ======================
-registers                         gates      enable                                release 1.2
-================================  =========  ====================================  ======================
-staged shot_u, shot_v, dose,      4          write to the register's address, or   enable flop, same
-centre                                       ``!rst_n``                            write decode
-staged cx[0..9], cy[0..9]         20         as above                              as above
-staged group[0..31]               32         as above                              as above
-SRAM read registers (``rdata``)   10         ``read_done`` (a read in the cycle    loads every cycle
-of the four wrappers                         before), or ``!rst_n``
-================================  =========  ====================================  ======================
+=====================  =====  ==========================================  ===========================
+registers              gates  enable                                      release 1.2
+=====================  =====  ==========================================  ===========================
+lane settings, staged  56     a write stage's write to the register's     enable flop, decode of the
+                              address, or ``!rst_n``                      bus request
+predictor (both)       14     a write to a staged register's address, or  enable flop
+                              an arrival not dropped (``hold``), or
+                              ``!rst_n``
+rx_link words          3      the toggle's change, or ``!rst_n``          enable flop
+reg_file ``irq_mask``  1      a write to IRQ_MASK, or ``!rst_n``          enable flop
+grid store             2      a grid page access (write buffer), the      enable flop, answer loaded
+                              answer cycle or its acknowledge             every cycle
+                              (``bus_rdata``), or ``!rst_n``
+shot buffer            4      a valid of the stage (receive, width and    loaded every cycle
+                              write stages), the answer cycle or its
+                              acknowledge, or ``!rst_n``
+tx_compose ticks       1      slot 2, or ``!rst_n``                       enable flop
+grid SRAM ``rdata``    4      ``read_done`` (a read in the cycle          loaded every cycle
+                              before), or ``!rst_n``
+=====================  =====  ==========================================  ===========================
 
-We proved the gated RTL equal to release 1.2's RTL with ``make equiv-gates``
-and the gated RTL's synthesized netlist equal to the gated RTL with ``make
-equiv-synth``. Both ran on the RTL of ``58de52d``.
+The lane settings also gained a write stage, which loads the staged
+registers one cycle after the bus request, and the shot buffer's stages now
+hold their value in cycles without a valid.
 
-Proof copy
-----------
+Why the chip proof had no answer
+--------------------------------
 
-``scripts/gate_model.py`` copies ``rtl/`` into the build folder and compares
-each file with release 1.2's (``git archive ea08940 rtl``). Every gate that
-release 1.2 lacks becomes a wire ``<gate>_enable`` with the gate's enable OR
-its test enable, and every ``always_ff`` on the gated clock moves to the
-gate's input clock and loads only when that wire is true. An asynchronous
-clear stays ahead of the enable. The script stops if a new gate drives no
-flop, and it found all eleven gate declarations (seven in
-``lane_settings.sv``, of which three are arrays, and one in each wrapper).
+The chip proof of the intermediate RTL (73 gates, ``58de52d``) passed in
+18 s. On the final RTL the same job ended ``INCONCLUSIVE (exit 2)`` after
+13.5 minutes, and again after 949 s of search with the reset named
+(``--reset rst_n=0``, new in the netlist job)::
 
-The macros are boxes to the equivalence tool, so their DOUT may change in any
-cycle. Release 1.2's read register follows such a change and the gated one
-does not, so a chip proof with the read gates as enables cannot pass, and we
-split the proof in two:
-
-* The chip proof uses a second proof copy, in which the read gates' enable is
-  ``1'b1``. The read registers then load every cycle, as in release 1.2, and
-  the lane setting gates are taken as their enables.
-* Each wrapper's gated read register, with its gate as its enable, is proved
-  against release 1.2's wrapper on its own (``scripts/read_register_model.py``).
-  Both wrappers get the same stand-in macro, whose DOUT is a register that
-  takes a free value (a box output common to both designs) on a read access
-  (MEN and REN) and holds otherwise. A harness gives both sides the reset of
-  the core, asserted at once and released on a clock edge, and keeps reads
-  out of reset.
-
-Together these show the gated RTL equal to release 1.2's RTL for any macro
-whose DOUT changes only on a read access. The kit's behavioural models, which
-the locked bench uses, behave that way, and the bench passes on the gated
-RTL in all twelve runs (sign-off run ``mutants`` below). That the macros
-themselves keep DOUT between reads is not proved.
-
-Results
--------
-
-Both jobs run in function mode (``scan_en`` and ``test_mode`` at 0, pads read
-as wires so that the constants reach the logic) with ``race: hold``.
-``tools/README.rst``, Equivalence, says why. The make target took 39 s,
-synthesis of the proof copy included, on ``58de52d``'s RTL with the scripts
-as committed, and 43 s again on a clean copy of ``0c74c46``. From the first
-run::
-
-  dcu_sram_256x64     Verdict: EQUIVALENT (exit 0)
-  dcu_sram_2p_256x32  Verdict: EQUIVALENT (exit 0)
-  dcu_sram_256x48     Verdict: EQUIVALENT (exit 0)
-  dcu_sram_64x64      Verdict: EQUIVALENT (exit 0)
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-  with registers free (not paired one to one), assuming inputs held at constants:
-  scan_en=0, test_mode=0; the golden powers up in whatever state serves; race: hold
-  (what a clear or preset does at the clock's edge is taken as settled); golden_x:
-  dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks
-  and resets are not looked for); boxes, compared at their pins alone: 28
-
-==========================  ================  ======================================  ============  ========
-proof                       reference         compare points (of the reference)       verdict       checker
-==========================  ================  ======================================  ============  ========
-chip, read registers as     release 1.2 RTL   2,653: 24 outputs, 2,608 macro pins,    EQUIVALENT    18.3 s
-in release 1.2                                21 register inputs
-dcu_sram_256x64             release 1.2       65: 64 ``rdata`` bits, 1 box pin        EQUIVALENT    1.6 s
-dcu_sram_2p_256x32          release 1.2       33: 32 ``rdata`` bits, 1 box pin        EQUIVALENT    0.9 s
-dcu_sram_256x48             release 1.2       49: 48 ``rdata`` bits, 1 box pin        EQUIVALENT    1.1 s
-dcu_sram_64x64              release 1.2       65: 64 ``rdata`` bits, 1 box pin        EQUIVALENT    1.5 s
-gated netlist               gated RTL         2,895: 24 outputs, 2,652 macro and      EQUIVALENT    28.9 s
-(equiv-synth)                                 pad pins, 219 register inputs
-==========================  ================  ======================================  ============  ========
-
-``make equiv-synth`` took 70 s with synthesis (47,346 cells, 73 of them
-``sg13g2_slgcp_1``). Its job leaves the pads as boxes and holds no input,
-so there the gates' test enable is compared too. Synthesis of the chip proof
-copy gave 51,255 cells with the 7 gates of release 1.2.
-
-Not proved
-----------
-
-* The read registers against the kit's macros. With the macros as boxes their
-  equality rests on the stand-in macro above and on the locked bench, which
-  runs with the kit's behavioural models. A chip proof with the read gates as
-  enables was not run.
-* Reads around reset. Without the harness's reset and read rules the wrapper
-  proofs fail, and the checker's traces show two cases. A read in the last
-  cycle of reset is lost, because ``read_done`` is still held clear at the
-  edge that ends reset and the read register then waits for the next read.
-  A reset pulse that falls between a read and the next edge clears
-  ``read_done`` with no edge in reset. The core's reset cannot do the second.
-  Whether any wrapper's enable can be high in reset was not checked. The
-  shot buffer, grid store and predictor drive them from their own state and
-  from bus requests.
-* Test mode. With ``scan_en`` at 1 every gated register loads on every cycle,
-  unlike release 1.2, as intended for scan.
-* A clock edge and the end of reset together. ``race: hold`` takes the clear
-  as still active at that edge, which the core reset synchronizer and timing
-  sign-off's removal checks provide. Without it the first chip run failed at
-  exactly that edge (frame 6, the staged ``shot_u`` register loading as reset
-  ended, since the proof copy's enable holds ``!rst_n``).
-
-Failing runs
-------------
-
-The target was seen to fail on a bad input given as ``GATE_CHANGE``:
-
-* ``GATE_CHANGE='dcu_sram_64x64.u_read_gate=(enable&&!write)||!rst_n'``, the
-  shot buffer wrappers' read gate opened in the read cycle itself. The
-  first three wrappers passed, and the fourth failed in 0.4 s. Make stopped
-  before the chip proof::
-
-    dcu_sram_64x64
-    Verdict: NOT-EQUIVALENT (exit 1)
-    the designs differ at rdata[0] in frame 8; suspect cell _0373_ (sg13g2_nand3b_1)
-    make: *** [Makefile:115: build/dcu/equiv_gates/chip.pass] Error 1
-
-* ``GATE_CHANGE='u_gate_dose=centre_load||!rst_n'``, the staged dose register
-  loaded by writes to CENTRE. The wrapper proofs passed, and the chip proof
-  ended without an answer after 809 s (a first attempt was stopped by hand
-  after 190 s). Make failed, as it must on exit 2, but the checker found no
-  trace of the difference, which needs an SPI write, a commit and a shot to
-  reach a pin::
-
+    diagnosis: points that differ, with registers paired by name or behaviour (1968):
+    _3360_[0]:data, _3360_[1]:data, _3360_[2]:data, _3360_[3]:data and 1964 more
+    diagnosis: suspect: u_core.u_rx_link.x_word[0]$_DFFE_PN0P_ (sg13g2_dfrbpq_1) net at its data
     diagnosis: no trace: no run was found that reaches a case in which the designs
     part; 136 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-    make: *** [Makefile:120: build/dcu/equiv_gates/chip.pass] Error 2
 
-So a wrong lane setting gate makes the target fail, but only as an
-unanswered proof, after about 14 minutes.
+Register ``_3360_`` is release 1.2's ``x_word``. At the failing points
+``x_sync`` equals ``x_prev``, so the proof copy's ``x_word`` loaded through
+the gate's ``!rst_n`` term, which release 1.2 lacks. The term opens the gate
+only while the flop's own clear holds it, so the difference never reaches a
+register, but the search compares next-state functions and did not see
+that. Every new gate has the term.
 
-Before the job had its constants and ``race: hold``, the chip proof ended as
-``NOT-EQUIVALENT (exit 1)`` after 104 s, and in a copy with the constants
-alone again after 95 s, both at the reset edge described above.
+A second trial left that term out where every flop behind the gate has the
+same clear (``scripts/gate_model.py --drop-reset-terms``). The pairing of
+``x_word`` then held, and 96 points were left, all on the read answers
+(``bus_rdata``) of the grid store and the shot buffer. Release 1.2 writes
+zero there in every cycle without an answer, whereas the gated register
+holds its last answer until the acknowledge cycle. The two are equal only
+from reset, because a non-zero answer is always followed by an acknowledge.
+The chip search did not find that relation in 763 s (exit 2).
 
-RTL change found in the work tree
+Proof on the final RTL
+----------------------
+
+Each changed module is now proved on its own against release 1.2's module
+(``scripts/unit_model.py``, run by the unit job). A harness gives both sides
+the ports of the gated module, and release 1.2's module leaves ``scan_en``
+unread. The harness releases the module's reset on a clock edge, as the core
+reset synchronizer does, and ``rx_link`` gets both of its resets in that way,
+one on ``clk`` and one on ``rx_clk``. Both designs start from ``rst_n=0``
+and every other input is free, which covers any input that the rest of the
+chip gives. The macros are boxes compared at their pins. Unit proofs of
+every changed module therefore prove the chip, once the changed files that
+remain are shown to add wiring alone. The target checks that
+``dcu_core.sv`` and ``correction_path.sv`` differ from release 1.2 only by
+``.scan_en(scan_en)`` connections, and it stops on any other changed file
+that no proof covers.
+
+The proof copy is that of the chip proof: each new gate as its enable, with
+the reset term left out as above, the grid read gates and the shot buffer's
+three stage gates at ``1'b1`` as release 1.2 has them, and the lane
+settings' write stage taken out (``--bypass``), so that a write loads the
+staged register in the cycle of its request. The read registers behind the
+grid read gates are proved one wrapper at a time, as before, against a
+stand-in macro whose DOUT changes only on a read access.
+
+``make equiv-gates`` on commit ``2d7f156`` took 26 s, with every job in
+function mode (``scan_en`` at 0), ``race: hold`` and ``control_rule: off``::
+
+  rx_link
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+  with registers free (not paired one to one), assuming inputs held at constants:
+  scan_en=0; the run starts from a reset, no tick of any clock counted: rst_n=0; the golden
+  powers up in whatever state serves; race: hold (what a clear or preset does at the
+  clock's edge is taken as settled); control_rule: off (glitches on clocks and resets are
+  not looked for)
+
+====================  ===========  =================================  ==========  =======
+proof                 reference    compare points                     verdict     checker
+====================  ===========  =================================  ==========  =======
+rx_link               release 1.2  100: outputs                       EQUIVALENT  0.3 s
+reg_file              release 1.2  122: outputs                       EQUIVALENT  0.4 s
+predictor             release 1.2  686: 93 outputs, 590 macro pins,   EQUIVALENT  2.0 s
+                                   3 register inputs
+lane_settings         release 1.2  1,485: 1,482 outputs, 3 register   EQUIVALENT  1.8 s
+                                   inputs
+grid_store            release 1.2  1,113: 241 outputs, 872 macro      EQUIVALENT  1.1 s
+                                   pins
+shot_buffer           release 1.2  677: 121 outputs, 556 macro pins   EQUIVALENT  4.9 s
+tx_compose            release 1.2  40: outputs                        EQUIVALENT  4.0 s
+grid read register    release 1.2  49: 48 ``rdata`` bits, 1 box pin   EQUIVALENT  1.3 s
+synthesized netlist   gated RTL    2,952: 24 outputs, 2,652 macro     EQUIVALENT  19.7 s
+                                   and pad pins, 276 register inputs
+====================  ===========  =================================  ==========  =======
+
+The grid read register is that of ``dcu_sram_256x48``, and the synthesized
+netlist row is ``make equiv-synth``.
+
+``make equiv-synth`` on ``18371b0``'s RTL took 37 s with synthesis (46,560
+cells, 92 of them ``sg13g2_slgcp_1``). Its job leaves the pads as boxes and
+holds no input, so there the gates' test enable is compared too.
+
+The check fails on a wrong enable
 ---------------------------------
 
-During this work a further RTL revision appeared in the work tree's index,
-staged but not committed (gates in ``rx_link``, ``reg_file``, ``predictor``,
-``shot_buffer``, ``grid_store`` and ``tx_compose``, and the wrappers' read
-gates taken out again). It is not part of this branch. Every run above used
-the RTL of ``58de52d``. The proof copy script stops on that revision's
-predictor, whose gates sit in a generate loop and drive registers through an
-indexed clock (``rtl/predictor.sv: gate u_gate drives no flop``), so ``make
-equiv-gates`` needs work before it can judge that revision.
+Each bad enable was given as ``GATE_CHANGE``:
+
+===================================================  =============  ==========================================
+``GATE_CHANGE``                                      failing proof  end
+===================================================  =============  ==========================================
+``u_gate_dose=centre_load||!rst_n``                  lane_settings  ``NOT-EQUIVALENT (exit 1)``, make failed
+                                                                    after 20 s (dose loaded by CENTRE writes)
+``u_x_gate=(x_sync^x_prev)||rst_n``                  rx_link        ``NOT-EQUIVALENT (exit 1)``, make failed
+                                                                    after 6 s (reset term inverted)
+``shot_buffer.u_answer_gate=read_delay[1]||!rst_n``  shot_buffer    ``NOT-EQUIVALENT (exit 1)``, make failed
+                                                                    after 21 s (answer held through the
+                                                                    acknowledge)
+===================================================  =============  ==========================================
+
+From the first::
+
+  Found difference for PO: dose[0] (index 0)
+  diagnosis: suspect: u_unit.staged_centre[0]$_DFFE_PN0P_ (sg13g2_dfrbpq_1) net at its data
+  Verdict: NOT-EQUIVALENT (exit 1)
+  make: *** [Makefile:145: build/dcu/equiv_gates/chip.pass] Error 1
+
+The same dose change had ended as an unanswered chip proof after 809 s on
+the intermediate RTL. An inverted reset term is not left out by
+``--drop-reset-terms``, which drops only ``!CLEAR`` of the flops' own clear.
+
+What rests on the bench
+-----------------------
+
+* The lane settings' write stage. The proof takes it out, so the one-cycle
+  delay of a staged load is covered by the locked bench alone, which passes
+  all twelve runs (``make bench`` and sign-off run ``mutants``). The register
+  file answers a read of a staged register from the bus in the request
+  cycle, and no read or commit comes within one cycle of a write.
+* The shot buffer's stages. With their gates open every cycle the proof
+  holds them as release 1.2 has them. Gated, they hold the last valid's
+  data, which reaches the SRAMs' data pins in cycles without a write, where
+  release 1.2 shows other values. No output differs, but a pin-level proof
+  with the macros as boxes cannot show that.
+* The read registers against the kit's macros. Their proof rests on the
+  stand-in macro, and the bench runs with the kit's behavioural models.
+* Reads around reset. The wrapper harness keeps reads out of reset, and a
+  read in the last cycle of reset is lost behind the read gate, as noted for
+  the intermediate RTL.
+* Test mode. With ``scan_en`` at 1 every gated register loads on every cycle,
+  unlike release 1.2, as intended for scan. Only ``make equiv-synth``
+  compares the test enable, against the gated RTL.
+* A clock edge and the end of reset together, which ``race: hold`` takes as
+  still in reset. The core reset leaves its synchronizer on a clock edge and
+  timing sign-off checks its removal.
+
+Not run: the chip proof of the final RTL with the unit proofs' proof copy
+and a budget over 15 minutes, and the equivalence of a placed or final
+netlist of the gated RTL.

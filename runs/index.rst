@@ -35,6 +35,9 @@ route1                   eb6fd86    GDS, sign-off part     +0.477  0         +0.
 route2                   25ef1ef    GDS, sign-off part     +0.489  0         +0.095    1 edge    0    1,097,500
 mutants                  58de52d    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
 equiv_gates              58de52d    RTL proof, PASS        n/a     n/a       n/a       n/a       n/a  n/a
+mutants                  18371b0    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
+equiv_gates_chip         18371b0    RTL proof, exit 2      n/a     n/a       n/a       n/a       n/a  n/a
+equiv_gates              2d7f156    RTL proof, PASS        n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -50,9 +53,11 @@ on tx_clk outputs with ideal clocks, before the forwarded clock's pad delay is
 counted. From dev_eco1 on, the rows are metal changes of release 1.1's
 layout (``runs/eco_1_2.rst``), with no global route of their own, and
 release_ecb56a4 passed sign-off but stopped in two own steps
-(``runs/release_1_2.rst``, The first attempt). Rows mutants and
-equiv_gates judge release 1.3's gated RTL alone (``runs/mutants.rst``, Clock
-gates, and ``runs/equiv_gates.rst``).
+(``runs/release_1_2.rst``, The first attempt). Rows mutants, equiv_gates and
+equiv_gates_chip judge release 1.3's gated RTL alone (``runs/mutants.rst``,
+Clock gates, and ``runs/equiv_gates.rst``), at ``58de52d`` the intermediate
+RTL of 73 gates and from ``18371b0`` on the final RTL of 92. The chip proof
+of the final RTL had no answer, and ``2d7f156`` proves it module by module.
 
 Records
 -------
@@ -62,11 +67,12 @@ Records
 * ``full_signoff_1.rst``: the first routed GDS through every check.
 * ``release_builds.rst``: clean rebuilds, the skew bound and the setup
   margin.
-* ``mutants.rst``: the mutants that survive and why, and the own mutants
-  of the overrun flags and of release 1.3's clock gates.
+* ``mutants.rst``: the mutants that survive and why, the own mutants of
+  the overrun flags and of release 1.3's clock gates, and the bench patch
+  that catches a gate's survivor.
 * ``equiv_gates.rst``: release 1.3's gated RTL proved against release 1.2's,
-  gate by gate as enables, with the read registers proved one wrapper at a
-  time.
+  module by module with each gate as its enable, with the read registers
+  proved one wrapper at a time.
 * ``bench_checks.rst``: the pass, latency, overrun and reset edge checks of
   the bench and the broken copies they were tried on.
 * ``density_fill.rst``: the own density fill, its trials and the kit's

@@ -28,92 +28,106 @@ history read enable during writes        only write-through data reaches DOUT, w
 Clock gates (release 1.3)
 -------------------------
 
-Sign-off's function checks on the gated RTL of ``58de52d`` (run ``mutants``,
-``signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants -j
-8``, 10 minutes) passed::
+Sign-off's function checks on the final gated RTL of ``18371b0`` (run
+``mutants``, ``signoff run signoff/dcu.toml --only
+lock,design,bench,coverage,mutants -j 8``, 7.5 minutes) passed::
 
-  PASS  bench        17 of 17 items passed, 207 s
-  PASS  coverage     3 of 3 items passed, 214 s
-  PASS  mutants      2 of 2 items passed, 528 s
+  PASS  bench        17 of 17 items passed, 130 s
+          note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+  PASS  coverage     3 of 3 items passed, 135 s
+  PASS  mutants      2 of 2 items passed, 449 s
 
-=======================  ===================  ===================
-figure                   release_ea08940      mutants, ``58de52d``
-=======================  ===================  ===================
-lines covered            100%                 100% (1,031 of 1,031)
-branches covered         99.8%                99.8% (448 of 449)
-mutants caught, all      29 of 30             28 of 30 (bar 26)
-mutants caught, control  18 of 20             18 of 20 (bar 14)
-=======================  ===================  ===================
+=======================  ===================  ====================  ======================
+figure                   release_ea08940      mutants, ``58de52d``  mutants, ``18371b0``
+=======================  ===================  ====================  ======================
+lines covered            100%                 100% (1,031 of        100% (1,070 of 1,070)
+                                              1,031)
+branches covered         99.8%                99.8% (448 of 449)    99.8% (457 of 458)
+mutants caught, all      29 of 30             28 of 30              29 of 30 (bar 26)
+mutants caught, control  18 of 20             18 of 20              18 of 20 (bar 14)
+=======================  ===================  ====================  ======================
 
-The gates changed the text of nine RTL files, so the draw moved. Two
-survivors of release 1.2 are drawn again (the predictor Y cycle counter and
-the history read enable during writes), and the working copy's gate clock is
-not in this draw. Two new survivors sit in the SRAM read gates. One mutant of
-control logic (``lane_lerp`` ``quantity`` never reset) was proved equivalent
-and replaced. No survivor changes anything that the pins can show with the
-kit's macro models, so no bench patch can catch one, and
-``tests/bench_patches`` has none.
+The ``58de52d`` column is the intermediate RTL of 73 gates. The branch left
+is still the ``else`` at ``rtl/spi_target.sv:77``. One mutant of control
+logic (``lane_lerp`` ``quantity`` never reset) was proved equivalent and
+replaced, as on ``58de52d``. The twelve runs took 42 s in sign-off's bench,
+over the 40 s budget, with other jobs on the machine. Three mutants survive:
 
 =======================================  ===============================================================
 mutant (number in ``mutants.csv``)       why no pin-level check sees it
 =======================================  ===============================================================
-shot buffer A read gate, ``!rst_n``      the gate is open in every cycle out of reset, so the read
-inverted (10, all)                       register loads as in release 1.2, and DOUT holds between reads
-grid bank oe ``read_done`` never reset   ``read_done`` still follows the last cycle's read, so only its
-(14, all)                                power-up value is free, and a stray 1 loads an unchanged DOUT
+grid bank oe ``read_done`` never reset   the clock runs in reset, so ``read_done`` takes
+(14, all)                                ``enable && !write``, which is 0 there, at the first edge, and
+                                         the gate is open in reset by its own ``!rst_n`` term anyway.
+                                         Only the value between power-up and that edge is free.
 predictor Y cycle counter, bit 1         the counter is read only while a pass runs, and every pass
 flipped while idle (99, control)         start sets it
-history read enable during writes        only write-through data reaches DOUT, and the gated read
-(101, control)                           register does not load after a write
+history read enable during writes        only write-through data reaches DOUT, which no pass or SPI read
+(101, control)                           uses (the history wrapper has no read gate in the final RTL)
 =======================================  ===============================================================
 
-The first two take only power. The equivalence proof of the read registers
-(``runs/equiv_gates.rst``) covers the gate's function, and neither mutant
-changes it with a macro whose DOUT changes only on a read.
+Survivors 99 and 101 are those of release 1.2.
+
+Bench patch
+~~~~~~~~~~~
+
+Survivor 14 changes only the gate's state before the first clock edge, so
+only a look inside the design can see it. The bench is locked, and the
+test is kept as a patch of a copy of it:
+
+==================================================  ===========================================================
+patch                                               test
+==================================================  ===========================================================
+``tests/bench_patches/read_done_no_reset.patch``    at every clk_core edge in core reset, ``read_done`` of all
+                                                    four grid wrappers must be 0, read before the edge loads it
+==================================================  ===========================================================
+
+``read_done_no_reset.mutant`` beside it is the survivor as a patch of the
+RTL, with the clear taken out of ``dcu_sram_256x48`` (all four banks, where
+sign-off's mutant takes bank oe alone). ``make bench-patches`` applies the
+patch to a copy of ``tb/`` and runs the workload run in the four-state
+simulator on a copy of the RTL and on a copy with the mutant. On
+``51411b7``::
+
+  read_done_no_reset  rtl  passes
+  read_done_no_reset  mutant  fails     workload: BENCH FAIL a grid read gate's read_done not cleared by the core reset (workload, 3.7 ns)
+  BENCH PATCHES PASS: 1 of 1
+
+The mutant's ``read_done`` is ``x`` until the first edge, so the patch
+catches it through the four-state simulator. In two states it powers up
+at 0 and the patch would need a reset that falls in the cycle after a grid
+read, which no run was checked for. The unpatched bench passes on the mutant
+in the same simulator. The patched bench passed 11 of the 12 runs on the
+RTL. The ``reset_edges`` run fails in the four-state simulator with the
+unpatched bench too, on this RTL, on ``58de52d``'s and on release 1.2's
+(``drain 0 word 0 sent x 0xxxxx``, at 31,843 ns), while it passes in
+sign-off's two-state simulator. Why was not looked into.
 
 Own mutants of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The seven patches of the overrun flags apply to the gated RTL unchanged,
-without offset or fuzz, since ``reg_file.sv`` is as in release 1.2. Six
-patches of the new gates' enables were tried first in a scratch folder
-(``make new-mutants MUTANT_CASES=... MUTANT_TESTS="workload grid_edges
-spi_access"``). Three are caught and joined ``tests/cases/mutants``:
-
-=======================  ==================================  ====================================================
-patch                    change                              first failure
-=======================  ==================================  ====================================================
-read_gate_early          shot buffer read gate opened in     workload: no correction from slots 13 to 15 fits,
-                         the read cycle (``64x64``)          sent x 0xxxxx
-coef_read_gate_early     predictor coefficient read gate     overrun: predictions x 0x00b9e y 0x3f2cc after the
-                         opened in the read cycle            overrun, expected 0x00a50 0x3f30b
-centre_gate_on_dose      staged CENTRE loaded by writes to   workload: no correction from slots 13 to 15 fits
-                         DOSE
-=======================  ==================================  ====================================================
-
-Three survived all three runs and stay out of the folder:
-
-* ``staged_gate_no_reset`` (the dose gate without ``!rst_n``): the register
-  is cleared asynchronously, so the gate's state in reset changes nothing.
-  The proof copy shows the same, since its enable term for reset sits behind
-  the clear.
-* ``read_gate_no_reset`` (the grid ``ee`` read gate without ``!rst_n``):
-  ``rdata`` keeps its power-up value until the first read, and nothing uses
-  it before then.
-* ``group_gate_on_read`` (a group offset register also loaded by a read of
-  its address): not analysed further. The spi_access run reads those
-  addresses, but whether a later commit and shot could show the value that a
-  read loads was not looked into.
-
-The check now runs the overrun and workload runs (``MUTANT_TESTS`` in
-``mk/checks.mk``), and the unchanged copy must pass both. ``make
-new-mutants`` on the tree of ``58de52d`` with the ten patches caught all ten
-in 54 s, and again in 59 s on a clean copy of ``0c74c46``::
+The own mutants were rebased onto the final RTL in ``18371b0``. The irq
+patches were made again for the gated ``reg_file.sv``, ``read_gate_early``
+moved to the grid wrapper, since the shot buffer's wrapper has no read gate
+any more, and ``coef_read_gate_early`` went with the coefficient read gate.
+``make new-mutants`` on ``18371b0`` caught all nine in 65 s::
 
   passes    unchanged  overrun
   passes    unchanged  workload
-  caught    read_gate_early  workload: BENCH FAIL drain 0 word 0 sent x 0xxxxx y 0xxxxx ticks 0xxxxx, ...
-  MUTANTS PASS: 10 of 10 caught
+  caught    centre_gate_on_dose  workload: BENCH FAIL drain 0 word 0 sent x 0x33eb y 0x51d2 ticks 0x3396, ...
+  caught    read_gate_early  workload: BENCH FAIL drain 0 word 3 sent x 0x407a y 0x5249 ticks 0x4fb2, ...
+  MUTANTS PASS: 9 of 9 caught
+
+The seven overrun patches failed the overrun run with the first failures
+listed under Overrun flags by axis below, ``overrun_y_irq_term`` now with
+``irq not 1 within 10 cycles of IRQ_MASK bit 6 with PRED_OVERRUN_Y set``.
+The survivors of the first draw of own gate mutants on ``58de52d``
+(``staged_gate_no_reset``, ``read_gate_no_reset`` and
+``group_gate_on_read``) were not tried again on the final RTL.
+
+On the same commit ``make bench``, ``make xcheck`` (4,000 cycles from reset,
+no unknown output), ``make cases-current`` and ``make model-test`` (58
+passed) passed. ``make cases-current`` leaves out ``mutants/`` now.
 
 Overrun flags by axis (release 1.2)
 -----------------------------------

@@ -156,7 +156,7 @@ set spare_control_excluded {
 set place_density 0.62
 set timing_derate 0.05
 set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set tie_share_reach 20              ;# um between the loads of one shared tie cell
+set tie_share_reach 60              ;# um between the loads of one shared tie cell
 set tie_share_fanout 8              ;# the kit's fanout limit
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
@@ -174,7 +174,7 @@ set clock_gate_region 450            ;# gates whose sinks span more are copied, 
 set clock_gate_min_sinks 32
 set cts_cluster_size 8               ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.3                 ;# bound for the tree builder, under the 0.6 ns allowed on clk_core
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals

@@ -182,8 +182,10 @@ def main():
     ]
     constants = dict(item.split("=", 1) for item in args.constant)
     if args.scan:
-        # Scan is compared in function only.
+        # Scan is compared in function only. The layout copies clock gates by region, and a register behind a copy
+        # pairs with its register behind the original.
         constants.update({"scan_en": "0", "test_mode": "0"})
+        lines.append("cloned_gates: allow")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     if args.race_hold:

@@ -320,6 +320,7 @@ def read_library(paths):
 
 # NETLIST
 
+COPY = re.compile(r"^(.*)_region\d+$")
 VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 CONSTANT = re.compile(r"(\d*)'[sS]?([bBoOdDhH])([0-9a-fA-FxXzZ_?]+)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
@@ -347,6 +348,33 @@ def constant_bits(token):
     width = int(size) if size else len(bits)
     bits = bits[-width:].rjust(width, "0")
     return [ZERO if bit == "0" else ONE if bit == "1" else UNKNOWN for bit in bits]
+
+
+def merge_gate_copies(netlist, library):
+    # The layout copies a clock gate by region (NAME_regionN), with the inputs of the original. Each copy's output
+    # is taken as the original's, so that both netlists have the same sources on the clock side.
+    merged = 0
+    for name in sorted(netlist.instances):
+        found = COPY.match(name)
+        if not found or found.group(1) not in netlist.instances:
+            continue
+        master, pins = netlist.instances[name]
+        original_master, original_pins = netlist.instances[found.group(1)]
+        cell = library.get(master)
+        if master != original_master or cell is None:
+            continue
+        # The tree and repair may buffer a copy's clock and enable apart from the original's.
+        outputs = [pin for pin in pins if cell.directions.get(pin) == "output"]
+        if len(outputs) != 1 or set(pins) != set(original_pins):
+            fail(f"{netlist.path}: {name} is not a copy of {found.group(1)}")
+        copy_net, original_net = pins[outputs[0]], original_pins[outputs[0]]
+        del netlist.instances[name]
+        for other, (other_master, other_pins) in netlist.instances.items():
+            for pin, net in other_pins.items():
+                if net == copy_net:
+                    other_pins[pin] = original_net
+        merged += 1
+    return merged
 
 
 def read_netlist(path, library):
@@ -1235,6 +1263,10 @@ def main():
     library = read_library(arguments.liberty)
     base_netlist = read_netlist(arguments.base, library)
     new_netlist = read_netlist(arguments.new, library)
+    for netlist in (base_netlist, new_netlist):
+        merged = merge_gate_copies(netlist, library)
+        if merged:
+            print(f"copies     {netlist.path}: {merged} clock gate copies taken as their originals")
     base = Circuit(base_netlist, library)
     new = Circuit(new_netlist, library)
     print(f"base       {arguments.base}: {len(base.netlist.instances)} cells, {len(base.names)} nets")

@@ -84,6 +84,63 @@ def drop_physical(netlist):
     return ";".join(kept)
 
 
+def merge_gate_copies(netlist):
+    # The layout copies a clock gate by region (NAME_regionN), and the checker finds no relation between registers
+    # behind copies. Each copy is taken out and its loads moved to the original, once each of its inputs is shown to
+    # come from the same net as the original's through buffers and inverters of the same parity. Anything else stops
+    # the job.
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+(?:\s*\[[^\]]*\])?)?\s*\)")
+    parts = netlist.split(";")
+    cells = {}
+    drivers = {}
+    for index, text in enumerate(parts):
+        found = statement.match(text)
+        if not found or found.group(1) in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: (net or "").strip() for pin, net in connection.findall(found.group(3))}
+        name = found.group(2).lstrip("\\").strip()
+        cells[name] = (index, found.group(1), pins)
+        if re.match(r"sg13g2_buf_\d+$", found.group(1)) and pins.get("X"):
+            drivers[pins["X"]] = (pins.get("A", ""), 0)
+        elif re.match(r"sg13g2_inv_\d+$", found.group(1)) and pins.get("Y"):
+            drivers[pins["Y"]] = (pins.get("A", ""), 1)
+
+    def source(net):
+        # The first net that no buffer or inverter drives, and whether an odd count of inverters lies between.
+        seen = set()
+        inverted = 0
+        while net in drivers and net not in seen:
+            seen.add(net)
+            net, flip = drivers[net]
+            inverted ^= flip
+        return f"{'not ' if inverted else ''}{net}"
+
+    moved = {}
+    dropped = []
+    for name, (index, master, pins) in cells.items():
+        found = re.match(r"(.*)_region\d+$", name)
+        if master != "sg13g2_slgcp_1" or not found or found.group(1) not in cells:
+            continue
+        _, original_master, original_pins = cells[found.group(1)]
+        if original_master != master:
+            sys.exit(f"copy {name} is a {master}, its original a {original_master}")
+        for pin in ("CLK", "GATE", "SCE"):
+            if source(pins.get(pin, "")) != source(original_pins.get(pin, "")):
+                sys.exit(f"copy {name} takes {pin} from {source(pins.get(pin, ''))}, "
+                         f"its original from {source(original_pins.get(pin, ''))}")
+        moved[pins["GCLK"]] = original_pins["GCLK"]
+        dropped.append(index)
+    for index in dropped:
+        parts[index] = ""
+    merged = ";".join(part for part in parts if part != "")
+    if moved:
+        net = re.compile(r"\(\s*(\\\S+|[^()\s]+)\s*\)")
+        merged = net.sub(lambda found: "(" + moved.get(found.group(1), found.group(1)) + " )"
+                         if found.group(1) in moved else found.group(0), merged)
+    return merged, len(dropped)
+
+
 def yaml_list(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -140,6 +197,9 @@ def main():
     if args.scan:
         netlist = drop_output(netlist, "scan_out")
     netlist = drop_physical(netlist)
+    if args.scan:
+        netlist, copies = merge_gate_copies(netlist)
+        print(f"clock gate copies taken as their originals: {copies}")
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
@@ -182,10 +242,8 @@ def main():
     ]
     constants = dict(item.split("=", 1) for item in args.constant)
     if args.scan:
-        # Scan is compared in function only. The layout copies clock gates by region, and a register behind a copy
-        # pairs with its register behind the original.
+        # Scan is compared in function only.
         constants.update({"scan_en": "0", "test_mode": "0"})
-        lines.append("cloned_gates: allow")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     if args.race_hold:

@@ -125,3 +125,62 @@ a run of fill cells 3 um from the centre of its pins, the dead inverter was
 removed, and fill went back into what was left (4 cells added, 2 removed, no
 other cell moved). Four nets were rerouted, and the router left no violation.
 Sign-off did not run on that result.
+
+Release 1.3 layout
+------------------
+
+The trial was repeated, metal only, on the all-layer layout of release 1.3:
+run ``eco_1_3`` (build ``dcu-wt-varF``), whose final DEF is byte for byte
+that of run ``release_781ad7a`` (sha256 ``16879f851c69723b...``), with the
+ECO scripts of ``781ad7a`` and the equivalence job of ``e4489db``::
+
+  make eco ECO_CASE=tests/cases/eco/id_bit18.patch ECO_KIND=metal
+  make eco-equiv ECO_CASE=tests/cases/eco/id_bit18.patch
+  signoff run signoff/eco.toml --only frozen,routing -j 4 --out build/signoff/eco_trial
+
+The base's final netlist holds 29 copies of clock gates, which the release
+1.3 tree stage makes by region. The patch script first stopped at the first
+register behind a copy, whose clock came from a source that the new
+synthesis lacks. It now takes each copy as its original (``781ad7a``), and
+the patch is again one gate::
+
+  copies     build/dcu/final/dcu.v: 29 clock gate copies taken as their originals
+  changed    1 sink
+  cone       124 cells in the new netlist behind the changed sinks
+  patch      1 cell, 1 sg13g2_a21o_1
+  check      pass: 30658 sinks equal over 524288 fresh patterns
+
+==========  ==============  ===================  ========
+patch cell  master          spare                distance
+==========  ==============  ===================  ========
+eco_0       sg13g2_a21o_1   spare_15_a21o_1_0    224.4 um
+==========  ==============  ===================  ========
+
+The stage rewired the spare and rerouted four nets, with no antenna fault,
+and found no cell added, removed, moved or resized. Metal1 to Metal5 were
+filled again and the base's Activ and GatPoly fill kept. From the stage's
+own extraction, the changed register's input went from 1.859 to 1.269 ns of
+setup slack at the slow corner and from 0.268 to 0.449 ns of hold at the
+fast one; the chip's worst setup (0.518 ns) and hold (0.086 ns) did not move.
+
+``make eco-equiv`` proved the changed final netlist equal to the changed RTL
+(EQUIVALENT, exit 0, 12.8 minutes with the synthesis of the change), once
+the equivalence job took the 29 gate copies as their originals. Sign-off's
+frozen and routing checks passed::
+
+  PASS  frozen       7 of 7 items passed, 237 s
+  PASS  routing      6 of 6 items passed, 975 s
+  figures: wire_length_um=4.3592e+06
+  SIGNOFF PARTIAL dcu (not signed off): 2 passed
+
+==============  =====
+figure          value
+==============  =====
+cells_added     0
+cells_removed   0
+cells_resized   0
+cells_moved     0
+nets_rerouted   4
+==============  =====
+
+The other sign-off checks were not run on the changed layout.

@@ -38,6 +38,14 @@ equiv_gates              58de52d    RTL proof, PASS        n/a     n/a       n/a
 mutants                  18371b0    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
 equiv_gates_chip         18371b0    RTL proof, exit 2      n/a     n/a       n/a       n/a       n/a  n/a
 equiv_gates              2d7f156    RTL proof, PASS        n/a     n/a       n/a       n/a       n/a  n/a
+dev_int1                 4a44b7b    GDS, sign-off part     +0.517  0         +0.088    n/a       n/a  1,077,500
+dev_int2                 280dfd6w   GDS, flow timing       n/a     n/a       n/a       n/a       n/a  1,077,500
+dev_intB                 18190f5    GDS, sign-off part     +0.511  0         +0.091    n/a       n/a  1,065,000
+dev_ties60               18190f5w   GDS, flow timing       n/a     n/a       n/a       n/a       n/a  1,065,700
+dev_cts_margin0          18190f5w   GDS, flow timing       +0.245  0         +0.087    n/a       n/a  1,054,400
+dev_leaf_buf1            9db7433    GDS, flow timing       +0.519  0         +0.082    n/a       n/a  1,057,700
+dev_skew02               9db7433w   GDS, flow timing       +0.031  0         +0.088    n/a       n/a  n/a
+eco_1_3                  781ad7a    ECO, sign-off part     n/a     n/a       n/a       n/a       0    1,057,700
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later

@@ -64,3 +64,18 @@ no further one was made.
 
 Skew figures are the clock script's on the post-route stage's extraction
 (dev_cts_margin0, dev_leaf_buf1) or on sign-off's (dev_int1, dev_intB).
+
+Hold cells
+----------
+
+The hold cells (``make hold-cells``) fell from 2,172 in release 1.2 to
+1,098 in dev_int1 and 1,092 in the release's layout, against the target of
+1,000. Run route2 of ``runs/hold_on_signoff_rc.rst`` had 882 on release
+1.2's RTL. The margins at the tree and global route stages were lowered
+from 0.04 and 0.06 ns to 0.02 and 0.03 ns once, in dev_int2, together with
+the removal of the synthesis buffers. That layout held about 1,200 delay
+and hold buffers by instance name (the script did not run on it, and the
+same count gave 1,157 for dev_int1), so the margins went back. In the release's layout 517 of the 1,092 cells sit on
+SRAM inputs, 264 on scan links and 258 on other flop inputs. Why the gated
+RTL needs more on SRAM inputs than release 1.2's RTL did in route2 was not
+analysed, and the target stays missed in release 1.3.

@@ -746,6 +746,11 @@ outlines are now fixed settings of the floorplan, which prints the starting
 utilization that the current netlist gives in them, and the floorplan check
 holds the layout to them.
 
+Repair gives every constant pin a tie cell of its own, about 1,300 of them on
+the SRAMs' test, mask and delay pins. The place stage lets loads within 60 um
+of each other share one tie cell again, up to the kit's fanout limit of 8,
+which leaves about 220, and keeps those nets from later repairs.
+
 Pads per side
 ~~~~~~~~~~~~~
 
@@ -794,6 +799,13 @@ One gate cannot serve registers spread over 1.2 mm, because its subtree then
 ends in long wires wherever the gate stands. The clock script lists every
 gate and copy with its registers, its distance from their centre and the
 arrivals at both corners.
+
+The tree's buffers run from sg13g2_buf_1 to sg13g2_buf_16, so that a leaf
+cluster of at most eight flops takes the smallest buffer that drives it. With
+sg13g2_buf_4 as the smallest, the clock buffers took 52,700 um2 and the
+cell area goal of release 1.3 was missed. The smaller leaves cost clk_core
+skew at the slow corner, 0.45 ns against 0.38 ns (``runs/area_1_3.rst``),
+inside the 0.6 ns allowed.
 
 The clock figures are taken on sign-off's extracted parasitics with the
 constraints' 5% early and late derates, one corner at a time:
@@ -886,4 +898,7 @@ Power
 The SRAMs' access energies at the planned rates give about 22 mW, and with
 about 6,000 flops the core draws about 50 mW (42 mA at 1.2 V). Static drop
 must stay within 3% on VDD and on VSS (36 mV at 1.2 V). These figures are
-estimates from the Liberty views until the sign-off power run replaces them.
+estimates from the Liberty views. Sign-off's power check at the workload
+read 43.9 mW for release 1.2, 70% of it in the clock network and the flops
+(``runs/power_1_2.rst``), and 25.2 mW for release 1.3 with its clock
+gates.

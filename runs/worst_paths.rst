@@ -114,3 +114,103 @@ Shift mode, hold
 
 Shift mode's worst hold paths are the function mode's, at both corners,
 because the two modes share the clock tree and the hold uncertainty.
+
+Worst setup paths of release 1.3
+================================
+
+Release 1.3 gates 92 register banks in the RTL and copies the large gates by
+region in the layout. Both can cost setup at the slow corner, so the ten
+worst setup endpoints of each mode were taken at the slow corner from run
+``release_781ad7a`` (commit ``781ad7a``) and set beside those of run
+``release_ea08940`` (release 1.2). ``scripts/worst_paths.tcl`` timed each
+run's final netlist with its sign-off SPEF of the slow corner and the mode's
+SDC in OpenROAD's sta, one path to each endpoint over every path group. Its
+worst slack equals the sign-off report's in both runs and modes (func 0.4667
+and 0.5228 ns, shift 1.5119 and 1.0947 ns). Slacks are in ns. The column
+beside each slack gives the same endpoint in the other release.
+
+Function mode
+-------------
+
+Release 1.2:
+
+====  ======  =========  ===========================================================================
+rank  slack   in 1.3     path
+====  ======  =========  ===========================================================================
+1     0.4667  0.8230     lane 3, ``period[2]`` to ``u[9]`` (field position, behind the lane gate)
+2     0.5258  1.4528     register file ``bus_addr[15]`` to the lane settings' ``bus_rdata[19]``
+3     0.5435  0.7828     lane 1, ``period[3]`` to ``u[12]``
+4     0.5582  0.7652     lane 2, ``period[2]`` to ``u[0]``
+5     0.5757  0.7403     lane 2, ``period[2]`` to ``u[4]``
+6     0.5839  0.7604     lane 2, ``period[2]`` to ``u[3]``
+7     0.5845  5.1285     ``bus_addr[2]`` to ``staged_group[12][3]`` (bus write, staged settings)
+8     0.5858  4.4742     ``bus_addr[2]`` to ``staged_group[12][1]``
+9     0.5919  0.8213     lane 2, ``period[2]`` to ``u[2]``
+10    0.5980  0.7923     lane 2, ``period[2]`` to ``u[14]``
+====  ======  =========  ===========================================================================
+
+Release 1.3:
+
+====  ======  =========  ===========================================================================
+rank  slack   in 1.2     path
+====  ======  =========  ===========================================================================
+1     0.5228  0.8027     lane 0 interpolation, ``stage1_fraction[3]`` to ``stage2_product[23]``
+2     0.5240  1.0932     X predictor coefficient SRAM, ``A_DOUT[10]`` to ``rdata[10]``
+3     0.5330  1.8940     ``bus_addr[2]`` to the register file's ``read_data[17]``
+4     0.5348  0.8816     ``bus_addr[1]`` to the lane settings' ``bus_rdata[6]``
+5     0.5354  0.8828     X predictor coefficient SRAM, ``A_DOUT[12]`` to ``rdata[12]``
+6     0.5379  0.9291     ``bus_addr[2]`` to the lane settings' ``bus_rdata[9]``
+7     0.5396  0.8434     Y predictor, coefficient ``rdata[16]`` to the multiplier's
+                         ``partial_low[26]``
+8     0.5406  1.0625     lane 2, ``col_odd`` to the interpolation's ``stage1_difference[16]``
+9     0.5426  0.8930     shot buffer ``fill_b`` to the word composition's ``yaw_y_product[22]``
+10    0.5463  0.9984     lane 2, ``col_odd`` to ``stage1_difference[15]``
+====  ======  =========  ===========================================================================
+
+Every path of release 1.3's ten lies between 0.52 and 0.55 ns, and the
+worst is 56 ps better than release 1.2's. The flow repairs setup to a 0.5 ns
+margin on its own extraction, which reads within a few picoseconds of
+sign-off's since release 1.3, so the ten worst endpoints crowd just above
+that margin wherever they are. None of them starts or ends at a gate's
+enable pin or in a bank that this release put behind a new gate, because
+the plan gated only banks with over 1 ns of slack in release 1.2. The lanes' field position paths gained 0.19 to 0.36 ns
+and the staged lane settings' bus writes over 3.8 ns, since the write stage
+now takes the bus request into local flops first (``doc/plan.rst``, Clock
+gates). The register file's read-back into the lane settings kept the
+worst of the bus paths at 0.535 ns, where release 1.2 had 0.526 ns.
+
+Shift mode
+----------
+
+==================  ==============  ==============
+path                release 1.2     release 1.3
+==================  ==============  ==============
+``miso_q`` to       1.5119          1.0947
+spi_miso
+``irq`` flop to     1.6984          1.1214
+irq
+the 17 transmit     2.4296 to       2.4479 to
+flops to their      2.4372 (8       2.4539 (8
+pins                shown)          shown)
+==================  ==============  ==============
+
+Shift mode's ten worst are the output paths under the one-period bound
+(7.4074 ns), as in release 1.0. spi_miso and irq lost 0.42 and 0.58 ns,
+and both stay over 1 ns. The register file and the SPI target sit farther
+from the north pads in release 1.3's placement (``doc/floorplan.png``), so
+the buffer that drives each pad now sees 0.229 and 0.231 pF where
+release 1.2's miso buffer saw 0.093 pF, and the pad's delay into 10 pF grows
+with the slower edge:
+
+===============================  ===========================  ===========================
+part of the spi_miso path, ns    release 1.2                  release 1.3
+===============================  ===========================  ===========================
+flop CLK to Q                    0.475                        0.569
+buffer (``rebuffer``)            ``buf_1``, 0.093 pF, 0.577   ``buf_2``, 0.229 pF, 0.713
+output pad into 10 pF            4.843                        5.031
+arrival at the pin               5.896                        6.313
+===============================  ===========================  ===========================
+
+In release 1.2 irq drove its pad straight from the flop (0.106 pF), and in
+release 1.3 through a ``buf_2`` into 0.231 pF. The paths are structural,
+since most of each is the pad, and the pins' budgets are met with over 1 ns.

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Standard-cell count and area of a DEF by class of cell."""
 
 import argparse
 import collections

@@ -10,12 +10,12 @@ register does is specified in the Sanjo-DCU interface, and these notes refer
 to its sections by name.
 
 Coordinates are in um from the lower left corner of the die, as drawn in the
-layout (seen from the top metal side). Release 1.2 keeps the layout of
-release 1.1 and changes only its metal wiring around the register file.
-Every measured figure names its run: ``release_f92aee0``, the signed-off
-build of release 1.1, for what the change in metal does not touch, and
-``release_ea08940``, the signed-off build of release 1.2, for the rest.
-Figures worked out by hand are marked as estimates.
+layout (seen from the top metal side). Release 1.3 is a new layout on all
+layers, with the pads, pins and outline of releases 1.1 and 1.2. Every
+measured figure names its run: ``release_781ad7a`` is the signed-off build
+of release 1.3, ``release_ea08940`` that of release 1.2 and
+``release_f92aee0`` that of release 1.1. Figures worked out by hand are
+marked as estimates.
 
 Die and pad ring
 ----------------
@@ -54,9 +54,9 @@ logic and clk_core at the middle of the south side.
 Pin list
 ~~~~~~~~
 
-The table below is generated from the final DEF of release 1.2's metal change
-(run ``release_ea08940``, whose pads, ports and pins equal those of release
-1.1) by ``scripts/pin_list.py`` (``make pin-list``), and ``make
+The table below is generated from the final DEF of release 1.3 (run
+``release_781ad7a``, whose pads, ports and pins equal those of releases 1.1
+and 1.2) by ``scripts/pin_list.py`` (``make pin-list``), and ``make
 pin-list-current`` fails if it differs from what the script writes now. The centre given is that
 of the bond pad, where the wire lands, and it equals the centre of the port's
 shape in the DEF. Pads are numbered along each side from its west end (north
@@ -94,19 +94,21 @@ in which the supplies come up.
 ==================================================  ====================  ===============
 figure                                              value                 run
 ==================================================  ====================  ===============
-power, workload test, typical corner                43.9 mW               release_f92aee0
-of which in the I/O cells, board load included      11.3 mW               release_f92aee0
-of which the tx_clk pad                             8.3 mW                release_f92aee0
-static IR drop, VDD                                 0.41% (4.95 mV)       release_f92aee0
-static IR drop, VSS                                 0.40% (4.77 mV)       release_f92aee0
+power, workload test, typical corner                25.2 mW               release_781ad7a
+of which in the I/O cells, board load included      11.3 mW               release_781ad7a
+of which the tx_clk pad                             8.3 mW                release_781ad7a
+static IR drop, VDD                                 0.27% (3.21 mV)       release_781ad7a
+static IR drop, VSS                                 0.26% (3.10 mV)       release_781ad7a
 ==================================================  ====================  ===============
 
 The power comes from sign-off's power check. Its activity is that of the
 bench's workload test run without cell delays, so glitch power is not in it.
 The I/O cells' switching power counts the 10 pF board load at 3.3 V. For
-tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 32.6 mW on
-VDD, or 27 mA (estimate, because the I/O cells' own 1.4 mW was not split
-between VDD and IOVDD).
+tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 13.9 mW on
+VDD, or 12 mA (estimate, because the I/O cells' own power was not split
+between VDD and IOVDD). Release 1.2 drew 43.9 mW on the same test (run
+``release_ea08940``), and the clock gates of release 1.3 account for the
+difference.
 
 The workload test fires 40 shots in 781 us, far fewer than the one shot
 every 2 us of normal operation, so it understates the transmit pins. At one
@@ -156,10 +158,11 @@ The budgets below are those of the function-mode constraints and are the
 same as the Sanjo-DCU interface (Pins) gives. A delay counts at the chip's
 pins from the named edge. Inputs are timed as driven by a strong buffer
 (``sg13g2_buf_8``) and every output into 10 pF. Sign-off met every budget in
-both modes and at all three corners in run ``release_f92aee0``. In function
-mode the output margins were 1.698 ns for setup on irq (slow corner,
-sign-off's report) and 2.20 ns for hold on spi_miso (fast corner, the
-router's timer on sign-off's parasitics).
+both modes and at all three corners in run ``release_781ad7a``. In function
+mode the setup margin on irq was 1.121 ns at the slow corner (OpenROAD's sta
+on sign-off's parasitics of that run). The hold margin on spi_miso, 2.20 ns
+at the fast corner, was measured in run ``release_f92aee0`` (the router's
+timer on sign-off's parasitics) and not again.
 
 =====================  ==================  ================================================
 pins                   reference           budget at the pins
@@ -184,8 +187,8 @@ Receive link
 
 The interferometer board launches rx_data and rx_frame on rising edges of
 rx_clk, and the chip captures them at the next rising edge. The 3.0 ns
-minimum covers the rx_clk tree inside the chip for hold (1.675 ns at the slow
-corner, project clock script in run ``release_f92aee0``). Samples must follow
+minimum covers the rx_clk tree inside the chip for hold (1.442 ns at the slow
+corner, project clock script in run ``release_781ad7a``). Samples must follow
 each other without gaps. Each position then arrives every 27 core cycles, and
 one that comes more than 32 core cycles after its previous arrival sets
 RX_TIMEOUT and LINK_DOWN.
@@ -197,9 +200,9 @@ The data pins change together with the falling edge of tx_clk, because both
 leave the chip from the same falling edge of tx_clk_div. The deflection board
 samples them at the next rising edge of tx_clk, half a period (7.4 ns) later.
 The spread between the data transitions and tx_clk's falling edge at the pins
-was 0.788 ns at the slow corner and 0.550 ns at the fast corner, with the
+was 0.768 ns at the slow corner and 0.544 ns at the fast corner, with the
 5% early and late derates in the worst combination (project clock script,
-run ``release_f92aee0``). Outside a drain tx_data and tx_frame
+run ``release_781ad7a``). Outside a drain tx_data and tx_frame
 are low.
 
 SPI
@@ -211,8 +214,8 @@ interface (SPI). Note that the input budget counts from the rising edge. A
 host that changes spi_mosi on the falling edge, as mode 0 hosts usually do,
 presents it 25 ns or more after the rising edge at 20 MHz and 50% duty. That
 is outside the 22 ns budget, and sign-off did not time that case. At 22 ns
-spi_mosi had 24.62 ns of setup slack at the slow corner in run
-``release_f92aee0``, so a change up to about 46 ns after the rising edge would
+spi_mosi had 23.92 ns of setup slack at the slow corner in run
+``release_781ad7a``, so a change up to about 46 ns after the rising edge would
 still be captured (an estimate from that slack, with the same input slew).
 
 Asynchronous pins
@@ -220,7 +223,7 @@ Asynchronous pins
 
 shot_strobe passes a two-flop synchronizer in clk_core. From the rising edge
 of shot_strobe to irq a shot took 160 core cycles in the bench of run
-``release_f92aee0``, against the limit of 170, with SHOT_DONE enabled in
+``release_781ad7a``, against the limit of 170, with SHOT_DONE enabled in
 IRQ_MASK. irq is a level, the OR of the enabled STATUS flags, and falls when
 the host clears them.
 
@@ -298,30 +301,29 @@ Outside test mode scan_out is low.
 item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
-clock gates                     92 sg13g2_slgcp_1 in the RTL of release 1.3
-                                (7 in release 1.2), each with its test
-                                enable on scan_en (``doc/plan.rst``, Clock
-                                gates)
-flops per chain                 2,296 on chains 0 to 2 and 2,297 on chain 3
-                                (9,185 in all), traced from the final
-                                netlist of release 1.2
+clock gates                     92 sg13g2_slgcp_1 in the RTL (7 in release
+                                1.2), 121 in the layout with the 29 copies
+                                made by region, each with its test enable
+                                on scan_en (``doc/plan.rst``, Clock gates)
+flops per chain                 2,309 on chains 0 and 2 and 2,310 on chains
+                                1 and 3 (9,238 in all), traced from the
+                                final netlist of run ``release_781ad7a``
 shift clock                     clk_core, 25 MHz (40 ns)
 scan_in                         10 ns input delay after the rising edge
 scan_out                        10 ns output delay before the next rising edge
 held during shift               test_mode 1, scan_en 1, rst_n 1
 ==============================  ==============================================
 
-One chain load takes 2,297 shift cycles, or 91.9 us at 25 MHz. Lockup latches
-stand where a chain passes from one clock tree to another. Release 1.2's new
-STATUS flag sits in a spare flop on chain 3, between
-``u_core.u_pred_y.cycle[1]`` and ``cycle[2]`` (releases 1.0 and 1.1 had 2,296
-flops on every chain). The scan shift simulation of the release run shifted
+One chain load takes 2,310 shift cycles, or 92.4 us at 25 MHz. Lockup latches
+stand where a chain passes from one clock tree to another. Release 1.3 has 53
+flops more than release 1.2 (2,296 on chains 0 to 2 and 2,297 on chain 3):
+the write stage of the staged lane settings (49) and a read record in each
+grid SRAM wrapper (4). The stitcher skips the 60 spare flops, so none of
+them is on a chain. The scan shift simulation of the release run shifted
 zeros, ones and a random pattern through all four chains of the final
-netlist with no wrong bit. The RTL of release 1.3 has 53 more flops (9,238
-after synthesis), the write stage of the staged lane settings (49) and a read
-record in each grid SRAM wrapper (4), so its chains will be traced from its
-own layout. Only shift is constrained. Capture with test_mode high and scan_en
-low has no timing mode of its own, and the project delivers no test patterns.
+netlist with no wrong bit. Only shift is constrained. Capture with test_mode
+high and scan_en low has no timing mode of its own, and the project delivers
+no test patterns.
 
 Spare cells and ECOs
 --------------------
@@ -350,59 +352,51 @@ they are outside the scan chains and the clock trees. Instances are named
 
 Islands sit on a 400 um checkerboard lattice over the rows, away from the
 SRAM halos, the channels between SRAMs and the pad-side flop regions. They
-are drawn in black in ``doc/floorplan.png``. The table gives the lower left
-corner of each island in um, from the spares stage's listing in run
-``release_f92aee0``.
-
-From release 1.3 on, the islands are fixed before global placement and the
-placer works round them (``doc/plan.rst``, Spare cells). The pad-side
-regions of each core edge are then kept out as one block with 30 um round
-it, so islands 1, 7, 13, 20 and 26 stand elsewhere in such a layout:
-
-======  =======  =======
-island  x        y
-======  =======  =======
-1       1850.4   555.7
-7       1760.2   1058.4
-13      1760.2   1459.1
-20      1760.2   1856.0
-26      1850.4   2286.9
-======  =======  =======
-
-The other 25 keep the places in the table above. The spare flops stay off
-the chains, whose lengths are unchanged (``runs/spares_first.rst``).
+are fixed before global placement and the placer works round them
+(``doc/plan.rst``, Spare cells). The pad-side regions of each core edge are
+kept out as one block with 30 um round it. They are drawn in black in
+``doc/floorplan.png``. The table gives the lower left corner of each island
+in um, from the spares stage's listing in run ``release_781ad7a``. The spare
+check after placement found every spare in place and every control register
+within 482 um of an island, against a reach of 500 um.
 
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 island  x        y          island  x        y          island  x        y
 ======  =======  =======    ======  =======  =======    ======  =======  =======
-0       1060.3   657.7      10      1670.4   1217.2     20      1790.4   1856.0
-1       1790.4   657.7      11      660.5    1459.1     21      370.1    2056.3
+0       1060.3   657.7      10      1670.4   1217.2     20      1760.2   1856.0
+1       1850.4   555.7      11      660.5    1459.1     21      370.1    2056.3
 2       460.3    937.4      12      1460.2   1459.1     22      1260.5   2056.3
-3       850.1    937.4      13      1850.4   1417.5     23      1660.3   2056.3
+3       850.1    937.4      13      1760.2   1459.1     23      1660.3   2056.3
 4       1670.4   937.4      14      460.3    1568.7     24      1160.2   2286.9
 5       660.5    1058.4     15      850.1    1568.7     25      1460.2   2256.7
-6       1060.3   1016.8     16      1280.2   1655.6     26      1850.4   2256.7
-7       1800.5   1058.4     17      1660.3   1655.6     27      370.1    2457.0
+6       1060.3   1016.8     16      1280.2   1655.6     26      1850.4   2286.9
+7       1760.2   1058.4     17      1660.3   1655.6     27      370.1    2457.0
 8       460.3    1258.7     18      1160.2   1825.7     28      1280.2   2457.0
 9       810.2    1258.7     19      1460.2   1856.0     29      1660.3   2457.0
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 
-Release 1.2 is the first change made this way. Its layout is release 1.1's
-with the per-axis overrun flags and the new ID wired onto 20 spares in five
-islands, and no cell added, moved or removed (``runs/eco_1_2.rst``,
-``doc/eco.png``). The spares left after it:
+In the layout of releases 1.1 and 1.2, where the islands went in after
+placement, islands 1, 7, 13, 20 and 26 stood at (1790.4, 657.7), (1800.5,
+1058.4), (1850.4, 1417.5), (1790.4, 1856.0) and (1850.4, 2256.7) and the
+others as above (``runs/spares_first.rst``).
+
+Release 1.3 uses no spare, so all 720 are free:
 
 =================  ====    =================  ====    =================  ====
 type               left    type               left    type               left
 =================  ====    =================  ====    =================  ====
-sg13g2_sdfrbpq_1   59      sg13g2_o21ai_1     28      sg13g2_nor2b_1     28
-sg13g2_slgcp_1     30      sg13g2_a21oi_1     28      sg13g2_nand2b_1    29
-sg13g2_a22oi_1     58      sg13g2_nor2_1      28      sg13g2_a21o_1      28
-sg13g2_inv_1       57      sg13g2_buf_2       29      ties               210
-sg13g2_nand2_1     58      sg13g2_xnor2_1     30
+sg13g2_sdfrbpq_1   60      sg13g2_o21ai_1     30      sg13g2_nor2b_1     30
+sg13g2_slgcp_1     30      sg13g2_a21oi_1     30      sg13g2_nand2b_1    30
+sg13g2_a22oi_1     60      sg13g2_nor2_1      30      sg13g2_a21o_1      30
+sg13g2_inv_1       60      sg13g2_buf_2       30      ties               210
+sg13g2_nand2_1     60      sg13g2_xnor2_1     30
 =================  ====    =================  ====    =================  ====
 
-Island 22, next to the register file, has 12 of its 24 cells in use.
+Release 1.2 was the first change made on spares. It wired the per-axis
+overrun flags and the new ID onto 20 spares in five islands of release
+1.1's layout, with no cell added, moved or removed (``runs/eco_1_2.rst``,
+``doc/eco.png``). Release 1.3's RTL holds that change, and its layout builds
+it from ordinary cells.
 
 ``make eco ECO_CASE=CHANGE.patch`` makes a change on the layout that ``make
 final`` builds. The change is written as a patch against the repository's
@@ -492,8 +486,10 @@ kit's extraction rules are nominal only.
 What sign-off left out
 ----------------------
 
-Sign-off passed on the build of run ``release_ea08940``, and the Sanjo-DCU
-overview (Limits of the sign-off) lists what it left out. For integration
+Sign-off of run ``release_781ad7a`` passed every check that judges the
+design, and failed only the check that holds its figures to those recorded
+for release 1.2 (``runs/release_1_3.rst``, Sign-off). The Sanjo-DCU overview
+(Limits of the sign-off) lists what sign-off leaves out. For integration
 these matter most:
 
 * The I/O cells, bond pads, pad fillers and SRAMs are black boxes to DRC and
@@ -503,10 +499,10 @@ these matter most:
   and the IOVDD and IOVSS nets were not analysed.
 * Power leaves out glitch power, and its workload has far fewer shots than
   normal operation (see Supplies and power).
-* Hold at the fast corner has 0.087 ns to spare, on an SRAM input of grid
-  bank oo. On this layout sign-off reads hold up to 0.27 ns worse than the
-  flow's global route estimate, more than the flow's margins allow for
-  (Sanjo-DCU overview, Limits of the sign-off).
+* Hold at the fast corner has 0.082 ns to spare, on a register of the lane
+  settings. Hold is repaired after routing on the same extraction as
+  sign-off's, and the flow's final timing and sign-off read the same hold at
+  every endpoint (``runs/release_1_3.rst``, Hold on sign-off's extraction).
 * The output pads were judged with 10 pF on every output. Their delay tables
   reach 15 pF, and their slew at the pin was not judged.
 * An SPI host that changes spi_mosi on the falling edge was not timed

@@ -171,8 +171,9 @@ Findings
   register sits behind the group gate that the netlist names
   ``u_gate_group[26]``. Synthesis numbers that instance array from the other
   end, so ``u_gate_group[31 - n]`` clocks ``staged_group[n]`` throughout.
-  The final netlist was proved equal to the RTL (``runs/release_1_3.rst``),
-  so only the names differ from ``doc/plan.rst``.
+  Sign-off's rtl check matched the final netlist to the RTL
+  (``runs/release_1_3.rst``, Own checks), so only the names differ from
+  ``doc/plan.rst``.
 * At the fast corner the worst pair is 0.199 ns, from
   ``u_corr.u_settings.staged_cy[1][16]`` (late 1.155 ns) to
   ``u_corr.u_compose.beat_data[15]`` (early 0.912 ns, behind no gate), with

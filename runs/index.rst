@@ -38,6 +38,7 @@ equiv_gates              58de52d    RTL proof, PASS        n/a     n/a       n/a
 mutants                  18371b0    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
 equiv_gates_chip         18371b0    RTL proof, exit 2      n/a     n/a       n/a       n/a       n/a  n/a
 equiv_gates              2d7f156    RTL proof, PASS        n/a     n/a       n/a       n/a       n/a  n/a
+release_781ad7a          781ad7a    make signoff, exit 2   +0.523  0         +0.082    1 edge    0    1,057,700
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -58,6 +59,8 @@ equiv_gates_chip judge release 1.3's gated RTL alone (``runs/mutants.rst``,
 Clock gates, and ``runs/equiv_gates.rst``), at ``58de52d`` the intermediate
 RTL of 73 gates and from ``18371b0`` on the final RTL of 92. The chip proof
 of the final RTL had no answer, and ``2d7f156`` proves it module by module.
+Row release_781ad7a is release 1.3, built on all layers from that RTL
+(``runs/release_1_3.rst``).
 
 Records
 -------
@@ -88,7 +91,8 @@ Records
 * ``spares_first.rst``: the spare islands fixed before global placement,
   against the flow that placed them after it.
 * ``worst_paths.rst``: the worst path of each mode, corner and check of
-  release 1.0.
+  release 1.0, and the ten worst setup endpoints of each mode at the slow
+  corner of releases 1.2 and 1.3.
 * ``release_1_1.rst``: release 1.1, its sign-off and own checks, the release
   bars, the hand-off views and a table against release 1.0.
 * ``spare_base.rst``: the spare cell stage and the runs that led to the
@@ -112,6 +116,12 @@ Records
 * ``hold_on_signoff_rc.rst``: clock gates copied by region, hold and power
   repaired after routing on sign-off's extraction, the transmit pad drivers,
   hold cells by class and a table of every gate and copy.
+* ``release_1_3.rst``: release 1.3, its sign-off and own checks, the hold
+  comparison and hold cells by class, the scan chains, spares and transmit
+  spread, where the area went, the release bars, the hand-off views and a
+  table against release 1.2.
+* ``clock_gates_1_3.rst``: every clock gate and copy of release 1.3 with its
+  registers, its distance from them and the arrivals at both corners.
 * ``signoff.csv``: the figures of the sign-off report of run
-  ``release_ea08940`` (release 1.2), copied from its ``report.json``, which
+  ``release_781ad7a`` (release 1.3), copied from its ``report.json``, which
   sign-off's record check holds the next full run to.

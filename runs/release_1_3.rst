@@ -115,9 +115,8 @@ purpose: 49,348 um2 less cell area, 42% less power with the clock gates,
 Sign-off's own way to move them is a run with ``--record``, which
 writes the file. The commit of this record copies the same figures from the
 run's ``report.json`` instead, so the next full run of this layout is held
-to them. Commit ``781ad7a`` itself
-cannot pass the record check, since the figures it must match are made by
-its own run. Its run is therefore not signed off as it stands. Either a
+to them. Commit ``781ad7a`` itself cannot pass the record check, since
+the figures it must match are made by its own run. Its run is therefore not signed off as it stands. Either a
 commit that carries the new ``runs/signoff.csv`` is built and signed off
 again, or the failure of the record check on ``781ad7a`` is accepted as the
 expected first run of a new layout. That decision was not taken here.
@@ -282,9 +281,11 @@ The clock tree and global route stages repair hold to 0.04 ns on flop
 inputs and 0.06 ns on SRAM inputs (``hold_margin``, ``sram_hold_margin``).
 After detailed routing the post_route stage extracts each corner as
 sign-off does and repairs hold to 0.02 and 0.03 ns (``route_hold_margin``,
-``route_sram_hold_margin``). In this run it recovered power in its first
-round (1,672 cells sized down, 47 up), added 123 hold cells and was clean
-after the second::
+``route_sram_hold_margin``). In this run its first round found no endpoint
+under those margins, recovered power (1,672 cells sized down, 47 up), and
+the hold repair still added 123 cells on endpoints that met hold narrowly.
+After the incremental routing the second round timed the layout again and
+found nothing to repair::
 
   round 0: 0 hold misses, worst hold 0.0387 ns fast, 0.0451 ns shift, worst setup 0.5357 ns slow
   round 1: 0 hold misses, worst hold 0.0819 ns fast, 0.0819 ns shift, worst setup 0.5188 ns slow
@@ -320,7 +321,7 @@ same worst differences except on other inputs (-0.1102 ns).
 
 The final view and sign-off now read the same hold at every endpoint (c-b
 is 0.0000 ns at the worst and the 5th percentile in every class). Between
-global route and sign-off the differences are as large as before: up to
+global route and sign-off the differences remain of the same size: up to
 0.128 ns on scan links, 0.165 ns on SRAM inputs and 0.189 ns on other
 inputs, on endpoints that global route put at 0.27 to 0.48 ns
 (``u_core.u_pred_y.u_coef.rdata[5]$_DFF_P_/SCD``, the X predictor history
@@ -369,7 +370,8 @@ Release 1.1 is run ``release_f92aee0``, whose cells release 1.2 keeps. The
 hold cells halved, from 2.0 % to 1.1 % of the cell area. Scan links took
 814 fewer and other flop inputs 200 fewer. The SRAM inputs took 69 more and
 now hold 47 % of the cells, because the clock tree and global route stages
-still pad them to 0.06 ns on estimated wires. By stage the repair's logs
+still pad them to 0.06 ns on estimated wires, as in run route2
+(``runs/hold_on_signoff_rc.rst``). By stage the repair's logs
 count 11 cells at placement, 358 at the clock tree stage, 600 at global
 route and 123 in the routed repair. By master: ``buf_1`` 256, 221 and 204
 on scan links, SRAM inputs and other inputs, and ``dlygate4sd3_1`` 2, 237

@@ -12,8 +12,9 @@ to its sections by name.
 Coordinates are in um from the lower left corner of the die, as drawn in the
 layout (seen from the top metal side). Release 1.3 is a new layout on all
 layers, with the pads, pins and outline of releases 1.1 and 1.2. Every
-measured figure names its run: ``release_781ad7a`` is the signed-off build
-of release 1.3, ``release_ea08940`` that of release 1.2 and
+measured figure names its run: ``release_781ad7a`` is the release build of
+release 1.3 (its sign-off is described under What sign-off left out),
+``release_ea08940`` the signed-off build of release 1.2 and
 ``release_f92aee0`` that of release 1.1. Figures worked out by hand are
 marked as estimates.
 
@@ -107,8 +108,8 @@ The I/O cells' switching power counts the 10 pF board load at 3.3 V. For
 tx_clk it is 7.35 mW, which is CV²f at 67.5 MHz. That leaves about 13.9 mW on
 VDD, or 12 mA (estimate, because the I/O cells' own power was not split
 between VDD and IOVDD). Release 1.2 drew 43.9 mW on the same test (run
-``release_ea08940``), and the clock gates of release 1.3 account for the
-difference.
+``release_ea08940``). Almost all of the difference is clock and register
+power, which the clock gates of release 1.3 save.
 
 The workload test fires 40 shots in 781 us, far fewer than the one shot
 every 2 us of normal operation, so it understates the transmit pins. At one

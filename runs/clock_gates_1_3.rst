@@ -150,18 +150,17 @@ Findings
 
 * The 29 copies and their seven originals stand within 11 um of their
   registers' centre, except ``u_pred_x.u_clock_gate.u_cell_region3`` at 33
-  um. Their registers
-  spread over 0.30 to 0.44 ns of arrivals at the slow corner and 0.13 to
-  0.18 ns at the fast corner, the widest behind
+  um. Their registers spread over 0.30 to 0.44 ns of arrivals at the slow
+  corner and 0.13 to 0.18 ns at the fast corner, the widest behind
   ``u_pred_x.u_clock_gate.u_cell_region4`` (71 registers, 2.121 to 2.561
   ns).
-* The 85 gates that were not copied drive 2 to 69 registers each, and 81 of
+* The 85 gates that were not copied drive 4 to 69 registers each, and 81 of
   them stand more than 100 um from their registers' centre (median 312 um).
   The grid bus buffer's gate is 853 um from its 59 registers, and the 32
   group gates of the lane settings 279 to 431 um from theirs. Their
   registers spread over 0.26 to 0.41 ns at the slow corner, no more than
-  the copies'. Only the copies are placed at their registers' centre, and the far
-  gates' longer subtrees end no wider in arrival.
+  the copies'. Only the copies are placed at their registers' centre, and
+  the far gates' longer subtrees end no wider in arrival.
 * The worst skew pair at the slow corner, 0.453 ns, runs from a staged lane
   settings register (``u_corr.u_settings.staged_group[5][17]``, late 2.667
   ns, the latest sink of clk_core) to lane 1's multiplier register

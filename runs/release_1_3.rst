@@ -22,8 +22,9 @@ its own, built and judged by the three steps of the README:
    It ended with exit 2 after 4,720 s (79 minutes), because two of its
    parts failed: sign-off's record check and the project's own equivalence
    check of the final netlist. Every other part passed (below).
-#. ``signoff run signoff/dcu.toml --release -j 8 --out build/signoff/release``.
-#. ``make views``.
+#. ``signoff run signoff/dcu.toml --release -j 8 --out build/signoff/release``,
+   which was stopped before its verdict (The release bars).
+#. ``make views``, which did not run in the run's folder (Hand-off views).
 
 The design review of the release 1.3 plan (``doc/design_review.rst``) asks
 for four records of this run. DR-17, the worst setup paths, is in
@@ -504,20 +505,55 @@ The release bars
 ----------------
 
 ``signoff run signoff/dcu.toml --release -j 8 --out build/signoff/release``
-started on the same build when sign-off of ``make signoff`` ended, and had
-not ended when this record was written.
+started on the same build at 21:38, when sign-off of ``make signoff`` had
+ended, and was stopped after about four minutes, outside this record's
+work. Its log ends after the crossings check, with no verdict::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 15 s
+  PASS  structure    7 of 7 items passed, 46 s
+  PASS  placement    3 of 3 items passed, 130 s
+  PASS  grid         11 of 11 items passed, 183 s
+  PASS  bench        17 of 17 items passed, 206 s
+  PASS  antenna      1 of 1 items passed, 228 s
+  PASS  crossings    9 of 9 items passed, 232 s
+
+The release bars were therefore not judged. On this commit they would fail
+the record check as ``make signoff`` did, since they run every check again.
 
 Hand-off views
 --------------
 
-``make views`` runs after the release bars and had not run when this record
-was written.
+The run's third step, ``make views``, did not run, because it waits for the
+release bars. ``make views VIEWS_LAYOUT=...`` ran in this checkout's build
+instead, on a folder whose ``final`` is a link to the run's final layout and
+with the run's sign-off parasitics, so the views were written into this
+checkout's build. It built every view and read each back, in 41 s::
+
+  VIEWS PASS slow_1p08V_125C: 62 port checks within 25.0 ps of flat timing
+  VIEWS PASS typ_1p20V_25C: 62 port checks within 25.0 ps of flat timing
+  VIEWS PASS fast_1p32V_m40C: 62 port checks within 25.0 ps of flat timing
+  VIEWS PASS dcu_pwr.v: 141968 instances, as in the final DEF, with VDD, VSS, IOVDD and IOVSS
+  shift mode, slow corner, worst setup slack 1.094 ns
+  shift mode, slow corner, worst hold slack 0.260 ns
+  VIEWS PASS dcu_shift.sdc: read on dcu.v with dcu_slow_1p08V_125C.spef
+  VIEWS PASS dcu.gds: top cell dcu, 514 cells, outline 2250 x 2860 um as in the final DEF
+
+The views' shift-mode slacks equal sign-off's (+1.095 and +0.260 ns at the
+slow corner). The views are not part of the run, and none is committed.
 
 Not run or not checked
 ----------------------
 
 * The record check failed, so run ``release_781ad7a`` is not signed off as
   it stands (Sign-off). No sign-off ran with the new ``runs/signoff.csv``.
+* ``make equiv-final`` had no answer, so the project's own proof of the final
+  netlist against the RTL is missing (Own checks).
+* The release bars were stopped before a verdict, and the run's ``make
+  views`` did not run. The views were built and read back from the run's
+  layout in this checkout's build (Hand-off views).
+* CI was not run on the commit of this record.
 * Everything that sign-off leaves out is listed in the README (Limits of
   the sign-off). The README itself still describes release 1.2 and was not
   changed with this record, so its Targets table and the text beside its

@@ -12,9 +12,10 @@ to its sections by name.
 Coordinates are in um from the lower left corner of the die, as drawn in the
 layout (seen from the top metal side). Release 1.3 is a new layout on all
 layers, with the pads, pins and outline of releases 1.1 and 1.2. Every
-measured figure names its run: ``release_781ad7a`` is the release build of
-release 1.3 (its sign-off is described under What sign-off left out),
-``release_ea08940`` the signed-off build of release 1.2 and
+measured figure names its run: ``release_22e4ea5`` is the signed-off build
+of release 1.3, and ``release_781ad7a`` its first attempt, whose final
+layout is byte for byte the same, so that its figures stand for the
+release. ``release_ea08940`` is the signed-off build of release 1.2 and
 ``release_f92aee0`` that of release 1.1. Figures worked out by hand are
 marked as estimates.
 
@@ -487,9 +488,8 @@ kit's extraction rules are nominal only.
 What sign-off left out
 ----------------------
 
-Sign-off of run ``release_781ad7a`` passed every check that judges the
-design, and failed only the check that holds its figures to those recorded
-for release 1.2 (``runs/release_1_3.rst``, Sign-off). The Sanjo-DCU overview
+Sign-off of run ``release_22e4ea5`` passed every check, and so did its
+release bars (``runs/release_1_3.rst``, Sign-off). The Sanjo-DCU overview
 (Limits of the sign-off) lists what sign-off leaves out. For integration
 these matter most:
 

@@ -47,6 +47,7 @@ dev_leaf_buf1            9db7433    GDS, flow timing       +0.519  0         +0.
 dev_skew02               9db7433w   GDS, flow timing       +0.031  0         +0.088    n/a       n/a  n/a
 eco_1_3                  781ad7a    ECO, sign-off part     n/a     n/a       n/a       n/a       0    1,057,700
 release_781ad7a          781ad7a    make signoff, exit 2   +0.523  0         +0.082    1 edge    0    1,057,700
+release_22e4ea5          22e4ea5    make signoff, PASS     +0.523  0         +0.082    1 edge    0    1,057,700
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -67,7 +68,8 @@ equiv_gates_chip judge release 1.3's gated RTL alone (``runs/mutants.rst``,
 Clock gates, and ``runs/equiv_gates.rst``), at ``58de52d`` the intermediate
 RTL of 73 gates and from ``18371b0`` on the final RTL of 92. The chip proof
 of the final RTL had no answer, and ``2d7f156`` proves it module by module.
-Row release_781ad7a is release 1.3, built on all layers from that RTL
+Row release_22e4ea5 is release 1.3, built on all layers from that RTL, and
+release_781ad7a its first attempt with the same layout
 (``runs/release_1_3.rst``).
 
 Records
@@ -128,9 +130,12 @@ Records
   comparison and hold cells by class, the scan chains, spares and transmit
   spread, where the area went, the release bars, the hand-off views and a
   table against release 1.2.
+* ``area_1_3.rst``: the area, clock tree and hold cell runs of release 1.3
+  against its goals and targets.
 * ``clock_gates_1_3.rst``: every clock gate and copy of release 1.3 with its
   registers, its distance from them and the arrivals at both corners.
 * ``signoff.csv``: the figures of the sign-off report of run
   ``release_781ad7a`` (release 1.3's first attempt, whose record check failed
   against release 1.2's figures), copied from its ``report.json``, which
-  sign-off's record check holds the next full run to.
+  sign-off's record check held run ``release_22e4ea5`` to, and holds the
+  next full run to.

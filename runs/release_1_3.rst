@@ -578,6 +578,12 @@ Hand-off views
 
 None of the views is committed.
 
+CI
+--
+
+``.ci/run`` from a clean clone with an empty ``HOME`` passed on ``554bc78``,
+the commit that records the release, in 494 s.
+
 Not run or not checked
 ----------------------
 

@@ -1,5 +1,10 @@
 TOP := dcu
-BUILD := build/$(TOP)
+# SPEED GRADE
+# Empty for the 135 MHz grade; GRADE=150 builds the 150 MHz grade's synthesis and layout in build/dcu_150 with its own
+# constraints (constraints/grades.toml, make grades).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build/$(TOP)$(GRADE_SUFFIX)
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -10,7 +15,7 @@ include mk/power.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
-FUNC_SDC := constraints/func.sdc
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -186,6 +191,15 @@ bench:
 model-test:
 	python3 model/test_model.py
 
+# SPEED GRADES
+# Each grade's constraints and design description come from the templates, design.json and constraints/grades.toml.
+.PHONY: grades grades-current
+grades:
+	python3 scripts/grades.py
+
+grades-current:
+	python3 scripts/grades.py --check
+
 # The committed cases must be what the generator writes now.
 cases-current:
 	rm -rf build/cases
@@ -217,7 +231,7 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current bench-mutants new-mutants xcheck synth place spares check-floorplan scan-sim equiv
+ci: model-test cases-current grades-current bench-mutants new-mutants xcheck synth place spares check-floorplan scan-sim equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:

@@ -3,10 +3,10 @@
 # dcu.odb and dcu.def. A stage runs again only when the content of one of its
 # inputs changes: its inputs.sha256 is rewritten only then.
 
-LAYOUT_DIR := build/dcu
+LAYOUT_DIR := build/dcu$(GRADE_SUFFIX)
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth/dcu.v
-FLOW_SDC ?= constraints/func.sdc
-SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC ?= constraints/func$(GRADE_SUFFIX).sdc
+SHIFT_SDC ?= constraints/shift$(GRADE_SUFFIX).sdc
 OPENROAD ?= openroad
 
 LAYOUT_HOOKS ?=

@@ -1,4 +1,4 @@
-include = "signoff/dcu_design.toml"
+include = ["signoff/dcu.limits.toml", "signoff/dcu_design.toml"]
 name = "dcu"
 
 # The layout that make builds from this checkout. A copy of the build can be judged with -D layout=FOLDER, and a
@@ -6,6 +6,8 @@ name = "dcu"
 [vars]
 layout = "build/dcu"
 design = "design.json"
+func_sdc = "constraints/func.sdc"
+shift_sdc = "constraints/shift.sdc"
 
 # RELEASE 1.3 TARGETS
 # Power and area taken back from release 1.2 (43.89 mW and 1,107,007 um2 in run release_ea08940), at the power

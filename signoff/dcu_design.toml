@@ -1,4 +1,5 @@
-include = "signoff/dcu.limits.toml"
+# The part of the configuration that both speed grades share. Each grade's configuration includes its locked limits
+# and this file, and names its design description and constraints in [vars].
 design = "$design"
 
 [files]
@@ -34,11 +35,11 @@ extra_rules = false
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # SCAN
 [[inserted]]

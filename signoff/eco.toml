@@ -1,4 +1,4 @@
-include = "signoff/dcu_design.toml"
+include = ["signoff/dcu.limits.toml", "signoff/dcu_design.toml"]
 name = "dcu"
 
 # A change made by make eco on the layout of this checkout. The defaults name the metal-only trial
@@ -8,6 +8,8 @@ name = "dcu"
 layout = "build/eco/id_bit18-metal/dcu"
 design = "build/eco/id_bit18-metal/source/design.json"
 base = "build/dcu"
+func_sdc = "constraints/func.sdc"
+shift_sdc = "constraints/shift.sdc"
 
 [frozen]
 start = "$base/final/dcu.def"

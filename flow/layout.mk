@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 
 LAYOUT_HOOKS ?=
 
-layout_env = NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 \
+layout_env = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) SCAN_EN_FREE=1 \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD)
 
 hash_inputs = mkdir -p $(@D) && sha256sum $(filter-out layout_always,$^) > $@.new && \

@@ -3,6 +3,8 @@ set design_top dcu
 set thread_count 4
 set random_seed 7
 set build_dir build/dcu
+# The speed grades build side by side, each in the folder that make passes.
+if {[info exists ::env(LAYOUT_DIR)]} { set build_dir $::env(LAYOUT_DIR) }
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -33,10 +33,11 @@ The final DEF of ``release_22e4ea5`` is byte for byte that of
 ``release_781ad7a`` (sha256 ``16879f851c69723b...``), the first attempt on
 commit ``781ad7a``, which differs from ``22e4ea5`` in the equivalence job
 and ``runs/signoff.csv`` alone. Both runs' sign-off figures are equal. The
-sections from Own checks on come from the first attempt's outputs and apply
-to the release unchanged; the release run's own checks gave the same lines
-(scan chains, four-state checks, clock script at both corners), and its
-equivalence check of the final netlist passed.
+lines under Own checks are the release run's, from its ``make signoff`` log,
+and the first attempt's equivalence result is given there as the first
+attempt's. The tables from Clock gates and copies on come from the first
+attempt's outputs and apply to the release unchanged, since the final DEF
+is the same.
 
 The design review of the release 1.3 plan (``doc/design_review.rst``) asks
 for four records of this run. DR-17, the worst setup paths, is in
@@ -192,8 +193,9 @@ and its views were not built in the run.
 Own checks
 ----------
 
-Scan chains traced from the final netlist, and the scan shift
-simulation::
+Every line below is from the release run ``release_22e4ea5`` (its ``make
+signoff`` log). Scan chains traced from the final netlist, and the scan
+shift simulation::
 
   chain 0: 2309 flops, \u_core.u_tx_link.tx_data[0]$_DFF_NN0_ to \u_core.u_corr.g_lane[3].u_lane.u_horner.addend_stage[16]$_DFF_PN0_
   chain 1: 2310 flops, \u_core.u_rx_link.yaw_toggle$_DFFE_PN0P_ to \u_core.u_pred_x.eps[9]$_DFFE_PN0P_
@@ -212,16 +214,20 @@ with no unknown output). The pin list of the final DEF equalled
 ``doc/pins.rst``, so the pads, ports and pin centres are those of releases
 1.1 and 1.2.
 
-``make equiv-final`` ended without an answer. After about 11 minutes the
-equivalence tool stopped with exit 2, having found no relation between the
-registers of the RTL and of the final netlist, and it asked for the reset to
-be named. The project's own check therefore did not prove the final netlist
-against the RTL. Sign-off's equiv check proved the final netlist equal to
-the synthesized one, register by register, and its rtl check matched the
-final netlist to the RTL, by proof at all but 486 of 30,369 compare points
-and over 20,000 random cycles at those. The chip proof of the gated RTL
-against release 1.2 ended the same way (``runs/equiv_gates.rst``). ``make
-equiv-final`` with a named reset was not tried here.
+``make equiv-final`` passed in the release run: the final netlist, with
+scan held off (``scan_en`` and ``test_mode`` at 0) and the 29 clock gate
+copies taken as their originals after the structural check of their inputs,
+was proved equivalent to the RTL (verdict EQUIVALENT, exit 0, at 22:32).
+
+In the first attempt, ``release_781ad7a``, the same target ended without an
+answer. After about 11 minutes the equivalence tool stopped with exit 2,
+having found no relation between the registers of the RTL and of the final
+netlist, because the job did not yet merge the clock gate copies (fixed in
+``e4489db``). Sign-off's equiv and rtl checks passed in both runs: the final
+netlist equals the synthesized one register by register, and matches the
+RTL by proof at all but 486 of 30,369 compare points and over 20,000 random
+cycles at those. The chip proof of the gated RTL against release 1.2 still
+has no answer (``runs/equiv_gates.rst``).
 
 The clock script at the slow corner, on sign-off's parasitics::
 

@@ -4,12 +4,14 @@
 # SPEED_DB holds a layout's stage folders (place, cts, grt, route, post_route), SPEED_SIGNOFF a sign-off run's
 # folder, and SPEED_SOURCE the checkout whose flow/ and constraints/ the grt stage ran on, which its replay needs.
 # Each view must read its stage's or sign-off's worst slack. With an SDC that the stage did not run on there is no
-# such figure, and SPEED_CHECK=off must be given.
+# such figure, and SPEED_CHECK=off must be given. SPEED_GRT_SESSION=new routes a saved grt database afresh instead of
+# replaying its stage, for an SDC other than the stage's.
 SPEED_DB ?= $(LAYOUT_DIR)
 SPEED_SDC ?= $(FLOW_SDC)
 SPEED_SIGNOFF ?= build/signoff/dcu
 SPEED_SOURCE ?= .
 SPEED_CHECK ?= on
+SPEED_GRT_SESSION ?= replay
 SPEED_DIR ?= $(LAYOUT_DIR)/speed
 SPEED_VIEWS ?= place cts grt
 SPEED_COMPARE ?= place grt routed
@@ -18,7 +20,7 @@ SPEED_MARGIN ?=
 
 # $(call speed_env,VIEW,STAGE FOLDER)
 speed_env = SPEED_VIEW=$(1) DB_DIR=$(SPEED_DB)/$(2) SDC=$(SPEED_SDC) CHECK=$(SPEED_CHECK) \
-  SOURCE_ROOT=$(SPEED_SOURCE) OUT=$(SPEED_DIR)/$(1).tsv
+  SOURCE_ROOT=$(SPEED_SOURCE) GRT_SESSION=$(SPEED_GRT_SESSION) OUT=$(SPEED_DIR)/$(1).tsv
 
 # $(call speed_run,VIEW,TOOL,VARIABLES)
 define speed_run

@@ -13,6 +13,7 @@ include mk/views.mk
 include mk/docs.mk
 include mk/power.mk
 include mk/control.mk
+include mk/speed.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

@@ -111,6 +111,11 @@ foreach inst [$block getInsts] {
 # keeps its margin. Hold is then repaired to a small margin, and endpoints
 # that the repair leaves get a delay cell each.
 global_route -start_incremental
+# Paths that detours made slower than global route showed are repaired on the
+# extracted wires in the first round, before power recovery.
+if {$power_round && [worst max slow] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin
+}
 if {$power_round} {
   repair_timing -recover_power 100 -setup_margin $setup_margin
 }

@@ -213,6 +213,7 @@ set extraction_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0
 set extraction_capacitance_scale {slow 1.12 fast 0.88}
 
 # ROUTED REPAIR
+set route_setup_margin 0.05           ;# setup repaired on the extracted wires in the first round below this
 set route_hold_margin 0.02
 set route_sram_hold_margin 0.03
 set route_hold_cell sg13g2_dlygate4sd3_1   ;# where the repair leaves an endpoint

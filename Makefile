@@ -12,6 +12,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
 include mk/power.mk
+include mk/sram_reads.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

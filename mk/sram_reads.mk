@@ -1,0 +1,42 @@
+# SRAM READS
+# Read paths of every SRAM macro, one corner a session. The released layout is timed from its DEF in OpenROAD on
+# sign-off's parasitics at both grades, and the 150 MHz grade's clock tree and global route databases in the router
+# on its estimates. SRAM_STAGES holds that grade's stage folders.
+SRAM_RELEASE ?= /var/cache/dcu-release-22e4ea5
+SRAM_STAGES ?= build/dcu_150
+SRAM_READS_DIR := build/sram_reads
+SRAM_SIGNOFF := $(SRAM_RELEASE)/build/signoff/dcu
+SRAM_RELEASE_DEF := $(SRAM_RELEASE)/build/dcu/final/dcu.def
+sram_spef_slow := $(SRAM_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+sram_spef_fast := $(SRAM_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+sram_corners := slow fast
+
+.PHONY: sram-reads sram-reads-release sram-reads-150
+
+sram-reads: sram-reads-release sram-reads-150
+
+sram-reads-release: $(foreach grade,135 150,$(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/release_$(grade)/$(corner).tsv))
+
+sram-reads-150: $(foreach stage,cts grt,$(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/$(stage)_150/$(corner).tsv))
+
+# $(call sram_reads,TOOL,DESIGN,PARASITICS,SDC,CORNER)
+sram_reads = @mkdir -p $(@D) && rm -f $@ && \
+  DESIGN=$(2) PARASITICS=$(3) SDC=$(4) CORNER=$(5) OUT=$(basename $@) $(1) -no_init -exit scripts/sram_reads.tcl \
+  > $(basename $@).log 2>&1; \
+  status=$$?; \
+  grep -E "^(database|clk_core|FAIL)" $(basename $@).log; \
+  sed -n '/^macro /,/^$$/p' $(basename $@).log; \
+  test $$status -eq 0 -a -s $@ || { echo "FAIL: no table from $(basename $@).log"; exit 1; }
+
+$(SRAM_READS_DIR)/release_135/%.tsv: scripts/sram_reads.tcl constraints/func.sdc $(SRAM_RELEASE_DEF)
+	$(call sram_reads,$(OPENROAD),$(SRAM_RELEASE_DEF),$(sram_spef_$*),constraints/func.sdc,$*)
+
+$(SRAM_READS_DIR)/release_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_RELEASE_DEF)
+	$(call sram_reads,$(OPENROAD),$(SRAM_RELEASE_DEF),$(sram_spef_$*),constraints/func_150.sdc,$*)
+
+$(SRAM_READS_DIR)/cts_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/cts/dcu.odb
+	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/cts/dcu.odb,placement,constraints/func_150.sdc,$*)
+
+$(SRAM_READS_DIR)/grt_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/grt/dcu.odb
+	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/grt/dcu.odb,global_routing,constraints/func_150.sdc,$*)
+

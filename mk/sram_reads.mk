@@ -11,9 +11,9 @@ sram_spef_slow := $(SRAM_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 sram_spef_fast := $(SRAM_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 sram_corners := slow fast
 
-.PHONY: sram-reads sram-reads-release sram-reads-150
+.PHONY: sram-reads sram-reads-release sram-reads-150 sram-reads-check
 
-sram-reads: sram-reads-release sram-reads-150
+sram-reads: sram-reads-release sram-reads-check sram-reads-150
 
 sram-reads-release: $(foreach grade,135 150,$(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/release_$(grade)/$(corner).tsv))
 
@@ -40,3 +40,7 @@ $(SRAM_READS_DIR)/cts_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc
 $(SRAM_READS_DIR)/grt_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/grt/dcu.odb
 	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/grt/dcu.odb,global_routing,constraints/func_150.sdc,$*)
 
+# The slow corner at 135 MHz against sign-off's own endpoint list and setup report.
+sram-reads-check: $(SRAM_READS_DIR)/release_135/slow.tsv
+	python3 scripts/sram_reads_compare.py --registers $(SRAM_READS_DIR)/release_135/slow.registers.tsv \
+	  --timing $(SRAM_SIGNOFF)/timing/func/slow_1p08V_125C

@@ -224,6 +224,15 @@ dict for {driver below} $branches {
 set skew_limit 0.6
 puts [format "clk_core: %d sinks, skew %.3f ns (limit %.3f)" [dict size $sink_late] $tree_skew $skew_limit]
 
+# Manhattan distance in um from a macro pin to a cell's origin.
+proc distance {pin cell} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  lassign [[sta::sta_to_db_inst [get_cells $cell]] getLocation] x y
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $y}]
+  expr {(abs($dx) + abs($dy)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
 # READ PATHS AND LAUNCHED PATHS
 # Per register: the worst path from DOUT to its data pin, split at the DOUT pin
 # into the access time (from the late arrival at the macro clock pin) and the
@@ -234,7 +243,7 @@ puts $detail [join {macro register data_pin clock_late_ns clock_early_ns access_
   launched_slack_ns} \t]
 set summary [open $::env(OUT).tsv.new w]
 puts $summary [join {macro registers macro_clock_late_ns macro_clock_early_ns register_early_min_ns \
-  register_early_max_ns register_late_max_ns access_ns wire_ns read_slack_ns launched_slack_ns read_fails \
+  register_early_max_ns register_late_max_ns access_ns wire_ns distance_um read_slack_ns launched_slack_ns read_fails \
   fixable_alone input_slack_ns skew_register_late_ns skew_macro_early_ns delay_needed_ns launched_after_ns skew_after_ns \
   worst_read worst_launched} \t]
 
@@ -245,8 +254,8 @@ set early_derate 0.95
 set late_derate 1.05
 
 puts ""
-puts [format "%-40s %4s %6s %13s %6s %6s %7s %8s %5s %6s %6s %6s %6s %8s %6s" macro regs clock registers access wire \
-  read launched fails input skewR skewM delay launched skew]
+puts [format "%-40s %4s %6s %13s %6s %6s %5s %7s %8s %5s %6s %6s %6s %6s %8s %6s" macro regs clock registers access wire \
+  um read launched fails input skewR skewM delay launched skew]
 foreach read $reads {
   lassign $read macro side clock_name registers
   set clock_pin [get_pins $clock_name]
@@ -274,6 +283,7 @@ foreach read $reads {
     foreach point $points {
       if {[get_full_name [get_cells -of_objects [get_property $point pin]]] eq $macro} {
         set dout_arrival [get_property $point arrival]
+        set dout_pin [get_property $point pin]
       }
     }
     if {$dout_arrival == "" || [get_full_name [get_cells -of_objects [get_property $path startpoint]]] ne $macro} {
@@ -302,6 +312,7 @@ foreach read $reads {
       set worst_access $access
       set worst_wire $wire
       set worst_register $register
+      set worst_distance [distance $dout_pin $register]
     }
     set launched_worst [expr {min($launched_worst, $launched)}]
     set register_skew [expr {max($register_skew, [sink_skew [get_full_name $register_pin] late])}]
@@ -336,11 +347,12 @@ foreach read $reads {
     $register_skew $macro_skew $delay $launched_after $skew_after]
   puts $summary [join [concat $macro [lindex $figures 0] [format %.4f $clock_late] \
     [format %.4f [get_property $clock_pin arrival_min_rise]] [lmap value [lrange $figures 2 3] {format %.4f $value}] \
-    [format %.4f [tcl::mathfunc::max {*}$late_times]] [lmap value [lrange $figures 4 7] {format %.4f $value}] $fails $fixable \
+    [format %.4f [tcl::mathfunc::max {*}$late_times]] [lmap value [lrange $figures 4 5] {format %.4f $value}] [format %.1f $worst_distance] \
+    [lmap value [lrange $figures 6 7] {format %.4f $value}] $fails $fixable \
     [lmap value [lrange $figures 8 end] {format %.4f $value}] $worst_register \
     [list "[lindex $launched_path 1] -> [lindex $launched_path 2]"]] \t]
-  puts [format "%-40s %4d %6.3f %6.3f-%6.3f %6.3f %6.3f %7.3f %8.3f %5s %6.3f %6.3f %6.3f %6.3f %8.3f %6.3f" $macro \
-    {*}[lrange $figures 0 7] $fixable/$fails {*}[lrange $figures 8 end]]
+  puts [format "%-40s %4d %6.3f %6.3f-%6.3f %6.3f %6.3f %5.0f %7.3f %8.3f %5s %6.3f %6.3f %6.3f %6.3f %8.3f %6.3f" $macro \
+    {*}[lrange $figures 0 5] $worst_distance {*}[lrange $figures 6 7] $fixable/$fails {*}[lrange $figures 8 end]]
 }
 close $detail
 close $summary
@@ -349,6 +361,7 @@ file rename -force $::env(OUT).tsv.new $::env(OUT).tsv
 
 puts ""
 puts "clock: late arrival at the macro clock pin; registers: early arrivals at the read registers"
+puts "um: from the DOUT pin of the worst read to its register"
 puts "fails: failing reads whose own launched path can give the delay that mends them, of all failing reads"
 puts "input: worst setup slack into the macro; skewR: worst clk_core skew with a read register late, skewM: with the macro"
 puts "clock pin early; delay: nominal delay before the read registers' clock pins for the worst read, and the"

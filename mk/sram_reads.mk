@@ -10,14 +10,19 @@ SRAM_RELEASE_DEF := $(SRAM_RELEASE)/build/dcu/final/dcu.def
 sram_spef_slow := $(SRAM_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 sram_spef_fast := $(SRAM_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 sram_corners := slow fast
+sram_tables = $(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/$(1)/$(corner).tsv)
+sram_release_135 := $(call sram_tables,release_135)
+sram_release_150 := $(call sram_tables,release_150)
+sram_cts_150 := $(call sram_tables,cts_150)
+sram_grt_150 := $(call sram_tables,grt_150)
 
 .PHONY: sram-reads sram-reads-release sram-reads-150 sram-reads-check
 
 sram-reads: sram-reads-release sram-reads-check sram-reads-150
 
-sram-reads-release: $(foreach grade,135 150,$(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/release_$(grade)/$(corner).tsv))
+sram-reads-release: $(sram_release_135) $(sram_release_150)
 
-sram-reads-150: $(foreach stage,cts grt,$(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/$(stage)_150/$(corner).tsv))
+sram-reads-150: $(sram_cts_150) $(sram_grt_150)
 
 # $(call sram_reads,TOOL,DESIGN,PARASITICS,SDC,CORNER)
 sram_reads = @mkdir -p $(@D) && rm -f $@ && \
@@ -28,16 +33,19 @@ sram_reads = @mkdir -p $(@D) && rm -f $@ && \
   sed -n '/^macro /,/^$$/p' $(basename $@).log; \
   test $$status -eq 0 -a -s $@ || { echo "FAIL: no table from $(basename $@).log"; exit 1; }
 
-$(SRAM_READS_DIR)/release_135/%.tsv: scripts/sram_reads.tcl constraints/func.sdc $(SRAM_RELEASE_DEF)
+# Static pattern rules, so that a missing database stops make. With a plain pattern rule make passes over the rule
+# and keeps an older table. The released DEF is timed in OpenROAD, whose read slacks equal sign-off's, where the
+# router's came out 5 ps lower.
+$(sram_release_135): $(SRAM_READS_DIR)/release_135/%.tsv: scripts/sram_reads.tcl constraints/func.sdc $(SRAM_RELEASE_DEF)
 	$(call sram_reads,$(OPENROAD),$(SRAM_RELEASE_DEF),$(sram_spef_$*),constraints/func.sdc,$*)
 
-$(SRAM_READS_DIR)/release_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_RELEASE_DEF)
+$(sram_release_150): $(SRAM_READS_DIR)/release_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_RELEASE_DEF)
 	$(call sram_reads,$(OPENROAD),$(SRAM_RELEASE_DEF),$(sram_spef_$*),constraints/func_150.sdc,$*)
 
-$(SRAM_READS_DIR)/cts_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/cts/dcu.odb
+$(sram_cts_150): $(SRAM_READS_DIR)/cts_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/cts/dcu.odb
 	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/cts/dcu.odb,placement,constraints/func_150.sdc,$*)
 
-$(SRAM_READS_DIR)/grt_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/grt/dcu.odb
+$(sram_grt_150): $(SRAM_READS_DIR)/grt_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/grt/dcu.odb
 	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/grt/dcu.odb,global_routing,constraints/func_150.sdc,$*)
 
 # The slow corner at 135 MHz against sign-off's own endpoint list and setup report.

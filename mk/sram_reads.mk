@@ -13,6 +13,7 @@ sram_corners := slow fast
 sram_tables = $(foreach corner,$(sram_corners),$(SRAM_READS_DIR)/$(1)/$(corner).tsv)
 sram_release_135 := $(call sram_tables,release_135)
 sram_release_150 := $(call sram_tables,release_150)
+sram_grt_135 := $(call sram_tables,grt_135)
 sram_cts_150 := $(call sram_tables,cts_150)
 sram_grt_150 := $(call sram_tables,grt_150)
 
@@ -20,7 +21,9 @@ sram_grt_150 := $(call sram_tables,grt_150)
 
 sram-reads: sram-reads-release sram-reads-check sram-reads-150
 
-sram-reads-release: $(sram_release_135) $(sram_release_150)
+# The release's own global route database at 135 MHz shows how far the router's estimates stand from sign-off's
+# read slacks.
+sram-reads-release: $(sram_release_135) $(sram_release_150) $(sram_grt_135)
 
 sram-reads-150: $(sram_cts_150) $(sram_grt_150)
 
@@ -41,6 +44,9 @@ $(sram_release_135): $(SRAM_READS_DIR)/release_135/%.tsv: scripts/sram_reads.tcl
 
 $(sram_release_150): $(SRAM_READS_DIR)/release_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_RELEASE_DEF)
 	$(call sram_reads,$(OPENROAD),$(SRAM_RELEASE_DEF),$(sram_spef_$*),constraints/func_150.sdc,$*)
+
+$(sram_grt_135): $(SRAM_READS_DIR)/grt_135/%.tsv: scripts/sram_reads.tcl constraints/func.sdc $(SRAM_RELEASE)/build/dcu/grt/dcu.odb
+	$(call sram_reads,$(ROUTER),$(SRAM_RELEASE)/build/dcu/grt/dcu.odb,global_routing,constraints/func.sdc,$*)
 
 $(sram_cts_150): $(SRAM_READS_DIR)/cts_150/%.tsv: scripts/sram_reads.tcl constraints/func_150.sdc $(SRAM_STAGES)/cts/dcu.odb
 	$(call sram_reads,$(ROUTER),$(SRAM_STAGES)/cts/dcu.odb,placement,constraints/func_150.sdc,$*)

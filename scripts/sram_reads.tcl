@@ -6,10 +6,6 @@ proc stop {message} {
   exit 1
 }
 
-proc ns {seconds} {
-  expr {$seconds * 1e9}
-}
-
 # DATABASE, CONSTRAINTS, PARASITICS AND CORNER
 # PARASITICS is a SPEF file, or "placement" or "global_routing" for the
 # estimates of a stage database.

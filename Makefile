@@ -15,6 +15,7 @@ include mk/power.mk
 include mk/control.mk
 include mk/speed.mk
 include mk/schedule.mk
+include mk/sram_reads.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

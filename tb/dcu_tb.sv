@@ -56,6 +56,8 @@ module dcu_tb;
   localparam logic [7:0] CMD_READ = 8'h03;
 
   // BENCH SIZES AND TIMING
+  // Times are given for the 135 MHz grade, and core_ns and rx_ns scale them to the run's clocks. SPI keeps its
+  // 50 ns period at every grade, so SPI times and the 1 us wait after rst_n are never scaled.
   localparam int MAX_SLOTS = 4096;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_SHOTS = 256;
@@ -133,9 +135,22 @@ module dcu_tb;
   endtask
 
   // CLOCKS
-  real core_period = 7.4074;
+  function automatic real core_period_arg();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) return value;
+    return 7.4074;
+  endfunction
+
+  function automatic real rx_period_arg();
+    real value;
+    if ($value$plusargs("rx_period_ns=%f", value)) return value;
+    return 12.5;
+  endfunction
+
+  real core_period = core_period_arg();
   real core_period_actual = 7.4074;
-  real rx_half = 6.25;
+  real rx_period = rx_period_arg();
+  real rx_half = rx_period_arg() / 2.0;
   real rx_stretch = 0.0;                   // added once to the next low phase of rx_clk
   real rx_cycle_ns [longint];              // own length of the rx_clk cycle from a rising edge, by edge
   longint rx_rises = 0;
@@ -145,7 +160,6 @@ module dcu_tb;
 
   initial begin
     real first_edge;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.4074;
     fork
       forever begin
         #(core_period / 2.0);
@@ -160,6 +174,20 @@ module dcu_tb;
 
   always @(posedge clk_core) core_edge_time = $realtime;
 
+  // GRADE SCALING
+  function automatic real core_ns(real ns);
+    return ns * (core_period / 7.4074);
+  endfunction
+
+  function automatic real rx_ns(real ns);
+    return ns * (rx_period / 12.5);
+  endfunction
+
+  // A count of rx_clk periods or slots that must hold SPI frames keeps at least its length in ns
+  function automatic longint spi_span(longint count);
+    return longint'($ceil(count * 12.5 / rx_period));
+  endfunction
+
   // Time of the first clk_core rising edge plus an offset that is not before a given time
   function automatic real core_edge_after(real time_ns, real offset_ns);
     return core_edge_time + offset_ns +
@@ -173,7 +201,7 @@ module dcu_tb;
 
   // rx_clk starts at an odd phase and its rate is set per run
   initial begin
-    #(RX_PHASE_NS);
+    #(rx_ns(RX_PHASE_NS));
     forever begin
       #(rx_phase_ns());
       if (rx_run || rx_clk) begin
@@ -295,8 +323,8 @@ module dcu_tb;
   real rx_edge_time = 0.0;
 
   function automatic real rx_launch_ns(longint index);
-    if (rx_cycle_ns.exists(index) && rx_cycle_ns[index] < 2.0 * RX_LAUNCH_NS) return rx_cycle_ns[index] / 2.0;
-    return RX_LAUNCH_NS;
+    if (rx_cycle_ns.exists(index) && rx_cycle_ns[index] < 2.0 * rx_ns(RX_LAUNCH_NS)) return rx_cycle_ns[index] / 2.0;
+    return rx_ns(RX_LAUNCH_NS);
   endfunction
 
   always @(posedge rx_clk) begin
@@ -350,6 +378,19 @@ module dcu_tb;
     rx_cycle_ns[index - 1] = 2.0 * rx_half + landing - natural;
   endtask
 
+  // rx_clk time from edge first to edge last, with the cycles shaped so far
+  function automatic real rx_span_ns(longint first, longint last);
+    longint plain;
+    real shaped;
+    plain = 0;
+    shaped = 0.0;
+    for (longint edge_index = first; edge_index < last; edge_index++) begin
+      if (rx_cycle_ns.exists(edge_index)) shaped += rx_cycle_ns[edge_index];
+      else plain++;
+    end
+    return real'(plain) * 2.0 * rx_half + shaped;
+  endfunction
+
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
@@ -372,7 +413,7 @@ module dcu_tb;
   task automatic strobe_pulse(input real high_ns);
     note_strobe();
     shot_strobe = 1'b1;
-    #(high_ns);
+    #(core_ns(high_ns));
     shot_strobe = 1'b0;
   endtask
 
@@ -595,12 +636,22 @@ module dcu_tb;
   // A write whose last edge lands in a given beat, 6 ns after that beat's rx_clk edge.
   task automatic spi_write_at(input longint slot, input int beat, input logic [15:0] address, input logic [47:0] data);
     longint target;
+    longint edges;
+    real span;
     real lead;
     logic [47:0] unused;
     target = slot_edge(slot, beat);
-    lead = 286.0 * 2.0 * rx_half + 6.0 - 71.0 * 2.0 * SPI_HALF_NS;
-    if (rx_edge > target - 286) fail($sformatf("bench fell behind its SPI schedule for slot %0d", slot));
-    wait_rx_edge(target - 286);
+
+    // latest start edge that leaves the frame the time of 286 plain rx_clk periods at 135 MHz
+    edges = 0;
+    span = 0.0;
+    while (span < real'(spi_span(286)) * 2.0 * rx_half) begin
+      edges++;
+      span = rx_span_ns(target - edges, target);
+    end
+    lead = span + rx_ns(6.0) - 71.0 * 2.0 * SPI_HALF_NS;
+    if (rx_edge > target - edges) fail($sformatf("bench fell behind its SPI schedule for slot %0d", slot));
+    wait_rx_edge(target - edges);
     spi_frame(CMD_WRITE, address, data, 0, lead, SPI_TAIL_NS, unused);
     if (spi_last_rx_edge != target + 1) fail($sformatf("SPI frame for slot %0d missed its beat", slot));
     note_write(address, data);
@@ -609,20 +660,22 @@ module dcu_tb;
   // Read whose request edge 24 lands a given time after a slot starts.
   task automatic spi_read_at(input longint slot, input real offset_ns, input logic [15:0] address, output logic [47:0] data);
     longint target;
-    target = slot_edge(slot, 0) - 100;
+    target = slot_edge(slot, 0) - spi_span(100);
     if (rx_edge > target) fail("bench fell behind its SPI read schedule");
     wait_rx_edge(target);
-    spi_frame(CMD_READ, address, 48'h0, 0, 100.0 * 2.0 * rx_half + offset_ns - 23.0 * 2.0 * SPI_HALF_NS,
+    if ($realtime < spi_ready_time) fail("bench fell behind its SPI read schedule");
+    spi_frame(CMD_READ, address, 48'h0, 0, real'(spi_span(100)) * 2.0 * rx_half + offset_ns - 23.0 * 2.0 * SPI_HALF_NS,
               SPI_TAIL_NS, data);
   endtask
 
   task automatic spi_write_phase(input longint slot, input real offset_ns, input logic [15:0] address, input logic [47:0] data);
     longint target;
     logic [47:0] unused;
-    target = slot_edge(slot, 0) - 290;
+    target = slot_edge(slot, 0) - spi_span(290);
     if (rx_edge > target) fail("bench fell behind its SPI write schedule");
     wait_rx_edge(target);
-    spi_frame(CMD_WRITE, address, data, 0, 290.0 * 2.0 * rx_half + offset_ns - 71.0 * 2.0 * SPI_HALF_NS,
+    if ($realtime < spi_ready_time) fail("bench fell behind its SPI write schedule");
+    spi_frame(CMD_WRITE, address, data, 0, real'(spi_span(290)) * 2.0 * rx_half + offset_ns - 71.0 * 2.0 * SPI_HALF_NS,
               SPI_TAIL_NS, unused);
     note_write(address, data);
   endtask
@@ -811,7 +864,7 @@ module dcu_tb;
     spi_abort = 1'b1;
     rst_n = 1'b0;
     reset_bench_state();
-    #(low_ns);
+    #(core_ns(low_ns));
     wait (!spi_busy);
     spi_abort = 1'b0;
     check_quiet_outputs("during rst_n");
@@ -837,9 +890,9 @@ module dcu_tb;
     for (int point = 0; point < 1024; point++) grid_known[point] = 1'b0;
     reset_bench_state();
     rst_n = 1'b0;
-    #50.0;
+    #(core_ns(50.0));
     monitor_on = 1'b1;
-    #150.0;
+    #(core_ns(150.0));
     check_quiet_outputs("during rst_n");
     release_reset(1'b0, REG_ID, 48'(ID_VALUE));  // DR-6 first frame at the minimum wait
   endtask
@@ -924,12 +977,32 @@ module dcu_tb;
     for (int i = 0; i < strobe_count; i++) begin
       if (int'(strobe_mem[i]) >= stop_slot) break;
       wait_rx_edge(slot_edge(longint'(strobe_mem[i]), 8));
-      #(RX_LAUNCH_NS);
+      #(rx_ns(RX_LAUNCH_NS));
       shot_strobe = 1'b1;
       case_strobes_sent = case_strobes_sent + 1;
       wait_rx_edge(slot_edge(longint'(strobe_mem[i]), 12));
-      #(RX_LAUNCH_NS);
+      #(rx_ns(RX_LAUNCH_NS));
       shot_strobe = 1'b0;
+    end
+  endtask
+
+  // A write frame with its lead, tail and gap takes 3.69 us. The case's 19 slots between frames give that at
+  // 135 MHz but not at 150, where the slots between two frames are lengthened evenly at beat 15 so that each
+  // frame still lands in its own slot. Arrivals then come about 29.5 cycles apart, under the 32-cycle timeout.
+  task automatic pace_case_frames(input int stop_slot);
+    real room;
+    real extra;
+    longint first;
+    longint next;
+    room = 71.0 * 2.0 * SPI_HALF_NS + SPI_LEAD_NS + SPI_TAIL_NS + SPI_GAP_NS + 8.0 * rx_half;
+    for (int i = 1; i < spi_count; i++) begin
+      first = longint'(spi_mem[i - 1][79:64]);
+      next = longint'(spi_mem[i][79:64]);
+      if (next >= stop_slot) break;
+      extra = (room - real'(16 * (next - first)) * 2.0 * rx_half) / real'(next - first);
+      if (extra > 0.0) begin
+        for (longint slot = first; slot < next; slot++) shape_rx(slot_edge(slot, 15), 1, 2.0 * rx_half + extra);
+      end
     end
   endtask
 
@@ -943,8 +1016,10 @@ module dcu_tb;
     spi_write(REG_IRQ_MASK, 48'(irq_mask));
     known_shots = case_shots;
     lead = 4;
-    if (spi_count > 0 && 300 - 16 * int'(spi_mem[0][79:64]) > lead) lead = 300 - 16 * int'(spi_mem[0][79:64]);
+    if (spi_count > 0 && spi_span(300) - 16 * int'(spi_mem[0][79:64]) > lead)
+      lead = int'(spi_span(300)) - 16 * int'(spi_mem[0][79:64]);
     start_stream(lead, extend ? 64'h7fff_ffff : longint'(case_slots), extend);
+    pace_case_frames(stop_slot);
     measure_armed = 1'b1;
     fork
       send_case_frames(stop_slot);
@@ -987,7 +1062,7 @@ module dcu_tb;
     int max_pass;
     start_case(name, 16'h0010, 1 << 30, 1'b0);
     wait_rx_edge(slot_edge(case_slots, 0));
-    #2000.0;
+    #(core_ns(2000.0));
 
     // last shot drained
     if (workload) shot_phase_sweep(8);
@@ -1166,17 +1241,20 @@ module dcu_tb;
     logic [47:0] unused;
     logic [15:0] address;
     longint slot;
+    longint ahead;
     start_case("workload", 16'h0010, 40, 1'b1);
     watchdog_ns = $realtime + 3.0e6;
     known_shots = case_strobes_sent - 1;
 
     // rx soft reset at several beats after odd and even sample counts
-    slot = slot_now() + 20;
+    ahead = spi_span(20);
+    ahead += ahead % 2;                   // even, so the parities below hold
+    slot = slot_now() + ahead;
     if (slot % 2 == 0) slot++;
     rx_soft_reset(slot, 2, 1'b1);
-    rx_soft_reset(slot_now() + 20 + (slot_now() % 2), 7, 1'b0);
-    rx_soft_reset(slot_now() + 21 - (slot_now() % 2), 12, 1'b0);
-    rx_soft_reset(slot_now() + 20 + (slot_now() % 2), 15, 1'b0);
+    rx_soft_reset(slot_now() + ahead + (slot_now() % 2), 7, 1'b0);
+    rx_soft_reset(slot_now() + ahead + 1 - (slot_now() % 2), 12, 1'b0);
+    rx_soft_reset(slot_now() + ahead + (slot_now() % 2), 15, 1'b0);
 
     // spi_cs_n reset
     cut_frames();
@@ -1230,7 +1308,7 @@ module dcu_tb;
     // NOT_READY with clk_core held in reset
     for (int round = 0; round < 2; round++) begin
       core_run = 1'b0;
-      #20.0;
+      #(core_ns(20.0));
       assert_reset(100.0);
       rst_n = 1'b1;
       spi_ready_time = 0.0;
@@ -1267,14 +1345,14 @@ module dcu_tb;
         #(40.0 * core_period);
         if (irq !== 1'b0) fail("irq high before the first dropped strobe");
         shot_strobe = 1'b1;
-        #50.0;
+        #(core_ns(50.0));
         shot_strobe = 1'b0;
         wait_irq(1'b1, 20, "a strobe during a busy shot");
         wait (case_strobes_sent == 5);
         #(180.0 * core_period);
         if (!drain_active) fail("no drain running for the second dropped strobe");
         shot_strobe = 1'b1;
-        #50.0;
+        #(core_ns(50.0));
         shot_strobe = 1'b0;
       end
     join
@@ -1315,7 +1393,7 @@ module dcu_tb;
     slot = slot_now() + 1;
     wait_rx_edge(slot_edge(slot, 9));
     rx_run = 1'b0;
-    #600.0;
+    #(core_ns(600.0));
     if (irq !== 1'b1) fail("irq not raised by a stopped rx_clk");
     expect_read(REG_STATUS, status_bit(LINK_DOWN) | status_bit(RX_TIMEOUT), 48'h6f);
 
@@ -1332,18 +1410,18 @@ module dcu_tb;
 
     // one position late at a time
     // A position completes two rx_clk edges after its last beat is launched.
-    // The two 27.5 ns stretches fall between two arrivals of the late position
-    // and on either side of the other positions' arrivals, so only its gap
-    // passes 32 cycles (255 ns, against 227.5 ns for the others).
+    // The two stretches of 2.2 rx_clk periods fall between two arrivals of the
+    // late position and on either side of the other positions' arrivals, so
+    // only its gap passes 32 cycles (20.4 periods, against 18.2 for the others).
     for (int position = 0; position < 3; position++) begin
       longint complete_edge;
       expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
       slot = slot_now() + 2;
       complete_edge = slot_edge(slot, 5 + 5 * position) + 2;
-      stretch_rx_after(complete_edge + 1, 27.5);
-      stretch_rx_after(complete_edge + 12, 27.5);
+      stretch_rx_after(complete_edge + 1, rx_ns(27.5));
+      stretch_rx_after(complete_edge + 12, rx_ns(27.5));
       wait_slots(2);
-      if (irq !== 1'b1) fail($sformatf("no RX_TIMEOUT with position %0d (X, Y, yaw) 255 ns late", position));
+      if (irq !== 1'b1) fail($sformatf("no RX_TIMEOUT with position %0d (X, Y, yaw) %0.2f ns late", position, rx_ns(255.0)));
       spi_write(REG_STATUS, status_bit(RX_TIMEOUT));
     end
     expect_read(REG_STATUS, status_bit(LINK_DOWN), 48'h6f);
@@ -1404,7 +1482,7 @@ module dcu_tb;
 
   task automatic strobe_at(input longint slot);
     wait_rx_edge(slot_edge(slot, 8));
-    #(RX_LAUNCH_NS);
+    #(rx_ns(RX_LAUNCH_NS));
     strobe_pulse(50.0);
   endtask
 
@@ -1413,6 +1491,7 @@ module dcu_tb;
     logic [15:0] address;
     logic [15:0] reserved [12];
     longint slot;
+    longint frame_slots;
     int width;
     int shot;
     watchdog_ns = 4.0e6;
@@ -1506,17 +1585,17 @@ module dcu_tb;
     strobe_at(slot_now() + 2);
 
     // DR-8 reads and coefficient writes at every pass phase
-    slot = slot_now() + 25;
+    slot = slot_now() + spi_span(25);
     for (int phase = 0; phase < 27; phase++) begin
       real offset;
       int space;
-      offset = phase * core_period + 1.0;
+      offset = phase * core_period + core_ns(1.0);
       spi_write_phase(slot, offset, MEM_COEF_X + 16'h20 + 16'(phase % 16), 48'h1100 + phase);
-      slot = slot + 8;
+      slot = slot + spi_span(8);
       spi_read_at(slot, offset, MEM_COEF_X + 16'h20 + 16'((phase + 9) % 16), value);
       if (value !== (phase >= 7 ? 48'h1100 + phase - 7 : coefficient_value(0, (phase + 9) % 16)))
         fail($sformatf("coefficient read at phase %0d gave 0x%012h", phase, value));
-      slot = slot + 24;
+      slot = slot + spi_span(24);
 
       // history words are read only once every address has been written
       space = phase % 6;
@@ -1547,7 +1626,7 @@ module dcu_tb;
           if (value !== ((phase / 6) % 2 ? 48'h0 : 48'(ID_VALUE))) fail($sformatf("register read at phase %0d gave 0x%012h", phase, value));
         end
       endcase
-      slot = slot + 36;
+      slot = slot + spi_span(36);
     end
     expect_read(MEM_SHOT_B + 16'd31, shot_word[63][47:0], 48'hffff_ffff_ffff);
     for (int tap = 0; tap < 16; tap++) begin
@@ -1558,30 +1637,34 @@ module dcu_tb;
 
     // DR-12 staged lane settings reach whole shots only after LANE_COMMIT
     slot = slot_now() + 3;
+    frame_slots = spi_span(20);
     fork
       begin
-        for (int i = 0; i < 4; i++) strobe_at(slot + (i == 0 ? 0 : 20 * i - 1));
+        for (int i = 0; i < 4; i++) strobe_at(slot + (i == 0 ? 0 : frame_slots * i - 1));
       end
       begin
-        spi_write_at(slot + 20, 1, REG_SHOT_U, 48'd150);
-        spi_write_at(slot + 40, 1, REG_DOSE, 48'd90);
-        spi_write_at(slot + 60, 1, REG_CX, 48'(18'(-3000)));
+        spi_write_at(slot + frame_slots, 1, REG_SHOT_U, 48'd150);
+        spi_write_at(slot + 2 * frame_slots, 1, REG_DOSE, 48'd90);
+        spi_write_at(slot + 3 * frame_slots, 1, REG_CX, 48'(18'(-3000)));
       end
     join
-    spi_write_at(slot + 80, 1, REG_CONTROL, CTL_LANE_COMMIT);
-    spi_read_at(slot + 104, 0.0, REG_CONTROL, value);
+    slot = slot + 4 * frame_slots;
+    spi_write_at(slot, 1, REG_CONTROL, CTL_LANE_COMMIT);
+    slot = slot + spi_span(24);
+    spi_read_at(slot, 0.0, REG_CONTROL, value);
     if (value !== CTL_LANE_COMMIT) fail($sformatf("CONTROL read 0x%012h while a lane commit was pending", value));
-    spi_write_at(slot + 140, 1, REG_CENTRE, 48'h60);
-    strobe_at(slot + 141);
-    strobe_at(slot + 151);
+    slot = slot + spi_span(36);
+    spi_write_at(slot, 1, REG_CENTRE, 48'h60);
+    strobe_at(slot + 1);
+    strobe_at(slot + 11);
     expect_read(REG_CONTROL, 48'h0, 48'hffff_ffff_ffff);
 
     // DR-12 a strobe in the commit's own slot
-    slot = slot_now() + 20;
+    slot = slot_now() + frame_slots;
     spi_write_at(slot, 1, REG_SHOT_V, 48'd400);
-    spi_write_at(slot + 20, 1, REG_CONTROL, CTL_LANE_COMMIT);
-    strobe_at(slot + 20);
-    strobe_at(slot + 30);
+    spi_write_at(slot + frame_slots, 1, REG_CONTROL, CTL_LANE_COMMIT);
+    strobe_at(slot + frame_slots);
+    strobe_at(slot + frame_slots + 10);
 
     // grid write in the middle of a shot
     shot = shots_modelled;
@@ -1648,16 +1731,16 @@ module dcu_tb;
     flags = 48'(status[0][31:16] & status[0][15:0]);
 
     start_case("overrun", 16'h0000, 1 << 30, 1'b0);
-    rx_half = real'(link[0][31:16]) / 1000.0;
+    rx_half = rx_ns(real'(link[0][31:16]) / 1000.0);
     wait_rx_edge(slot_edge(burst, 0));
-    rx_half = 6.25;
+    rx_half = rx_period / 2.0;
 
     // dropped samples are flagged by axis as the model states, no other flag is set, and none after the burst
     wait_slots(2);
     expect_read(REG_STATUS, flags, FLAGS | 48'(status[0][15:0]));
     spi_write(REG_STATUS, PRED_OVERRUNS);
     wait_rx_edge(slot_edge(case_slots, 0));
-    #2000.0;
+    #(core_ns(2000.0));
     expect_read(REG_STATUS, 48'h0, PRED_OVERRUNS | status_bit(SHOT_OVERRUN));
 
     // predictions, history and coefficients of the samples that ran
@@ -1675,7 +1758,8 @@ module dcu_tb;
   // a burst when that slot arrives within one pass (22 cycles) of slot 0, with slot 1 waiting in the holding
   // register. X completes at the rising edge of beat 7 and Y at that of beat 12, so the cycles between those
   // edges move one axis's arrivals against the other's. No arrival gap exceeds 28 cycles, against a timeout
-  // of 32, and a cycle under 8 ns launches its beat at half its length.
+  // of 32, and a cycle shorter than twice the launch delay launches its beat at half its length. The shaped
+  // cycles below are for the 135 MHz grade and scale with rx_clk.
   localparam real BURST_LAND_NS = 3.7;     // beat 0 of a burst after a clk_core edge
   localparam real WRITE_LAND_NS = 3.7;     // last sck edge of a timed write after a clk_core edge
 
@@ -1699,19 +1783,19 @@ module dcu_tb;
   endfunction
 
   task automatic overrun_burst(input longint slot, input bit drop_x, input bit drop_y, output real start);
-    land_rx_edge(slot_edge(slot, 0), BURST_LAND_NS, start);
+    land_rx_edge(slot_edge(slot, 0), core_ns(BURST_LAND_NS), start);
     if (drop_x && drop_y) begin
-      shape_rx(slot_edge(slot, 7), 32, 3.0);
+      shape_rx(slot_edge(slot, 7), 32, rx_ns(3.0));
     end else if (drop_x) begin
       // Y of slot 2 held back by slow cycles just before it completes
-      shape_rx(slot_edge(slot, 7), 32, 4.0);
-      shape_rx(slot_edge(slot + 2, 7), 5, 25.0);
-      shape_rx(slot_edge(slot + 2, 12), 11, 8.0);
+      shape_rx(slot_edge(slot, 7), 32, rx_ns(4.0));
+      shape_rx(slot_edge(slot + 2, 7), 5, rx_ns(25.0));
+      shape_rx(slot_edge(slot + 2, 12), 11, rx_ns(8.0));
     end else begin
       // Y of slot 0 late against X, then Y of slots 1 and 2 early
-      shape_rx(slot_edge(slot, 0), 7, 8.0);
-      shape_rx(slot_edge(slot, 7), 5, 17.5);
-      shape_rx(slot_edge(slot, 12), 32, 4.0);
+      shape_rx(slot_edge(slot, 0), 7, rx_ns(8.0));
+      shape_rx(slot_edge(slot, 7), 5, rx_ns(17.5));
+      shape_rx(slot_edge(slot, 12), 32, rx_ns(4.0));
     end
   endtask
 
@@ -1729,11 +1813,11 @@ module dcu_tb;
     real start;
     int falls;
     if (irq !== 1'b1) fail("irq low before a write of 1 to PRED_OVERRUN_Y against a drop");
-    slot = slot_now() + 22;
+    slot = slot_now() + spi_span(22);
     overrun_burst(slot, 1'b0, 1'b1, start);
     falls = irq_falls;
-    spi_write_by(start - BURST_LAND_NS + (lead_cycles + offset) * core_period_actual + WRITE_LAND_NS, REG_STATUS,
-                 status_bit(PRED_OVERRUN_Y));
+    spi_write_by(start - core_ns(BURST_LAND_NS) + (lead_cycles + offset) * core_period_actual + core_ns(WRITE_LAND_NS),
+                 REG_STATUS, status_bit(PRED_OVERRUN_Y));
     wait_rx_edge(slot_edge(slot + 4, 0));
     falls = irq_falls - falls;
     case (offset)
@@ -1783,10 +1867,10 @@ module dcu_tb;
     // IRQ_MASK bit 6 alone passes it, and a write of 1 clears it at a time the bench takes from irq
     spi_write(REG_IRQ_MASK, status_bit(PRED_OVERRUN_Y));
     wait_irq(1'b1, 10, "IRQ_MASK bit 6 with PRED_OVERRUN_Y set");
-    last_edge = core_edge_after($realtime + 4000.0, WRITE_LAND_NS);
+    last_edge = core_edge_after($realtime + 4000.0, core_ns(WRITE_LAND_NS));
     spi_write_by(last_edge, REG_STATUS, status_bit(PRED_OVERRUN_Y));
     wait_irq(1'b0, 20, "a write of 1 to PRED_OVERRUN_Y");
-    write_cycles = cycles_between(last_edge - WRITE_LAND_NS, irq_fall_time);
+    write_cycles = cycles_between(last_edge - core_ns(WRITE_LAND_NS), irq_fall_time);
     expect_read(REG_STATUS, 48'h0, FLAGS);
 
     // X alone, which IRQ_MASK bit 6 does not pass
@@ -1799,7 +1883,7 @@ module dcu_tb;
     rises = irq_rises;
     drop_samples(1'b0, 1'b1, start);
     if (irq_rises != rises + 1 || irq !== 1'b1) fail("no irq from PRED_OVERRUN_Y through IRQ_MASK bit 6");
-    drop_cycles = cycles_between(start - BURST_LAND_NS, irq_rise_time);
+    drop_cycles = cycles_between(start - core_ns(BURST_LAND_NS), irq_rise_time);
     expect_read(REG_STATUS, PRED_OVERRUNS, FLAGS);
     $display("overrun flags: irq %0d cycles after a Y burst starts, %0d after the last edge of a STATUS write",
              drop_cycles, write_cycles);
@@ -1855,7 +1939,7 @@ module dcu_tb;
     drop_samples(1'b0, 1'b1, start);
     wait_irq(1'b1, 10, "a Y drop after rst_n");
     core_run = 1'b0;
-    #20.0;
+    #(core_ns(20.0));
     assert_reset(100.0);
     rst_n = 1'b1;
     #1000.0;
@@ -1881,7 +1965,7 @@ module dcu_tb;
     for (int spacing = 27; spacing >= 18; spacing--) begin
       rx_half = spacing * core_period_actual / 32.0;
       wait_slots(40);
-      rx_half = 6.25;
+      rx_half = rx_period / 2.0;
       wait_slots(2);
       spi_read(REG_STATUS, value);
       if (value & FLAGS & ~PRED_OVERRUNS) fail($sformatf("STATUS 0x%04h with arrivals %0d cycles apart", value[15:0], spacing));
@@ -1951,7 +2035,7 @@ module dcu_tb;
     // edge after it and starts exactly one shot, the first after reset.
     assert_reset(200.0);
     shot_strobe = 1'b1;
-    #100.0;
+    #(core_ns(100.0));
     lane_model_on = 1'b1;
     note_strobe();
     rst_n = 1'b1;
@@ -1971,7 +2055,7 @@ module dcu_tb;
     assert_reset(200.0);
     edge_index = rx_edge;
     wait (rx_edge == edge_index + 1);
-    #1.0;
+    #(rx_ns(1.0));
     rst_n = 1'b1;
     spi_ready_time = $realtime + 1000.0;
     stream_seed = 1000;
@@ -2007,13 +2091,13 @@ module dcu_tb;
       if (periods - $floor(periods + 0.5) < 1.0e-3 && $floor(periods + 0.5) - periods < 1.0e-3) break;
       phase_edges++;
     end
-    while (phase_edges < 3000) phase_edges = phase_edges * 2;
-    capture_edge = rx_edge + 1000;
+    while (phase_edges < spi_span(3000)) phase_edges = phase_edges * 2;
+    capture_edge = rx_edge + spi_span(1000);
     taken = 0;
     missed = 0;
     for (int trial = 0; trial < RESET_TRIALS; trial++) begin
-      if (rx_edge > capture_edge - 900) fail("bench fell behind its rx soft reset trials");
-      wait_rx_edge(capture_edge - 900);
+      if (rx_edge > capture_edge - spi_span(900)) fail("bench fell behind its rx soft reset trials");
+      wait_rx_edge(capture_edge - spi_span(900));
       spi_write(REG_CONTROL, CTL_RX_RESET);
       spi_write(REG_STATUS, FLAGS);
       stream_seed = 3000 + 100 * trial;
@@ -2022,7 +2106,7 @@ module dcu_tb;
       stream_end = 14;
       stream_base = capture_edge - 17;
       capture = rx_edge_time + (capture_edge - (rx_edge - 1)) * 2.0 * rx_half;
-      spi_write_by(capture - RESET_WINDOW_NS + 2.5 * trial, REG_CONTROL, CTL_REARM);
+      spi_write_by(capture - rx_ns(RESET_WINDOW_NS) + rx_ns(2.5) * trial, REG_CONTROL, CTL_REARM);
       wait_rx_edge(slot_edge(16, 0));
       spi_read(MEM_HIST_X + 16'(address[0] % 256), value);
       if (value[35:18] === 18'(synthetic_x(1))) begin
@@ -2053,18 +2137,18 @@ module dcu_tb;
     spi_write(REG_CONTROL, CTL_REARM);
     rx_run = 1'b0;
     rx_manual = 1'b1;
-    #50.0;
+    #(rx_ns(50.0));
     @(posedge clk_core);
-    #(core_period_actual + 0.3 - 6.0 * 1.1 - 0.3);
+    #(core_period_actual + core_ns(0.3) - 6.0 * core_ns(1.1) - core_ns(0.3));
     sample = {4'b0001, 32'h0001_2345, 32'h0000_6789, 32'h0};
     for (int beat = 0; beat <= 12; beat++) begin
       rx_frame = (beat == 0 || beat == 11);
       rx_data = beat < 11 ? sample[95 - 6 * beat -: 6] : 6'h00;
-      #0.3;
+      #(core_ns(0.3));
       rx_clk = 1'b1;
-      #0.55;
+      #(core_ns(0.55));
       rx_clk = 1'b0;
-      #0.25;
+      #(core_ns(0.25));
     end
     rx_frame = 1'b0;
     rx_data = 6'h00;
@@ -2094,7 +2178,7 @@ module dcu_tb;
       "cases": run_case_list();
       "workload": begin
         // DR-9 rx_clk 320 ppm fast
-        rx_half = 6.248;
+        rx_half = rx_ns(6.248);
         run_case(test_name, 1'b1);
       end
       default: run_case(test_name, 1'b0);

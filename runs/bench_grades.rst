@@ -223,6 +223,22 @@ release's message and time::
   BENCH FAIL drain 0 word 1 sent x 0x0c2f y 0x0000 ticks 0x19e7, shot word 0x8880000000008080,
   no correction from slots -1 to 51 fits (grid_edges, 482686.8 ns)
 
+Four-state simulator
+--------------------
+
+The project's own checks (``make new-mutants``, ``make bench-patches``, the
+power run) take the bench into the four-state simulator. We ran all twelve
+runs of ``f7cff05`` there on release 1.3's RTL at both grades
+(``build/bench_grades/simulator135``, ``simulator150``). Eleven pass with
+the figures of the tables above at each grade. ``reset_edges`` fails at
+both with unknown tx words, as the locked bench does at 135 MHz with the
+same message at the same time (31843.3 ns,
+``build/bench_grades/simulator_locked135``), which is the open item that
+the README already lists. ``make build/dcu/checks/mutants/unchanged/done``
+(``overrun`` and ``workload`` on the unchanged RTL) passes, and
+``tests/bench_patches/read_done_no_reset.patch`` still applies to the
+changed bench, 53 lines further down.
+
 Not run
 -------
 
@@ -230,5 +246,5 @@ Not run
   takes the changed bench. Note that the lock must take it before CI's
   ``bench-mutants`` target, which includes the lock check, can pass.
 * Gate-level simulation (gatesim) at either grade.
-* The bench on a netlist, and the project's own mutant and bench patch
-  checks (``make mutants``, ``make bench-patches``).
+* The bench on a netlist, and the patched copies of ``make new-mutants``
+  and ``make bench-patches``.

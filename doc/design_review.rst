@@ -99,3 +99,35 @@ DR-21   A locked bench cannot answer a new mutant      minor     a survivor that
                                                                                                                  ``runs/mutants.rst``
 ======  =============================================  ========  ==============================================  ========================
 
+
+Release 1.4 review
+------------------
+
+The plan for the 150 MHz grade, release 1.4, was reviewed against the
+requirements, the limits of both grades and the design of release 1.3. Its findings continue the numbering.
+The last column names the run or record that covers each.
+
+======  =============================================  ========  ==============================================  ========================
+id      failing case                                   severity  fix                                             covered by
+======  =============================================  ========  ==============================================  ========================
+DR-22   The locked overrun case fixes the predictor    serious   pass length and admission kept exactly; a       overrun run at both
+        pass at 22 cycles, so a longer pass moves its            stage goes inside the pass only where the       grades (drops at samples
+        drops                                                    schedule has room                               5 and 10), FIGURE
+                                                                                                                 predictor_cycles 22,
+                                                                                                                 ``runs/bench_grades.rst``,
+                                                                                                                 ``runs/speed_150.rst``
+                                                                                                                 (Predictor pass)
+DR-23   The bench cannot run at the grade's clocks     serious   ``+rx_period_ns``, every rx-side time from      sign-off design and
+                                                                 the running periods, SPI at 50 ns; equal to     bench of both grades,
+                                                                 the locked bench at 135 MHz in runs, figures    coverage and mutants at
+                                                                 and caught mutants                              both, ``runs/
+                                                                                                                 bench_grades.rst``
+DR-24   The SRAM read fix rested on a wrong premise    serious   a read register takes a later clock only where  wall by path class, SRAM
+                                                                 its launched path gives up the slack first;     clock arrivals at both
+                                                                 skew checked against 0.6 ns on sign-off's       corners, sign-off timing
+                                                                 parasitics                                      of the 150 MHz layout,
+                                                                                                                 ``runs/speed_150.rst``
+DR-25   The area cap did not cover the stages that     minor     caps set from the stages that the wall          ``runs/speed_150.rst``
+        the plan allowed                                         measurement shows to be needed                  (Changes for release
+                                                                                                                 1.4)
+======  =============================================  ========  ==============================================  ========================

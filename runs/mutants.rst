@@ -101,7 +101,18 @@ in the same simulator. The patched bench passed 11 of the 12 runs on the
 RTL. The ``reset_edges`` run fails in the four-state simulator with the
 unpatched bench too, on this RTL, on ``58de52d``'s and on release 1.2's
 (``drain 0 word 0 sent x 0xxxxx``, at 31,843 ns), while it passes in
-sign-off's two-state simulator. Why was not looked into.
+sign-off's two-state simulator. The cause is a grid word that the run's own
+reset leaves unwritten and a four-state product with a fraction of 0
+(``runs/reset_edges_xstate.rst``), not the chip.
+
+The patch is not taken into the lock. It reaches inside ``dut``, which the
+pin-level bench avoids so that every netlist can run it, and the gate-level
+simulations could not elaborate it. ``make bench-patches`` stays as the
+project's own check on the RTL, and survivor 14 stays a survivor of
+sign-off's draw: all it changes is a grid read gate's ``read_done`` before
+the first clock edge in reset, in four states. With the bench that takes
+``+rx_period_ns`` (``f7cff05``) the patch still applies, and ``make
+bench-patches`` gave the same three lines on ``202140e``.
 
 Own mutants of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~

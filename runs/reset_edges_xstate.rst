@@ -16,7 +16,6 @@ Run
 
 =========  ====================================================================
 commit     ``cf097fa``, with the RTL and bench of release 1.3 (``22e4ea5``)
-           and the bench of release 1.2
 date       2026-12-21, 23:30 UTC
 command    the ``simulate`` macro of ``tools/tools.mk``, as below
 time       0.5 s
@@ -71,7 +70,8 @@ Cause
 -----
 
 The run writes grid points 0, 1, 32 and 33 and then resets the chip at once
-(``tb/dcu_tb.sv``, line 1952)::
+(``tb/dcu_tb.sv`` of ``cf097fa``, line 1952, which is line 2036 of the bench
+that takes ``+rx_period_ns``)::
 
   assert_reset(200.0);
 

@@ -83,7 +83,7 @@ reason = "SPI request held from before its toggle flips until the next frame, at
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_reg_file.read_data"]
-reason = "read data is loaded into the SPI shift register at edge 40, 800 ns after the request, and the core settles it within 40 core cycles (296 ns)"
+reason = "read data is loaded into the SPI shift register at edge 40, 800 ns after the request, and the core settles it within 40 core cycles (296 ns at 135 MHz, 267 ns at 150 MHz)"
 
 [[crossing]]
 scheme = "other"

@@ -48,6 +48,13 @@ dev_skew02               9db7433w   GDS, flow timing       +0.031  0         +0.
 eco_1_3                  781ad7a    ECO, sign-off part     n/a     n/a       n/a       n/a       0    1,057,700
 release_781ad7a          781ad7a    make signoff, exit 2   +0.523  0         +0.082    1 edge    0    1,057,700
 release_22e4ea5          22e4ea5    make signoff, PASS     +0.523  0         +0.082    1 edge    0    1,057,700
+grade135                 f7cff05    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
+grade150                 f7cff05    sign-off bench, 150    n/a     n/a       n/a       n/a       n/a  n/a
+grade150_full            f7cff05    function group, 150    n/a     n/a       n/a       n/a       n/a  n/a
+dcu_150                  0519e46    routed stage, stopped  -0.290  -1.205    +0.090    1 edge    0    1,066,300
+wall150                  0519e46    sign-off part, 150     -0.290  -1.205    +0.090    n/a       n/a  n/a
+dcu_150r                 9ecfd3f    GDS, sign-off part     +0.080  0         +0.090    1 edge    0    1,066,600
+trial_202140e            202140e    full sign-off, FAIL    +0.080  0         +0.090    1 edge    0    1,066,600
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -71,6 +78,16 @@ of the final RTL had no answer, and ``2d7f156`` proves it module by module.
 Row release_22e4ea5 is release 1.3, built on all layers from that RTL, and
 release_781ad7a its first attempt with the same layout
 (``runs/release_1_3.rst``).
+
+From grade135 on, the rows prepare the 150 MHz grade. The grade rows run the
+bench that takes ``+rx_period_ns`` on release 1.3's RTL at 135 and 150 MHz
+(``runs/bench_grades.rst``). Rows dcu_150 to trial_202140e build release 1.3's
+RTL with the grade's constraints (``make GRADE=150``), and their WNS, TNS and
+hold are at 150 MHz (``runs/speed_150.rst``). dcu_150's routed stage stopped
+on setup, and wall150 is sign-off's timing of that stage's routed database.
+dcu_150r adds the routed setup repair, and trial_202140e builds it again in a
+clean clone and runs every sign-off check of both grades on it (at 135 MHz
+its setup slack is +0.799 ns).
 
 Records
 -------
@@ -139,3 +156,14 @@ Records
   against release 1.2's figures), copied from its ``report.json``, which
   sign-off's record check held run ``release_22e4ea5`` to, and holds the
   next full run to.
+* ``reset_edges_xstate.rst``: the unknown words of the four-state
+  reset_edges run traced to a grid word that the run's own reset leaves
+  unwritten, and why the chip can't send them.
+* ``control_reach.rst``: control registers beyond 200 um of a spare island
+  by unit and channel on release 1.3's and the 150 MHz layout, and nine
+  islands proposed for the SRAM channels.
+* ``bench_grades.rst``: the bench at both grades' clocks, each change
+  against the locked bench, its figures, coverage and mutants at both.
+* ``speed_150.rst``: release 1.3's RTL at 150 MHz, the wall by path class,
+  the SRAM reads, the predictor, lane and read-back schedules, the flow's
+  views against sign-off, and the changes and caps for release 1.4.

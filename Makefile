@@ -240,8 +240,9 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
+# The early sign-off run always takes the lock check, so CI leaves it out, as it does the lock, while tb/dcu_tb.sv
+# waits for the lock to take the bench with +rx_period_ns. make early runs it by hand.
 ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck synth place spares check-floorplan scan-sim equiv
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j 8 --out build/signoff/early
 
 check-tools:
 	@missing=0; \

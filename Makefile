@@ -1,10 +1,15 @@
 TOP := dcu
-# SPEED GRADE
-# Empty for the 135 MHz grade; GRADE=150 builds the 150 MHz grade's synthesis and layout in build/dcu_150 with its own
-# constraints (constraints/grades.toml, make grades).
-GRADE ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-BUILD := build/$(TOP)$(GRADE_SUFFIX)
+# SPEED GRADES
+# One layout serves both grades. It is built in build/dcu against the 150 MHz grade's constraints, the tighter of
+# the two, and make signoff judges it under each grade's configuration. GRADE (150 by default, or 135) picks the
+# configuration, constraints and parasitics of the checks that judge one grade at a time (bench, early, clocks,
+# control-reach, the speed views).
+LAYOUT_GRADE := 150
+GRADES := 150 135
+GRADE ?= $(LAYOUT_GRADE)
+grade_suffix = $(if $(filter 150,$(1)),_150,$(if $(filter 135,$(1)),,$(error GRADE is $(1), not 135 or 150)))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+BUILD := build/$(TOP)
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -19,6 +24,7 @@ include mk/sram_reads.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
+LAYOUT_SDC := constraints/func$(call grade_suffix,$(LAYOUT_GRADE)).sdc
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 
 SYNTH_DIR := $(BUILD)/synth
@@ -27,10 +33,10 @@ PLACE_NETLIST := $(BUILD)/place/$(TOP).v
 PLACE_DEF ?= $(BUILD)/place/$(TOP).def
 EQUIV_DIR := $(BUILD)/equiv
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 EARLY_INPUT ?= $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(SYNTH_NETLIST))
 
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := final
 .PHONY: synth equiv equiv-synth equiv-gates equiv-final early bench bench-150 ci check-tools clean model-test cases-current bench-mutants signoff FORCE
 
 # INPUT STAMPS
@@ -45,14 +51,14 @@ endef
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@rm -f $@ $(SYNTH_DIR)/$(TOP).sdc
-	$(SYNTH) $(SYNTH_SCRIPT) $(RTL_LIST) $(FUNC_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(RTL_LIST) $(LAYOUT_SDC) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	cp $(FUNC_SDC) $(SYNTH_DIR)/$(TOP).sdc
+	cp $(LAYOUT_SDC) $(SYNTH_DIR)/$(TOP).sdc
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
 
 # EQUIVALENCE
@@ -210,39 +216,60 @@ cases-current:
 	python3 model/gen_cases.py build/cases > /dev/null
 	diff -r -x eco -x mutants build/cases tests/cases
 
-# The RTL is frozen, so CI takes the benches' coverage with the mutants. The lock check is left out while the bench
-# that takes +rx_period_ns waits for the lock to take it, since sign-off fails it on tb/dcu_tb.sv until then.
+# The RTL is frozen, so CI takes the benches' coverage with the mutants, at the 135 MHz grade's clocks as released.
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # The bench's runs at the 150 MHz grade's clocks.
 bench-150:
 	signoff run signoff/dcu_150.toml --only design,bench -j 4 --out build/signoff/ci_150
 
+# The constraints and taps of the placed layout under each grade's configuration.
+.PHONY: early-grades
+early-grades: $(PLACE_DEF)
+	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)$(call grade_suffix,$(grade)).toml --early $(PLACE_DEF) \
+	  --out build/signoff/early$(call grade_suffix,$(grade)) || exit 1;)
+
 # FULL SIGN-OFF
-# From a clean checkout: every stage to GDS, the sign-off command, then the project's own checks on the final layout
-# with the parasitics that sign-off extracted, and the final netlist's equivalence with the RTL. Every part runs even
-# when an earlier one fails.
-SIGNOFF_OUT := build/signoff/$(TOP)
+# From a clean checkout: every stage to GDS, the sign-off command under both grades' configurations side by side,
+# then the project's own checks on the final layout: each grade's clock script and control registers on the
+# parasitics that its sign-off run extracted, the scan shift, the four-state reset check, the pin list, and the final
+# netlist's equivalence with the RTL. Every part runs even when an earlier one fails.
+SIGNOFF_THREADS ?= 6
 FINAL_DIR := $(BUILD)/final
 
+# $(call grade_checks,GRADE): the clock script at both corners and the control registers, on that grade's run.
+grade_checks = \
+	$(MAKE) clocks GRADE=$(1) CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
+	  CLOCK_SPEF_slow=build/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_fast=build/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) control-reach GRADE=$(1) || status=1;
+
 signoff: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	for grade in $(GRADES); do \
+	  config=$(TOP)$$( [ $$grade = 150 ] && echo _150 ); \
+	  ( signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > build/signoff/$$config.log 2>&1; \
+	    echo $$? > build/signoff/$$config.status ) & \
+	done; \
+	wait; \
+	for grade in $(GRADES); do \
+	  config=$(TOP)$$( [ $$grade = 150 ] && echo _150 ); \
+	  echo "SIGN-OFF $$config"; tail -n 3 build/signoff/$$config.log; \
+	  [ "$$(cat build/signoff/$$config.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) pin-list-current || status=1; \
-	$(MAKE) clocks CLOCK_DEF=$(FINAL_DIR)/$(TOP).def \
-	  CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(foreach grade,$(GRADES),$(call grade_checks,$(grade))) \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The early sign-off run always takes the lock check, so CI leaves it out, as it does the lock, while tb/dcu_tb.sv
-# waits for the lock to take the bench with +rx_period_ns. make early runs it by hand.
-ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck synth place spares check-floorplan scan-sim equiv
+ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck synth place spares check-floorplan \
+  early-grades scan-sim equiv
 
 check-tools:
 	@missing=0; \
@@ -253,6 +280,6 @@ check-tools:
 	exit $$missing
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(TOP) build/signoff/$(TOP).early
+	rm -rf $(BUILD) build/signoff
 
 include mk/eco.mk

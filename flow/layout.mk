@@ -3,10 +3,10 @@
 # dcu.odb and dcu.def. A stage runs again only when the content of one of its
 # inputs changes: its inputs.sha256 is rewritten only then.
 
-LAYOUT_DIR := build/dcu$(GRADE_SUFFIX)
+LAYOUT_DIR := build/dcu
 SYNTH_NETLIST ?= $(LAYOUT_DIR)/synth/dcu.v
-FLOW_SDC ?= constraints/func$(GRADE_SUFFIX).sdc
-SHIFT_SDC ?= constraints/shift$(GRADE_SUFFIX).sdc
+FLOW_SDC ?= constraints/func$(call grade_suffix,$(LAYOUT_GRADE)).sdc
+SHIFT_SDC ?= constraints/shift$(call grade_suffix,$(LAYOUT_GRADE)).sdc
 OPENROAD ?= openroad
 
 LAYOUT_HOOKS ?=

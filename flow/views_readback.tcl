@@ -40,29 +40,31 @@ if {$::env(STEP) == "power"} {
   exit 0
 }
 
-# SHIFT MODE
-# The written SDC of the shift mode is timed flat on the plain netlist with
-# the slow corner's SPEF. Every command must be taken and every path met.
-if {$::env(STEP) != "shift"} {
+# WRITTEN CONSTRAINTS
+# Each written SDC, shift and function at both grades, is timed flat on the
+# plain netlist with the slow corner's SPEF. Every command must be taken and
+# every path met.
+if {$::env(STEP) != "mode"} {
   stop "unknown STEP $::env(STEP)"
 }
+set mode $::env(MODE)
 read_verilog $views_dir/dcu.v
 link_design dcu
 read_spef $views_dir/dcu_slow_1p08V_125C.spef
-if {[catch {read_sdc -echo $views_dir/dcu_shift.sdc} message]} {
-  stop "dcu_shift.sdc: $message"
+if {[catch {read_sdc -echo $views_dir/dcu_$mode.sdc} message]} {
+  stop "dcu_$mode.sdc: $message"
 }
 set_propagated_clock [all_clocks]
 foreach delay {max min} {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
   if {$path == ""} {
-    stop "shift mode times no path ($delay)"
+    stop "mode $mode times no path ($delay)"
   }
   set slack [get_property $path slack]
-  puts [format "shift mode, slow corner, worst %s slack %.3f ns" [expr {$delay == "max" ? "setup" : "hold"}] $slack]
+  puts [format "mode %s, slow corner, worst %s slack %.3f ns" $mode [expr {$delay == "max" ? "setup" : "hold"}] $slack]
   if {$slack < 0} {
-    stop "shift mode misses [expr {$delay == "max" ? "setup" : "hold"}] on the handed-off views"
+    stop "mode $mode misses [expr {$delay == "max" ? "setup" : "hold"}] on the handed-off views"
   }
 }
-puts "VIEWS PASS dcu_shift.sdc: read on dcu.v with dcu_slow_1p08V_125C.spef"
+puts "VIEWS PASS dcu_$mode.sdc: read on dcu.v with dcu_slow_1p08V_125C.spef"
 exit 0

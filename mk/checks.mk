@@ -60,15 +60,15 @@ xcheck-netlist:
 	$(call xcheck_run,xcheck-netlist,$(SIM_NETLIST_OPTIONS) $(XCHECK_NETLIST))
 
 # CLOCK TREES AND LANE SPREADS
-# One corner a session, so that no corner's latency leaks into the other.
+# One corner a session, so that no corner's latency leaks into the other, under the constraints of GRADE.
 clocks: clocks-slow clocks-fast
 
 clocks-slow clocks-fast: clocks-%:
-	@mkdir -p $(CHECKS_DIR)/clocks
-	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* $(ROUTER) -exit -no_init -threads 4 \
-	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks/$*.log 2>&1; \
+	@mkdir -p $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)
+	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* SDC=$(FUNC_SDC) $(ROUTER) -exit -no_init -threads 4 \
+	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)/$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^database|target|^  spare|^  gate|^PASS|^FAIL" $(CHECKS_DIR)/clocks/$*.log; \
+	  grep -E "^database|^constraints|target|^  spare|^  gate|^PASS|^FAIL" $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)/$*.log; \
 	  exit $$status
 
 # HOLD: THE FLOW AGAINST SIGN-OFF

@@ -3,11 +3,11 @@
 # CONTROL_RUN holds the layout stages under dcu/ and sign-off's results under signoff/dcu/. An empty CONTROL_SPEF
 # gives the distances alone.
 CONTROL_RUN ?= build
-CONTROL_DB ?= $(CONTROL_RUN)/dcu$(GRADE_SUFFIX)/final/dcu.odb
+CONTROL_DB ?= $(CONTROL_RUN)/dcu/final/dcu.odb
 CONTROL_SPEF ?= $(CONTROL_RUN)/signoff/dcu$(GRADE_SUFFIX)/parasitics/slow_1p08V_125C.spef
 CONTROL_SLACK_LOSS ?= 0
 CONTROL_ISLANDS ?=
-CONTROL_DIR ?= build/dcu$(GRADE_SUFFIX)/control
+CONTROL_DIR ?= build/dcu/control$(GRADE_SUFFIX)
 
 .PHONY: control-reach
 

@@ -3,7 +3,8 @@
 # make eco-picture ECO_CASE=CHANGE.patch        the change's spare cells and changed nets, build/eco/NAME/eco.png
 # The change is synthesized, and the patch between that netlist and the base's final netlist goes into the base's
 # routed database: onto spare cells (metal) or as new cells next to their loads (all). Sign-off judges the result
-# with signoff/eco.toml, whose defaults name the folders of the trial tests/cases/eco/id_bit18.patch, metal only.
+# with signoff/eco.toml at 135 MHz and signoff/eco_150.toml at 150 MHz, whose defaults name the folders of the trial
+# tests/cases/eco/id_bit18.patch, metal only. Each sign-off run of a change needs an --out of its own.
 # Release 1.2's own change on release 1.1's layout builds from its commit.
 ECO_CASE ?=
 ECO_KIND ?= metal
@@ -31,18 +32,18 @@ eco-check:
 
 # NEW SOURCE OF THE CHANGE
 # The copy's file lists name the copy, so that synthesis and sign-off read the changed files.
-$(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json
+$(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json design_150.json
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests design.json $(ECO_SOURCE)/
+	cp -r rtl tb tests design.json design_150.json $(ECO_SOURCE)/
 	patch -p1 --batch -d $(ECO_SOURCE) < $(ECO_CASE)
 	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tests/#"$(ECO_SOURCE)/tests/#' \
-	  $(ECO_SOURCE)/design.json
+	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design_150.json
 	sed -i -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
 
-$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
+$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(FUNC_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(LAYOUT_SDC) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # SYNTHESIS OF THE CHANGE
@@ -50,7 +51,7 @@ $(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
 $(ECO_LAYOUT)/synth/dcu.v: $(ECO_SYNTH_DIR)/dcu.v
 	mkdir -p $(@D)
 	cp $< $@
-	cp $(FUNC_SDC) $(@D)/dcu.sdc
+	cp $(LAYOUT_SDC) $(@D)/dcu.sdc
 
 # PATCH
 # The new netlist's cones of the changed registers, cut where a base net has the same function, or one gate on

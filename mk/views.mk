@@ -7,7 +7,7 @@ VIEWS_LAYOUT ?= build/dcu
 VIEWS_DIR := $(VIEWS_LAYOUT)/views
 VIEWS_CHECK_DIR := $(VIEWS_LAYOUT)/views_check
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_MODES := func shift func_150 shift_150
 
 # Sign-off extracts once and scales the result to each corner, and its
 # extraction leaves the pads' pin metal off the port nets, as the chip was
@@ -86,16 +86,18 @@ $(VIEWS_CHECK_DIR)/%.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu.lef $(VIEWS_DIR)/
 	touch $@
 
 # OTHER VIEWS READ BACK
-# The netlist with supplies must link with every instance of the database, the
-# shift-mode SDC must time the plain netlist with no miss, and the GDS must
-# read with one top cell on the DEF's die outline.
-$(VIEWS_CHECK_DIR)/readback.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu_pwr.v $(VIEWS_DIR)/dcu_shift.sdc \
+# The netlist with supplies must link with every instance of the database, each
+# written SDC (function and shift at both grades) must time the plain netlist
+# with no miss, and the GDS must read with one top cell on the DEF's die
+# outline.
+$(VIEWS_CHECK_DIR)/readback.pass: $(VIEWS_DIR)/dcu.v $(VIEWS_DIR)/dcu_pwr.v $(VIEW_MODES:%=$(VIEWS_DIR)/dcu_%.sdc) \
     $(VIEWS_DIR)/dcu_slow_1p08V_125C.spef flow/views_readback.tcl flow/settings.tcl
 	@rm -f $@
 	$(call run_view,views_readback,STEP=power,readback_power)
-	$(call run_view,views_readback,STEP=shift,readback_shift)
-	@grep -h "^VIEWS\|^shift" $(VIEWS_CHECK_DIR)/readback_power.log $(VIEWS_CHECK_DIR)/readback_shift.log
-	@test $$(cat $(VIEWS_CHECK_DIR)/readback_*.log | grep -c "^VIEWS PASS") -eq 2
+	$(foreach mode,$(VIEW_MODES),$(call run_view,views_readback,STEP=mode MODE=$(mode),readback_$(mode));)
+	@grep -h "^VIEWS\|^mode" $(foreach log,power $(VIEW_MODES),$(VIEWS_CHECK_DIR)/readback_$(log).log)
+	@test $$(cat $(foreach log,power $(VIEW_MODES),$(VIEWS_CHECK_DIR)/readback_$(log).log) | grep -c "^VIEWS PASS") \
+	  -eq $(words power $(VIEW_MODES))
 	touch $@
 
 PYTHON_EXE ?= python3

@@ -54,7 +54,14 @@ if {[file extension $design] == ".odb"} {
   }
   read_def $design
 }
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) != ""} {
+  set sdc $::env(SDC)
+}
+if {![file exists $sdc]} {
+  stop "no constraints $sdc"
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
@@ -66,6 +73,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
   set parasitics "estimated from placement"
 }
 puts "database $design, corner $corner, parasitics $parasitics"
+puts "constraints $sdc"
 
 # CLOCK SINKS
 foreach clock {clk_core rx_clk tx_clk_div} {

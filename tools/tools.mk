@@ -13,7 +13,12 @@ export SYNTH EQUIV
 
 # SIMULATOR
 # Four-state run of a testbench: $(call simulate,TOP,ARGUMENTS)
-simulate = $(SIM) sim --threads 4 --top $(1) $(2)
+SIM_THREADS ?= 4
+simulate = $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(2)
+
+# Two-state run in which every instance of MODULE starts from a state drawn from SEED:
+# $(call simulate_drawn,TOP,ARGUMENTS,SEED,MODULE)
+simulate_drawn = $(SIM) sim --threads $(SIM_THREADS) --two-state=random:$(3) --two-state-module $(4) --top $(1) $(2)
 SIM_NETLIST_OPTIONS := -nospecify
 
 # LAYOUT HOOKS

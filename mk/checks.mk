@@ -205,3 +205,51 @@ bench-patches:
 	if [ $$status = 0 ]; then echo "BENCH PATCHES PASS: $(words $(BENCH_PATCHES)) of $(words $(BENCH_PATCHES))"; \
 	else echo "BENCH PATCHES FAIL"; fi; \
 	exit $$status
+
+# OUTPUTS FROM A DRAWN START STATE
+# make reset-start [RESET_START_SEEDS="N ..."] [RESET_FALL_NS=NS]
+# The chip runs in two states from a start state drawn from each seed, and every output must stay low while rst_n is
+# low and, but tx_clk, for 1 us after it rises. rst_n falls RESET_FALL_NS after the draw. With RESET_FALL_NS=0 it is
+# low from time 0, as in the bench, and the RTL's flops then see no reset edge.
+RESET_START_DIR := $(CHECKS_DIR)/reset_start
+RESET_START_SEEDS ?= $(shell seq 1 20)
+RESET_FALL_NS ?= 20
+RESET_START_FILES ?= rtl/files.f
+
+.PHONY: reset-start
+reset-start:
+	$(need_simulator)
+	@mkdir -p $(RESET_START_DIR)
+	@status=0; \
+	for seed in $(RESET_START_SEEDS); do \
+	  log=$(RESET_START_DIR)/seed_$$seed.log; \
+	  $(call simulate_drawn,reset_start_tb,-f tests/kit_models.f -f $(RESET_START_FILES) \
+	    tests/reset_start/reset_start_tb.sv +reset_fall_ns=$(RESET_FALL_NS),$$seed,dcu) > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result = 0 ] && grep -qx 'RESET START PASS' $$log; then echo "seed $$seed  passes"; \
+	  else echo "seed $$seed  FAIL: $$(grep -m 1 -E 'output high|RESET START FAIL|ERROR' $$log)"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "RESET START PASS: $(words $(RESET_START_SEEDS)) seeds"; \
+	else echo "RESET START FAIL"; fi; \
+	exit $$status
+
+# WRITES AHEAD OF A RESET
+# make write-reset [WRITE_RESET_FILES=FILE LIST]
+# At each grade the probe times every kind of write from edge 72 of its frame to the edge that writes it, over a
+# sweep of phases against the passes and the shots, and then resets the chip just before and just after the worst
+# write edge of the coefficient memory and the grid, and reads the word back.
+WRITE_RESET_DIR := $(CHECKS_DIR)/write_reset
+WRITE_RESET_FILES ?= rtl/files.f
+WRITE_RESET_CLOCKS_135 := +period_ns=7.4074 +rx_period_ns=12.5
+WRITE_RESET_CLOCKS_150 := +period_ns=6.6667 +rx_period_ns=11.25
+
+.PHONY: write-reset write-reset-135 write-reset-150
+write-reset: write-reset-135 write-reset-150
+
+write-reset-135 write-reset-150: write-reset-%:
+	$(need_simulator)
+	@mkdir -p $(WRITE_RESET_DIR)
+	@$(call simulate,write_reset_tb,-f tests/kit_models.f -f $(WRITE_RESET_FILES) tests/write_reset/write_reset_tb.sv \
+	  $(WRITE_RESET_CLOCKS_$*)) > $(WRITE_RESET_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	$(call bench_verdict,$(WRITE_RESET_DIR)/$*.log,WRITE RESET PASS,^WRITE RESET|FATAL|ERROR)

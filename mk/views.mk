@@ -7,7 +7,7 @@ VIEWS_LAYOUT ?= build/dcu
 VIEWS_DIR := $(VIEWS_LAYOUT)/views
 VIEWS_CHECK_DIR := $(VIEWS_LAYOUT)/views_check
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES := func shift
+VIEW_MODES := func shift func_150 shift_150
 
 # Sign-off extracts once and scales the result to each corner, and its
 # extraction leaves the pads' pin metal off the port nets, as the chip was

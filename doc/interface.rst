@@ -13,17 +13,17 @@ all outputs ``sg13g2_IOPadOut16mA``. The board load is 10 pF on every output.
 ==================  ===  ======  =============  ===========================================
 pin                 dir  side    clock          budget
 ==================  ===  ======  =============  ===========================================
-clk_core            in   south   (135 MHz)      25 MHz in scan shift
+clk_core            in   south   (grade)        25 MHz in scan shift
 rst_n               in   south   asynchronous   active low
 shot_strobe         in   south   asynchronous   rising edge starts a shot, high 30 ns or more
 test_mode           in   south   static         0 in function
 scan_en             in   south   static         0 in function, 1 while shifting
 scan_in[3:0]        in   south   clk_core       shift: 10 ns input delay
 scan_out[3:0]       out  south   clk_core       shift: 10 ns output delay, low outside test mode
-rx_clk              in   west    80 MHz         asynchronous to clk_core
+rx_clk              in   west    (grade)        asynchronous to clk_core
 rx_frame            in   west    rx_clk         3.0 to 6.5 ns after the launching edge
 rx_data[5:0]        in   west    rx_clk         3.0 to 6.5 ns after the launching edge
-tx_clk              out  east    67.5 MHz       clk_core / 2, forwarded
+tx_clk              out  east    (grade)        clk_core / 2, forwarded
 tx_frame            out  east    tx_clk         valid 4.0 ns before to 3.0 ns after each rising edge
 tx_data[15:0]       out  east    tx_clk         as tx_frame
 spi_sck             in   north   20 MHz         stops between frames
@@ -32,6 +32,57 @@ spi_mosi            in   north   spi_sck        22 ns input delay
 spi_miso            out  north   spi_sck        25 ns output delay, launched on the rising edge
 irq                 out  north   asynchronous   level
 ==================  ===  ======  =============  ===========================================
+
+Speed grades
+------------
+
+One die is sold in two clk_core grades. The grade sets the clock periods
+below, and with them the time in ns of every figure that the chip counts in
+core cycles. A sample is 27 core cycles and a shot 270 at both grades.
+
+=======================  ===============  ===============
+clock, period in ns      135 MHz          150 MHz
+=======================  ===============  ===============
+clk_core                 7.4074           6.6667
+rx_clk                   12.5 (80 MHz)    11.25 (88.9 MHz)
+tx_clk                   14.8148          13.3333
+spi_sck                  50               50
+clk_core in scan shift   40               40
+=======================  ===============  ===============
+
+The board timing in ns is the same at both grades. What it leaves inside a
+period is not:
+
+=====================================  ==========  ==========
+pin timing                             135 MHz     150 MHz
+=====================================  ==========  ==========
+rx_data, rx_frame: time from the       6.0 ns      4.75 ns
+latest change (6.5 ns) to the next
+rx_clk rising edge
+tx_data, tx_frame: time from the       3.41 ns     2.67 ns
+launching falling edge of tx_clk to
+the start of the valid window (4.0 ns
+before the rising edge)
+tx_data, tx_frame: time from the end   4.41 ns     3.67 ns
+of the valid window (3.0 ns after the
+rising edge) to the next change
+=====================================  ==========  ==========
+
+SPI keeps its 22 ns input and 25 ns output budgets at both grades.
+
+=======================================  ==============  ==============
+bound, in core cycles                    135 MHz         150 MHz
+=======================================  ==============  ==============
+shot, strobe to SHOT_DONE, at most 170   1,259 ns        1,133 ns
+of its 270 cycles
+predictor pass, at most 25 cycles        185 ns          167 ns
+latency, last receive bit to the last    259 ns          233 ns
+word without its prediction, at most
+35 cycles
+read-back                                one core cycle  one core cycle
+                                         later than      later than
+                                         release 1.3     release 1.3
+=======================================  ==============  ==============
 
 Receive link
 ------------
@@ -76,6 +127,37 @@ Timing rules for the host:
 * The first frame starts 1 us or more after ``rst_n`` rises.
 * A read returns the value of the addressed word at some point between edge 24
   and edge 40 of its frame.
+* ``rst_n`` falls no earlier than 300 ns after edge 72 of the last write frame,
+  at either grade, if that write must be kept.
+
+Writes are posted, so a write lands in the core some cycles after edge 72.
+``rst_n`` clears every register, so only a write to the coefficient memory or
+the grid can outlast a reset, and only if it landed before ``rst_n`` fell. A
+write that is still on its way is dropped whole. The worst landing is the
+coefficient write that waits for a whole predictor pass. The figures below
+count clk_core edges from edge 72 to the edge that writes, including one edge
+for a synchronizer capture that resolves late (runs ``write_reset_135`` and
+``write_reset_150``):
+
+==========================  ======  =========  =========  =======================
+target                      edges   135 MHz    150 MHz    kept after ``rst_n``
+==========================  ======  =========  =========  =======================
+register file, predictor    5       37 ns      33 ns      no, cleared by it
+registers
+lane settings               6       44 ns      40 ns      no, cleared by it
+coefficient memory, no      6       44 ns      40 ns      yes
+pass running
+coefficient memory, behind  28      207 ns     187 ns     yes
+a pass
+grid, no lane reads         6       44 ns      40 ns      yes
+grid, during a shot,        10      74 ns      67 ns      yes
+behind four lane reads
+history memory, shot        none    none       none       read-only, writes are
+buffers                                                   ignored
+==========================  ======  =========  =========  =======================
+
+The 300 ns rule leaves 93 ns at 135 MHz and 113 ns at 150 MHz over the worst
+landing, which also covers a pass of its limit of 25 cycles.
 
 Address map
 -----------

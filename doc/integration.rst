@@ -126,24 +126,40 @@ feed no logic cell or macro, so their drop was not analysed.
 Clocks
 ------
 
-Three clocks come from the board and two are made inside.
+Three clocks come from the board and two are made inside. One GDS serves
+both speed grades, and the board sets the grade by its clocks.
 
-============  =======  ===============  ===========================================
-clock         pin      frequency        source
-============  =======  ===============  ===========================================
-clk_core      input    135 MHz          board, 25 MHz in scan shift
-rx_clk        input    80 MHz           interferometer board, with rx_data,
-                                        asynchronous to clk_core
-spi_sck       input    20 MHz           host, stopped between frames
-tx_clk_div    none     67.5 MHz         clk_core / 2, made inside
-tx_clk        output   67.5 MHz         tx_clk_div, forwarded to the board
-============  =======  ===============  ===========================================
+============  =======  ===============  ===============  ==================================
+clock         pin      135 MHz grade    150 MHz grade    source
+============  =======  ===============  ===============  ==================================
+clk_core      input    135 MHz          150 MHz          board, 25 MHz in scan shift
+rx_clk        input    80 MHz           88.9 MHz         interferometer board, with
+                                                         rx_data, asynchronous to clk_core
+spi_sck       input    20 MHz           20 MHz           host, stopped between frames
+tx_clk_div    none     67.5 MHz         75 MHz           clk_core / 2, made inside
+tx_clk        output   67.5 MHz         75 MHz           tx_clk_div, forwarded to the board
+============  =======  ===============  ===============  ==================================
 
-The constraints keep 3% of each period as setup uncertainty (0.2222 ns on
-clk_core, 0.375 ns on rx_clk, 1.5 ns on spi_sck), and the board clocks'
-jitter has to fit inside it. No phase relation between clk_core, rx_clk and
-spi_sck is needed, because every crossing between them ends in a
-synchronizer or in a register that a synchronized handshake enables.
+Each grade has its own constraints, design description and sign-off
+configuration, all made for the same layout:
+
+=============================  ==========================  ==========================
+file                           135 MHz grade               150 MHz grade
+=============================  ==========================  ==========================
+function and shift SDC         ``constraints/func.sdc``,   ``constraints/func_150.sdc``,
+                               ``constraints/shift.sdc``   ``constraints/shift_150.sdc``
+design description             ``design.json``             ``design_150.json``
+sign-off configuration         ``signoff/dcu.toml``        ``signoff/dcu_150.toml``
+=============================  ==========================  ==========================
+
+The grades' periods are kept in ``constraints/grades.toml``, from which
+``scripts/grades.py`` writes the SDC and design description of both. The
+constraints keep 3% of each period as setup uncertainty (0.2222 ns on
+clk_core and 0.375 ns on rx_clk at 135 MHz, 0.2 ns and 0.3375 ns at 150 MHz,
+1.5 ns on spi_sck at both), and the board clocks' jitter has to fit inside
+it. No phase relation between clk_core, rx_clk and spi_sck is needed, because
+every crossing between them ends in a synchronizer or in a register that a
+synchronized handshake enables.
 
 The transmit clock is made in the clock and reset unit. A divider flop
 toggles on every rising edge of clk_core and feeds the transmit clock mux,
@@ -165,6 +181,11 @@ mode the setup margin on irq was 1.121 ns at the slow corner (OpenROAD's sta
 on sign-off's parasitics of that run). The hold margin on spi_miso, 2.20 ns
 at the fast corner, was measured in run ``release_f92aee0`` (the router's
 timer on sign-off's parasitics) and not again.
+
+The budgets in ns are the same at both grades. At 150 MHz the receive data
+keeps 4.75 ns from its latest change to the capturing edge (6.0 ns at
+135 MHz), and the transmit data 2.67 ns from the launching falling edge to
+the start of the board's window (3.41 ns at 135 MHz).
 
 =====================  ==================  ================================================
 pins                   reference           budget at the pins
@@ -200,7 +221,8 @@ Transmit link
 
 The data pins change together with the falling edge of tx_clk, because both
 leave the chip from the same falling edge of tx_clk_div. The deflection board
-samples them at the next rising edge of tx_clk, half a period (7.4 ns) later.
+samples them at the next rising edge of tx_clk, half a period (7.4 ns at
+135 MHz, 6.7 ns at 150 MHz) later.
 The spread between the data transitions and tx_clk's falling edge at the pins
 was 0.768 ns at the slow corner and 0.544 ns at the fast corner, with the
 5% early and late derates in the worst combination (project clock script,
@@ -466,13 +488,17 @@ dcu_CORNER.lib         slow, typ, fast     the chip as one cell in function mode
                                            timing a board or a larger system
 dcu_CORNER.spef        slow, typ, fast     sign-off's parasitics of the final layout
 dcu_func.sdc,          func, shift         each mode's constraints written for the final
-dcu_shift.sdc                              netlist
+dcu_shift.sdc,         at 135 and          netlist, at both grades
+dcu_func_150.sdc,      150 MHz
+dcu_shift_150.sdc
 dcu_func_source.sdc,   func, shift         the project's SDC of each mode, with the reason
-dcu_shift_source.sdc                       for every exception in its comments
+dcu_shift_source.sdc,  at 135 and          for every exception in its comments, at both
+and the same with      150 MHz             grades
+``_150``
 =====================  ==================  ================================================
 
 The Liberty model does not carry the forwarded clock, so the transmit link
-must be timed on the netlist with its SPEF and ``dcu_func.sdc``. The bounds on
+must be timed on the netlist with its SPEF and ``dcu_func.sdc`` (``dcu_func_150.sdc`` at 150 MHz). The bounds on
 the asynchronous pins (rst_n, shot_strobe, irq and scan_in) are the chip's
 own and can't be judged from the model either. The function-mode SDC
 creates the two clocks generated inside, tx_clk_div on the transmit clock

@@ -7,8 +7,10 @@ writer. It takes X, Y and yaw stage positions from the interferometer board at
 filter per axis, computes 32 corrected group words per shot in four correction
 lanes, and sends each word to the deflection board with the latest predicted
 error and yaw term added as it leaves. The chip is one flat level, ``dcu``, in
-IHP SG13G2 with a pad ring, ten SRAM macros and about 33,000 cells, clocked at
-135 MHz (27 core cycles per sample, 270 per shot).
+IHP SG13G2 with a pad ring, ten SRAM macros and about 33,000 cells. One GDS
+serves two speed grades, with clk_core at 135 MHz or 150 MHz and the
+receive link scaled with it, so a sample is 27 core cycles and a shot 270 at
+both (2 us at 135 MHz, 1.8 us at 150 MHz).
 
 This page is the specification. Pins, registers and memory spaces, and the
 outcome wherever two requests meet, are in the interface specification
@@ -354,17 +356,28 @@ acknowledge crosses back.
 Clocks, resets and modes
 ------------------------
 
-============  ======================  =========  ==============
-clock         source                  period ns  uncertainty ns
-                                                 setup / hold
-============  ======================  =========  ==============
-clk_core      pad clk_core, south     7.4074     0.2222 / 0.05
-rx_clk        pad rx_clk, west        12.5       0.375 / 0.05
-tx_clk_div    clk_core / 2            14.8148    0.4444 / 0.05
-tx_clk        forwarded, port tx_clk  14.8148    0.4444 / 0.05
-spi_sck       pad spi_sck, north      50         1.5 / 0.05
-clk_core      mode shift              40         1.2 / 0.05
-============  ======================  =========  ==============
+============  ======================  ==================  ==================
+clock         source                  135 MHz: period,    150 MHz: period,
+                                      setup / hold        setup / hold
+                                      uncertainty, ns     uncertainty, ns
+============  ======================  ==================  ==================
+clk_core      pad clk_core, south     7.4074,             6.6667,
+                                      0.2222 / 0.05       0.2 / 0.05
+rx_clk        pad rx_clk, west        12.5,               11.25,
+                                      0.375 / 0.05        0.3375 / 0.05
+tx_clk_div    clk_core / 2            14.8148,            13.3333,
+                                      0.4444 / 0.05       0.4 / 0.05
+tx_clk        forwarded, port tx_clk  14.8148,            13.3333,
+                                      0.4444 / 0.05       0.4 / 0.05
+spi_sck       pad spi_sck, north      50, 1.5 / 0.05      50, 1.5 / 0.05
+clk_core      mode shift              40, 1.2 / 0.05      40, 1.2 / 0.05
+============  ======================  ==================  ==================
+
+The setup uncertainty is 3% of each period, and every crossing's maximum
+delay is one clk_core period of the grade. At 150 MHz the receive data keeps
+4.75 ns from its latest change to the capturing edge (6.0 ns at 135 MHz), and
+the transmit data 2.67 ns from the launching edge to the start of the board's
+window (3.41 ns at 135 MHz). SPI is the same at both grades.
 
 Resets
 ~~~~~~
@@ -864,8 +877,9 @@ word composed one cycle earlier, first beat two cycles later at  3.6     26.1
 the next falling edge of tx_clk_div, output pad (about 4.2 ns)
 ===============================================================  ======  ======
 
-About 27 cycles against the limit of 35. The path from the receive pins to the
-transmit pins gains no pipeline stage beyond these.
+About 27 cycles against the limit of 35, which is 259 ns at 135 MHz and
+233 ns at 150 MHz. The path from the receive pins to the transmit pins gains
+no pipeline stage beyond these.
 
 The bench checks this limit on every word it receives, at the pads' outer pins.
 Its pad models pass signals through without delay, in the RTL and in the
@@ -891,6 +905,16 @@ The strobe's phase against clk_core adds up to one cycle at the pins.
 The predictor pass takes 22 cycles against the specification's 25 (the
 requirement's 27-cycle sample less one cycle of synchronizer jitter and one
 idle cycle for SPI access).
+
+=========================  =====================  =====================
+bound                      135 MHz                150 MHz
+=========================  =====================  =====================
+shot, 170 of 270 cycles    1,259 of 2,000 ns      1,133 of 1,800 ns
+predictor pass, 25 cycles  185 ns                 167 ns
+latency, 35 cycles         259 ns                 233 ns
+register read-back         one core cycle later   one core cycle later
+                           than release 1.3       than release 1.3
+=========================  =====================  =====================
 
 Power
 ~~~~~

@@ -155,13 +155,97 @@ Not checked
 
 * The placed and final netlists were not simulated, only the synthesized
   one.
-* The interface gives no time between the end of a write frame and a reset
-  that still keeps the write. Here it was about 34 ns from the last
-  ``spi_sck`` edge, and a grid write can wait longer behind lane reads. This
-  was not measured for other targets or during a shot.
 * A grid point that the host never writes and that gets a nonzero weight
   sends words built from the SRAM's power-up content. Whether the interface
   requires the host to load the whole grid was not checked.
-* A random two-state start of the whole chip, rather than of the SRAM model
-  alone, failed at 200 ns with ``spi_miso`` or the transmit lanes high during
-  ``rst_n``. This was not looked into.
+* ``make reset-start`` checks the outputs only. The first read after the
+  release was not checked from drawn start states.
+
+Two-state start of the whole chip
+---------------------------------
+
+Run on ``1e162c9`` with the simulator's two-state run of every ``dcu``
+instance from a drawn start state (``simulate_drawn`` in the tool settings).
+The bench fails all ten seeds of ``spi_access`` (run ``bench_drawn``), seven
+of them at 200 ns::
+
+  BENCH FAIL transmit lanes not low during rst_n (spi_access, 200.0 ns)
+  BENCH FAIL spi_miso high during rst_n (spi_access, 200.0 ns)
+  BENCH FAIL first frame after rst_n read 0x000000000000 from 0x0000, expected 0x000044435532 (spi_access, 5603.0 ns)
+
+Every output leaves the chip from a flop with an asynchronous reset, and no
+output pad has an enable. ``spi_miso`` comes from ``miso_q``, cleared while
+``rst_n`` is low or ``spi_cs_n`` is high. ``tx_data`` and ``tx_frame`` come
+from ``tx_link``, cleared by the core reset, which is asserted with ``rst_n``
+without a clock. ``tx_clk`` is the divider flop, cleared the same way, and
+``irq`` a register file flop. ``scan_out`` is ``test_mode`` AND ``scan_in``.
+A real flop is held clear for as long as its reset is low, so the interface's
+low outputs between frames and between drains hold from the first instant of
+``rst_n``.
+
+The RTL models that reset as an edge. The bench holds ``rst_n`` low from
+time 0, so after the draw no reset pin falls. In four states the change from
+unknown to 0 at time 0 counts as a falling edge and clears every flop. In
+two states a flop keeps its drawn value until its clock runs. The clk_core
+flops clear at their first edge, but ``miso_q`` has no clock during reset
+(``spi_sck`` is stopped), and ``tx_link`` gets none when the divider drew 0.
+A scratch module with one such flop showed the same: drawn 1, it stayed 1
+with its reset low from time 0 and cleared at a later falling edge. Seed 6
+kept ``request_toggle`` and ``not_ready`` as drawn in the same way, so a
+phantom access ran after the release, and the first read returned zeros.
+
+``make reset-start`` (``tests/reset_start/reset_start_tb.sv``) runs the chip
+from drawn states with ``rst_n`` high and ``spi_cs_n`` low for the first
+20 ns, then both pins' resets falling once. Every output must stay low while
+``rst_n`` is low, and all but ``tx_clk`` for 1 us after it rises:
+
+=====================================  =====  ======================================
+run                                    seeds  result
+=====================================  =====  ======================================
+``bench_drawn``: bench, ``spi_access``  10     10 FAIL (7 at 200 ns, 3 after release)
+``reset_start_t0``: ``make             10     10 FAIL, outputs high from 1 ns
+reset-start RESET_FALL_NS=0``
+``reset_start``: ``make reset-start``  20     20 pass, ``RESET START PASS: 20 seeds``
+``reset_start`` on an RTL copy whose   20     12 FAIL, ``spi_miso`` high at 21 ns
+``miso_q`` has no reset
+=====================================  =====  ======================================
+
+Verdict: an artefact of the start, not a chip defect. No RTL fix is
+proposed. The bench's expectation agrees with the interface, and the chip
+meets it.
+
+Writes ahead of a reset
+-----------------------
+
+``make write-reset`` (``tests/write_reset/write_reset_tb.sv``) sends write
+frames to each kind of target and counts clk_core edges from edge 72 of
+``spi_sck`` to the edge that writes. The coefficient frames sweep 28 phases
+against the X predictor's passes, the grid frames 24 phases within a shot.
+The worst phase is then repeated with ``rst_n`` falling 1.5 cycles before and
+just after its write edge, and the word is read back. Runs
+``write_reset_135`` and ``write_reset_150`` on ``1e162c9``::
+
+  WRITE RESET coefficient      28 trials, written  5 to 27 edges after edge 72, worst  197.6 ns, limit 28 edges  207.4 ns
+  WRITE RESET coefficient      rst_n  188.9 ns after edge 72, write edge at  197.6 ns: lost (0x00005a00001b)
+  WRITE RESET coefficient      rst_n  200.0 ns after edge 72, write edge at  197.6 ns: kept (0x00005aa5a5be)
+  WRITE RESET grid             24 trials, written  5 to  9 edges after edge 72, worst   61.3 ns, limit 10 edges   74.1 ns
+
+=======================  ===========  ===========  ==============
+target                   edges, run   135 MHz, ns  150 MHz, ns
+=======================  ===========  ===========  ==============
+register file            4            27.9         23.1
+predictor registers      4            27.9         23.1
+lane settings            5            35.3         29.7
+coefficient memory       5 to 27      197.6        177.7
+grid, during a shot      5 to 9       61.3         59.7
+=======================  ===========  ===========  ==============
+
+The request toggle takes two edges through the synchronizer and one into
+``bus_valid``, and the register file writes at the next. The coefficient
+write waits in ``mem_pending`` for a cycle with no pass (22 edges), and the
+grid write in its one-word buffer for up to four lane reads. A reset before
+the write edge lost the word in both, and one after it kept it, at both
+grades. The interface gives the host 300 ns, which includes one edge more for
+a late synchronizer capture. The check was seen to fail on an RTL copy whose
+grid commits ignore the lane reads (``no grid write waited behind the lane
+reads``).

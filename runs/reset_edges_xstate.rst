@@ -202,9 +202,9 @@ from drawn states with ``rst_n`` high and ``spi_cs_n`` low for the first
 =====================================  =====  ======================================
 run                                    seeds  result
 =====================================  =====  ======================================
-``bench_drawn``: bench, ``spi_access``  10     10 FAIL (7 at 200 ns, 3 after release)
-``reset_start_t0``: ``make             10     10 FAIL, outputs high from 1 ns
-reset-start RESET_FALL_NS=0``
+``bench_drawn``: ``spi_access``        10     10 FAIL (7 at 200 ns, 3 after release)
+``reset_start_t0``: the same with      10     10 FAIL, outputs high from 1 ns
+``RESET_FALL_NS=0``
 ``reset_start``: ``make reset-start``  20     20 pass, ``RESET START PASS: 20 seeds``
 ``reset_start`` on an RTL copy whose   20     12 FAIL, ``spi_miso`` high at 21 ns
 ``miso_q`` has no reset

@@ -268,8 +268,8 @@ signoff: $(FINAL_DIR)/$(TOP).gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck synth place spares check-floorplan \
-  early-grades scan-sim equiv
+ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck reset-start write-reset synth place \
+  spares check-floorplan early-grades scan-sim equiv
 
 check-tools:
 	@missing=0; \

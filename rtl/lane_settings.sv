@@ -51,9 +51,10 @@ module lane_settings
   // WRITE STAGE
   // Writes reach the staged registers one cycle after their request, so that
   // the decode starts from local flops rather than the register file's bus.
-  // Read-back still answers in the request cycle, and no read or commit comes
-  // that soon after a write. Free clock, since the bus holds address and data
-  // through an access and an enable would save little.
+  // Reads decode the same address copy, so they answer one cycle later as
+  // well. No read or commit comes that soon after a write. Free clock, since
+  // the bus holds address and data through an access and an enable would save
+  // little.
   logic        write_valid;
   logic [15:0] write_addr;
   logic [31:0] write_data;
@@ -264,12 +265,22 @@ module lane_settings
   end
 
   // READ BACK
+  logic        read_pending;
+  logic        read_shot;
+  logic        read_cx;
+  logic        read_cy;
+  logic        read_group;
   logic [47:0] read_value;
+
+  assign read_shot = write_addr[15:3] == ADDR_SHOT_U[15:3] && write_addr[2:0] <= ADDR_THETA[2:0];
+  assign read_cx = write_addr[15:4] == ADDR_CX[15:4] && write_addr[3:0] <= 4'd9;
+  assign read_cy = write_addr[15:4] == ADDR_CY[15:4] && write_addr[3:0] <= 4'd9;
+  assign read_group = write_addr[15:5] == ADDR_GROUP[15:5];
 
   always_comb begin
     read_value = '0;
-    if (hit_shot) begin
-      case (bus_addr[2:0])
+    if (read_shot) begin
+      case (write_addr[2:0])
         3'd0: read_value[15:0] = staged_shot_u;
         3'd1: read_value[15:0] = staged_shot_v;
         3'd2: read_value[7:0] = staged_dose;
@@ -278,25 +289,27 @@ module lane_settings
       endcase
     end
     for (int index = 0; index < 10; index++) begin
-      if (hit_cx && bus_addr[3:0] == 4'(index)) begin
+      if (read_cx && write_addr[3:0] == 4'(index)) begin
         read_value[17:0] = staged_cx[index];
       end
-      if (hit_cy && bus_addr[3:0] == 4'(index)) begin
+      if (read_cy && write_addr[3:0] == 4'(index)) begin
         read_value[17:0] = staged_cy[index];
       end
     end
-    if (hit_group) begin
-      read_value[31:0] = staged_group[bus_addr[4:0]];
+    if (read_group) begin
+      read_value[31:0] = staged_group[write_addr[4:0]];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       bus_ack <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack <= bus_valid && owned;
-      bus_rdata <= (bus_valid && owned && !bus_write) ? read_value : '0;
+      read_pending <= bus_valid && owned && !bus_write;
+      bus_ack <= (bus_valid && owned && bus_write) || read_pending;
+      bus_rdata <= read_pending ? read_value : '0;
     end
   end
 

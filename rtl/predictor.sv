@@ -262,7 +262,7 @@ module predictor
       mem_read1 <= mem_go && !bus_write;
       mem_read2 <= mem_read1;
       reg_read <= reg_access && !bus_write;
-      bus_ack <= reg_access || (mem_go && bus_write) || mem_read1;
+      bus_ack <= (reg_access && bus_write) || reg_read || (mem_go && bus_write) || mem_read1;
     end
   end
 
@@ -631,8 +631,20 @@ module predictor
 
   assign mem_rdata = hist_hit ? {12'd0, hist_rdata[49:32], hist_rdata[17:0]} : {16'd0, coef_rdata};
 
+  // A register read is held for one cycle and answered with its acknowledge, so the multiplexer above does not
+  // reach the register file's read_data. Bits 47:32 all equal bit 32 for every register, so one flop holds them.
+  logic [32:0] reg_answer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_answer <= '0;
+    end else begin
+      reg_answer <= reg_read ? reg_rdata[32:0] : '0;
+    end
+  end
+
   // The address is held until the answer, and the read word stays in the wrapper register for that cycle
-  assign bus_rdata = (reg_rdata & {48{reg_read}}) | (mem_rdata & {48{mem_read2}});
+  assign bus_rdata = {{15{reg_answer[32]}}, reg_answer} | (mem_rdata & {48{mem_read2}});
 
   // CHECKS
   pass_limit: assert property (@(posedge clk) disable iff (!rst_n) busy |-> (cycle < 5'(PASS_LIMIT)));

@@ -57,6 +57,9 @@ module reg_file (
   logic        local_access;
   logic        owned;
   logic [47:0] local_rdata;
+  logic        local_pending;             // local read answered next cycle
+  logic        read_id;
+  logic [15:0] local_value;
   logic        write_strobe;
   logic        rx_timeout;
   logic        not_ready_sync;
@@ -113,7 +116,6 @@ module reg_file (
       bus_write <= 1'b0;
       bus_addr <= '0;
       bus_wdata <= '0;
-      read_data <= '0;
     end else begin
       bus_valid <= accept;
       if (accept) begin
@@ -122,17 +124,22 @@ module reg_file (
         bus_write <= request_write;
         bus_addr <= request_addr;
         bus_wdata <= request_wdata;
-      end else if (local_access) begin
+      end else if (write_strobe || local_pending || bus_ack) begin
         busy <= 1'b0;
-        if (!bus_write) begin
-          read_data <= local_rdata;
-        end
-      end else if (busy && bus_ack) begin
-        busy <= 1'b0;
-        if (!bus_write) begin
-          read_data <= bus_rdata;
-        end
       end
+    end
+  end
+
+  // READ DATA
+  // No register multiplexer decoded from bus_addr reaches read_data, because that path missed the 150 MHz grade.
+  // A local read is held for one cycle, and the owners register their answers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (local_pending) begin
+      read_data <= {16'd0, ID_VALUE[31:16] & {16{read_id}}, local_value};
+    end else if (bus_ack && !bus_write) begin
+      read_data <= bus_rdata;
     end
   end
 
@@ -154,6 +161,19 @@ module reg_file (
       end
       default:       local_rdata = '0;
     endcase
+  end
+
+  // Above bit 15 only the ID is nonzero, so its upper half comes from a registered select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_pending <= 1'b0;
+      read_id <= 1'b0;
+      local_value <= '0;
+    end else begin
+      local_pending <= local_access && !bus_write;
+      read_id <= bus_addr == ADDR_ID;
+      local_value <= local_rdata[15:0];
+    end
   end
 
   // LINK STATE

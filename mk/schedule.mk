@@ -22,3 +22,32 @@ pass-schedule:
 	  if grep -E 'one word in one cycle: [1-9]' $$log; then echo "FAIL: $$test, port A and port B met on one word"; status=1; fi; \
 	done; \
 	exit $$status
+
+# READ-BACK TIMING
+# make read-timing [GRADE=150] [READ_TESTS="RUN ..."] [READ_BUDGET=CYCLES]
+# A monitor bound into the core counts the core edges of every SPI read from the edge at which its request reaches
+# the synchronizer to the edge that loads read_data, and to the SPI target's load at edge 40. A read over the
+# budget, one not answered by the load, a changed read_data at the load, a run without reads or without the
+# bench's PASS line fails.
+READ_DIR = $(CHECKS_DIR)/read_timing$(GRADE_SUFFIX)
+READ_TESTS ?= spi_access workload resets
+READ_BUDGET ?= 40
+READ_CLOCKS = $(if $(GRADE),+period_ns=6.6667 +rx_period_ns=11.25,+period_ns=7.4074)
+
+.PHONY: read-timing
+read-timing:
+	$(need_simulator)
+	@mkdir -p $(READ_DIR)
+	@status=0; \
+	for test in $(READ_TESTS); do \
+	  log=$(READ_DIR)/$$test.log; \
+	  $(call simulate,dcu_tb,-f tests/kit_models.f -f rtl/files.f $(BENCH_FILES) +define+READ_BUDGET=$(READ_BUDGET) \
+	    scripts/read_probe.sv +test=$$test $(READ_CLOCKS)) > $$log 2>&1; \
+	  result=$$?; \
+	  echo "--- $$test"; \
+	  grep -E '^READ|^BENCH|^FIGURE' $$log; \
+	  if [ $$result != 0 ] || ! grep -qx 'BENCH PASS' $$log || ! grep -qx 'READ PASS' $$log; then \
+	    echo "FAIL: $$test, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -349,7 +349,12 @@ is low. The request toggle and the command, address and data holding registers
 are reset by ``rst_n`` only. A frame cut short by ``spi_cs_n`` issues no
 request. Writes are posted. A read completes in the core within 40 core cycles,
 so the read data is stable at edge 40 (800 ns after the request) and no
-acknowledge crosses back.
+acknowledge crosses back. The cycles are counted from the core edge at which
+the request toggle enters its synchronizer to the edge that loads
+``read_data``. The slowest read, of a predictor memory that waits for a cycle
+with no pass, took 28 of them, and edge 40 came at least 106 core cycles
+after the request at 135 MHz and 119 at 150 MHz (runs ``read135`` and
+``read150``, Access bus).
 
 Clocks, resets and modes
 ------------------------
@@ -447,7 +452,7 @@ gated register by register, 1,432 flops behind 56 gates. A write reaches them
 through a write stage in ``lane_settings`` (write flag, address and data, 49
 flops on the free clock), so a staged register takes its value one cycle after
 the bus request and its gate decodes from local flops rather than from the
-register file's bus. Read-back still answers from the request cycle. SPI
+register file's bus. Reads decode the same copy (Access bus). SPI
 frames are hundreds of clk_core cycles apart, so neither a read nor a commit
 can tell the difference. The shot strobe is asynchronous to the frames, and
 the last write that a pending commit copies at an accepted strobe now has to
@@ -520,6 +525,40 @@ predictor Y     0x18 - 0x1E, 0x1100 - 0x11FF, 0x1300 - 0x13FF
 correction      0x20 - 0x24, 0x30 - 0x39, 0x40 - 0x49, 0x80 - 0x9F,
 path            0x2000 - 0x23FF, 0x3000 - 0x301F, 0x3040 - 0x305F
 ==============  ==========================================================
+
+No register multiplexer decoded from ``bus_addr`` may reach ``read_data`` in
+the same cycle. The path from the register file out to a unit and back did not
+fit the 150 MHz grade, and we give it a register stage rather than a
+multicycle exception. Each register read therefore answers one cycle later
+than it would without the stage:
+
+* ``reg_file`` registers its own answer (16 bits, a select for the upper half
+  of ID and a pending flag, 18 flops) and loads ``read_data`` at the end of
+  the cycle after ``bus_valid``.
+* ``lane_settings`` decodes a read from the address copy of its write stage
+  and acknowledges two cycles after ``bus_valid`` (one pending flag).
+* Each predictor registers its register answer and acknowledges two cycles
+  after ``bus_valid`` (33 flops, since bits 47:32 equal bit 32 for every
+  register).
+
+The grid store, the shot buffers and the predictor memories answer as
+before. Core cycles from the edge at which a read's request toggle enters its
+synchronizer to the edge that loads ``read_data``, over the twelve runs of the
+bench in the four-state simulator, were the same at both grades (runs
+``read135_ref`` and ``read150_ref`` on release 1.3, ``read135`` and
+``read150`` with the stage). ``reset_edges`` ends there with its known
+four-state failure, after two reads.
+
+====================  =====  ===========  ==========
+answer                reads  release 1.3  with stage
+====================  =====  ===========  ==========
+register file         131    3            4
+lane settings         187    4            5
+predictor registers   71     4            5
+grid                  6      7            7
+shot buffers          9      7            7
+predictor memories    344    6 to 28      6 to 28
+====================  =====  ===========  ==========
 
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~

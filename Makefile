@@ -16,6 +16,7 @@ include mk/control.mk
 include mk/speed.mk
 include mk/schedule.mk
 include mk/sram_reads.mk
+include mk/rc_calibration.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

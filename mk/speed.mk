@@ -5,7 +5,9 @@
 # folder, and SPEED_SOURCE the checkout whose flow/ and constraints/ the grt stage ran on, which its replay needs.
 # Each view must read its stage's or sign-off's worst slack. With an SDC that the stage did not run on there is no
 # such figure, and SPEED_CHECK=off must be given. SPEED_GRT_SESSION=new routes a saved grt database afresh instead of
-# replaying its stage, for an SDC other than the stage's.
+# replaying its stage, for an SDC other than the stage's. SPEED_RC times the place, cts and grt views with other wire
+# values than the platform's (a file like flow/rc_estimate.tcl), with SPEED_CHECK=off.
+SPEED_RC ?=
 SPEED_DB ?= $(LAYOUT_DIR)
 SPEED_SDC ?= $(FLOW_SDC)
 SPEED_SIGNOFF ?= build/signoff/dcu
@@ -20,7 +22,7 @@ SPEED_MARGIN ?=
 
 # $(call speed_env,VIEW,STAGE FOLDER)
 speed_env = SPEED_VIEW=$(1) DB_DIR=$(SPEED_DB)/$(2) SDC=$(SPEED_SDC) CHECK=$(SPEED_CHECK) \
-  SOURCE_ROOT=$(SPEED_SOURCE) GRT_SESSION=$(SPEED_GRT_SESSION) OUT=$(SPEED_DIR)/$(1).tsv
+  SOURCE_ROOT=$(SPEED_SOURCE) GRT_SESSION=$(SPEED_GRT_SESSION) OUT=$(SPEED_DIR)/$(1).tsv RC_ESTIMATE=$(SPEED_RC)
 
 # $(call speed_run,VIEW,TOOL,VARIABLES)
 define speed_run
@@ -28,7 +30,7 @@ define speed_run
 	@rm -f $(SPEED_DIR)/$(1).tsv $(SPEED_DIR)/$(1).stages
 	@$(3) $(2) -exit scripts/setup_paths.tcl > $(SPEED_DIR)/$(1).log 2>&1; \
 	  status=$$?; \
-	  grep -E "^(endpoints|reference|replayed|new scene|FAIL)" $(SPEED_DIR)/$(1).log; \
+	  grep -E "^(endpoints|reference|replayed|estimated again|new scene|FAIL)" $(SPEED_DIR)/$(1).log; \
 	  exit $$status
 endef
 

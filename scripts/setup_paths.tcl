@@ -70,6 +70,21 @@ if {$check ni {on off}} {
 if {![file isdirectory $db_dir]} {
   stop "DB_DIR: no folder $db_dir"
 }
+
+# WIRE VALUES
+# RC_ESTIMATE times a stage view with other wire values than the stage had, so
+# no stage figure applies to it.
+set wire_values $platform_dir/setRC.tcl
+set rc_estimate [optional RC_ESTIMATE ""]
+if {$rc_estimate != ""} {
+  if {![file isfile $rc_estimate]} {
+    stop "RC_ESTIMATE: no file $rc_estimate"
+  }
+  if {$check == "on"} {
+    stop "RC_ESTIMATE gives other wire values than the stage's: set CHECK=off"
+  }
+  set wire_values [file normalize $rc_estimate]
+}
 file mkdir [file dirname $out_file]
 
 # REFERENCE
@@ -126,7 +141,7 @@ if {$view == "place"} {
   read_db $database
   set ::env(SCAN_EN_FREE) 1
   read_sdc $sdc
-  source $platform_dir/setRC.tcl
+  source $wire_values
   estimate_parasitics -placement
   set path_options {}
   set reported ""
@@ -165,7 +180,7 @@ if {$view == "place"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
+  source $wire_values
   estimate_parasitics -placement
   set path_options {-corner slow}
   set reported ""
@@ -253,6 +268,11 @@ if {$view == "place"} {
     }
     puts "replayed grt stage in [expr {[clock seconds] - $replay_start}] s: DEF equal to $stage_def"
     file delete $replay_dir/build/$layout_name/grt/dcu.odb
+    if {$rc_estimate != ""} {
+      source $wire_values
+      estimate_parasitics -global_routing
+      puts "estimated again with $wire_values"
+    }
     set path_options {-corner slow}
 
   } elseif {$session == "new"} {
@@ -268,7 +288,7 @@ if {$view == "place"} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    source $platform_dir/setRC.tcl
+    source $wire_values
     set_routing_layers -signal [join $signal_layers -]
     foreach {layer adjustment} $grt_layer_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
@@ -418,6 +438,10 @@ puts [format "endpoints %d, worst clk_core %.4f ns, worst of all clocks %.4f ns"
 
 # Sign-off's figure is the worst of every clock, the stages' that of clk_core.
 set reference ""
+if {$rc_estimate != ""} {
+  set reported ""
+  set reference_label "$reference_label with [file tail $wire_values]"
+}
 if {$view in {signoff routed}} {
   check_reference $reference_label $reported $worst_all
 } else {

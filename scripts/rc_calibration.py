@@ -213,6 +213,8 @@ def read_spef(path):
                 net[1] += float(fields[3]) * r_unit
             else:
                 raise InputError(f"{path}:{number}: cannot read '{text[:80]}'")
+    if net is not None:
+        raise InputError(f"{path}: ends inside a net, with no *END")
     if not nets:
         raise InputError(f"{path}: no *D_NET")
     return nets

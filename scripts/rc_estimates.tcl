@@ -51,13 +51,15 @@ source $rc_file
 # ESTIMATES
 estimate_parasitics -placement -spef_file $out_dir/place.spef
 
-# The stage database keeps no global routes, so they are made again as the
-# global route stage makes them.
-set_routing_layers -signal [join $signal_layers -]
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# A DEF holds no global routes, so they are made again as the global route
+# stage makes them. A stage database keeps its own.
+if {[file extension $stage] != ".odb"} {
+  set_routing_layers -signal [join $signal_layers -]
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
 }
-global_route -allow_congestion
 estimate_parasitics -global_routing -spef_file $out_dir/grt.spef
 
 foreach view {place grt} {

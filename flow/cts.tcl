@@ -14,7 +14,7 @@ foreach lib $fast_liberty_files {
 }
 read_db $build_dir/place/dcu.odb
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+source flow/rc_estimate.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]

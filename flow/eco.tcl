@@ -13,7 +13,7 @@ read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc_estimate.tcl
 set_routing_layers -signal [join $signal_layers -]
 
 set block [ord::get_db_block]

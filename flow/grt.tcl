@@ -14,7 +14,7 @@ set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc_estimate.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]

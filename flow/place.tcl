@@ -11,7 +11,7 @@ read_db $build_dir/spares/dcu.odb
 utl::teeStringBegin
 read_sdc $::env(SDC)
 set sdc_messages [utl::teeStringEnd]
-source $platform_dir/setRC.tcl
+source flow/rc_estimate.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -11,7 +11,7 @@ read_db $build_dir/grt/dcu.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/rc_estimate.tcl
 
 # DETAILED ROUTE
 set stage_dir $build_dir/route

@@ -213,7 +213,7 @@ if {$view == "final"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
+  source flow/rc_estimate.tcl
 
   set final_dir [file dirname $database]
   foreach corner {slow fast} {

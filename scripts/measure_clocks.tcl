@@ -68,7 +68,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted, $::env(SPEF)"
 } else {
-  source $platform_dir/setRC.tcl
+  source flow/rc_estimate.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -72,9 +72,14 @@ if {![file isdirectory $db_dir]} {
 }
 
 # WIRE VALUES
-# RC_ESTIMATE times a stage view with other wire values than the stage had, so
-# no stage figure applies to it.
-set wire_values $platform_dir/setRC.tcl
+# A stage is timed with the wire values of the checkout it ran in, the
+# platform's before flow/rc_estimate.tcl existed. RC_ESTIMATE times a stage
+# view with other wire values than the stage had, so no stage figure applies
+# to it.
+set wire_values [file normalize [optional SOURCE_ROOT .]]/flow/rc_estimate.tcl
+if {![file isfile $wire_values]} {
+  set wire_values $platform_dir/setRC.tcl
+}
 set rc_estimate [optional RC_ESTIMATE ""]
 if {$rc_estimate != ""} {
   if {![file isfile $rc_estimate]} {

@@ -158,9 +158,10 @@ if {$view == "grt"} {
     }
     incr checked
   }
-  if {[file normalize $sdc] != [file normalize constraints/func.sdc] ||
-      [file normalize $shift_sdc] != [file normalize constraints/shift.sdc]} {
-    stop "SDC and SHIFT_SDC must be the stage's constraints/func.sdc and constraints/shift.sdc"
+  foreach constraint [list $sdc $shift_sdc] {
+    if {[lsearch -regexp $recorded "\\s[string map {. \\.} $constraint]\$"] < 0} {
+      stop "$constraint is not among the constraints that the grt stage ran on ($inputs)"
+    }
   }
   puts "grt stage inputs: $checked files as recorded in $inputs"
 

@@ -671,22 +671,33 @@ Liberty tables and the platform's wire values.
   because the transmit spread has little to give. A lattice point that falls
   in a keep-out moves to the nearest free place within a quarter pitch, or
   is dropped.
-* Control registers in the predictor and shot buffer channels are farther
-  from an island. The reach is 500 um, where a fix costs 1.04 ns, inside the
-  slack of 90% of the control registers. The spare check after placement
-  fails if any control register lies farther than that from an island.
+* The channels are the lattice's gaps, so nine more islands of the same
+  recipe stand in them: two in each predictor channel, three in the shot
+  channel, one between ``u_shot_a`` and the Y history memory and one at the
+  west end of the grid channel by the west edge's predictor registers. Each
+  is centred across the free band between the two 40 um halos, at a fixed
+  fraction of the macros' common edge, and keeps 10 um from either halo so
+  that the pins' wires into the channel keep their room.
+* The reach is 500 um, where a fix costs 1.04 ns, inside the slack of 90% of
+  the control registers. The spare check after placement fails if any
+  control register lies farther than that from an island.
 
 The islands are fixed after the power grid and before global placement, so
 the placer works round them and no placed cell is moved for them. The spare
 check then confirms that every spare stands where it was put, with the
 recipe, its inputs on its own island's ties and its outputs open, each island
-within a quarter pitch of its lattice point, and the reach. The stitcher
-leaves the spare flops off the chains.
+within a quarter pitch of its lattice point or inside its channel's band
+(with exactly the number of channel islands the settings give), and the
+reach. The stitcher leaves the spare flops off the chains.
 
 The lattice gives 30 islands, 720 cells in all, which is 1.2% of the 59,524
 placed cells (1.4% of the synthesized cells). In run release_f92aee0 the farthest
 control register lay 483 um from an island, and 284 of the 2,386 lay beyond
-200 um, all of them in the channels. A fix to a register in a channel whose
+200 um, all of them in the channels. With the channel islands there are 39
+islands and 936 cells, 1.71% of 54,799 placed cells in the 150 MHz placement
+of run flow_150a, where 93 of the 2,387 control registers lie beyond 200 um
+and the farthest 301 um from an island (767 and 481 um on the lattice alone,
+run dcu_150). A fix to a register in a channel whose
 slack is below the cost from its nearest island must take an all-layer ECO.
 By the slack of release_efd44d4 and the islands of release 1.1 these are ten
 predictor write-back and coefficient read registers.

@@ -146,6 +146,17 @@ set spare_search_step 10
 set spare_reach 500
 set spare_channel_max 300            ;# facing SRAM edges closer than this enclose a channel
 set spare_pad_clearance 30           ;# round the pad-side regions of each core edge
+# Channel islands by the two macros' instance paths, at fractions of their
+# common edge. The grid channel's island stands at its west end, by the
+# predictor registers along the west edge.
+set spare_channel_islands {
+  u_core.u_pred_x.u_coef u_core.u_pred_x.u_hist {0.25 0.75}
+  u_core.u_pred_y.u_hist u_core.u_pred_y.u_coef {0.25 0.75}
+  u_core.u_corr.u_shot.u_shot_b u_core.u_corr.u_shot.u_shot_a {0.2 0.5 0.8}
+  u_core.u_corr.u_shot.u_shot_a u_core.u_pred_y.u_hist {0.5}
+  u_core.u_corr.u_grid.u_grid_ee u_core.u_corr.u_grid.u_grid_oe {0.1}
+}
+set spare_channel_clearance 10       ;# um from an island to either halo
 set spare_control_units {
   u_core.u_reg_file. u_core.u_spi_target. u_core.u_corr.u_shot. u_core.u_pred_x. u_core.u_pred_y.
 }

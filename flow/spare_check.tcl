@@ -62,6 +62,12 @@ foreach inst [$block getInsts] {
   }
   lassign $origin($island) x0 y0
   set origin($island) [list [expr {min($x, $x0)}] [expr {min($y, $y0)}]]
+  set box [$inst getBBox]
+  if {![info exists extent($island)]} {
+    set extent($island) [list [$box xMax] [$box yMax]]
+  }
+  lassign $extent($island) x1 y1
+  set extent($island) [list [expr {max([$box xMax], $x1)}] [expr {max([$box yMax], $y1)}]]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -87,9 +93,59 @@ foreach island $islands {
   }
 }
 
+# CHANNEL BANDS
+# The free band between the halos of each pair of spare_channel_islands, over
+# the two macros' common edge, less spare_channel_clearance on each side.
+set halos {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend halos [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clearance [expr {round($spare_channel_clearance * $dbu)}]
+set bands {}
+set channel_expected 0
+foreach {first second fractions} $spare_channel_islands {
+  set edges {}
+  foreach prefix [list $first $second] {
+    set macro ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} {
+        set macro [$inst getBBox]
+      }
+    }
+    if {$macro == ""} {
+      lappend faults "no macro under $prefix"
+      continue
+    }
+    set halo ""
+    foreach box $halos {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= [$macro xMin] && [$macro xMax] <= $x1 && $y0 <= [$macro yMin] && [$macro yMax] <= $y1} {
+        set halo $box
+      }
+    }
+    if {$halo == ""} {
+      lappend faults "no halo round the macro of $prefix"
+      continue
+    }
+    lappend edges [list [$macro xMin] [$macro xMax] [lindex $halo 1] [lindex $halo 3]]
+  }
+  if {[llength $edges] != 2} {
+    continue
+  }
+  lassign $edges one two
+  lappend bands [list $first $second \
+    [expr {max([lindex $one 0], [lindex $two 0])}] \
+    [expr {min([lindex $one 3], [lindex $two 3]) + $clearance}] \
+    [expr {min([lindex $one 1], [lindex $two 1])}] \
+    [expr {max([lindex $one 2], [lindex $two 2]) - $clearance}]]
+  incr channel_expected [llength $fractions]
+}
+
 # LATTICE
 # Each island starts within a quarter pitch of a lattice point, in x and in y,
-# give or take one row for the snap to the rows.
+# give or take one row for the snap to the rows. An island off the lattice
+# must lie wholly inside one of the channel bands.
 set pitch [expr {round($spare_pitch * $dbu)}]
 set half [expr {$pitch / 2}]
 set lattice {}
@@ -101,8 +157,21 @@ for {set y [expr {[$core yMin] + $half / 2}]} {$y < [$core yMax]} {incr y $half}
 }
 set quarter [expr {$pitch / 4 + $row_height}]
 set worst_offset 0
+set channel_found 0
 foreach island $islands {
   lassign $origin($island) x y
+  lassign $extent($island) x_end y_end
+  set in_band 0
+  foreach band $bands {
+    lassign $band first second bx0 by0 bx1 by1
+    if {$bx0 <= $x && $x_end <= $bx1 && $by0 <= $y && $y_end <= $by1} {
+      set in_band 1
+    }
+  }
+  if {$in_band} {
+    incr channel_found
+    continue
+  }
   set nearest ""
   foreach point $lattice {
     lassign $point px py
@@ -113,9 +182,12 @@ foreach island $islands {
   }
   set worst_offset [expr {max($worst_offset, $nearest)}]
   if {$nearest > $quarter} {
-    lappend faults [format "island %d at (%.1f %.1f) is %.1f um off the lattice" $island \
+    lappend faults [format "island %d at (%.1f %.1f) is %.1f um off the lattice and in no channel band" $island \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($nearest) / $dbu}]]
   }
+}
+if {$channel_found != $channel_expected} {
+  lappend faults "$channel_found islands in the channel bands, $channel_expected expected"
 }
 
 # REACH
@@ -219,6 +291,7 @@ foreach line [list \
   [format "spare cells: %d in %d islands, %d listed" $spare_count [llength $islands] [dict size $listed]] \
   [format "lattice: farthest island start %.1f um from its point, quarter pitch %.0f um" \
     [expr {double($worst_offset) / $dbu}] [expr {$spare_pitch / 4.0}]] \
+  [format "channels: %d islands in %d bands between SRAM halos" $channel_found [llength $bands]] \
   [format "control registers: %d, farthest from an island %.0f um, reach %.0f um, %d beyond %.0f um" \
     $checked [expr {double($farthest) / $dbu}] $spare_reach $beyond_half_pitch [expr {$spare_pitch / 2.0}]] \
   [format "row points: %d every %.0f um, farthest from an island %.0f um at (%.0f %.0f), %d beyond %.0f um" \

@@ -51,6 +51,7 @@ foreach side [array names strip] {
   puts [format "spare keep-out, %s pad regions: %.1f %.1f %.1f %.1f um" $side \
     {*}[lmap value [lindex $keepouts end] {expr {double($value) / $dbu}}]]
 }
+set base_keepouts $keepouts
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -82,9 +83,9 @@ foreach first $macros {
 }
 puts "spare keep-outs: [llength $keepouts], of which $channels channels between SRAMs"
 
-proc overlaps_keepout {box} {
+proc overlaps_keepout {box keepouts} {
   lassign $box x0 y0 x1 y1
-  foreach keepout $::keepouts {
+  foreach keepout $keepouts {
     lassign $keepout kx0 ky0 kx1 ky1
     if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
       return 1
@@ -148,8 +149,11 @@ proc row_at {x0 x1 y} {
   return ""
 }
 
-proc island_slots {x y} {
+proc island_slots {x y {keepouts ""}} {
   global db dbu core row_height site_width island_masters spare_island_width
+  if {$keepouts == ""} {
+    set keepouts $::keepouts
+  }
   set row_width [expr {round($spare_island_width * $dbu)}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
@@ -162,7 +166,7 @@ proc island_slots {x y} {
       incr y $row_height
     }
     set row [row_at $cursor [expr {$cursor + $width}] $y]
-    if {$row == "" || [overlaps_keepout [list $cursor $y [expr {$cursor + $width}] [expr {$y + $row_height}]]]} {
+    if {$row == "" || [overlaps_keepout [list $cursor $y [expr {$cursor + $width}] [expr {$y + $row_height}]] $keepouts]} {
       return {}
     }
     lappend slots [list $master $cursor $y [$row getOrient]]
@@ -206,6 +210,77 @@ for {set y [expr {[$core yMin] + $half / 2}]} {$y < [$core yMax]} {incr y $half}
   }
 }
 puts "islands: [llength $islands] placed, $rejected lattice points in keep-outs or off the rows"
+
+# CHANNEL ISLANDS
+# The channels between facing SRAM edges are the lattice's gaps, and the
+# control registers that sit in them were up to 480 um from an island. Each
+# channel of spare_channel_islands gets islands at the given fractions of the
+# two macros' common edge, centred across the free band between their halos.
+# The halos stay clear, so the pins' wires into the channel keep their room.
+proc macro_box {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $prefix.* [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  puts "spares: no macro under $prefix"
+  exit 1
+}
+
+proc halo_box {macro} {
+  foreach keepout $::base_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x0 <= [$macro xMin] && [$macro xMax] <= $x1 && $y0 <= [$macro yMin] && [$macro yMax] <= $y1} {
+      return $keepout
+    }
+  }
+  puts "spares: no halo round the macro at [$macro xMin] [$macro yMin]"
+  exit 1
+}
+
+set clearance [expr {round($spare_channel_clearance * $dbu)}]
+set island_rows [expr {int(ceil(double($island_width) / round($spare_island_width * $dbu)))}]
+set island_height [expr {$island_rows * $row_height}]
+set channel_islands 0
+foreach {first second fractions} $spare_channel_islands {
+  set first_box [macro_box $first]
+  set second_box [macro_box $second]
+  lassign [halo_box $first_box] first_x0 first_y0 first_x1 first_y1
+  lassign [halo_box $second_box] second_x0 second_y0 second_x1 second_y1
+  set x0 [expr {max([$first_box xMin], [$second_box xMin])}]
+  set x1 [expr {min([$first_box xMax], [$second_box xMax])}]
+  if {$x0 >= $x1} {
+    puts "spares: $first and $second share no edge"
+    exit 1
+  }
+  set band_low [expr {min($first_y1, $second_y1)}]
+  set band_high [expr {max($first_y0, $second_y0)}]
+  if {$band_high - $band_low < $island_height + 2 * $clearance} {
+    puts [format "spares: the band between %s and %s is %.1f um, too narrow for an island" $first $second \
+      [expr {double($band_high - $band_low) / $dbu}]]
+    exit 1
+  }
+  foreach fraction $fractions {
+    set x [expr {round($x0 + $fraction * ($x1 - $x0) - $spare_island_width * $dbu / 2)}]
+    set y [expr {($band_low + $band_high - $island_height) / 2}]
+    set slots [island_slots $x $y $base_keepouts]
+    if {[llength $slots] == 0} {
+      puts [format "spares: no island fits at %.2f of the channel between %s and %s" $fraction $first $second]
+      exit 1
+    }
+    set low [lindex $slots 0 2]
+    if {$low - $band_low < $clearance || $band_high - ($low + $island_height) < $clearance} {
+      puts [format "spares: the island at %.2f of the channel between %s and %s comes within %.0f um of a halo" \
+        $fraction $first $second $spare_channel_clearance]
+      exit 1
+    }
+    lappend islands [list {*}[lrange [lindex $slots 0] 1 2] $slots]
+    incr channel_islands
+    puts [format "channel island %d, %s to %s: %.1f %.1f um" [expr {[llength $islands] - 1}] $first $second \
+      [expr {double([lindex $slots 0 1]) / $dbu}] [expr {double([lindex $slots 0 2]) / $dbu}]]
+  }
+}
+puts "islands: $channel_islands in the channels between SRAMs"
 
 # CELLS AND TIES
 # Every input is tied inside its island, RESET_B high and the rest low.

@@ -795,7 +795,13 @@ the receive capture flops.
 The tree builder reaches each SRAM clock pin with two or three fewer levels
 than the flops, about 0.4 ns early at the slow corner. Buffers in front of the
 SRAM clock pins bring them up to the early end of the flops' arrivals (the 5%
-point), which keeps the SRAM read paths short. Every transmit flop gets the
+point), which keeps the SRAM read paths short. The two predictor coefficient
+macros take one buffer fewer than that rule gives, because their reads are
+the 150 MHz grade's thinnest setup paths and the access time leaves no logic
+to repair. In run flow_150a the coefficient reads gained 0.10 to 0.20 ns of
+setup at the clock tree stage and clk_core skew stayed at 0.47 ns slow and
+0.23 ns fast, inside the 0.6 ns. Hold into the macros is repaired as for
+every SRAM. Every transmit flop gets the
 same clock inverter and leaf buffer, and its net to the pad is left as one
 wire, so that the lanes launch together. Where placement put an inverter in
 front of a transmit pad, every such inverter is the same cell and is kept

@@ -223,26 +223,47 @@ set flop_arrivals [lsort -real $flop_arrivals]
 set sram_clock_target [lindex $flop_arrivals [expr {int([llength $flop_arrivals] * $sram_clock_quantile)}]]
 puts [format "SRAM clock target %.3f ns, flops %.3f to %.3f ns" $sram_clock_target \
   [lindex $flop_arrivals 0] [lindex $flop_arrivals end]]
+
+# The coefficient reads are the grade's thinnest setup paths, and they start at
+# their macros' clock pins. Those pins take sram_clock_early_buffers fewer than
+# the rule gives: the buffers nearest the pin come out again, and the macros'
+# inputs pay for the earlier edge in hold, which is repaired below as for
+# every SRAM.
+set sram_buffers {}
 foreach master $sram_masters {
   foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    set early 0
+    foreach prefix $sram_clock_early {
+      if {[string match $prefix.* [get_full_name $inst]]} {
+        set early $sram_clock_early_buffers
+      }
+    }
     foreach pin_name {A_CLK B_CLK} {
       set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
       if {$pin == ""} {
         continue
       }
       set before [get_property $pin arrival_max_rise]
-      set added 0
-      while {[get_property $pin arrival_max_rise] < $sram_clock_target && $added < $sram_clock_buffers_max} {
-        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
+      set inserted {}
+      while {[get_property $pin arrival_max_rise] < $sram_clock_target && [llength $inserted] < $sram_clock_buffers_max} {
+        lappend inserted [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
           -buffer_name sram_clock_delay -net_name sram_clock_delayed]
-        set_dont_touch $buffer
         estimate_parasitics -placement
-        incr added
       }
-      puts [format "%-45s %.3f -> %.3f ns, %d buffers" [get_full_name $pin] $before \
-        [get_property $pin arrival_max_rise] $added]
+      set rule [llength $inserted]
+      while {[llength $inserted] > 0 && [llength $inserted] > $rule - $early} {
+        remove_buffers [lindex $inserted end]
+        set inserted [lrange $inserted 0 end-1]
+        estimate_parasitics -placement
+      }
+      lappend sram_buffers {*}$inserted
+      puts [format "%-45s %.3f -> %.3f ns, %d buffers, %d by the rule" [get_full_name $pin] $before \
+        [get_property $pin arrival_max_rise] [llength $inserted] $rule]
     }
   }
+}
+foreach buffer $sram_buffers {
+  set_dont_touch $buffer
 }
 
 # FORWARDED CLOCK

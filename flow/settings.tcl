@@ -192,6 +192,8 @@ set cts_max_skew 0.3                 ;# bound for the tree builder, under the 0.
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals
 set sram_clock_buffers_max 6
+set sram_clock_early {u_core.u_pred_x.u_coef u_core.u_pred_y.u_coef}   ;# coefficient macros, reads start at their clock
+set sram_clock_early_buffers 1       ;# fewer than the rule gives, at those macros
 set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set tx_pad_inverter sg13g2_inv_8   ;# every transmit lane's pad driver, where repair put inverters

@@ -130,6 +130,24 @@ $(LAYOUT_DIR)/grt/inputs.sha256: $(LAYOUT_DIR)/cts/dcu.odb $(FLOW_SDC) $(SHIFT_S
 $(LAYOUT_DIR)/grt/dcu.odb: $(LAYOUT_DIR)/grt/inputs.sha256
 	$(call run_stage,grt)
 
+$(LAYOUT_DIR)/grt/dcu.def: $(LAYOUT_DIR)/grt/dcu.odb
+
+# CONGESTION MAP
+# Gcell usage over the core after global route, with the macros in grey, and
+# the usage of each channel between facing SRAM edges in
+# congestion_channels.rpt. The stage keeps no gcell usage, so its placement is
+# routed again in OpenROAD.
+.PHONY: congestion
+congestion: $(LAYOUT_DIR)/grt/congestion.png
+
+$(LAYOUT_DIR)/grt/congestion.png: $(LAYOUT_DIR)/grt/dcu.def flow/settings.tcl flow/congestion.tcl \
+    flow/congestion_picture.py
+	@rm -f $@
+	DEF=$< OUT=$(@D) $(OPENROAD) -exit flow/congestion.tcl > $(@D)/congestion_map.log 2>&1 \
+	  || { tail -n 20 $(@D)/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) flow/congestion_picture.py $(@D)/congestion.csv $(@D)/congestion_macros.csv $@
+	@cat $(@D)/congestion_channels.rpt
+
 # DETAILED ROUTE
 route: $(LAYOUT_DIR)/route/dcu.odb
 

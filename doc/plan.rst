@@ -844,6 +844,44 @@ constraints' 5% early and late derates, one corner at a time:
   of the other, less the late-minus-early difference at the last clock pin
   that their launch paths share.
 
+Setup margins
+~~~~~~~~~~~~~
+
+The clock tree and global route stages repair setup to a margin that
+depends on the path class, because the flow's estimates stand off sign-off
+by different amounts in each class (The 150 MHz wall, Setup paths by
+class). Each clk_core endpoint takes the class of its worst path:
+
+==========  =============================================================  ======
+class       worst path                                                     margin
+==========  =============================================================  ======
+sram_read   launched by an SRAM macro                                      0.15
+pad         starts or ends at a top port                                   0.5
+read_back   ends in ``u_core.u_reg_file.read_data`` or                     0.5
+            ``u_core.u_corr.u_settings.bus_rdata``
+predictor   both ends in ``u_pred_x`` or ``u_pred_y``                      0.5
+lanes       both ends in the lanes, lane settings, grid store or shot      0.5
+            buffer
+other       everything else                                                0.5
+==========  =============================================================  ======
+
+The margins in ns are placeholders until a calibration run replaces them.
+A capture register takes the margin of its worst endpoint's class as a
+setup uncertainty on its clock pin, the clock's own 0.2 ns plus the class
+margin less the smallest one, and the repair then runs to the smallest
+margin. A pin uncertainty replaces the clock's rather than adding to it.
+Clock gates and divider flops keep the smallest margin, because an
+uncertainty on their clock pin would pass to every register behind them.
+The pin uncertainties are taken off after the repair. The power recovery
+after routing keeps its own 0.5 ns.
+
+With one margin for every class, the repair stopped at the SRAM reads,
+which it cannot shorten, and left other classes under the margin. In run
+flow_150a every class reached its margin at the clock tree stage, and at
+global route the worst setup slack by class was 0.194 ns (SRAM read),
+0.706 ns (predictor), 0.689 ns (lanes), 0.998 ns (read-back) and 0.669 ns
+(other), against 0.160, 0.409, 0.260, 0.343 and 0.524 ns in run dcu_150.
+
 Hold margin
 ~~~~~~~~~~~
 

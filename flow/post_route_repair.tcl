@@ -117,7 +117,7 @@ if {$power_round && [worst max slow] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
 if {$power_round} {
-  repair_timing -recover_power 100 -setup_margin $setup_margin
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
 }
 repair_hold $route_hold_margin $route_sram_hold_margin
 set added 0

@@ -198,7 +198,14 @@ set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set tx_pad_inverter sg13g2_inv_8   ;# every transmit lane's pad driver, where repair put inverters
 set cts_options {}                   ;# options of the router's own, from the tool hooks
-set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
+# Setup margins by path class, at the clock tree and global route stages.
+# The classes are those of The 150 MHz wall, taken by the units below.
+set setup_class_margins {sram_read 0.15 read_back 0.5 predictor 0.5 lanes 0.5 pad 0.5 other 0.5}
+set setup_class_units {
+  predictor {u_core.u_pred_x. u_core.u_pred_y.}
+  lanes {u_core.u_corr.g_lane[ u_core.u_corr.u_settings. u_core.u_corr.u_grid. u_core.u_corr.u_shot.}
+}
+set read_back_ends {u_core.u_reg_file.read_data[ u_core.u_corr.u_settings.bus_rdata[}
 set hold_margin 0.04                 ;# small, since hold is repaired again on sign-off's extraction
 set sram_hold_margin 0.06
 
@@ -232,6 +239,7 @@ set route_sram_hold_margin 0.03
 set route_hold_cell sg13g2_dlygate4sd3_1   ;# where the repair leaves an endpoint
 set route_repair_rounds 4
 set recover_power 1                  ;# size down for power on the extracted wires, setup margin kept
+set power_recovery_margin 0.5        ;# setup kept by the power recovery
 
 # GDS
 set gds_files [list \

@@ -148,6 +148,18 @@ $(LAYOUT_DIR)/grt/congestion.png: $(LAYOUT_DIR)/grt/dcu.def flow/settings.tcl fl
 	$(PYTHON_EXE) flow/congestion_picture.py $(@D)/congestion.csv $(@D)/congestion_macros.csv $@
 	@cat $(@D)/congestion_channels.rpt
 
+# PIN UNCERTAINTY
+# The class margins rest on three properties of a setup uncertainty on a clock
+# pin, tested on a netlist of three flops: it replaces the clock's own, only
+# the capture pin's counts, and a clock gate passes its own to the flops
+# behind it.
+.PHONY: margin-test
+margin-test:
+	@mkdir -p build
+	$(ROUTER) -exit tests/timing/pin_uncertainty.tcl > build/pin_uncertainty.log 2>&1 \
+	  || { tail -n 5 build/pin_uncertainty.log; exit 1; }
+	@grep -E " ns$$|^report_checks|^pin uncertainty" build/pin_uncertainty.log
+
 # DETAILED ROUTE
 route: $(LAYOUT_DIR)/route/dcu.odb
 

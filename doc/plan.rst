@@ -723,22 +723,33 @@ Liberty tables and the platform's wire values.
   because the transmit spread has little to give. A lattice point that falls
   in a keep-out moves to the nearest free place within a quarter pitch, or
   is dropped.
-* Control registers in the predictor and shot buffer channels are farther
-  from an island. The reach is 500 um, where a fix costs 1.04 ns, inside the
-  slack of 90% of the control registers. The spare check after placement
-  fails if any control register lies farther than that from an island.
+* The channels are the lattice's gaps, so nine more islands of the same
+  recipe stand in them: two in each predictor channel, three in the shot
+  channel, one between ``u_shot_a`` and the Y history memory and one at the
+  west end of the grid channel by the west edge's predictor registers. Each
+  is centred across the free band between the two 40 um halos, at a fixed
+  fraction of the macros' common edge, and keeps 10 um from either halo so
+  that the pins' wires into the channel keep their room.
+* The reach is 500 um, where a fix costs 1.04 ns, inside the slack of 90% of
+  the control registers. The spare check after placement fails if any
+  control register lies farther than that from an island.
 
 The islands are fixed after the power grid and before global placement, so
 the placer works round them and no placed cell is moved for them. The spare
 check then confirms that every spare stands where it was put, with the
 recipe, its inputs on its own island's ties and its outputs open, each island
-within a quarter pitch of its lattice point, and the reach. The stitcher
-leaves the spare flops off the chains.
+within a quarter pitch of its lattice point or inside its channel's band
+(with exactly the number of channel islands the settings give), and the
+reach. The stitcher leaves the spare flops off the chains.
 
 The lattice gives 30 islands, 720 cells in all, which is 1.2% of the 59,524
 placed cells (1.4% of the synthesized cells). In run release_f92aee0 the farthest
 control register lay 483 um from an island, and 284 of the 2,386 lay beyond
-200 um, all of them in the channels. A fix to a register in a channel whose
+200 um, all of them in the channels. With the channel islands there are 39
+islands and 936 cells, 1.71% of 54,799 placed cells in the 150 MHz placement
+of run flow_150a, where 93 of the 2,387 control registers lie beyond 200 um
+and the farthest 301 um from an island (767 and 481 um on the lattice alone,
+run dcu_150). A fix to a register in a channel whose
 slack is below the cost from its nearest island must take an all-layer ECO.
 By the slack of release_efd44d4 and the islands of release 1.1 these are ten
 predictor write-back and coefficient read registers.
@@ -836,7 +847,13 @@ the receive capture flops.
 The tree builder reaches each SRAM clock pin with two or three fewer levels
 than the flops, about 0.4 ns early at the slow corner. Buffers in front of the
 SRAM clock pins bring them up to the early end of the flops' arrivals (the 5%
-point), which keeps the SRAM read paths short. Every transmit flop gets the
+point), which keeps the SRAM read paths short. The two predictor coefficient
+macros take one buffer fewer than that rule gives, because their reads are
+the 150 MHz grade's thinnest setup paths and the access time leaves no logic
+to repair. In run flow_150a the coefficient reads gained 0.10 to 0.20 ns of
+setup at the clock tree stage and clk_core skew stayed at 0.47 ns slow and
+0.23 ns fast, inside the 0.6 ns. Hold into the macros is repaired as for
+every SRAM. Every transmit flop gets the
 same clock inverter and leaf buffer, and its net to the pad is left as one
 wire, so that the lanes launch together. Where placement put an inverter in
 front of a transmit pad, every such inverter is the same cell and is kept
@@ -878,6 +895,44 @@ constraints' 5% early and late derates, one corner at a time:
   It is the worst over every pair of the late edge of one less the early edge
   of the other, less the late-minus-early difference at the last clock pin
   that their launch paths share.
+
+Setup margins
+~~~~~~~~~~~~~
+
+The clock tree and global route stages repair setup to a margin that
+depends on the path class, because the flow's estimates stand off sign-off
+by different amounts in each class (The 150 MHz wall, Setup paths by
+class). Each clk_core endpoint takes the class of its worst path:
+
+==========  =============================================================  ======
+class       worst path                                                     margin
+==========  =============================================================  ======
+sram_read   launched by an SRAM macro                                      0.15
+pad         starts or ends at a top port                                   0.5
+read_back   ends in ``u_core.u_reg_file.read_data`` or                     0.5
+            ``u_core.u_corr.u_settings.bus_rdata``
+predictor   both ends in ``u_pred_x`` or ``u_pred_y``                      0.5
+lanes       both ends in the lanes, lane settings, grid store or shot      0.5
+            buffer
+other       everything else                                                0.5
+==========  =============================================================  ======
+
+The margins in ns are placeholders until a calibration run replaces them.
+A capture register takes the margin of its worst endpoint's class as a
+setup uncertainty on its clock pin, the clock's own 0.2 ns plus the class
+margin less the smallest one, and the repair then runs to the smallest
+margin. A pin uncertainty replaces the clock's rather than adding to it.
+Clock gates and divider flops keep the smallest margin, because an
+uncertainty on their clock pin would pass to every register behind them.
+The pin uncertainties are taken off after the repair. The power recovery
+after routing keeps its own 0.5 ns.
+
+With one margin for every class, the repair stopped at the SRAM reads,
+which it cannot shorten, and left other classes under the margin. In run
+flow_150a every class reached its margin at the clock tree stage, and at
+global route the worst setup slack by class was 0.194 ns (SRAM read),
+0.706 ns (predictor), 0.689 ns (lanes), 0.998 ns (read-back) and 0.669 ns
+(other), against 0.160, 0.409, 0.260, 0.343 and 0.524 ns in run dcu_150.
 
 Hold margin
 ~~~~~~~~~~~

@@ -146,6 +146,17 @@ set spare_search_step 10
 set spare_reach 500
 set spare_channel_max 300            ;# facing SRAM edges closer than this enclose a channel
 set spare_pad_clearance 30           ;# round the pad-side regions of each core edge
+# Channel islands by the two macros' instance paths, at fractions of their
+# common edge. The grid channel's island stands at its west end, by the
+# predictor registers along the west edge.
+set spare_channel_islands {
+  u_core.u_pred_x.u_coef u_core.u_pred_x.u_hist {0.25 0.75}
+  u_core.u_pred_y.u_hist u_core.u_pred_y.u_coef {0.25 0.75}
+  u_core.u_corr.u_shot.u_shot_b u_core.u_corr.u_shot.u_shot_a {0.2 0.5 0.8}
+  u_core.u_corr.u_shot.u_shot_a u_core.u_pred_y.u_hist {0.5}
+  u_core.u_corr.u_grid.u_grid_ee u_core.u_corr.u_grid.u_grid_oe {0.1}
+}
+set spare_channel_clearance 10       ;# um from an island to either halo
 set spare_control_units {
   u_core.u_reg_file. u_core.u_spi_target. u_core.u_corr.u_shot. u_core.u_pred_x. u_core.u_pred_y.
 }
@@ -181,11 +192,20 @@ set cts_max_skew 0.3                 ;# bound for the tree builder, under the 0.
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_quantile 0.05         ;# SRAM clock pins are brought up to this point of the flops' arrivals
 set sram_clock_buffers_max 6
+set sram_clock_early {u_core.u_pred_x.u_coef u_core.u_pred_y.u_coef}   ;# coefficient macros, reads start at their clock
+set sram_clock_early_buffers 1       ;# fewer than the rule gives, at those macros
 set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set tx_pad_inverter sg13g2_inv_8   ;# every transmit lane's pad driver, where repair put inverters
 set cts_options {}                   ;# options of the router's own, from the tool hooks
-set setup_margin 0.5                 ;# the flow reads about 0.5 ns better than sign-off after routing
+# Setup margins by path class, at the clock tree and global route stages.
+# The classes are those of The 150 MHz wall, taken by the units below.
+set setup_class_margins {sram_read 0.15 read_back 0.5 predictor 0.5 lanes 0.5 pad 0.5 other 0.5}
+set setup_class_units {
+  predictor {u_core.u_pred_x. u_core.u_pred_y.}
+  lanes {u_core.u_corr.g_lane[ u_core.u_corr.u_settings. u_core.u_corr.u_grid. u_core.u_corr.u_shot.}
+}
+set read_back_ends {u_core.u_reg_file.read_data[ u_core.u_corr.u_settings.bus_rdata[}
 set hold_margin 0.04                 ;# small, since hold is repaired again on sign-off's extraction
 set sram_hold_margin 0.06
 
@@ -219,6 +239,7 @@ set route_sram_hold_margin 0.03
 set route_hold_cell sg13g2_dlygate4sd3_1   ;# where the repair leaves an endpoint
 set route_repair_rounds 4
 set recover_power 1                  ;# size down for power on the extracted wires, setup margin kept
+set power_recovery_margin 0.5        ;# setup kept by the power recovery
 
 # GDS
 set gds_files [list \

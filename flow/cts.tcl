@@ -326,7 +326,7 @@ detailed_placement
 
 # REPAIR
 repair_design
-repair_setup_by_class $setup_class_margins $stage_dir/setup_classes.rpt
+repair_setup_by_class $cts_setup_class_margins $stage_dir/setup_classes.rpt
 repair_hold $hold_margin $sram_hold_margin
 
 # TRANSMIT FLOP CLOCKS
@@ -383,7 +383,7 @@ check_placement
 estimate_parasitics -placement
 clock_tree_table $stage_dir/clock_tree.rpt
 clock_slack_table $stage_dir/slack.rpt
-class_slack_table $stage_dir/classes.rpt $setup_class_margins
+class_slack_table $stage_dir/classes.rpt $cts_setup_class_margins
 report_clock_latency > $stage_dir/latency.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   > $stage_dir/timing.rpt

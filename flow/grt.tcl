@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTES
 global_route -start_incremental
 repair_design
-repair_setup_by_class $setup_class_margins $stage_dir/setup_classes.rpt -skip_size_down
+repair_setup_by_class $grt_setup_class_margins $stage_dir/setup_classes.rpt -skip_size_down
 repair_hold $hold_margin $sram_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
@@ -61,7 +61,7 @@ check_antennas -report_file $stage_dir/antenna.rpt
 estimate_parasitics -global_routing
 clock_tree_table $stage_dir/clock_tree.rpt
 set slacks [clock_slack_table $stage_dir/slack.rpt]
-class_slack_table $stage_dir/classes.rpt $setup_class_margins
+class_slack_table $stage_dir/classes.rpt $grt_setup_class_margins
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   > $stage_dir/timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \

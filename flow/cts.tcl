@@ -353,7 +353,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # and repair sized the pad's inverter from inv_1 to inv_8 lane by lane. With
 # power recovery after routing taking them down again, the lanes' rise at the
 # pins spread the transmit window to 0.93 ns. Every such inverter gets the
-# same cell, and the cells from flop to pad are kept from later repair.
+# same cell, and the cells from flop to pad are kept from later repair. The
+# inverter in front of it is evened out too, since repair once left one lane
+# with inv_1 among inv_2 and that lane 0.05 ns late at the pins.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match {g_pad_tx_data*u_pad} [$inst getName]] && [$inst getName] != "u_pad_tx_frame"} {
     continue
@@ -367,6 +369,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$level == 0 && [string match sg13g2_inv_* [[$driver getMaster] getName]] &&
         [[$driver getMaster] getName] != $tx_pad_inverter} {
       replace_cell [get_cells [$driver getName]] $tx_pad_inverter
+    }
+    if {$level == 1 && [string match sg13g2_inv_* [[$driver getMaster] getName]] &&
+        [[$driver getMaster] getName] != $tx_pad_predriver} {
+      replace_cell [get_cells [$driver getName]] $tx_pad_predriver
     }
     set_dont_touch [get_cells [$driver getName]]
     foreach iterm [$driver getITerms] {

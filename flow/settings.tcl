@@ -197,6 +197,7 @@ set sram_clock_early_buffers 1       ;# fewer than the rule gives, at those macr
 set tx_clock_inverter sg13g2_inv_2
 set tx_clock_leaf sg13g2_buf_8
 set tx_pad_inverter sg13g2_inv_8   ;# every transmit lane's pad driver, where repair put inverters
+set tx_pad_predriver sg13g2_inv_2    ;# the inverter in front of it
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 # Setup margins by path class, at the clock tree and global route stages.
 # The classes are those of The 150 MHz wall, taken by the units below.

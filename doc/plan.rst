@@ -800,12 +800,13 @@ macros take one buffer fewer than that rule gives, because their reads are
 the 150 MHz grade's thinnest setup paths and the access time leaves no logic
 to repair. In run flow_150a the coefficient reads gained 0.10 to 0.20 ns of
 setup at the clock tree stage and clk_core skew stayed at 0.47 ns slow and
-0.23 ns fast, inside the 0.6 ns. Hold into the macros is repaired as for
-every SRAM. Every transmit flop gets the
+0.23 ns fast, inside the 0.6 ns. On the routed layout of run flow_150c the
+skew was 0.440 ns slow and 0.178 ns fast on the flow's own extraction. Hold
+into the macros is repaired as for every SRAM. Every transmit flop gets the
 same clock inverter and leaf buffer, and its net to the pad is left as one
 wire, so that the lanes launch together. Where placement put an inverter in
-front of a transmit pad, every such inverter is the same cell and is kept
-from later repair.
+front of a transmit pad, every such inverter is the same cell, as is the
+inverter in front of it, and both are kept from later repair.
 
 A clock gate whose registers span more than 450 um is copied once for every
 region of its registers, and each copy drives the registers of its region.
@@ -877,7 +878,7 @@ after routing keeps its own 0.5 ns.
 
 With one margin for every class, the repair stopped at the SRAM reads,
 which it cannot shorten, and left other classes under the margin. In run
-flow_150a every class reached its margin at the clock tree stage, and at
+flow_150c every class reached its margin at the clock tree stage, and at
 global route the worst setup slack by class was 0.194 ns (SRAM read),
 0.706 ns (predictor), 0.689 ns (lanes), 0.998 ns (read-back) and 0.669 ns
 (other), against 0.160, 0.409, 0.260, 0.343 and 0.524 ns in run dcu_150.

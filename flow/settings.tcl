@@ -201,9 +201,11 @@ set tx_pad_predriver sg13g2_inv_2    ;# the inverter in front of it
 set cts_options {}                   ;# options of the router's own, from the tool hooks
 # Setup margins by path class, at the clock tree and global route stages.
 # The classes are those of The 150 MHz wall, taken by the units below. Each
-# margin covers the class's worst optimistic difference between the stage and
-# the routed layout (doc/plan.rst, Setup margins by class).
-set cts_setup_class_margins {sram_read 0.15 read_back 0.70 predictor 1.34 lanes 0.42 pad 0.5 other 0.83}
+# global route margin covers the class's worst optimistic difference between
+# that stage and the routed layout. The clock tree stage takes the same
+# margins, because global route repairs again before any wire is drawn
+# (doc/plan.rst, Setup margins).
+set cts_setup_class_margins {sram_read 0.18 read_back 0.41 predictor 0.38 lanes 0.30 pad 0.5 other 0.64}
 set grt_setup_class_margins {sram_read 0.18 read_back 0.41 predictor 0.38 lanes 0.30 pad 0.5 other 0.64}
 set setup_class_units {
   predictor {u_core.u_pred_x. u_core.u_pred_y.}

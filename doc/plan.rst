@@ -908,32 +908,65 @@ class). Each clk_core endpoint takes the class of its worst path:
 ==========  =============================================================  ======
 class       worst path                                                     margin
 ==========  =============================================================  ======
-sram_read   launched by an SRAM macro                                      0.15
+sram_read   launched by an SRAM macro                                      0.18
 pad         starts or ends at a top port                                   0.5
-read_back   ends in ``u_core.u_reg_file.read_data`` or                     0.5
+read_back   ends in ``u_core.u_reg_file.read_data`` or                     0.41
             ``u_core.u_corr.u_settings.bus_rdata``
-predictor   both ends in ``u_pred_x`` or ``u_pred_y``                      0.5
-lanes       both ends in the lanes, lane settings, grid store or shot      0.5
+predictor   both ends in ``u_pred_x`` or ``u_pred_y``                      0.38
+lanes       both ends in the lanes, lane settings, grid store or shot      0.30
             buffer
-other       everything else                                                0.5
+other       everything else                                                0.64
 ==========  =============================================================  ======
 
-The margins in ns are placeholders until a calibration run replaces them.
+Each margin is the worst optimistic difference of its class between the
+global route view and the routed view, over the endpoints within 1.5 ns of
+failing, with a 0.02 ns guard, rounded up to 10 ps. It was measured with the
+calibrated wire values (Wire estimate, below) on release 1.3's layout and on
+the 150 MHz trial layout of the same RTL (``runs/rc_calibration.rst``, runs
+``spd_r13`` and ``spd_b150``). The routed view is the reference rather than
+sign-off, because power recovery after routing takes slack only down to its
+own 0.5 ns, so the difference that it adds never brings an endpoint under
+that margin. The SRAM reads keep the smallest margin, since their paths are
+the macro's access time and one or two inverters on short wires. Classes
+whose worst paths carry long nets keep larger ones, because the detours of
+detailed routing are in no per-length value. The pad paths had no
+endpoint within 1.5 ns of failing in either layout, so they keep release
+1.3's 0.5 ns.
+
+The clock tree stage takes the same margins. Its own differences against
+the routed view are larger (1.34 ns for the predictor, from one coefficient
+write path, and 0.70 to 0.83 ns for read-back and other), but global route
+repairs again with its margins before any wire is drawn. With the clock
+tree's own differences as its margins, the cells came to about 1,088,400
+um2 (run ``l14a``), over the release's cap, against about 1,073,400 um2
+with the global route margins at both stages (run ``l14b``). Routed round 0
+met setup at 150 MHz at the slow corner in both runs.
+
 A capture register takes the margin of its worst endpoint's class as a
 setup uncertainty on its clock pin, the clock's own 0.2 ns plus the class
 margin less the smallest one, and the repair then runs to the smallest
-margin. A pin uncertainty replaces the clock's rather than adding to it.
-Clock gates and divider flops keep the smallest margin, because an
-uncertainty on their clock pin would pass to every register behind them.
-The pin uncertainties are taken off after the repair. The power recovery
-after routing keeps its own 0.5 ns.
+margin. A pin uncertainty replaces the clock's rather than adding to it
+(``make margin-test``). Clock gates and divider flops keep the smallest
+margin, because an uncertainty on their clock pin would pass to every
+register behind them. The pin uncertainties are taken off after the repair.
+Registers of the read-back stage inside the predictors count as predictor
+endpoints. The power recovery after routing keeps its own 0.5 ns
+(``power_recovery_margin``), separate from the class margins, because later
+rounds reroute the nets that it sized and do not repair setup again.
 
-With one margin for every class, the repair stopped at the SRAM reads,
-which it cannot shorten, and left other classes under the margin. In run
-flow_150c every class reached its margin at the clock tree stage, and at
-global route the worst setup slack by class was 0.194 ns (SRAM read),
-0.706 ns (predictor), 0.689 ns (lanes), 0.998 ns (read-back) and 0.669 ns
-(other), against 0.160, 0.409, 0.260, 0.343 and 0.524 ns in run dcu_150.
+Wire estimate
+~~~~~~~~~~~~~
+
+Placement and global route estimate wires with ``flow/rc_estimate.tcl``,
+fitted to sign-off's slow-corner extraction of release 1.3's layout by layer
+(``make rc-calibration``, run ``rc_cal_r13``). The platform's values gave
+Metal5 about half its capacitance and Metal1 none, so long nets at global
+route had 0.78 of sign-off's capacitance. With the fitted values they have
+0.97 to 0.99. One set serves every corner: with any value given per corner,
+the router's global route estimate gives nets under 10 um 2.14 times
+sign-off's capacitance. The fast corner's wire therefore reads about 1.27
+times sign-off's, which only makes the early hold repair pessimistic, since
+hold is repaired again on sign-off's own extraction after routing.
 
 Hold margin
 ~~~~~~~~~~~

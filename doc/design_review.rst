@@ -131,3 +131,41 @@ DR-25   The area cap did not cover the stages that     minor     caps set from t
         the plan allowed                                         measurement shows to be needed                  (Changes for release
                                                                                                                  1.4)
 ======  =============================================  ========  ==============================================  ========================
+
+Release 1.4 plan review
+-----------------------
+
+The changes that the 150 MHz wall measurement led to were reviewed against
+the requirements, the limits of both grades, the flow, the Makefile, the
+bench and the run records. Its findings continue the numbering. The last
+column names the run or record that covers each.
+
+======  =============================================  ========  ==============================================  ========================
+id      failing case                                   severity  fix                                             covered by
+======  =============================================  ========  ==============================================  ========================
+DR-26   One lowered margin fails the routed stage,     serious   setup margins by class at the clock tree and    ``runs/rc_calibration.rst``
+        and none serves the SRAM reads                           global route from the measured differences;     (runs ``rc_cal_r13``,
+                                                                 power recovery keeps its own 0.5 ns; the wire   ``spd_r13``,
+                                                                 estimate calibrated against sign-off            ``spd_b150``), class
+                                                                                                                 differences and each
+                                                                                                                 routed round on the
+                                                                                                                 release layout,
+                                                                                                                 ``runs/release_1_4.rst``
+DR-27   A clean make signoff never judged the 150 MHz  serious   one layout in ``build/dcu`` against the 150     release run, both
+        layout                                                   MHz constraints; make signoff runs both         verdicts,
+                                                                 configurations, each with its own clock script  ``runs/release_1_4.rst``
+DR-28   The grade's power was read on a workload       minor     29.0 mW goal on the locked workload, said to    sign-off power at both
+        about 3% slow                                            be light; the estimate at the grade's real      grades and the real-rate
+                                                                 rates beside it, under 29.7 mW                  estimate,
+                                                                                                                 ``runs/release_1_4.rst``
+DR-29   The area cap left 628 um2 and left out a       minor     cap 1,080,000 um2, with the cells of each       sign-off cell area at
+        named stage                                              change and of the earlier repair by class       both grades, cells by
+                                                                                                                 stage and class,
+                                                                                                                 ``runs/release_1_4.rst``
+DR-30   Nine islands shorten distance, not slack, so   minor     late control registers counted at 150 MHz on    ``make control-reach`` at
+        metal-only fixes stay out of reach at 150 MHz            the release layout's own parasitics, those      both grades, the ECO
+                                                                 needing an all-layer change listed; an ECO      trial under
+                                                                 configuration for the grade on the same base    ``signoff/eco.toml`` and
+                                                                                                                 ``signoff/eco_150.toml``,
+                                                                                                                 ``runs/release_1_4.rst``
+======  =============================================  ========  ==============================================  ========================

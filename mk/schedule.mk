@@ -24,7 +24,7 @@ pass-schedule:
 	exit $$status
 
 # READ-BACK TIMING
-# make read-timing [GRADE=150] [READ_TESTS="RUN ..."] [READ_BUDGET=CYCLES]
+# make read-timing [GRADE=135|150] [READ_TESTS="RUN ..."] [READ_BUDGET=CYCLES]
 # A monitor bound into the core counts the core edges of every SPI read from the edge at which its request reaches
 # the synchronizer to the edge that loads read_data, and to the SPI target's load at edge 40. A read over the
 # budget, one not answered by the load, a changed read_data at the load, a run without reads or without the
@@ -32,7 +32,7 @@ pass-schedule:
 READ_DIR = $(CHECKS_DIR)/read_timing$(GRADE_SUFFIX)
 READ_TESTS ?= spi_access workload resets
 READ_BUDGET ?= 40
-READ_CLOCKS = $(if $(GRADE),+period_ns=6.6667 +rx_period_ns=11.25,+period_ns=7.4074)
+READ_CLOCKS = $(if $(filter 150,$(GRADE)),+period_ns=6.6667 +rx_period_ns=11.25,+period_ns=7.4074)
 
 .PHONY: read-timing
 read-timing:

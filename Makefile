@@ -236,7 +236,7 @@ early-grades: $(PLACE_DEF)
 # then the project's own checks on the final layout: each grade's clock script and control registers on the
 # parasitics that its sign-off run extracted, the scan shift, the four-state reset check, the pin list, and the final
 # netlist's equivalence with the RTL. Every part runs even when an earlier one fails.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
 FINAL_DIR := $(BUILD)/final
 
 # $(call grade_checks,GRADE): the clock script at both corners and the control registers, on that grade's run.

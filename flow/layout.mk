@@ -136,12 +136,17 @@ $(LAYOUT_DIR)/grt/dcu.def: $(LAYOUT_DIR)/grt/dcu.odb
 # Gcell usage over the core after global route, with the macros in grey, and
 # the usage of each channel between facing SRAM edges in
 # congestion_channels.rpt. The stage keeps no gcell usage, so its placement is
-# routed again in OpenROAD.
-.PHONY: congestion
-congestion: $(LAYOUT_DIR)/grt/congestion.png
+# routed again in OpenROAD. CONGESTION_DEF and CONGESTION_DIR point the map at
+# another layout's global route and keep the outputs in this build.
+CONGESTION_DEF ?= $(LAYOUT_DIR)/grt/dcu.def
+CONGESTION_DIR ?= $(LAYOUT_DIR)/grt
 
-$(LAYOUT_DIR)/grt/congestion.png: $(LAYOUT_DIR)/grt/dcu.def flow/settings.tcl flow/congestion.tcl \
+.PHONY: congestion
+congestion: $(CONGESTION_DIR)/congestion.png
+
+$(CONGESTION_DIR)/congestion.png: $(CONGESTION_DEF) flow/settings.tcl flow/congestion.tcl \
     flow/congestion_picture.py
+	@mkdir -p $(@D)
 	@rm -f $@
 	DEF=$< OUT=$(@D) $(OPENROAD) -exit flow/congestion.tcl > $(@D)/congestion_map.log 2>&1 \
 	  || { tail -n 20 $(@D)/congestion_map.log; exit 1; }

@@ -55,6 +55,17 @@ dcu_150                  0519e46    routed stage, stopped  -0.290  -1.205    +0.
 wall150                  0519e46    sign-off part, 150     -0.290  -1.205    +0.090    n/a       n/a  n/a
 dcu_150r                 9ecfd3f    GDS, sign-off part     +0.080  0         +0.090    1 edge    0    1,066,600
 trial_202140e            202140e    full sign-off, FAIL    +0.080  0         +0.090    1 edge    0    1,066,600
+rc_cal_r13               614aefd    wire estimate, grt     n/a     n/a       n/a       n/a       n/a  n/a
+rb135                    672b3b1    sign-off bench, 135    n/a     n/a       n/a       n/a       n/a  n/a
+rb150                    672b3b1    sign-off bench, 150    n/a     n/a       n/a       n/a       n/a  n/a
+rbmut                    672b3b1    coverage, mutants      n/a     n/a       n/a       n/a       n/a  n/a
+flow_150b                7f58b7c    GDS, flow timing       n/a     n/a       n/a       n/a       n/a  n/a
+flow_150c                b50677c    GDS, flow timing       +0.179  0         +0.092    1 edge    0    1,066,500
+l14a                     d693556    GDS, flow timing       n/a     n/a       n/a       1 edge    0    1,088,400
+l14b                     d693556w   GDS, sign-off part     +0.175  0         +0.075    1 edge    0    1,073,400
+pre_l14c                 d7ebcdb    full sign-off, PASS    +0.175  0         +0.075    1 edge    0    1,073,400
+eco_1_4                  d7ebcdb    ECO, full sign-off     +0.175  0         +0.075    n/a       0    1,073,400
+release_b6c49db          b6c49db    make signoff           +0.175  0         +0.075    1 edge    0    1,073,400
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -88,6 +99,23 @@ on setup, and wall150 is sign-off's timing of that stage's routed database.
 dcu_150r adds the routed setup repair, and trial_202140e builds it again in a
 clean clone and runs every sign-off check of both grades on it (at 135 MHz
 its setup slack is +0.799 ns).
+
+From rc_cal_r13 on, the rows build release 1.4, one layout for both grades
+against the 150 MHz constraints, and WNS and hold are at 150 MHz
+(``runs/rc_calibration.rst``, ``runs/layout_1_4.rst``,
+``runs/release_1_4.rst``). rc_cal_r13 measures the flow's wire estimate on
+release 1.3's layout. rb135 to rbmut run the bench, coverage and mutants on
+the RTL with the read-back stage. flow_150b and flow_150c build release 1.3's
+RTL with the spare islands in the channels, the earlier coefficient SRAM
+clock and the class margins (their flow timing only; flow_150b failed the
+transmit spread on its own extraction, 0.802 against 0.800 ns). l14a, l14b
+and pre_l14c are the release RTL and flow: l14a with the clock tree's own
+class margins, stopped after its GDS on cell area, l14b and l14c (``491f506``)
+with the global route margins at both stages, whose final DEFs are equal.
+pre_l14c is the full sign-off of both configurations on l14c that wrote
+``runs/signoff.csv`` (at 135 MHz its setup slack is +0.893 ns). eco_1_4 is the
+metal-only trial on l14c under ``signoff/eco.toml`` and
+``signoff/eco_150.toml``.
 
 Records
 -------
@@ -167,3 +195,13 @@ Records
 * ``speed_150.rst``: release 1.3's RTL at 150 MHz, the wall by path class,
   the SRAM reads, the predictor, lane and read-back schedules, the flow's
   views against sign-off, and the changes and caps for release 1.4.
+* ``rc_calibration.rst``: the flow's wire estimate against sign-off's
+  extraction by layer and length bin, before and after the fitted values,
+  the class differences they leave, and the class margins derived from them.
+* ``layout_1_4.rst``: release 1.4's layout measured: the flow's views
+  against sign-off by class, each routed round, cells by stage and change,
+  hold cells, skew, the coefficient reads, the channels' congestion, the
+  control registers at both grades, the transmit spread and power.
+* ``release_1_4.rst``: the release run of both grades, the own checks, the
+  views' read-back, the ECO trial under both ECO configurations, and the
+  comparison with release 1.3 and the 150 MHz trial.

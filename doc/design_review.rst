@@ -150,7 +150,7 @@ DR-26   One lowered margin fails the routed stage,     serious   setup margins b
                                                                                                                  differences and each
                                                                                                                  routed round on the
                                                                                                                  release layout,
-                                                                                                                 ``runs/release_1_4.rst``
+                                                                                                                 ``runs/layout_1_4.rst``
 DR-27   A clean make signoff never judged the 150 MHz  serious   one layout in ``build/dcu`` against the 150     release run, both
         layout                                                   MHz constraints; make signoff runs both         verdicts,
                                                                  configurations, each with its own clock script  ``runs/release_1_4.rst``
@@ -161,11 +161,11 @@ DR-28   The grade's power was read on a workload       minor     29.0 mW goal on
 DR-29   The area cap left 628 um2 and left out a       minor     cap 1,080,000 um2, with the cells of each       sign-off cell area at
         named stage                                              change and of the earlier repair by class       both grades, cells by
                                                                                                                  stage and class,
-                                                                                                                 ``runs/release_1_4.rst``
+                                                                                                                 ``runs/layout_1_4.rst``
 DR-30   Nine islands shorten distance, not slack, so   minor     late control registers counted at 150 MHz on    ``make control-reach`` at
         metal-only fixes stay out of reach at 150 MHz            the release layout's own parasitics, those      both grades, the ECO
                                                                  needing an all-layer change listed; an ECO      trial under
                                                                  configuration for the grade on the same base    ``signoff/eco.toml`` and
                                                                                                                  ``signoff/eco_150.toml``,
-                                                                                                                 ``runs/release_1_4.rst``
+                                                                                                                 ``runs/layout_1_4.rst``, ``runs/eco_trial.rst``
 ======  =============================================  ========  ==============================================  ========================

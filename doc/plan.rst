@@ -832,9 +832,12 @@ SRAM read margin
 ~~~~~~~~~~~~~~~~
 
 Clock-to-DOUT is 5.23 to 5.33 ns at the slow corner. With 5% derate (5.6 ns),
-0.22 ns setup uncertainty and about 0.15 ns flop setup, 7.41 ns leaves about
-1.2 ns for the wire and clock skew, so DOUT goes straight into a register at
-the macro pins.
+0.2 ns setup uncertainty and about 0.15 ns flop setup, 7.41 ns leaves about
+1.5 ns for the wire and clock skew, and the 150 MHz grade's 6.67 ns about
+0.7 ns, so DOUT goes straight into a register at the macro pins. On release
+1.4's layout the SRAM reads are the worst paths of both grades, at +0.175 ns
+at 150 MHz and +0.893 ns at 135 MHz (the X coefficient macro, run
+``pre_l14c``).
 
 Clock insertion
 ~~~~~~~~~~~~~~~

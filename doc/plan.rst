@@ -814,6 +814,14 @@ the SRAMs' test, mask and delay pins. The place stage lets loads within 60 um
 of each other share one tie cell again, up to the kit's fanout limit of 8,
 which leaves about 220, and keeps those nets from later repairs.
 
+Release 1.4 sets its cell area cap at 1,080,000 um2 for both grades: release
+1.3's 1,057,659 um2, about 9,000 um2 of sizing for the 150 MHz grade, about
+4,200 um2 for the predictors' answer stage at its larger form, 3,441 um2 for
+the three layout changes and 0.5% for a new layout. It replaces release
+1.3's own 1,063,000 um2, because the same cells now meet a 10% shorter
+period. The release layout has 1,073,381 um2 (run ``pre_l14c``), and
+``runs/layout_1_4.rst`` gives the cells of each change.
+
 Pads per side
 ~~~~~~~~~~~~~
 
@@ -1056,4 +1064,9 @@ must stay within 3% on VDD and on VSS (36 mV at 1.2 V). These figures are
 estimates from the Liberty views. Sign-off's power check at the workload
 read 43.9 mW for release 1.2, 70% of it in the clock network and the flops
 (``runs/power_1_2.rst``), and 25.2 mW for release 1.3 with its clock
-gates.
+gates. Release 1.4 caps it at 27.0 mW at 135 MHz and 29.0 mW at 150 MHz.
+The 150 MHz figure comes from the locked workload, which at that grade
+lengthens one rx_clk cycle in each slot between two SPI frames and so reads
+about 3% light, and the figure at the grade's real rates, scaled from
+135 MHz, must stay under 29.7 mW. Release 1.4 reads 26.47 mW and 28.55 mW,
+and about 29.41 mW at the real rates (an estimate, run ``pre_l14c``).

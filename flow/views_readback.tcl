@@ -55,12 +55,20 @@ if {[catch {read_sdc -echo $views_dir/dcu_$mode.sdc} message]} {
   stop "dcu_$mode.sdc: $message"
 }
 set_propagated_clock [all_clocks]
+# One path for each path group, and the worst of them, since the first group
+# alone can be the reset recovery group.
 foreach delay {max min} {
-  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
-  if {$path == ""} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1]
+  if {$paths == ""} {
     stop "mode $mode times no path ($delay)"
   }
-  set slack [get_property $path slack]
+  set slack ""
+  foreach path $paths {
+    set path_slack [get_property $path slack]
+    if {$slack == "" || $path_slack < $slack} {
+      set slack $path_slack
+    }
+  }
   puts [format "mode %s, slow corner, worst %s slack %.3f ns" $mode [expr {$delay == "max" ? "setup" : "hold"}] $slack]
   if {$slack < 0} {
     stop "mode $mode misses [expr {$delay == "max" ? "setup" : "hold"}] on the handed-off views"

@@ -184,3 +184,14 @@ nets_rerouted   4
 ==============  =====
 
 The other sign-off checks were not run on the changed layout.
+
+Release 1.4 layout, both grades
+-------------------------------
+
+The same metal-only trial ran on release 1.4's layout (run ``eco_1_4``) and
+was judged at both grades, under ``signoff/eco.toml`` and the grade's own
+``signoff/eco_150.toml``, which name the same base and change. The patch is
+one ``sg13g2_a21o_1`` on ``spare_11_a21o_1_0``, 131 um from its sink, with
+four nets rerouted and no cell added, removed, moved or resized, and ``make
+eco-equiv`` proved it (EQUIVALENT, 4.3 minutes). ``runs/release_1_4.rst``
+(ECO trial on the release layout) gives both sign-off verdicts.

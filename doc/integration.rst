@@ -326,24 +326,24 @@ item                            value
 ==============================  ==============================================
 chains                          4, scan_in[n] to scan_out[n]
 clock gates                     92 sg13g2_slgcp_1 in the RTL (7 in release
-                                1.2), 121 in the layout with the 29 copies
+                                1.2), 122 in the layout with the 30 copies
                                 made by region, each with its test enable
                                 on scan_en (``doc/plan.rst``, Clock gates)
-flops per chain                 2,309 on chains 0 and 2 and 2,310 on chains
-                                1 and 3 (9,238 in all), traced from the
-                                final netlist of run ``release_781ad7a``
+flops per chain                 2,330 on chain 0 and 2,331 on chains 1 to
+                                3 (9,323 in all), traced from the final
+                                netlist of run ``release_b6c49db``
 shift clock                     clk_core, 25 MHz (40 ns)
 scan_in                         10 ns input delay after the rising edge
 scan_out                        10 ns output delay before the next rising edge
 held during shift               test_mode 1, scan_en 1, rst_n 1
 ==============================  ==============================================
 
-One chain load takes 2,310 shift cycles, or 92.4 us at 25 MHz. Lockup latches
-stand where a chain passes from one clock tree to another. Release 1.3 has 53
-flops more than release 1.2 (2,296 on chains 0 to 2 and 2,297 on chain 3):
-the write stage of the staged lane settings (49) and a read record in each
-grid SRAM wrapper (4). The stitcher skips the 60 spare flops, so none of
-them is on a chain. The scan shift simulation of the release run shifted
+One chain load takes 2,331 shift cycles, or 93.2 us at 25 MHz. Lockup latches
+stand where a chain passes from one clock tree to another. Release 1.4 has 85
+flops more than release 1.3, the read-back stage, and release 1.3 had 53
+more than release 1.2: the write stage of the staged lane settings (49) and
+a read record in each grid SRAM wrapper (4). The stitcher skips the 78 spare
+flops, so none of them is on a chain. The scan shift simulation of the release run shifted
 zeros, ones and a random pattern through all four chains of the final
 netlist with no wrong bit. Only shift is constrained. Capture with test_mode
 high and scan_en low has no timing mode of its own, and the project delivers
@@ -352,7 +352,7 @@ no test patterns.
 Spare cells and ECOs
 --------------------
 
-The base layers carry 720 spare cells in 30 islands, 1.2% of the placed
+The base layers carry 936 spare cells in 39 islands, 1.7% of the placed
 cells, so that a functional fix can be made in metal only. Every island holds
 the same recipe, drawn from the cell mix of the control logic
 (``doc/plan.rst``, Spare cells).
@@ -374,53 +374,44 @@ low) and its outputs are left open. The flops' clock pins are tied low, so
 they are outside the scan chains and the clock trees. Instances are named
 ``spare_NN_CELL_K`` for island NN. The gates and ties are dont_touch.
 
-Islands sit on a 400 um checkerboard lattice over the rows, away from the
-SRAM halos, the channels between SRAMs and the pad-side flop regions. They
+Thirty islands sit on a 400 um checkerboard lattice over the rows, away from
+the SRAM halos and the pad-side flop regions, and nine more stand in the
+channels between SRAMs, which are the lattice's gaps (islands 30 to 38). They
 are fixed before global placement and the placer works round them
 (``doc/plan.rst``, Spare cells). The pad-side regions of each core edge are
 kept out as one block with 30 um round it. They are drawn in black in
 ``doc/floorplan.png``. The table gives the lower left corner of each island
-in um, from the spares stage's listing in run ``release_781ad7a``. The spare
-check after placement found every spare in place and every control register
-within 482 um of an island, against a reach of 500 um.
+in um, from the spares stage's listing of release 1.4's layout (run
+``l14c``). On that layout 82 control registers lie beyond 200 um of an
+island, the farthest 301 um away (``runs/layout_1_4.rst``).
 
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 island  x        y          island  x        y          island  x        y
 ======  =======  =======    ======  =======  =======    ======  =======  =======
-0       1060.3   657.7      10      1670.4   1217.2     20      1760.2   1856.0
-1       1850.4   555.7      11      660.5    1459.1     21      370.1    2056.3
-2       460.3    937.4      12      1460.2   1459.1     22      1260.5   2056.3
-3       850.1    937.4      13      1760.2   1459.1     23      1660.3   2056.3
-4       1670.4   937.4      14      460.3    1568.7     24      1160.2   2286.9
-5       660.5    1058.4     15      850.1    1568.7     25      1460.2   2256.7
-6       1060.3   1016.8     16      1280.2   1655.6     26      1850.4   2286.9
-7       1760.2   1058.4     17      1660.3   1655.6     27      370.1    2457.0
-8       460.3    1258.7     18      1160.2   1825.7     28      1280.2   2457.0
-9       810.2    1258.7     19      1460.2   1856.0     29      1660.3   2457.0
+0       1060.3   657.7      13      1760.2   1459.1     26      1850.4   2286.9
+1       1850.4   555.7      14      460.3    1568.7     27      370.1    2457.0
+2       460.3    937.4      15      850.1    1568.7     28      1280.2   2457.0
+3       850.1    937.4      16      1280.2   1655.6     29      1660.3   2457.0
+4       1670.4   937.4      17      1660.3   1655.6     30      609.6    2302.0
+5       660.5    1058.4     18      1160.2   1825.7     31      961.0    2302.0
+6       1060.3   1016.8     19      1460.2   1856.0     32      609.6    1806.8
+7       1760.2   1058.4     20      1760.2   1856.0     33      961.0    1806.8
+8       460.3    1258.7     21      370.1    2056.3     34      1025.3   1202.0
+9       810.2    1258.7     22      1260.5   2056.3     35      1260.5   1202.0
+10      1670.4   1217.2     23      1660.3   2056.3     36      1496.2   1202.0
+11      660.5    1459.1     24      1160.2   2286.9     37      1043.5   1478.0
+12      1460.2   1459.1     25      1460.2   2256.7     38      463.7    638.8
 ======  =======  =======    ======  =======  =======    ======  =======  =======
 
-In the layout of releases 1.1 and 1.2, where the islands went in after
-placement, islands 1, 7, 13, 20 and 26 stood at (1790.4, 657.7), (1800.5,
-1058.4), (1850.4, 1417.5), (1790.4, 1856.0) and (1850.4, 2256.7) and the
-others as above (``runs/spares_first.rst``).
-
-Release 1.3 uses no spare, so all 720 are free:
-
-=================  ====    =================  ====    =================  ====
-type               left    type               left    type               left
-=================  ====    =================  ====    =================  ====
-sg13g2_sdfrbpq_1   60      sg13g2_o21ai_1     30      sg13g2_nor2b_1     30
-sg13g2_slgcp_1     30      sg13g2_a21oi_1     30      sg13g2_nand2b_1    30
-sg13g2_a22oi_1     60      sg13g2_nor2_1      30      sg13g2_a21o_1      30
-sg13g2_inv_1       60      sg13g2_buf_2       30      ties               210
-sg13g2_nand2_1     60      sg13g2_xnor2_1     30
-=================  ====    =================  ====    =================  ====
+Release 1.4 uses no spare, so all 936 are free: 78 scan flops, 39 clock
+gates, 78 each of sg13g2_a22oi_1, sg13g2_inv_1 and sg13g2_nand2_1, 39 of
+each other gate type, and the ties.
 
 Release 1.2 was the first change made on spares. It wired the per-axis
 overrun flags and the new ID onto 20 spares in five islands of release
 1.1's layout, with no cell added, moved or removed (``runs/eco_1_2.rst``,
-``doc/eco.png``). Release 1.3's RTL holds that change, and its layout builds
-it from ordinary cells.
+``doc/eco.png``). Later releases hold that change in their RTL, and their
+layouts build it from ordinary cells.
 
 ``make eco ECO_CASE=CHANGE.patch`` makes a change on the layout that ``make
 final`` builds. The change is written as a patch against the repository's
@@ -447,7 +438,8 @@ RTL and benches, and applied to a copy of them.
 
 The result lies in ``build/eco/NAME-KIND/dcu/final``. ``make eco-equiv
 ECO_CASE=CHANGE.patch`` proves its netlist against the changed RTL, and
-``signoff run signoff/eco.toml`` judges it. The frozen check holds the base
+``signoff run signoff/eco.toml`` (135 MHz) and ``signoff run
+signoff/eco_150.toml`` (150 MHz) judge it, each with an ``--out`` of its own. The frozen check holds the base
 layers, ports, pins and the supply grid on the top metals against the base's
 final DEF. Release 1.2's change on release 1.1's layout builds from commit
 ``ea08940``.
@@ -461,9 +453,10 @@ joins, leaves every other cell where it is, and removes the dead gates. The
 defaults of ``signoff/eco.toml`` name the folders of that trial, metal only,
 and another change is judged with ``-D layout=build/eco/NAME-KIND/dcu -D
 design=build/eco/NAME-KIND/source/design.json``. A fix
-that needs more gates of a type than lie within reach, or one on the
-predictor's write-back and coefficient read registers in the SRAM channels,
-needs an all-layer ECO. The trials of the flow are recorded in
+that needs more gates of a type than lie within reach needs an all-layer
+ECO, as does a fix at 150 MHz on one of the 64 SRAM read registers whose
+slack is under one spare gate's delay (``runs/layout_1_4.rst``, Control
+registers). The trials of the flow are recorded in
 ``runs/eco_trial.rst``.
 
 Hand-off views

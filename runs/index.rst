@@ -65,7 +65,8 @@ l14a                     d693556    GDS, flow timing       n/a     n/a       n/a
 l14b                     d693556w   GDS, sign-off part     +0.175  0         +0.075    1 edge    0    1,073,400
 pre_l14c                 d7ebcdb    full sign-off, PASS    +0.175  0         +0.075    1 edge    0    1,073,400
 eco_1_4                  d7ebcdb    ECO, full sign-off     +0.175  0         +0.075    n/a       0    1,073,400
-release_b6c49db          b6c49db    make signoff           +0.175  0         +0.075    1 edge    0    1,073,400
+release_b6c49db          b6c49db    make signoff, PASS     +0.175  0         +0.075    1 edge    0    1,073,400
+views_l14c               0a3c12e    views read back        +0.172  0         n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -115,7 +116,9 @@ with the global route margins at both stages, whose final DEFs are equal.
 pre_l14c is the full sign-off of both configurations on l14c that wrote
 ``runs/signoff.csv`` (at 135 MHz its setup slack is +0.893 ns). eco_1_4 is the
 metal-only trial on l14c under ``signoff/eco.toml`` and
-``signoff/eco_150.toml``.
+``signoff/eco_150.toml``. release_b6c49db is release 1.4 in a clean clone,
+both configurations and their release bars, and views_l14c reads the SDC of
+both grades back with the read-back check that takes every path group.
 
 Records
 -------

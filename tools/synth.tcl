@@ -1,5 +1,7 @@
-lassign $argv file_list sdc_file out_dir
-set top dcu
+lassign $argv file_list sdc_file out_dir top
+if {$top eq ""} {
+  set top dcu
+}
 set_thread_count 4
 
 # LIBRARIES
@@ -59,14 +61,18 @@ read_sdc $sdc_file
 
 # The forwarded clock reaches the tx_clk pin through its own output pad, about 4.6 ns at the slow corner with the board
 # load. Synthesis takes clocks as ideal, so without this the transmit outputs would look 4.6 ns late.
-set_clock_latency -source 4.6 [get_clocks tx_clk]
+if {[get_clocks -quiet tx_clk] ne ""} {
+  set_clock_latency -source 4.6 [get_clocks tx_clk]
+}
 
 # Synthesis would time rst_n through the test bypass of the reset synchronizers to every flop and aim the whole clock at
 # that path. Nothing there can be optimized: function releases the reset from the synchronizers, and layout builds the tree.
-set_false_path -from [get_ports rst_n]
+if {[get_ports -quiet rst_n] ne ""} {
+  set_false_path -from [get_ports rst_n]
+}
 
 # Kit cells placed in the RTL (clock gates, clock muxes, pads) stay as instantiated, also where an output looks constant.
-set_dont_touch [get_cells {*.u_cell u_pad_* g_pad_*}]
+set_dont_touch [get_cells -quiet {*.u_cell u_cell u_pad_* g_pad_*}]
 
 # SYNTHESIS
 file mkdir $out_dir

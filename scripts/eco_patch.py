@@ -718,6 +718,32 @@ class Circuit:
             values[index] = function(values, mask, inputs)
         return values
 
+    def support(self, index):
+        # The sources whose values reach a net through gates, by key.
+        memo = self.__dict__.setdefault("support_memo", {})
+        if index in memo:
+            return memo[index]
+        work = [index]
+        while work:
+            top = work[-1]
+            if top in memo:
+                work.pop()
+                continue
+            instance = self.comb_driver(top)
+            if instance is None:
+                driver = self.driver.get(top)
+                memo[top] = frozenset([driver]) if driver is not None and driver in self.sources else frozenset()
+                work.pop()
+                continue
+            inputs = self.gate_inputs(instance)
+            waiting = [other for other in inputs if other not in memo]
+            if waiting:
+                work.extend(waiting)
+                continue
+            memo[top] = frozenset().union(*(memo[other] for other in inputs))
+            work.pop()
+        return memo[index]
+
     def reach(self, start):
         seen = set(start)
         work = list(start)
@@ -876,14 +902,16 @@ class Comparison:
 
     def deltas(self, sinks, extras, seed, stage, count):
         # For each sink, a base net x with new = old | x, new = old | (x & extra) or new = old & !x, where old is the
-        # sink's present net and extra the output of an added register. Such a sink takes one gate.
+        # sink's present net and extra the output of one added register or the AND of two. Such a sink takes one gate,
+        # and a pair one AND gate more, which sinks with the same x and first register share.
         base = self.base
         nets = [index for index in range(len(base.names))
                 if index in base.driver and index not in base.clock_nets and index not in base.constants]
         entries = []
         for sink in sinks:
             entries.append([sink, "andnot", None, None])
-            for extra in [None] + extras:
+            for extra in [None] + [(key,) for key in extras] + \
+                    [(first, second) for number, first in enumerate(extras) for second in extras[number + 1:]]:
                 entries.append([sink, "or", extra, None])
         ones = Counter()
         for words, rng, mask in batches(self.keys, self.held, seed, stage, count):
@@ -900,7 +928,12 @@ class Comparison:
                         entry[3] = []
                         continue
                     need_one, need_zero = new & (mask ^ old), mask ^ new
-                    gate = mask if extra is None else base_values[base.sources[extra]]
+                    gate = mask
+                    for key in extra or ():
+                        gate &= base_values[base.sources[key]]
+                    if gate & need_one != need_one:
+                        entry[3] = []
+                        continue
                 else:
                     if new & (mask ^ old):
                         entry[3] = []
@@ -947,6 +980,14 @@ class Patcher:
             if cell.constant is not None:
                 self.ties[cell.constant].append((instance, base.names[base.gate_outputs(instance)[0]]))
 
+    def cut_points(self, index):
+        # A base net cuts the cone where it matched on every pattern, toggled enough, and reads no source that the
+        # new net does not read, so that a match by chance in unrelated logic is not taken.
+        if not self.equal.get(index) or not MIN_TOGGLES <= self.ones[index] <= self.total - MIN_TOGGLES:
+            return []
+        support = self.new.support(index)
+        return [other for other in self.equal[index] if self.base.support(other) <= support]
+
     def rank(self, index):
         base = self.base
         instance = base.comb_driver(index)
@@ -991,8 +1032,8 @@ class Patcher:
             result = self.base.names[self.base.sources[driver]]
         elif new.cell(instance).constant is not None:
             result = self.tie(new.cell(instance).constant, sink)
-        elif self.equal.get(index) and MIN_TOGGLES <= self.ones[index] <= self.total - MIN_TOGGLES:
-            result = self.base.names[min(self.equal[index], key=self.rank)]
+        elif self.cut_points(index):
+            result = self.base.names[min(self.cut_points(index), key=self.rank)]
         else:
             pins = new.pins(instance)
             cell = new.cell(instance)
@@ -1062,14 +1103,15 @@ def apply_patch(base, patch, library):
         name, master = register["name"], register["master"]
         if name in instances:
             fail(f"patch register {name} is already an instance")
-        if library.get(master) is None or not library[master].register:
-            fail(f"patch register {name} is a {master}, which is no flip-flop")
+        if library.get(master) is None or not (library[master].register or is_clock_gate(library[master])):
+            fail(f"patch register {name} is a {master}, which is no flip-flop or clock gate")
         pins = set(library[master].inputs + library[master].outputs)
-        if set(register["pins"]) != pins:
-            fail(f"patch register {name} connects {sorted(register['pins'])}, but {master} has {sorted(pins)}")
-        for net in register["pins"].values():
+        joined = {**register["pins"], **register.get("held", {})}
+        if set(joined) != pins:
+            fail(f"patch register {name} connects {sorted(joined)}, but {master} has {sorted(pins)}")
+        for net in joined.values():
             known(net, f"patch register {name}")
-        instances[name] = (master, dict(register["pins"]))
+        instances[name] = (master, joined)
     for connection in patch["connect"]:
         name, pin, net = connection["inst"], connection["pin"], connection["net"]
         if name not in netlist.instances or pin not in netlist.instances[name][1]:
@@ -1207,8 +1249,12 @@ def to_spare_types(patcher, library, allowed):
 
 
 # ADDED REGISTERS
-# A register that only the new netlist has joins the base with its inputs tied low, so that its output is a source
-# of both. Its inputs then differ and are patched like any other sink.
+# A register or clock gate that only the new netlist has joins the base with its inputs tied low, so that its output
+# is a source of both. Its inputs then differ and are patched like any other sink.
+
+def is_clock_gate(cell):
+    return cell.kind == "boundary" and not cell.register and not cell.pad and cell.clocks and len(cell.outputs) == 1
+
 
 def added_registers(base, new, library):
     added = []
@@ -1216,9 +1262,9 @@ def added_registers(base, new, library):
         if name in base.instances:
             continue
         cell = library[master]
-        if cell.kind == "boundary" and not cell.register:
-            fail(f"new cell {name} is a {master}; a patch adds registers and gates only")
-        if cell.register:
+        if cell.kind == "boundary" and not cell.register and not is_clock_gate(cell):
+            fail(f"new cell {name} is a {master}; a patch adds registers, clock gates and gates only")
+        if cell.kind == "boundary":
             added.append(name)
     return added
 
@@ -1250,6 +1296,8 @@ def main():
     parser.add_argument("--out", help="patch file to write")
     parser.add_argument("--verify", help="check this patch file against the new netlist and write nothing")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--detect-batches", type=int, default=DETECT_BATCHES,
+                        help="batches of patterns that find changed sinks and cut points")
     parser.add_argument("--cones-only", action="store_true", help="copy every changed cone, with no one-gate fixes")
     parser.add_argument("--cells", help="comma-separated gate types that the patch may use (the spare types)")
     arguments = parser.parse_args()
@@ -1287,9 +1335,10 @@ def main():
     patch_path = arguments.verify
     if not arguments.verify:
         # CHANGED SINKS
-        total = DETECT_BATCHES * WIDTH
-        changed = comparison.differences(arguments.seed, "detect", DETECT_BATCHES)
-        print(f"patterns   {total} in {DETECT_BATCHES} biased batches")
+        detect_batches = arguments.detect_batches
+        total = detect_batches * WIDTH
+        changed = comparison.differences(arguments.seed, "detect", detect_batches)
+        print(f"patterns   {total} in {detect_batches} biased batches")
         print(f"changed    {len(changed)} sink{'s' * (len(changed) != 1)}")
         for key in sorted(changed):
             print(f"  {key_text(key):60s} {changed[key]:8d} patterns differ")
@@ -1300,7 +1349,7 @@ def main():
         # CUT POINTS AND PATCH
         sinks = sorted(changed)
         cone_gates, cone_nets = new.cone([new.sinks[key] for key in sinks])
-        equal, ones = comparison.classes(cone_nets, arguments.seed, "detect", DETECT_BATCHES)
+        equal, ones = comparison.classes(cone_nets, arguments.seed, "detect", detect_batches)
         patcher = Patcher(extended, new, equal, ones, total)
         connect = []
         added = {}
@@ -1308,18 +1357,31 @@ def main():
         if not arguments.cones_only:
             extras = [(name, register_outputs[name][0]) for name in registers]
             simple = comparison.deltas([sink for sink in sinks if sink[0] not in registers], extras,
-                                       arguments.seed, "detect", DETECT_BATCHES)
+                                       arguments.seed, "detect", detect_batches)
+        # Of a pair, the register that most sinks share goes into the shared AND gate.
+        shared = Counter(key for form, extra, candidates in simple.values() if extra and len(extra) == 2 for key in extra)
+        terms = {}
         for (instance, pin), (form, extra, candidates) in sorted(simple.items()):
             old = extended.names[extended.sinks[(instance, pin)]]
             term = extended.names[min(candidates, key=patcher.rank)]
+            text = term
             if form == "or":
-                second = term if extra is None else register_outputs[extra[0]][1]
+                second = term
+                if extra and len(extra) == 2:
+                    first, last = sorted(extra, key=lambda key: (-shared[key], key))
+                    if (term, first) not in terms:
+                        terms[(term, first)] = patcher.add_cell("sg13g2_and2_1",
+                                                                {"A": term, "B": register_outputs[first[0]][1]})
+                    term, second = terms[(term, first)], register_outputs[last[0]][1]
+                    text = f"{text} & {first[0]} & {last[0]}"
+                elif extra:
+                    second = register_outputs[extra[0][0]][1]
+                    text = f"{text} & {extra[0][0]}"
                 net = patcher.add_cell("sg13g2_a21o_1", {"A1": term, "A2": second, "B1": old})
             else:
                 net = patcher.add_cell("sg13g2_nor2b_1", {"A": term, "B_N": old})
             connect.append({"inst": instance, "pin": pin, "net": net})
-            print(f"one gate   {instance}/{pin} = {old} {'|' if form == 'or' else '& !'} {term}"
-                  + (f" & {extra[0]}" if form == "or" and extra is not None else ""))
+            print(f"one gate   {instance}/{pin} = {old} {'|' if form == 'or' else '& !'} {text}")
         for name in registers:
             output, net = register_outputs[name]
             added[name] = {"name": name, "master": new.netlist.instances[name][0], "pins": {output: net},
@@ -1337,10 +1399,19 @@ def main():
             if pin != "D" and net in extended.ids:
                 added[instance]["choices"][pin] = sorted(extended.names[other] for other in equal.get(index, [])
                                                          if not extended.names[other].startswith("eco_net_"))
+        # A held port (scan_en) reads the same as a tied-low input, so such a pin is joined by the layout to the
+        # held port's own net near the cell.
+        held_sources = {index for key, index in new.sources.items() if key in comparison.held}
         for name, register in added.items():
-            missing = set(new.cell(name).inputs) - set(register["pins"])
-            if missing:
-                fail(f"added register {name}: input {sorted(missing)[0]} did not differ from a tied-low one")
+            for pin in sorted(set(new.cell(name).inputs) - set(register["pins"])):
+                index = new.ids[new.pins(name)[pin]]
+                while index not in held_sources and new.comb_driver(index) is not None \
+                        and new.cell(new.comb_driver(index)).is_buffer():
+                    index = new.gate_inputs(new.comb_driver(index))[0]
+                if index not in held_sources or new.driver[index] not in extended.sources:
+                    fail(f"added register {name}: input {pin} did not differ from a tied-low one")
+                held_net = extended.names[extended.sources[new.driver[index]]]
+                register["held"] = {**register.get("held", {}), pin: held_net}
         if arguments.cells:
             allowed = set(arguments.cells.split(","))
             unknown = sorted(master for master in allowed if master not in library)
@@ -1360,6 +1431,8 @@ def main():
             for pin, net in sorted(register["pins"].items()):
                 choices = register["choices"].get(pin)
                 print(f"  {pin:8s} {net}" + (f"  ({len(choices)} base nets of the same function)" if choices else ""))
+            for pin, net in sorted(register.get("held", {}).items()):
+                print(f"  {pin:8s} held port net {net}")
         print(f"dead       {len(dead)} cell{'s' * (len(dead) != 1)}" + (f": {' '.join(dead[:8])}" + (" ..." if len(dead) > 8 else "") if dead else ""))
 
         patch = {

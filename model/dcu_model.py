@@ -317,9 +317,26 @@ def drain_beats(composed_words):
 
 
 # REGISTERS
-ID_VALUE = 0x44435532
+ID_VALUES = {'1.4': 0x44435532, '1.5': 0x44435533}
 STATUS_PRED_OVERRUN = {'x': 2, 'y': 6}
 STATUS_PRED_OVERRUN_MASK = sum(1 << bit for bit in STATUS_PRED_OVERRUN.values())
+
+
+# SHOT COUNT
+
+class ShotCount:
+    def __init__(self):
+        self.value = 0
+        self.read_pending = False
+
+    def clock(self, accept=False, write=None, read=False):
+        # One call is one core cycle. A read samples the count in the cycle after its access cycle, so an accept
+        # in the access cycle is in the answer and one in the sampling cycle is not.
+        answer = self.value if self.read_pending else None
+        self.read_pending = read
+        loaded = self.value if write is None else write & MASK32
+        self.value = (loaded + int(accept)) & MASK32
+        return answer
 
 
 # CHIP
@@ -329,7 +346,11 @@ class ShotOverlap(Exception):
 
 
 class Dcu:
-    def __init__(self):
+    def __init__(self, revision='1.4'):
+        if revision not in ID_VALUES:
+            raise ValueError(f'no revision {revision}')
+        self.revision = revision
+        self.shot_count = ShotCount() if revision == '1.5' else None
         self.x = Predictor('X')
         self.y = Predictor('Y')
         self.theta = 0
@@ -355,13 +376,25 @@ class Dcu:
         self.slot = 0
         self.status = 0  # the predictor overrun flags only
 
-    # SPI WRITES
+    def reset(self):
+        # rst_n clears every register, but the SRAMs keep their words and the run's records are kept
+        kept = {name: getattr(self, name) for name in
+                ('grid', 'grid_touched', 'buffers', 'shots', 'drains', 'dropped_strobes', 'slot')}
+        memories = [(predictor.coef, predictor.history, predictor.coef_touched) for predictor in (self.x, self.y)]
+        self.__init__(self.revision)
+        self.__dict__.update(kept)
+        for predictor, (coef, history, touched) in zip((self.x, self.y), memories):
+            predictor.coef, predictor.history, predictor.coef_touched = coef, history, touched
+
+    # SPI ACCESS
 
     def read(self, address):
         if address == 0x00:
-            return ID_VALUE
+            return ID_VALUES[self.revision]
         if address == 0x01:
             return self.status
+        if address == 0x05:
+            return self.shot_count.value if self.shot_count else 0
         raise ValueError(f'the model does not read address {address:#06x}')
 
     def drop(self, axis):
@@ -372,6 +405,9 @@ class Dcu:
             self.status &= ~data
         elif address == 0x04:
             self.write_control(data)
+        elif address == 0x05:
+            if self.shot_count:
+                self.shot_count.clock(write=data)
         elif 0x10 <= address <= 0x15:
             self.x.write_register(address - 0x10, data)
         elif 0x18 <= address <= 0x1D:
@@ -456,6 +492,9 @@ class Dcu:
             if gap <= 5 or (gap == 7 and self.last_drained):
                 self.dropped_strobes.append(slot)
                 return False
+
+        if self.shot_count:
+            self.shot_count.clock(accept=True)
 
         if self.lane_commit_pending:
             self.lane_working = copy.deepcopy(self.lane_staged)

@@ -58,6 +58,55 @@ check('write of 0 to bit 6 keeps it', chip.read(0x01), 0x40)
 chip.write(0x01, 0x40)
 check('write 1 clears bit 6', chip.read(0x01), 0x00)
 
+# SHOT COUNT, CYCLE BY CYCLE
+count = model.ShotCount()
+count.clock(write=0x1234)
+check('count write loads', count.value, 0x1234)
+count.clock(write=0x2000, accept=True)
+check('write meets accept', count.value, 0x2001)
+count.clock(write=0)
+check('write of 0 clears', count.value, 0)
+count.clock(write=0xFFFFFFFF)
+count.clock(accept=True)
+check('count wraps', count.value, 0)
+
+# The sampling cycle is the one after the access cycle
+count.clock(write=7)
+count.clock(read=True, accept=True)
+check('accept in access cycle is read', count.clock(), 8)
+count.clock(read=True)
+check('accept in sampling cycle is not read', count.clock(accept=True), 8)
+count.clock(read=True)
+check('it shows in the next read', count.clock(), 9)
+
+# SHOT COUNT ON THE CHIP
+chip = model.Dcu(revision='1.5')
+chip.grid = [0] * 1024
+check('ID of release 1.5', chip.read(0x00), 0x44435533)
+check('count after reset', chip.read(0x05), 0)
+for slot in range(44):
+    chip.run_slot(None, strobe=slot in (0, 10, 12, 20))
+check('strobe at slot 12 dropped', chip.dropped_strobes, [12])
+check('dropped strobe not counted', chip.read(0x05), 3)
+chip.run_slot(None, frames=[(0x05, 0xFFFFFFFE)], strobe=True)
+check('write, then a shot', chip.read(0x05), 0xFFFFFFFF)
+for slot in range(10):
+    chip.run_slot(None, strobe=slot == 9)
+check('count wraps on the chip', chip.read(0x05), 0)
+chip.write(0x05, 41)
+chip.write(0x04, 0x1)
+chip.write(0x04, 0x2)
+check('RX_RESET and REARM keep it', (chip.read(0x05), chip.link_down), (41, False))
+chip.reset()
+check('rst_n clears it', chip.read(0x05), 0)
+
+# RELEASE 1.4 AT 0x05
+chip = model.Dcu()
+chip.grid = [0] * 1024
+chip.write(0x05, 0x1234)
+chip.run_slot(None, strobe=True)
+check('release 1.4 has no count', (chip.read(0x05), len(chip.shots)), (0, 1))
+
 # ERROR ACROSS THE RAMP WRAP
 # p - r is taken in 33 bits, so 0x7FFFFFFF - 0x80000000 is 2^32 - 1, not -1
 predictor = model.Predictor('X')

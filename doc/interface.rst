@@ -2,7 +2,9 @@ Sanjo-DCU interface
 ===================
 
 This page gives what is seen at the pins and through SPI, fully enough to
-verify from. The arithmetic behind the values is in the plan (``doc/plan.rst``).
+verify from. It describes release 1.5. Release 1.4 differs only in the ID and
+at address 0x05 (Registers). The arithmetic behind the values is in the plan
+(``doc/plan.rst``).
 
 Pins
 ----
@@ -184,12 +186,13 @@ Registers
 =======  ===========  ======  =====  ===========  ===================================
 address  name         access  width  reset        contents
 =======  ===========  ======  =====  ===========  ===================================
-0x00     ID           R       32     0x44435532   fixed, the revision
+0x00     ID           R       32     0x44435533   fixed, the revision
 0x01     STATUS       R/W1C   16     0x0001       sticky flags, below
 0x02     IRQ_MASK     R/W     16     0x0000       ``irq`` = OR of STATUS & IRQ_MASK
 0x03     MAX_PASS     R/W     16     0x0000       longest pass, X in 7:0, Y in 15:8;
                                                   any write clears both
 0x04     CONTROL      R/W     4      0x0          below
+0x05     SHOT_COUNT   R/W     32     0            accepted strobes, below
 0x10     SEG_X        R/W     4      0            staged segment
 0x11     STRIDE_X     R/W     4      0            staged stride - 1
 0x12     SHIFT_X      R/W     6      0            staged k
@@ -215,8 +218,18 @@ address  name         access  width  reset        contents
 All staged registers read back the staged value, not the working copy.
 
 ID tells the revision apart. Releases 1.0 and 1.1 read 0x44435531 and have a
-single PRED_OVERRUN flag in bit 2 for both axes. Release 1.2 reads 0x44435532
-and flags each axis on its own, X in bit 2 and Y in bit 6.
+single PRED_OVERRUN flag in bit 2 for both axes. Releases 1.2 to 1.4 read
+0x44435532 and flag each axis on its own, X in bit 2 and Y in bit 6. They have
+no SHOT_COUNT, so 0x05 is a reserved address there and reads 0 and ignores
+writes. Release 1.5 reads the ID given in the table.
+
+SHOT_COUNT counts the strobes that the shot buffer accepts since ``rst_n``,
+modulo 2^32. A strobe is accepted in the core cycle in which it starts a
+shot, so a strobe dropped with SHOT_OVERRUN is never counted. A write loads
+the count with data bits 31:0, and writing 0 clears it. ``rst_n`` clears it.
+CONTROL.RX_RESET and REARM leave it as it is, because shots do not depend on
+the receive link. Where it meets a write, a read or a reset is given in Where
+requests meet.
 
 STATUS bits, each set by its event and cleared by writing 1:
 
@@ -257,6 +270,15 @@ REARM has no effect while RX_RESET is 1.
 Where requests meet
 -------------------
 
+Each SPI access reaches the core as one access cycle, the core cycle in which
+the register file puts it on its access bus. A write to STATUS or SHOT_COUNT
+takes effect at the end of that cycle, and a read of STATUS samples the flags
+in it. The request passes a two-flop synchronizer and one register before its
+access cycle, and ``shot_strobe`` passes the same before its accept cycle. A
+strobe whose rising edge falls in the same clk_core period as edge 72 of a
+write frame (edge 24 of a read frame) is therefore accepted in that frame's
+access cycle, unless one of the synchronizers resolves a cycle late.
+
 =================================  =============================================================
 resource and requests              outcome
 =================================  =============================================================
@@ -292,4 +314,13 @@ SPI frames during clk_core reset   Write nothing and set NOT_READY; a read retur
 SPI frames during rx soft reset    Served normally.
 rx beats during rx soft reset      Ignored.
 a W1C write against a new event    The event wins: a flag set in the same cycle stays set.
+SHOT_COUNT: a write against an     The strobe is kept. An accept in the write's access cycle
+accepted strobe                    leaves the written value plus one.
+SHOT_COUNT: a read against an      The read samples the count one core cycle after its access
+accepted strobe                    cycle, a cycle later than STATUS. A strobe accepted up to and
+                                   including the access cycle is in the value read, and one
+                                   accepted in the sampling cycle shows in the next read.
+a strobe during clk_core reset     Not accepted, so it starts no shot and is not counted. A
+                                   ``shot_strobe`` still high when clk_core leaves reset is
+                                   taken as a rising edge then.
 =================================  =============================================================

@@ -1070,3 +1070,71 @@ lengthens one rx_clk cycle in each slot between two SPI frames and so reads
 about 3% light, and the figure at the grade's real rates, scaled from
 135 MHz, must stay under 29.7 mW. Release 1.4 reads 26.47 mW and 28.55 mW,
 and about 29.41 mW at the real rates (an estimate, run ``pre_l14c``).
+
+Release 1.5: a shot count, made on all layers of release 1.4's layout
+---------------------------------------------------------------------
+
+Release 1.5 adds one register, SHOT_COUNT at 0x05, and reads ID 0x44435533.
+Everything else is release 1.4's, and the change is made on release 1.4's
+routed layout rather than on a new one.
+
+Function
+~~~~~~~~
+
+SHOT_COUNT counts the strobes that the shot buffer accepts. Its rules, and
+where it meets a write, a read or a reset, are in the interface specification
+(Registers, Where requests meet).
+
+* The counter is a module of its own, ``shot_count``, inside ``reg_file``
+  (``u_core.u_reg_file.u_shot_count``). It counts on ``shot_accept``, which
+  the shot buffer raises in the cycle in which it takes a strobe and which the
+  correction path now brings out to the register file. No unit owns 0x05, so
+  the register file decodes the write from the access bus and answers the
+  read, and its addresses become 0x00 - 0x05.
+* The 32 count flops load only at an accepted strobe or a write, so they take
+  a clock gate of their own, ``u_count_gate``. It opens on the accept, on a
+  write to 0x05 or while ``rst_n`` is low, and ``scan_en`` is its test enable
+  as for every other gate. The RTL then has 93 gates.
+* The count joins the read stage (Access bus) as the upper half of ID does. A
+  registered select of address 0x05 masks it, and the result is ORed into
+  ``read_data`` when the register file loads its answer. The count therefore
+  reaches ``read_data`` from the cycle after the access cycle, one cycle
+  later than STATUS, and still no decode of ``bus_addr`` reaches
+  ``read_data`` in the same cycle.
+* RX_RESET and REARM do not reach the module. The new flops are the 32 of the
+  count and the select.
+
+The reference model takes the revision as a setting, release 1.4 by
+default, and models the count cycle by cycle.
+
+Change on release 1.4's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter needs 33 flops, a 32-bit incrementer and a clock gate, against
+two spare flops and one gate an island, so it can't be made on the spares.
+We make it on all layers of release 1.4's routed layout instead:
+
+* The change is a patch against the RTL and benches, kept in ``eco/``, and
+  ``make`` applies it to a copy, which is synthesized.
+* Only the cones of the new and changed registers and outputs are taken from
+  the new netlist. Each cone is cut at the base nets of the same function and
+  joined to the base by net name. Besides the new flops, the changed
+  registers are ``read_data`` bits 31:0 and bit 0 of the register file's own
+  answer, which carries the ID's new bit.
+* The clock gate taps a clk_core net of the base. The tap is chosen from the
+  base's clock arrival report, so that its arrival plus the gate's delay lies
+  inside the base's clk_core sink spread at both corners. This is checked
+  before placement, and the change stops if no tap fits. The new flops then
+  stay inside the skew that the base signed off, and the paths between them
+  and the base's flops (bus registers into the count, count into
+  ``read_data``) gain no skew of their own.
+* The new flops are scan flops, and each joins the nearest chain. The chains
+  must stay within 1.5% of each other in length. Release 1.4's chains hold
+  2,330 and 2,331 flops (run ``release_b6c49db``), so the 33 fit even on one
+  chain (2,364 against 2,330 is 1.46%).
+* Hold is repaired on the per-corner extraction, as after routing of a new
+  layout (Hold margin).
+* Only new and changed nets are routed, on Metal1 to Metal5. The supply grid
+  on TopMetal1 and TopMetal2 is left as it is.
+* Fill is inserted again where cells changed. Every base cell keeps its
+  place.

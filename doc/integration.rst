@@ -280,7 +280,8 @@ bits of the frame, and the register contents are in the Sanjo-DCU interface
 =====  =======  ===============  ==================  ===============================================
 order  command  address          data                purpose
 =====  =======  ===============  ==================  ===============================================
-1      read     0x0000           reads 0x44435532    ID, proves the SPI wiring and mode
+1      read     0x0000           reads 0x44435533    ID, proves the SPI wiring and mode, and tells
+                                                     release 1.5 from release 1.4 (0x44435532)
 2      read     0x0001           reads 0x0001        STATUS after reset, NOT_READY must be 0
 3      write    0x0010 - 0x0015  settings            predictor X: segment, stride, shift, slope,
                                                      start and gain
@@ -295,6 +296,11 @@ order  command  address          data                purpose
 12     write    0x0004           0x0002              CONTROL: REARM, with RX_RESET 0
 13     read     0x0001           LINK_DOWN 0         STATUS, re-arm taken
 =====  =======  ===============  ==================  ===============================================
+
+Release 1.5 adds SHOT_COUNT at 0x0005, the count of accepted strobes, which
+reads 0 after reset (Sanjo-DCU interface, Registers). A host that counts the
+shots of one exposure writes 0 to it first. On release 1.4 address 0x0005 is
+reserved.
 
 Rows 3 to 9 are many frames each, one word a frame. Predictions are
 published from the eleventh sample after the re-arm, because the predictors

@@ -1097,10 +1097,10 @@ where it meets a write, a read or a reset, are in the interface specification
   as for every other gate. The RTL then has 93 gates.
 * The count joins the read stage (Access bus) as the upper half of ID does. A
   registered select of address 0x05 masks it, and the result is ORed into
-  ``read_data`` when the register file loads its answer. The count therefore
-  reaches ``read_data`` from the cycle after the access cycle, one cycle
-  later than STATUS, and still no decode of ``bus_addr`` reaches
-  ``read_data`` in the same cycle.
+  ``read_data`` when the register file loads its answer. ``read_data``
+  therefore takes the count as it stands in the cycle after the access
+  cycle, one cycle later than STATUS is sampled, and still no decode of
+  ``bus_addr`` reaches ``read_data`` in the same cycle.
 * RX_RESET and REARM do not reach the module. The new flops are the 32 of the
   count and the select.
 

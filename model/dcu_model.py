@@ -394,7 +394,7 @@ class Dcu:
         if address == 0x01:
             return self.status
         if address == 0x05:
-            return self.shot_count.value if self.shot_count else 0
+            return self.shot_count.value if self.shot_count is not None else 0
         raise ValueError(f'the model does not read address {address:#06x}')
 
     def drop(self, axis):
@@ -406,7 +406,7 @@ class Dcu:
         elif address == 0x04:
             self.write_control(data)
         elif address == 0x05:
-            if self.shot_count:
+            if self.shot_count is not None:
                 self.shot_count.clock(write=data)
         elif 0x10 <= address <= 0x15:
             self.x.write_register(address - 0x10, data)
@@ -483,7 +483,14 @@ class Dcu:
 
     # SHOTS
 
-    def strobe(self):
+    def strobe(self, count_write=None):
+        # count_write is the data of a SHOT_COUNT write whose access cycle is the strobe's accept cycle
+        accepted = self.start_shot()
+        if self.shot_count is not None:
+            self.shot_count.clock(accept=accepted, write=count_write)
+        return accepted
+
+    def start_shot(self):
         slot = self.slot
         if self.last_strobe is not None:
             gap = slot - self.last_strobe
@@ -492,9 +499,6 @@ class Dcu:
             if gap <= 5 or (gap == 7 and self.last_drained):
                 self.dropped_strobes.append(slot)
                 return False
-
-        if self.shot_count:
-            self.shot_count.clock(accept=True)
 
         if self.lane_commit_pending:
             self.lane_working = copy.deepcopy(self.lane_staged)

@@ -93,6 +93,12 @@ check('write, then a shot', chip.read(0x05), 0xFFFFFFFF)
 for slot in range(10):
     chip.run_slot(None, strobe=slot == 9)
 check('count wraps on the chip', chip.read(0x05), 0)
+for slot in range(10):
+    chip.run_slot(None)
+chip.strobe(count_write=0x100)
+check('write meets an accepted strobe', chip.read(0x05), 0x101)
+chip.strobe(count_write=0x200)
+check('write meets a dropped strobe', (chip.read(0x05), chip.dropped_strobes[-1]), (0x200, chip.slot))
 chip.write(0x05, 41)
 chip.write(0x04, 0x1)
 chip.write(0x04, 0x2)

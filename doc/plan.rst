@@ -1091,6 +1091,10 @@ where it meets a write, a read or a reset, are in the interface specification
   correction path now brings out to the register file. No unit owns 0x05, so
   the register file decodes the write from the access bus and answers the
   read, and its addresses become 0x00 - 0x05.
+* The next count is the count, or the write data in a write's access cycle,
+  plus ``shot_accept``. A write that meets an accept therefore leaves the
+  written value plus one, as a STATUS flag set in the cycle of its clearing
+  write stays set. The flops are cleared by the core reset alone.
 * The 32 count flops load only at an accepted strobe or a write, so they take
   a clock gate of their own, ``u_count_gate``. It opens on the accept, on a
   write to 0x05 or while ``rst_n`` is low, and ``scan_en`` is its test enable
@@ -1101,8 +1105,8 @@ where it meets a write, a read or a reset, are in the interface specification
   therefore takes the count as it stands in the cycle after the access
   cycle, one cycle later than STATUS is sampled, and still no decode of
   ``bus_addr`` reaches ``read_data`` in the same cycle.
-* RX_RESET and REARM do not reach the module. The new flops are the 32 of the
-  count and the select.
+* RX_RESET and REARM do not reach the module, because shots do not depend
+  on the receive link. The new flops are the 32 of the count and the select.
 
 The reference model takes the revision as a setting, release 1.4 by
 default, and models the count cycle by cycle.
@@ -1110,9 +1114,11 @@ default, and models the count cycle by cycle.
 Change on release 1.4's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counter needs 33 flops, a 32-bit incrementer and a clock gate, against
-two spare flops and one gate an island, so it can't be made on the spares.
-We make it on all layers of release 1.4's routed layout instead:
+The counter needs 33 flops, a clock gate and a 32-bit incrementer with a
+load select. The incrementer alone takes about 31 XOR gates, and the islands
+hold one XNOR each, 39 over the whole die, most of them beyond the 500 um
+reach of the register file. The change therefore can't be made on the
+spares, and we make it on all layers of release 1.4's routed layout:
 
 * The change is a patch against the RTL and benches, kept in ``eco/``, and
   ``make`` applies it to a copy, which is synthesized.

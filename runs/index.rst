@@ -67,6 +67,7 @@ pre_l14c                 d7ebcdb    full sign-off, PASS    +0.175  0         +0.
 eco_1_4                  d7ebcdb    ECO, full sign-off     +0.175  0         +0.075    n/a       0    1,073,400
 release_b6c49db          b6c49db    make signoff, PASS     +0.175  0         +0.075    1 edge    0    1,073,400
 views_l14c               0a3c12e    views read back        +0.172  0         n/a       n/a       n/a  n/a
+eco_tap                  10f0038    ECO clock tap, found   n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -119,6 +120,8 @@ metal-only trial on l14c under ``signoff/eco.toml`` and
 ``signoff/eco_150.toml``. release_b6c49db is release 1.4 in a clean clone,
 both configurations and their release bars, and views_l14c reads the SDC of
 both grades back with the read-back check that takes every path group.
+eco_tap picks the clk_core net that release 1.5's new clock gate hangs on, on
+the base build's final stage (``runs/eco_tap_1_5.rst``).
 
 Records
 -------
@@ -195,6 +198,9 @@ Records
   islands proposed for the SRAM channels.
 * ``bench_grades.rst``: the bench at both grades' clocks, each change
   against the locked bench, its figures, coverage and mutants at both.
+* ``eco_tap_1_5.rst``: the clk_core net for release 1.5's new clock gate,
+  the gate's delay into 32 flops, the margins, every candidate net and the
+  check failing on a tree without a tap.
 * ``speed_150.rst``: release 1.3's RTL at 150 MHz, the wall by path class,
   the SRAM reads, the predictor, lane and read-back schedules, the flow's
   views against sign-off, and the changes and caps for release 1.4.

@@ -284,3 +284,4 @@ clean:
 	rm -rf $(BUILD) build/signoff
 
 include mk/eco.mk
+include mk/eco_tap.mk

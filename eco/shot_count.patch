@@ -123,7 +123,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      end else if (bus_ack && !bus_write) begin
        read_data <= bus_rdata;
      end
-@@ -176,6 +178,19 @@
+@@ -176,6 +178,20 @@
      end
    end
  
@@ -133,9 +133,10 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 +    .rst_n(rst_n),
 +    .scan_en(scan_en),
 +    .shot_accept(shot_accept),
++    .request_accept(accept),
++    .request_addr(request_addr),
 +    .bus_valid(bus_valid),
 +    .bus_write(bus_write),
-+    .bus_addr(bus_addr),
 +    .bus_wdata(bus_wdata[31:0]),
 +    .read_term(count_term)
 +  );
@@ -146,35 +147,57 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 diff -ruN a/rtl/shot_count.sv b/rtl/shot_count.sv
 --- a/rtl/shot_count.sv
 +++ b/rtl/shot_count.sv
-@@ -0,0 +1,54 @@
+@@ -0,0 +1,69 @@
 +// Count of accepted shots, read and written at SHOT_COUNT.
 +module shot_count (
 +  input  logic        clk,
 +  input  logic        rst_n,
 +  input  logic        scan_en,
 +  input  logic        shot_accept,
++  input  logic        request_accept,
++  input  logic [15:0] request_addr,
 +  input  logic        bus_valid,
 +  input  logic        bus_write,
-+  input  logic [15:0] bus_addr,
 +  input  logic [31:0] bus_wdata,
 +  output logic [31:0] read_term
 +);
 +
 +  import dcu_pkg::*;
 +
-+  logic        write_count;
++  logic        count_selected;            // bus_addr is SHOT_COUNT
++  logic        write_delayed;
++  logic        accept_delayed;
 +  logic        count_clk;
 +  logic [31:0] count;
-+  logic        read_count;
 +
-+  // WRITE DECODE
-+  // SHOT_COUNT lies outside every owner's range, so a write needs no owner term.
-+  assign write_count = bus_valid && bus_write && bus_addr == ADDR_SHOT_COUNT;
++  // ADDRESS DECODE
++  // The decode is registered when the request is taken into bus_addr, so that it is ready with bus_valid.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      count_selected <= 1'b0;
++    end else if (request_accept) begin
++      count_selected <= request_addr == ADDR_SHOT_COUNT;
++    end
++  end
++
++  // EVENTS
++  // Writes and accepted strobes reach the counter one cycle late, both alike, because the accept pulse arrives late
++  // from the shot buffer. bus_wdata still holds the written value in that cycle, since the next request can load it
++  // only at the end of it.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      write_delayed <= 1'b0;
++      accept_delayed <= 1'b0;
++    end else begin
++      write_delayed <= bus_valid && bus_write && count_selected;
++      accept_delayed <= shot_accept;
++    end
++  end
 +
 +  // COUNTER
 +  dcu_clock_gate u_count_gate (
 +    .clk(clk),
-+    .enable(shot_accept || write_count || !rst_n),
++    .enable(accept_delayed || write_delayed || !rst_n),
 +    .test_enable(scan_en),
 +    .gated_clk(count_clk)
 +  );
@@ -184,21 +207,14 @@ diff -ruN a/rtl/shot_count.sv b/rtl/shot_count.sv
 +    if (!rst_n) begin
 +      count <= '0;
 +    end else begin
-+      count <= (write_count ? bus_wdata : count) + {31'd0, shot_accept};
++      count <= (write_delayed ? bus_wdata : count) + {31'd0, accept_delayed};
 +    end
 +  end
 +
 +  // READ TERM
-+  // The select is registered like the ID's, so the count reaches the read stage in the cycle after the access.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      read_count <= 1'b0;
-+    end else begin
-+      read_count <= bus_addr == ADDR_SHOT_COUNT;
-+    end
-+  end
-+
-+  assign read_term = count & {32{read_count}};
++  // The read data register takes the term in the cycle after the access, while bus_addr still holds the address.
++  // The count then holds the events of the cycles before the access, as STATUS does.
++  assign read_term = count & {32{count_selected}};
 +
 +endmodule
 diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv

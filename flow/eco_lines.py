@@ -1,6 +1,6 @@
 """Writes a patch file of the ECO scripts as lines for the layout stage:
-cell NAME MASTER SPARE PIN NET ..., connect INSTANCE PIN NET, dead INSTANCE.
-SPARE is - where the cell is new.
+cell NAME MASTER SPARE PIN NET ..., choice INSTANCE PIN NET ..., held INSTANCE PIN NET,
+connect INSTANCE PIN NET, dead INSTANCE. SPARE is - where the cell is new.
 
 Usage: python eco_lines.py PATCH.json OUT.txt
 """
@@ -18,6 +18,15 @@ def main():
     for cell in cells:
         pins = " ".join(f"{pin} {net}" for pin, net in cell["pins"].items())
         lines.append(f"cell {cell['name']} {cell['master']} {cell.get('spare', '-')} {pins}")
+    # An added register's clock or reset may take any base net of the same function, and a held pin (scan
+    # enable) any net of its port, so the layout picks a near one.
+    for cell in cells:
+        for pin, nets in sorted(cell.get("choices", {}).items()):
+            if not nets:
+                continue
+            lines.append(f"choice {cell['name']} {pin} {' '.join(nets)}")
+        for pin, net in sorted(cell.get("held", {}).items()):
+            lines.append(f"held {cell['name']} {pin} {net}")
     for connection in patch["connect"]:
         lines.append(f"connect {connection['inst']} {connection['pin']} {connection['net']}")
     for name in patch["dead"]:

@@ -9,6 +9,9 @@
 ECO_CASE ?=
 ECO_KIND ?= metal
 ECO_REACH ?= 500
+# Cut points of a change on all layers are found on four times the patterns, since its cones are larger and a rare
+# false match is costlier there.
+ECO_DETECT_BATCHES = $(if $(filter all,$(ECO_KIND)),256,64)
 
 ECO_NAME = $(basename $(notdir $(ECO_CASE)))-$(ECO_KIND)
 ECO_BASE := $(LAYOUT_DIR)
@@ -41,9 +44,20 @@ $(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json desi
 	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design_150.json
 	sed -i -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
 
-$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(LAYOUT_SDC)
+# A change on all layers is synthesized with clk_core at ECO_SYNTH_PERIOD ns, so that its cones come out built for
+# speed: they reach the routed base through longer wires and later base arrivals than synthesis's estimate allows
+# for. Only the changed cones of this netlist are used.
+ECO_SYNTH_PERIOD := 3.0
+ECO_SYNTH_SDC = $(if $(filter all,$(ECO_KIND)),$(ECO_SYNTH_DIR)/synth.sdc,$(LAYOUT_SDC))
+
+$(ECO_SYNTH_DIR)/synth.sdc: $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(LAYOUT_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	sed 's/-period [0-9.]* \[get_ports clk_core\]/-period $(ECO_SYNTH_PERIOD) [get_ports clk_core]/' $< > $@
+	grep -q -- "-period $(ECO_SYNTH_PERIOD) \[get_ports clk_core\]" $@
+
+$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(ECO_SYNTH_SDC)
+	mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(ECO_SYNTH_SDC) $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # SYNTHESIS OF THE CHANGE
@@ -65,7 +79,7 @@ $(ECO_DIR)/patch.json: $(ECO_LAYOUT)/synth/dcu.v $(ECO_BASE)/final/dcu.v $(ECO_D
     scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
 	  $(ECO_LIBERTY) $(if $(filter metal,$(ECO_KIND)),--cells $$(paste -sd, $(ECO_DIR)/spare_types.txt)) \
-	  --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
+	  --detect-batches $(ECO_DETECT_BATCHES) $(if $(filter all,$(ECO_KIND)),--early) --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 	cat $(ECO_DIR)/patch.log
 
 # The mapped patch, with the clock, reset and scan hook-up of any new register, is checked again before use.
@@ -86,11 +100,23 @@ endif
 $(ECO_DIR)/patch.txt: $(ECO_DIR)/mapped.json flow/eco_lines.py
 	python3 flow/eco_lines.py $< $@
 
+ifeq ($(ECO_KIND),metal)
 $(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_BASE)/final/dcu.odb flow/eco.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	ECO_BASE=$(ECO_BASE)/final/dcu.odb ECO_PATCH=$< ECO_KIND=$(ECO_KIND) ECO_OUT=$(@D) $(layout_env) \
 	  $(ROUTER) -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	grep -E "^eco" $(@D)/eco.log
+else
+# All layers: new cells in the fill next to their pins, the clock gate on the tap that make eco-tap chose, hold
+# repaired on the change's nets on per-corner extraction.
+$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_DIR)/tap.txt $(ECO_BASE)/final/dcu.odb flow/eco_all.tcl \
+    flow/eco_all_edit.tcl flow/eco_all_round.tcl flow/eco_fill.tcl flow/eco_settings.tcl flow/settings.tcl \
+    flow/timing.tcl flow/extract.tcl flow/extract_corners.tcl $(SHIFT_SDC)
+	mkdir -p $(@D)
+	ECO_BASE=$(ECO_BASE)/final/dcu.odb ECO_PATCH=$< ECO_TAP=$(ECO_DIR)/tap.txt ECO_OUT=$(@D) $(layout_env) \
+	  $(ROUTER) -exit flow/eco_all.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	grep -E "^eco|^FAIL" $(@D)/eco.log
+endif
 
 # GDS
 # A metal-only change keeps the base's density fill on every layer that its routing left as it was.

@@ -6,6 +6,8 @@
 # spread of sink arrivals at both corners, with the skew grown by at most 10 ps. TAP_NARROW takes that much off both
 # ends of the spread, to see the check fail on a real base. The table of each corner is made in a session of its own.
 TAP_NARROW ?= 0
+# The gate drives at most eight flops (the Liberty's fanout limit), and copies of it the rest (flow/eco_settings.tcl).
+TAP_FLOPS := 8
 TAP_THREADS ?= 2
 TAP_CASES := tests/cases/eco_tap
 TAP_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -13,7 +15,8 @@ TAP_LIBERTY_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p
 
 # $(call tap_check,TABLE FOLDER,OUTPUT,NARROW)
 tap_check = python3 scripts/clock_tap.py --slow $(1)/tap_slow.txt --fast $(1)/tap_fast.txt \
-  --slow-liberty $(TAP_LIBERTY_slow) --fast-liberty $(TAP_LIBERTY_fast) --sdc $(LAYOUT_SDC) --narrow $(3) --out $(2)
+  --slow-liberty $(TAP_LIBERTY_slow) --fast-liberty $(TAP_LIBERTY_fast) --sdc $(LAYOUT_SDC) --narrow $(3) \
+  --flops $(TAP_FLOPS) --out $(2)
 
 .PHONY: eco-tap eco-tap-fails
 eco-tap: $(ECO_DIR)/tap.txt
@@ -36,9 +39,6 @@ $(ECO_DIR)/tap.txt: $(ECO_DIR)/tap_slow.txt $(ECO_DIR)/tap_fast.txt scripts/cloc
 	@$(call tap_check,$(@D),$@.new,$(TAP_NARROW)) || { rm -f $@ $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ifeq ($(ECO_KIND),all)
-$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/tap.txt
-endif
 
 # BAD CASE
 TAP_FAILS_DIR := $(CHECKS_DIR)/eco_tap_fails

@@ -744,6 +744,17 @@ class Circuit:
             work.pop()
         return memo[index]
 
+    def depth(self, index):
+        # Gates between a net and the nearest sources, along its longest path: of nets of the same function, the one
+        # of least depth is the earliest to arrive.
+        if not hasattr(self, "depths"):
+            self.depths = {}
+            for name in self.gates:
+                level = 1 + max((self.depths.get(other, 0) for other in self.gate_inputs(name)), default=0)
+                for output in self.gate_outputs(name):
+                    self.depths[output] = level
+        return self.depths.get(index, 0)
+
     def reach(self, start):
         seen = set(start)
         work = list(start)
@@ -965,7 +976,8 @@ def shared_depth(first, second):
 
 
 class Patcher:
-    def __init__(self, base, new, equal, ones, total):
+    def __init__(self, base, new, equal, ones, total, early=False):
+        self.early = early
         self.base = base
         self.new = new
         self.equal = equal
@@ -993,7 +1005,8 @@ class Patcher:
         instance = base.comb_driver(index)
         buffered = instance is not None and base.cell(instance).is_buffer()
         name = base.names[index]
-        return (index in base.clock_nets, buffered, len(name), name)
+        depth = base.depth(index) if self.early else 0
+        return (index in base.clock_nets, depth, buffered, len(name), name)
 
     def tie(self, value, sink):
         # The tie cell deepest in the hierarchy of the sink is taken, as the one most likely to be near it.
@@ -1299,6 +1312,8 @@ def main():
     parser.add_argument("--detect-batches", type=int, default=DETECT_BATCHES,
                         help="batches of patterns that find changed sinks and cut points")
     parser.add_argument("--cones-only", action="store_true", help="copy every changed cone, with no one-gate fixes")
+    parser.add_argument("--early", action="store_true",
+                        help="of base nets of the same function, cut at the one of least logic depth")
     parser.add_argument("--cells", help="comma-separated gate types that the patch may use (the spare types)")
     arguments = parser.parse_args()
     if not arguments.out and not arguments.verify:
@@ -1350,7 +1365,7 @@ def main():
         sinks = sorted(changed)
         cone_gates, cone_nets = new.cone([new.sinks[key] for key in sinks])
         equal, ones = comparison.classes(cone_nets, arguments.seed, "detect", detect_batches)
-        patcher = Patcher(extended, new, equal, ones, total)
+        patcher = Patcher(extended, new, equal, ones, total, arguments.early)
         connect = []
         added = {}
         simple = {}

@@ -285,3 +285,4 @@ clean:
 
 include mk/eco.mk
 include mk/eco_tap.mk
+include mk/eco_bench.mk

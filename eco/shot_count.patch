@@ -9,6 +9,22 @@ diff -ruN a/design.json b/design.json
      "rtl/reg_file.sv",
      "rtl/predictor_mult.sv",
      "rtl/predictor.sv",
+@@ -68,13 +69,13 @@
+       "+test=stride16",
+       "+test=grid_edges",
+       "+test=segment_change",
+-      "+test=relink",
++      "+test=relink +then=shot_resets",
+       "+test=limits",
+       "+test=resets",
+       "+test=link_errors",
+       "+test=spi_access",
+       "+test=overrun",
+-      "+test=pass_rate",
++      "+test=pass_rate +then=shot_count",
+       "+test=reset_edges"
+     ]
+   },
 diff -ruN a/design_150.json b/design_150.json
 --- a/design_150.json
 +++ b/design_150.json
@@ -20,6 +36,22 @@ diff -ruN a/design_150.json b/design_150.json
      "rtl/reg_file.sv",
      "rtl/predictor_mult.sv",
      "rtl/predictor.sv",
+@@ -69,13 +70,13 @@
+       "+test=stride16 +rx_period_ns=11.25",
+       "+test=grid_edges +rx_period_ns=11.25",
+       "+test=segment_change +rx_period_ns=11.25",
+-      "+test=relink +rx_period_ns=11.25",
++      "+test=relink +then=shot_resets +rx_period_ns=11.25",
+       "+test=limits +rx_period_ns=11.25",
+       "+test=resets +rx_period_ns=11.25",
+       "+test=link_errors +rx_period_ns=11.25",
+       "+test=spi_access +rx_period_ns=11.25",
+       "+test=overrun +rx_period_ns=11.25",
+-      "+test=pass_rate +rx_period_ns=11.25",
++      "+test=pass_rate +then=shot_count +rx_period_ns=11.25",
+       "+test=reset_edges +rx_period_ns=11.25"
+     ]
+   },
 diff -ruN a/rtl/correction_path.sv b/rtl/correction_path.sv
 --- a/rtl/correction_path.sv
 +++ b/rtl/correction_path.sv
@@ -220,7 +252,15 @@ diff -ruN a/rtl/shot_count.sv b/rtl/shot_count.sv
 diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
 --- a/tb/dcu_tb.sv
 +++ b/tb/dcu_tb.sv
-@@ -34,7 +34,7 @@
+@@ -10,6 +10,7 @@
+   localparam logic [15:0] REG_IRQ_MASK = 16'h0002;
+   localparam logic [15:0] REG_MAX_PASS = 16'h0003;
+   localparam logic [15:0] REG_CONTROL = 16'h0004;
++  localparam logic [15:0] REG_SHOT_COUNT = 16'h0005;
+   localparam logic [15:0] REG_SEG_X = 16'h0010;
+   localparam logic [15:0] REG_STRIDE_X = 16'h0011;
+   localparam logic [15:0] REG_SHIFT_X = 16'h0012;
+@@ -34,7 +35,7 @@
    localparam logic [15:0] MEM_SHOT_A = 16'h3000;
    localparam logic [15:0] MEM_SHOT_B = 16'h3040;
  
@@ -229,6 +269,317 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
  
    localparam int LINK_DOWN = 0;
    localparam int FRAME_ERROR = 1;
+@@ -1497,7 +1498,8 @@
+     watchdog_ns = 4.0e6;
+     synthetic_yaw = 1'b1;
+     power_up();
+-    reserved = '{16'h0005, 16'h0017, 16'h0025, 16'h003a, 16'h004a, 16'h00a0, 16'h00ff, 16'h0fff, 16'h1400,
++    // Release 1.4 probed 0x0005 here. It holds SHOT_COUNT now, so the probe moves to 0x0006, which is still reserved.
++    reserved = '{16'h0006, 16'h0017, 16'h0025, 16'h003a, 16'h004a, 16'h00a0, 16'h00ff, 16'h0fff, 16'h1400,
+                  16'h2400, 16'h3020, 16'h3060};
+ 
+     // reset values
+@@ -2160,6 +2162,275 @@
+     if (value[35:18] === 18'h0_6789) fail("predictor Y ran a sample whose link went down before its pass could start");
+   endtask
+ 
++  // SHOT COUNT RUNS
++  // A strobe 420 cycles after the last one taken finds the lanes and the drain idle, so the shot buffer takes it.
++  localparam int SHOT_SPACING = 420;
++  localparam int COUNT_SWEEP_STEPS = 12;   // strobe times half a core period apart, over six cycles
++
++  logic [31:0] count_expected = 32'h0;
++
++  task automatic start_count_run(input string name, input real length_ns);
++    test_name = name;
++    watchdog_ns = $realtime + length_ns;
++    stream_base = -1;
++    synthetic = 1'b0;
++    synthetic_yaw = 1'b0;
++    case_slots = 0;
++    pred_count = 0;
++    pred_freeze = 64'h7fff_ffff_ffff;
++    fault_slot = -1;
++    lane_model_on = 1'b0;
++    rx_half = rx_period / 2.0;
++    power_up();
++    count_expected = 32'h0;
++  endtask
++
++  task automatic expect_count(input string when);
++    logic [47:0] value;
++    spi_read(REG_SHOT_COUNT, value);
++    if (value !== 48'(count_expected))
++      fail($sformatf("SHOT_COUNT read 0x%012h %s, expected 0x%012h", value, when, 48'(count_expected)));
++  endtask
++
++  task automatic write_count(input logic [47:0] data);
++    spi_write(REG_SHOT_COUNT, data);
++    count_expected = data[31:0];
++  endtask
++
++  task automatic taken_strobe();
++    strobe_pulse(50.0);
++    count_expected++;
++    wait_cycles(SHOT_SPACING);
++  endtask
++
++  // A strobe taken, then one dropped while a lane or the drain is busy
++  task automatic dropped_strobe(input int delay_cycles, input bit in_drain);
++    strobe_pulse(50.0);
++    count_expected++;
++    wait_cycles(delay_cycles);
++    if (in_drain && !drain_active) fail("no drain running for a strobe that the drain must drop");
++    strobe_pulse(50.0);
++    wait_cycles(SHOT_SPACING);
++    expect_read(REG_STATUS, status_bit(SHOT_OVERRUN), status_bit(SHOT_OVERRUN));
++    spi_write(REG_STATUS, status_bit(SHOT_OVERRUN));
++    expect_count($sformatf("after a strobe dropped %0d cycles after a taken one", delay_cycles));
++  endtask
++
++  // A read with a strobe at a given sck edge of its frame, before edge 24 or after edge 40
++  task automatic read_with_strobe(input int strobe_edge);
++    logic [47:0] value;
++    logic [31:0] previous;
++    previous = count_expected;
++    fork
++      spi_read(REG_SHOT_COUNT, value);
++      begin
++        wait (spi_edge == strobe_edge);
++        strobe_pulse(50.0);
++      end
++    join
++    count_expected++;
++    if (value !== 48'(strobe_edge < 24 ? count_expected : previous))
++      fail($sformatf("SHOT_COUNT read 0x%012h with a strobe at sck edge %0d of the read", value, strobe_edge));
++    wait_cycles(SHOT_SPACING);
++  endtask
++
++  // A read whose edge 24 falls at a given time
++  task automatic spi_read_by(input real request_edge_ns, input logic [15:0] address, output logic [47:0] data);
++    real lead;
++    if ($realtime < spi_ready_time) #(spi_ready_time - $realtime);
++    lead = request_edge_ns - $realtime - 23.0 * 2.0 * SPI_HALF_NS;
++    if (lead < SPI_LEAD_MIN_NS) fail("bench fell behind its SPI schedule");
++    spi_frame(CMD_READ, address, 48'h0, 0, lead, SPI_TAIL_NS, data);
++  endtask
++
++  // Time at which the next frame can start with room to place its edges
++  function automatic real frame_start();
++    return ($realtime > spi_ready_time ? $realtime : spi_ready_time) + 100.0;
++  endfunction
++
++  function automatic real strobe_offset(int step);
++    return ((step / 2) - 3 + (step % 2 == 0 ? 0.25 : 0.75)) * core_period_actual;
++  endfunction
++
++  // The request of a write (edge 72) and that of a read (edge 24) pass the same crossing, so with both edges at
++  // the same phase of clk_core their accesses come equally late. A strobe at the same time against either edge is
++  // then taken in the same cycle relative to that access. The read shows a strobe taken up to its access cycle,
++  // and the write keeps one taken from its access cycle on, so exactly one cycle of strobe times does both: the
++  // meet. A write that loses the strobe it meets leaves no such cycle.
++  task automatic count_meet_sweep();
++    bit kept [COUNT_SWEEP_STEPS];
++    bit shown [COUNT_SWEEP_STEPS];
++    logic [47:0] value;
++    logic [31:0] written;
++    real request_edge;
++    real reference;
++    int meets;
++    int first_meet;
++    for (int step = 0; step < COUNT_SWEEP_STEPS; step++) begin
++      // write against the strobe
++      written = 32'h5a00_0000 + 32'h0101_0101 * step;
++      request_edge = core_edge_after(frame_start() + 71.0 * 2.0 * SPI_HALF_NS, core_ns(WRITE_LAND_NS));
++      reference = request_edge - core_ns(WRITE_LAND_NS);
++      fork
++        spi_write_by(request_edge, REG_SHOT_COUNT, 48'(written));
++        begin
++          #(reference + strobe_offset(step) - $realtime);
++          strobe_pulse(50.0);
++        end
++      join
++      spi_read(REG_SHOT_COUNT, value);
++      if (value !== 48'(written) && value !== 48'(written + 32'd1))
++        fail($sformatf("SHOT_COUNT read 0x%012h after a write of 0x%08h met a strobe at step %0d", value, written, step));
++      kept[step] = value[31:0] == written + 32'd1;
++      count_expected = value[31:0];
++
++      // read against the strobe
++      request_edge = core_edge_after(frame_start() + 23.0 * 2.0 * SPI_HALF_NS, core_ns(WRITE_LAND_NS));
++      reference = request_edge - core_ns(WRITE_LAND_NS);
++      fork
++        spi_read_by(request_edge, REG_SHOT_COUNT, value);
++        begin
++          #(reference + strobe_offset(step) - $realtime);
++          strobe_pulse(50.0);
++        end
++      join
++      if (value !== 48'(count_expected) && value !== 48'(count_expected + 32'd1))
++        fail($sformatf("SHOT_COUNT read 0x%012h against a strobe at step %0d, expected 0x%08h or one more", value, step,
++                       count_expected));
++      shown[step] = value[31:0] == count_expected + 32'd1;
++      count_expected++;
++      $display("count meet: strobe %6.2f ns after a clk_core edge, write kept it %0d, read showed it %0d",
++               strobe_offset(step), kept[step], shown[step]);
++    end
++
++    // strobes early, at the meet and late
++    meets = 0;
++    first_meet = -1;
++    for (int step = 0; step < COUNT_SWEEP_STEPS; step++) begin
++      if (step > 0 && (kept[step - 1] && !kept[step] || !shown[step - 1] && shown[step]))
++        fail($sformatf("count meet sweep is not monotonic at step %0d", step));
++      if (!kept[step] && !shown[step])
++        fail($sformatf("a strobe at step %0d was lost by a write of SHOT_COUNT and missed by the read", step));
++      if (kept[step] && shown[step]) begin
++        meets++;
++        if (first_meet < 0) first_meet = step;
++      end
++    end
++    if (meets == 0)
++      fail("no strobe time of the sweep was both kept by the write and shown by the read (a lost meet, or an early read)");
++    if (meets != 2) fail($sformatf("%0d strobe times of the sweep met the write, and the meet is one cycle", meets));
++    if (first_meet < 2 || first_meet > COUNT_SWEEP_STEPS - 4)
++      fail("the count meet sweep has no whole cycle before or after the meet");
++    expect_read(REG_STATUS, 48'h0, status_bit(SHOT_OVERRUN));
++    expect_count("after the meet sweep");
++  endtask
++
++  task automatic run_shot_count();
++    start_count_run("shot_count", 2.0e6);
++    expect_count("after rst_n");
++
++    // strobes taken, dropped and met by reads
++    spi_write(REG_IRQ_MASK, status_bit(SHOT_OVERRUN));
++    for (int shot = 0; shot < 6; shot++) taken_strobe();
++    expect_count("after six shots");
++    dropped_strobe(40, 1'b0);
++    read_with_strobe(8);
++    for (int shot = 0; shot < 6; shot++) taken_strobe();
++    dropped_strobe(175, 1'b1);
++    read_with_strobe(50);
++    dropped_strobe(100, 1'b0);
++    for (int shot = 0; shot < 6; shot++) taken_strobe();
++    dropped_strobe(180, 1'b1);
++    if (count_expected != 32'd24) fail($sformatf("bench counted %0d strobes taken, not 24", count_expected));
++
++    // loaded, read back and counted on
++    write_count(48'hc3a5_9617_e24b);
++    expect_count("after a write");
++    taken_strobe();
++    taken_strobe();
++    expect_count("two shots after a write");
++    expect_read(REG_ID, 48'(ID_VALUE), 48'hffff_ffff_ffff);
++    expect_read(REG_CONTROL, 48'h0, 48'hffff_ffff_ffff);
++    expect_read(16'h0006, 48'h0, 48'hffff_ffff_ffff);
++    spi_write(REG_CONTROL, 48'h0);
++    spi_write(16'h0006, 48'hffff_ffff_ffff);
++    spi_write(REG_STATUS, 48'hffff_ffff_ffff);
++    expect_count("after writes to its neighbours");
++    write_count(48'h0000_69e8_1db4);
++    expect_count("after a write");
++    write_count(48'h0);
++    expect_count("after a write of 0");
++
++    // wrap-around
++    write_count(48'hffff_fffe);
++    taken_strobe();
++    expect_count("at the top of the range");
++    taken_strobe();
++    expect_count("after it wrapped");
++    taken_strobe();
++    expect_count("one shot after it wrapped");
++
++    count_meet_sweep();
++  endtask
++
++  task automatic run_shot_resets();
++    logic [47:0] value;
++    start_count_run("shot_resets", 1.0e6);
++    spi_write(REG_CONTROL, CTL_REARM);
++    start_stream(4, 64'h7fff_ffff, 1'b1);
++    wait_slots(6);
++    expect_read(REG_STATUS, 48'h0, status_bit(LINK_DOWN));
++    write_count(48'hffff_fff0);
++    taken_strobe();
++    taken_strobe();
++    expect_count("in traffic");
++
++    // CONTROL.RX_RESET alone, with shots going on
++    spi_write(REG_CONTROL, CTL_RX_RESET);
++    expect_read(REG_STATUS, status_bit(LINK_DOWN), status_bit(LINK_DOWN));
++    expect_count("in an rx soft reset");
++    taken_strobe();
++    expect_count("after a shot in an rx soft reset");
++
++    // first read after the rx soft reset ends, then REARM
++    spi_frame(CMD_WRITE, REG_CONTROL, 48'h0, 0, SPI_LEAD_NS, 1.0, value);
++    spi_frame(CMD_READ, REG_SHOT_COUNT, 48'h0, 0, SPI_LEAD_MIN_NS, SPI_TAIL_NS, value);
++    if (value !== 48'(count_expected))
++      fail($sformatf("first SHOT_COUNT read after an rx soft reset gave 0x%012h, expected 0x%012h", value,
++                     48'(count_expected)));
++    spi_write(REG_CONTROL, CTL_REARM);
++    expect_count("after REARM");
++    wait_slots(6);
++    expect_read(REG_STATUS, 48'h0, status_bit(LINK_DOWN));
++    taken_strobe();
++    expect_count("after re-arm and a shot");
++
++    // rst_n alone, during a shot, a drain, a frame and the rx stream, with strobes while it is low
++    fork
++      spi_write(REG_SHOT_COUNT, 48'h1234_5678);
++      begin
++        wait (spi_edge == 10);
++        strobe_pulse(50.0);
++        wait (spi_edge == 30);
++        if (!drain_active) fail("no drain running when rst_n was asserted");
++        fork
++          assert_reset(300.0);
++          begin
++            #(core_ns(40.0));
++            strobe_pulse(50.0);
++            #(core_ns(60.0));
++            strobe_pulse(50.0);
++          end
++        join
++      end
++    join
++    count_expected = 32'h0;
++    release_reset(1'b0, REG_SHOT_COUNT, 48'h0);
++    taken_strobe();
++    taken_strobe();
++    expect_count("two shots after rst_n");
++  endtask
++
+   // RUN SELECTION
+   initial begin
+     for (int point = 0; point < 1024; point++) begin
+@@ -2175,6 +2446,7 @@
+       "overrun": run_overrun();
+       "pass_rate": run_pass_rate();
+       "reset_edges": run_reset_edges();
++      "shot_count", "shot_resets": ;
+       "cases": run_case_list();
+       "workload": begin
+         // DR-9 rx_clk 320 ppm fast
+@@ -2185,6 +2457,16 @@
+     endcase
+     if (test_name == "resets" && shot_measures > 0) $display("FIGURE shot_cycles %0d", shot_cycles_max);
+     report_run();
++
++    // Sign-off takes twelve runs at most, and release 1.4 has twelve, so a shot count run can follow a release 1.4
++    // run in the same simulation (+then=NAME).
++    if ($value$plusargs("then=%s", test_name) && test_name != "shot_count" && test_name != "shot_resets")
++      fail("+then names no shot count run");
++    case (test_name)
++      "shot_count": run_shot_count();
++      "shot_resets": run_shot_resets();
++      default: ;
++    endcase
+     $display("BENCH PASS");
+     $finish;
+   end
 diff -ruN a/tests/xcheck/xcheck_tb.sv b/tests/xcheck/xcheck_tb.sv
 --- a/tests/xcheck/xcheck_tb.sv
 +++ b/tests/xcheck/xcheck_tb.sv

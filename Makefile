@@ -22,6 +22,7 @@ include mk/speed.mk
 include mk/schedule.mk
 include mk/sram_reads.mk
 include mk/rc_calibration.mk
+include mk/clock_branches.mk
 
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)

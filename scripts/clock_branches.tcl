@@ -240,15 +240,18 @@ foreach name [dict keys $gate_branches] {
       lappend free $sink
     }
   }
-  set gates 0
+  set gates {}
   foreach iterm [[[output_of $inst] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] == $clock_gate_master} {
-      incr gates
+      lappend gates [[$iterm getInst] getName]
     }
   }
   say [format "%-26s %-14s %10s %7.3f %6d %13s %13s %13s" $name [[$inst getMaster] getName] [place_of $inst] \
-    [get_property [get_pins [[output_of $inst] getName]] arrival_max_rise] $gates [arrival_range $gated] \
+    [get_property [get_pins [[output_of $inst] getName]] arrival_max_rise] [llength $gates] [arrival_range $gated] \
     [arrival_range $free] [arrival_range [dict get $gate_branches $name]]]
+  foreach gate [lsort $gates] {
+    say "  gate $gate"
+  }
 }
 
 say ""

@@ -67,6 +67,7 @@ pre_l14c                 d7ebcdb    full sign-off, PASS    +0.175  0         +0.
 eco_1_4                  d7ebcdb    ECO, full sign-off     +0.175  0         +0.075    n/a       0    1,073,400
 release_b6c49db          b6c49db    make signoff, PASS     +0.175  0         +0.075    1 edge    0    1,073,400
 views_l14c               0a3c12e    views read back        +0.172  0         n/a       n/a       n/a  n/a
+skew_l14c                7293789    tree stage, clocks     n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -119,6 +120,9 @@ metal-only trial on l14c under ``signoff/eco.toml`` and
 ``signoff/eco_150.toml``. release_b6c49db is release 1.4 in a clean clone,
 both configurations and their release bars, and views_l14c reads the SDC of
 both grades back with the read-back check that takes every path group.
+skew_l14c traces l14c's clk_core skew through its clock tree and builds the
+tree stage again on l14c's placed database, once as the flow does and once
+each with the platform's wire values and without the read-back registers.
 
 Records
 -------
@@ -208,3 +212,6 @@ Records
 * ``release_1_4.rst``: the release run of both grades, the own checks, the
   views' read-back, the ECO trial under both ECO configurations, and the
   comparison with release 1.3 and the 150 MHz trial.
+* ``skew_1_4.rst``: release 1.4's clk_core skew traced to the branch of the
+  shot buffers' read registers, one level shorter under the calibrated wire
+  estimate and faster after routing than the tree stage estimated.

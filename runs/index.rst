@@ -68,6 +68,7 @@ eco_1_4                  d7ebcdb    ECO, full sign-off     +0.175  0         +0.
 release_b6c49db          b6c49db    make signoff, PASS     +0.175  0         +0.075    1 edge    0    1,073,400
 views_l14c               0a3c12e    views read back        +0.172  0         n/a       n/a       n/a  n/a
 eco_tap                  10f0038    ECO clock tap, found   n/a     n/a       n/a       n/a       n/a  n/a
+skew_l14c                7293789    tree stage, clocks     n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -122,6 +123,9 @@ both configurations and their release bars, and views_l14c reads the SDC of
 both grades back with the read-back check that takes every path group.
 eco_tap picks the clk_core net that release 1.5's new clock gate hangs on, on
 the base build's final stage (``runs/eco_tap_1_5.rst``).
+skew_l14c traces l14c's clk_core skew through its clock tree and builds the
+tree stage again on l14c's placed database, once as the flow does and once
+each with the platform's wire values and without the read-back registers.
 
 Records
 -------
@@ -214,3 +218,6 @@ Records
 * ``release_1_4.rst``: the release run of both grades, the own checks, the
   views' read-back, the ECO trial under both ECO configurations, and the
   comparison with release 1.3 and the 150 MHz trial.
+* ``skew_1_4.rst``: release 1.4's clk_core skew traced to the branch of the
+  shot buffers' read registers, one level shorter under the calibrated wire
+  estimate and faster after routing than the tree stage estimated.

@@ -1,18 +1,24 @@
-include = ["signoff/dcu.limits.toml", "signoff/dcu_design.toml"]
+include = ["signoff/dcu.limits.toml", "signoff/dcu_design.toml", "signoff/eco_frozen_$kind.toml"]
 name = "dcu"
 
-# A change made by make eco on the layout of this checkout. The defaults name the metal-only trial
-# tests/cases/eco/id_bit18.patch; another change takes -D layout=build/eco/NAME/dcu
-# -D design=build/eco/NAME/source/design.json.
+# A change made by make eco on release 1.4's layout, judged at the 135 MHz grade's clocks. The defaults name release
+# 1.5's shot count, made on all layers (eco/shot_count.patch). The metal-only trial takes -D kind=metal
+# -D layout=build/eco/id_bit18-metal/dcu -D design=build/eco/id_bit18-metal/source/design.json. Each run needs an
+# --out of its own.
 [vars]
-layout = "build/eco/id_bit18-metal/dcu"
-design = "build/eco/id_bit18-metal/source/design.json"
+kind = "all"
+layout = "build/eco/shot_count-all/dcu"
+design = "build/eco/shot_count-all/source/design.json"
 base = "build/dcu"
 func_sdc = "constraints/func.sdc"
 shift_sdc = "constraints/shift.sdc"
 
-[frozen]
-start = "$base/final/dcu.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "a metal-only change maps its gates onto spare cells of the base, so the cells, their places and the fill cells stay as they are, and the supply grid on the top metals is untouched"
+# RELEASE 1.4 CAPS
+# The changed chip keeps release 1.4's caps (signoff/dcu.toml).
+[[goal]]
+figure = "power_mw"
+max = 27.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1080000

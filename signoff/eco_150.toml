@@ -1,17 +1,24 @@
-include = ["signoff/dcu_150.limits.toml", "signoff/dcu_design.toml"]
+include = ["signoff/dcu_150.limits.toml", "signoff/dcu_design.toml", "signoff/eco_frozen_$kind.toml"]
 name = "dcu_150"
 
-# A change made by make eco, judged at the 150 MHz grade's clocks on the same base and in the same folders as
-# signoff/eco.toml. The defaults name the metal-only trial tests/cases/eco/id_bit18.patch.
+# A change made by make eco on release 1.4's layout, judged at the 150 MHz grade's clocks. The defaults name release
+# 1.5's shot count, made on all layers (eco/shot_count.patch). The metal-only trial takes -D kind=metal
+# -D layout=build/eco/id_bit18-metal/dcu -D design=build/eco/id_bit18-metal/source/design_150.json. Each run needs an
+# --out of its own.
 [vars]
-layout = "build/eco/id_bit18-metal/dcu"
-design = "build/eco/id_bit18-metal/source/design_150.json"
+kind = "all"
+layout = "build/eco/shot_count-all/dcu"
+design = "build/eco/shot_count-all/source/design_150.json"
 base = "build/dcu"
 func_sdc = "constraints/func_150.sdc"
 shift_sdc = "constraints/shift_150.sdc"
 
-[frozen]
-start = "$base/final/dcu.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopMetal1", "TopMetal2"]
-reason = "a metal-only change maps its gates onto spare cells of the base, so the cells, their places and the fill cells stay as they are, and the supply grid on the top metals is untouched"
+# RELEASE 1.4 CAPS
+# The changed chip keeps release 1.4's caps (signoff/dcu_150.toml).
+[[goal]]
+figure = "power_mw"
+max = 29.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1080000

@@ -125,7 +125,7 @@ foreach cell $patch_cells {
   }
 }
 if {[llength $clock_gates] != 1} {
-  fail "the patch adds [llength $clock_gates] clock gates, and the stage copies one"
+  fail "the patch adds [llength $clock_gates] clock gates, and the stage takes one"
 }
 set gate [lindex $clock_gates 0]
 set gated_net [[$gate findITerm GCLK] getNet]
@@ -194,6 +194,40 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "eco isolation: [llength $isolation_buffers] base nets drive the change through a buffer of their own"
 
+# LEAF BUFFERS
+# The gate drives one leaf buffer for each clock_leaf_fanout of its flops, in
+# bit order, so that its own load stays small and each leaf keeps to the
+# fanout limit. make eco-tap chose the tap for this gate and these buffers.
+set gated_flops {}
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm getInst] != $gate} {
+    lappend gated_flops [list $iterm [[$iterm getInst] getName]]
+  }
+}
+set gated_flops [lsort -dictionary -index 1 $gated_flops]
+set leaf_count [expr {([llength $gated_flops] + $clock_leaf_fanout - 1) / $clock_leaf_fanout}]
+set leaf_buffers {}
+for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] "eco_clock_leaf_$leaf"]
+  [$buffer findITerm A] connect $gated_net
+  set leaf_net [odb::dbNet_create $block "eco_net_clock_leaf_$leaf"]
+  [$buffer findITerm X] connect $leaf_net
+  set first [expr {$leaf * [llength $gated_flops] / $leaf_count}]
+  set last [expr {($leaf + 1) * [llength $gated_flops] / $leaf_count - 1}]
+  foreach entry [lrange $gated_flops $first $last] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf_net setSigType CLOCK
+  dict set touched [$leaf_net getName] 1
+  lappend leaf_buffers $buffer
+  lappend new_cells $buffer
+}
+$gated_net setSigType CLOCK
+set gated_cells [lmap entry $gated_flops {[lindex $entry 0] getInst}]
+puts "eco clock gate: [$gate getName] on [$tap_net getName], $leaf_count leaf buffers, [llength $gated_flops] flops"
+
 # PLACEMENT
 # Isolation buffers go next to their base driver and sink cells next to their
 # sink. The rest forms one cluster round the centre of what it joins, taken in
@@ -209,7 +243,8 @@ foreach entry $isolation_buffers {
 place_cells $sink_cells
 set cluster {}
 foreach inst $new_cells {
-  if {![$inst isPlaced] && [lsearch -exact $clock_gates $inst] < 0} {
+  if {![$inst isPlaced] && [lsearch -exact $clock_gates $inst] < 0 && [lsearch -exact $gated_cells $inst] < 0
+      && [lsearch -exact $leaf_buffers $inst] < 0} {
     lappend cluster $inst
   }
 }
@@ -254,65 +289,39 @@ foreach start $cluster {
     }
   }
 }
+# The gate next to the tap's driver, so that the tap net grows by the gate's
+# pin and little wire and the base sinks below the tap keep their arrival. Each
+# leaf buffer with its flops then takes one quarter round the cluster's centre.
+set tap_driver {}
+foreach iterm [$tap_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set tap_driver [$iterm getInst]
+  }
+}
+if {$tap_driver == {}} {
+  fail "the tap [$tap_net getName] has no driver"
+}
+lassign [$tap_driver getLocation] x y
+place_in_fill $gate $x $y
+set offset [expr {round($clock_leaf_offset * $dbu)}]
+set quarter 0
+foreach buffer $leaf_buffers {
+  set x [expr {$cluster_x + ($quarter % 2 ? $offset : -$offset)}]
+  set y [expr {$cluster_y + ($quarter / 2 % 2 ? $offset : -$offset)}]
+  place_in_fill $buffer $x $y
+  lassign [$buffer getLocation] x y
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm getInst] != $buffer} {
+      place_in_fill [$iterm getInst] $x $y
+    }
+  }
+  incr quarter
+}
 foreach inst $order {
   place_in_fill $inst $cluster_x $cluster_y
 }
 puts [format "eco cluster: %d cells round %.1f %.1f um" [llength $order] [expr {double($cluster_x) / $dbu}] \
   [expr {double($cluster_y) / $dbu}]]
-
-# CLOCK GATE COPIES
-# The gate drives at most clock_gate_fanout flops, so its flops are split into
-# groups along the row order of their places, and each group beyond the first
-# gets a copy of the gate next to it, named as the clock tree stage names its
-# copies.
-set gated_flops {}
-foreach iterm [$gated_net getITerms] {
-  if {[$iterm getInst] != $gate} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend gated_flops [list $iterm $y $x]
-  }
-}
-set gated_flops [lsort -integer -index 2 [lsort -integer -index 1 $gated_flops]]
-set gate_groups {}
-set group_count [expr {([llength $gated_flops] + $clock_gate_fanout - 1) / $clock_gate_fanout}]
-for {set group 1} {$group < $group_count} {incr group} {
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$group"]
-  foreach pin {CLK GATE SCE} {
-    set net [[$gate findITerm $pin] getNet]
-    if {$net != "NULL"} {
-      [$copy findITerm $pin] connect $net
-    }
-  }
-  set copy_net [odb::dbNet_create $block "eco_net_gclk_$group"]
-  [$copy findITerm GCLK] connect $copy_net
-  set first [expr {$group * [llength $gated_flops] / $group_count}]
-  set last [expr {($group + 1) * [llength $gated_flops] / $group_count - 1}]
-  foreach entry [lrange $gated_flops $first $last] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  dict set touched [$copy_net getName] 1
-  lappend clock_gates $copy
-  lappend new_cells $copy
-  $copy_net setSigType CLOCK
-}
-$gated_net setSigType CLOCK
-
-# Each gate goes to the centre of its own flops.
-foreach gate_inst $clock_gates {
-  set xs {}
-  set ys {}
-  foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] != $gate_inst} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  place_in_fill $gate_inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-}
-puts "eco clock gates: [llength $clock_gates] on [$tap_net getName], [llength $gated_flops] flops"
 
 # JOINS TO WIDE NETS
 # Reset, scan enable and the plain clock of a new flop join the base net of

@@ -267,6 +267,7 @@ if {$round >= $eco_repair_rounds} {
 # On the change's nets only: its cells are sized and its nets buffered for
 # slew, load and setup, then hold is repaired and a delay cell put at each
 # endpoint left. Sized cells are placed again, since they may have grown.
+global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $base_cells [$inst getName]]} {
@@ -322,7 +323,8 @@ global_connect
 puts "eco round $round: [llength $fresh] new cells placed, [llength $removed_fill] fill cells gave way"
 
 # ROUTING
-global_route -start_incremental
+# The incremental session opened ahead of the repair, so that the nets that
+# repair changed are routed again too.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net != "NULL" && [$net getWire] != "NULL"} {

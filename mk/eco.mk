@@ -148,3 +148,23 @@ $(ECO_LAYOUT)/final/gds_inputs.json: $(ECO_LAYOUT)/final/dcu.def
 $(ECO_DIR)/eco.png: $(ECO_LAYOUT)/final/dcu.def $(ECO_BASE)/final/dcu.def $(ECO_DIR)/mapped.json \
     $(ECO_LAYOUT)/final/gds_inputs.json flow/eco_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(wordlist 1,4,$^) $@
+
+# OWN TARGETS OF THE CHANGE
+# make eco-targets [GRADE=135|150]: the base's ten worst setup endpoints at the slow corner keep their slack within
+# 10 ps on the changed layout, and the change's own paths (into its registers, and from the count into the read stage)
+# meet setup. Both layouts are timed on the flow's extraction of their final stage, which equals sign-off's.
+ECO_TARGET_DIR = $(ECO_DIR)/targets$(GRADE_SUFFIX)
+
+.PHONY: eco-targets
+eco-targets: eco-check $(ECO_LAYOUT)/final/dcu.def
+	@mkdir -p $(ECO_TARGET_DIR)
+	@rm -f $(ECO_TARGET_DIR)/*.tsv $(ECO_TARGET_DIR)/*.rpt
+	@NETLIST=$(ECO_BASE)/final/dcu.v SPEF=$(ECO_BASE)/final/slow.spef SDC=$(FUNC_SDC) OUT=$(ECO_TARGET_DIR)/base_paths.tsv \
+	  COUNT=10 $(ROUTER) -exit -no_init scripts/worst_paths.tcl > $(ECO_TARGET_DIR)/base_paths.log 2>&1 \
+	  || { tail -n 5 $(ECO_TARGET_DIR)/base_paths.log; exit 1; }
+	@NETLIST=$(ECO_LAYOUT)/final/dcu.v SPEF=$(ECO_LAYOUT)/final/slow.spef SDC=$(FUNC_SDC) \
+	  BASE_PATHS=$(ECO_TARGET_DIR)/base_paths.tsv OUT=$(ECO_TARGET_DIR)/targets.tsv \
+	  $(ROUTER) -exit -no_init scripts/eco_targets.tcl > $(ECO_TARGET_DIR)/targets.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^base endpoint|^change paths|^PASS|^FAIL" $(ECO_TARGET_DIR)/targets.log; \
+	  exit $$status

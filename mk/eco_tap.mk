@@ -6,8 +6,9 @@
 # spread of sink arrivals at both corners, with the skew grown by at most 10 ps. TAP_NARROW takes that much off both
 # ends of the spread, to see the check fail on a real base. The table of each corner is made in a session of its own.
 TAP_NARROW ?= 0
-# The gate drives at most eight flops (the Liberty's fanout limit), and copies of it the rest (flow/eco_settings.tcl).
-TAP_FLOPS := 8
+# The gate drives four leaf buffers (sg13g2_buf_8), each on eight of the 32 flops (the Liberty's fanout limit), as
+# flow/eco_settings.tcl places them: the buffers 30 um from the gate in x and y, about 170 um of wire from the gate.
+TAP_OPTIONS := --flops 8 --leaf-buffer sg13g2_buf_8 --leaf-buffers 4 --buffer-wire-um 170
 TAP_THREADS ?= 2
 TAP_CASES := tests/cases/eco_tap
 TAP_LIBERTY_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,7 +17,7 @@ TAP_LIBERTY_fast := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p
 # $(call tap_check,TABLE FOLDER,OUTPUT,NARROW)
 tap_check = python3 scripts/clock_tap.py --slow $(1)/tap_slow.txt --fast $(1)/tap_fast.txt \
   --slow-liberty $(TAP_LIBERTY_slow) --fast-liberty $(TAP_LIBERTY_fast) --sdc $(LAYOUT_SDC) --narrow $(3) \
-  --flops $(TAP_FLOPS) --out $(2)
+  $(TAP_OPTIONS) --out $(2)
 
 .PHONY: eco-tap eco-tap-fails
 eco-tap: $(ECO_DIR)/tap.txt

@@ -184,14 +184,29 @@ def clock_wire(rc_file, settings):
 
 # ONE CORNER
 
-def judge(table, library, derate, wire, leaf_wire_um, leaf_side_um, flops, narrow):
+def judge(table, library, derate, wire, leaf_wire_um, leaf_side_um, flops, narrow, leaf_buffer=None, buffers=0,
+          buffer_wire_um=0.0):
     r, c = wire
     flop_load = flops * library.capacitance(FLOP, "CLK")
     leaf_load = flop_load + leaf_wire_um * c
     gate_input = library.capacitance(GATE, "CLK")
-    gate = library.rise_table(GATE, "CLK", "GCLK")
-    gate_slew = library.rise_table(GATE, "CLK", "GCLK", "rise_transition")
+    gate_table = library.rise_table(GATE, "CLK", "GCLK")
+    gate_slew_table = library.rise_table(GATE, "CLK", "GCLK", "rise_transition")
     leaf_rc = r * leaf_side_um * leaf_load / 2
+
+    # Gate delay to the flops' clock pins, through leaf buffers where there are some.
+    if leaf_buffer:
+        buffer_load = buffers * library.capacitance(leaf_buffer, "A") + buffer_wire_um * c
+        buffer_table = library.rise_table(leaf_buffer, "A", "X")
+        buffer_slew_table = library.rise_table(leaf_buffer, "A", "X", "rise_transition")
+
+        def gate(slew, load):
+            return gate_table(slew, buffer_load) + buffer_table(gate_slew_table(slew, buffer_load), load)
+
+        def gate_slew(slew, load):
+            return buffer_slew_table(gate_slew_table(slew, buffer_load), load)
+    else:
+        gate, gate_slew = gate_table, gate_slew_table
 
     latest_late = table["latest_late"][0] - narrow
     earliest_early = table["earliest_early"][0] + narrow
@@ -269,7 +284,10 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints that the tables were made with")
     parser.add_argument("--wire-rc", default="flow/rc_estimate.tcl")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--flops", type=int, default=32)
+    parser.add_argument("--flops", type=int, default=32, help="flops on the gate, or on one leaf buffer")
+    parser.add_argument("--leaf-buffer", help="buffer master between the gate and each group of flops")
+    parser.add_argument("--leaf-buffers", type=int, default=0, help="leaf buffers on the gate")
+    parser.add_argument("--buffer-wire-um", type=float, default=0.0, help="wire from the gate to its leaf buffers")
     parser.add_argument("--narrow", type=float, default=0.0,
                         help="ns taken off both ends of the sinks' spread, to see the check fail")
     parser.add_argument("--out", required=True)
@@ -282,7 +300,8 @@ def main():
     libraries = {}
     for corner in CORNERS:
         masters = {row["master"] for row in tables[corner]["candidates"]}
-        libraries[corner] = Library(getattr(arguments, f"{corner}_liberty"), masters | {GATE, FLOP})
+        libraries[corner] = Library(getattr(arguments, f"{corner}_liberty"),
+                                    masters | {GATE, FLOP} | ({arguments.leaf_buffer} if arguments.leaf_buffer else set()))
     derate = derates(arguments.sdc)
     wires = clock_wire(arguments.wire_rc, arguments.settings)
 
@@ -302,11 +321,17 @@ def main():
     loads = {}
     for corner in CORNERS:
         results[corner], loads[corner] = judge(tables[corner], libraries[corner], derate, wires[corner],
-                                               leaf_wire_um, leaf_side_um, arguments.flops, arguments.narrow)
+                                               leaf_wire_um, leaf_side_um, arguments.flops, arguments.narrow,
+                                               arguments.leaf_buffer, arguments.leaf_buffers, arguments.buffer_wire_um)
 
     lines = []
     lines.append(f"leaf {tables['slow']['leaf'][0]} ({tables['slow']['leaf'][1]} read_data flops), "
                  f"{len(nets['slow'])} candidates up to the root buffer")
+    if arguments.leaf_buffer:
+        if arguments.leaf_buffers < 1:
+            fail("--leaf-buffer needs --leaf-buffers")
+        lines.append(f"gate on {arguments.leaf_buffers} x {arguments.leaf_buffer} over "
+                     f"{arguments.buffer_wire_um:.0f} um of wire, each buffer on {arguments.flops} flops")
     lines.append(f"new leaf: {arguments.flops} x {FLOP} ({flop_area:.1f} um2) in rows {100 * free:.1f}% free, "
                  f"{pitch:.1f} um a flop, {leaf_wire_um:.0f} um of wire over {leaf_side_um:.0f} um")
     for corner in CORNERS:

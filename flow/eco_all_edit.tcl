@@ -407,9 +407,74 @@ foreach inst [concat $new_flops $clock_gates] {
   join_nearest $inst SCE [dict keys $scan_enable_nets]
 }
 
+# SCAN CHAINS
+# Each chain is walked from its scan_in pad: a flop's scan input comes from the
+# flop before through buffers, delay cells or a lockup latch at most.
+proc scan_next {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && $nets != {}} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin == "SCD"} {
+          lappend found $inst
+        } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate|inv_|dllrq)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$found != {}} {
+      return $found
+    }
+    set nets $further
+  }
+  return {}
+}
+
+set chain_of [dict create]
+set chain_lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port == "NULL"} {
+    fail "no port scan_in\[$chain\]"
+  }
+  set net {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[$iterm getInst] isPad]} {
+      set net [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+  set length 0
+  while {$net != {} && $net != "NULL"} {
+    set flops [scan_next $net]
+    if {[llength $flops] != 1} {
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[dict exists $chain_of [$flop getName]]} {
+      fail "scan chain $chain runs into [$flop getName] a second time"
+    }
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm Q] getNet]
+  }
+  lappend chain_lengths $length
+}
+puts "eco scan: base chains of [join $chain_lengths {, }] flops"
+
 # SCAN CHAIN
 # The new flops go into the chain ahead of the nearest base flop on the
-# clk_core tree, in a path from the one nearest to that flop's scan input.
+# clk_core tree, among chains that stay within scan_balance percent of the
+# shortest other chain with them, in a path from the one nearest to that
+# flop's scan input.
 set xs {}
 set ys {}
 foreach inst $new_flops {
@@ -419,13 +484,23 @@ foreach inst $new_flops {
 }
 set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+set allowed {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set others [lreplace $chain_lengths $chain $chain]
+  set grown [expr {[lindex $chain_lengths $chain] + [llength $new_flops]}]
+  if {100.0 * ($grown - [tcl::mathfunc::min {*}$others]) / [tcl::mathfunc::min {*}$others] <= $scan_balance} {
+    lappend allowed $chain
+  }
+}
+if {$allowed == {}} {
+  fail "no chain takes [llength $new_flops] flops within $scan_balance% of the others"
+}
 set next {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0 || [string match spare_* [$inst getName]]} {
+  if {![dict exists $chain_of [$inst getName]] || [dict get $chain_of [$inst getName]] ni $allowed} {
     continue
   }
-  set scan_input [$inst findITerm SCD]
-  if {$scan_input == "NULL" || [$scan_input getNet] == "NULL"} {
+  if {[lsearch -exact $new_cells $inst] >= 0 || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -479,7 +554,8 @@ foreach inst $order {
 [$next findITerm SCD] disconnect
 [$next findITerm SCD] connect $data
 dict set touched [$data getName] 1
-puts "eco scan: [llength $order] flops ahead of [$next getName], from [[lindex $order 0] getName]"
+puts "eco scan: [llength $order] flops into chain [dict get $chain_of [$next getName]] ahead of [$next getName],\
+  from [[lindex $order 0] getName]"
 set listing [open $stage_dir/scan_join.txt w]
 puts $listing "[$next getName] [llength $order]"
 close $listing

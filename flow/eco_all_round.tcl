@@ -312,10 +312,12 @@ foreach inst [$block getInsts] {
 }
 set removed_fill {}
 place_cells $fresh
+set moved_nets [dict create]
 foreach inst $fresh {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       dict set touched [[$iterm getNet] getName] 1
+      dict set moved_nets [[$iterm getNet] getName] 1
     }
   }
 }
@@ -324,8 +326,9 @@ puts "eco round $round: [llength $fresh] new cells placed, [llength $removed_fil
 
 # ROUTING
 # The incremental session opened ahead of the repair, so that the nets that
-# repair changed are routed again too.
-foreach name [dict keys $touched] {
+# repair changed are routed again too. Of the rest, only the nets of cells
+# placed in this round lose their wires.
+foreach name [dict keys $moved_nets] {
   set net [$block findNet $name]
   if {$net != "NULL" && [$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -11,3 +11,4 @@ set eco_fill_prefix ECOFILL_
 set isolation_buffer sg13g2_buf_2       ;# between a base net and the loads that the change adds
 set eco_setup_margin 0.05            ;# the routed stage's margin, on the change's paths
 set clock_leaf_offset 30.0          ;# um from the gate to each leaf buffer and its flops, x and y
+set scan_balance 1.5                ;# percent between the longest and the shortest scan chain

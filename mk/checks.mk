@@ -5,6 +5,8 @@ CHECKS_DIR := build/dcu/checks
 
 SCAN_NETLIST ?= build/dcu/place/dcu.v
 XCHECK_FILES ?= rtl/files.f
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
+SCAN_BALANCE ?=
 CLOCK_DEF ?= build/dcu/cts/dcu.def
 CLOCK_SPEF_slow ?=
 CLOCK_SPEF_fast ?=
@@ -31,7 +33,8 @@ scan-sim:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/scan
 	@rm -f $(CHECKS_DIR)/scan/scan.log
-	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.f
+	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --plusargs $(CHECKS_DIR)/scan/chains.f \
+	  $(if $(SCAN_BALANCE),--balance $(SCAN_BALANCE))
 	$(call simulate,scan_tb,$(SIM_NETLIST_OPTIONS) -f tests/kit_models.f -f $(CHECKS_DIR)/scan/chains.f \
 	  $(SCAN_NETLIST) tests/scan/scan_tb.sv) > $(CHECKS_DIR)/scan/scan.log 2>&1; \
 	status=$$?; \
@@ -47,7 +50,7 @@ define xcheck_run
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@rm -f $(CHECKS_DIR)/$(1)/xcheck.log
-	$(call simulate,xcheck_tb,-f tests/kit_models.f $(2) tests/xcheck/xcheck_tb.sv) \
+	$(call simulate,xcheck_tb,-f tests/kit_models.f $(2) $(XCHECK_BENCH)) \
 	  > $(CHECKS_DIR)/$(1)/xcheck.log 2>&1; \
 	status=$$?; \
 	$(call bench_verdict,$(CHECKS_DIR)/$(1)/xcheck.log,XCHECK PASS,^ID read|checked from reset|XCHECK|FATAL|ERROR)

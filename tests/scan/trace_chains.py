@@ -90,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--balance", type=float, help="percent by which the longest chain may pass the shortest")
     args = parser.parse_args()
 
     cells, driver = read_netlist(args.netlist)
@@ -108,6 +109,11 @@ def main():
         chained.update(flops)
         lengths.append(len(flops))
         print(f"chain {chain}: {len(flops)} flops, {flops[0]} to {flops[-1]}")
+
+    spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
+    print(f"chain lengths {min(lengths)} to {max(lengths)}, {spread:.2f}% apart")
+    if args.balance is not None and spread > args.balance:
+        sys.exit(f"the chains are {spread:.2f}% apart, more than {args.balance}%")
 
     # Unused spare flops stay off the chains, and every other scan flop is on one. A spare is in use once its clock
     # leaves the island's tie cell, as an ECO that takes it leaves it.

@@ -216,7 +216,7 @@ grades-current:
 cases-current:
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases > /dev/null
-	diff -r -x eco -x mutants build/cases tests/cases
+	diff -r -x eco -x eco_tap -x mutants build/cases tests/cases
 
 # The RTL is frozen, so CI takes the benches' coverage with the mutants, at the 135 MHz grade's clocks as released.
 bench-mutants:

@@ -327,13 +327,11 @@ STATUS_PRED_OVERRUN_MASK = sum(1 << bit for bit in STATUS_PRED_OVERRUN.values())
 class ShotCount:
     def __init__(self):
         self.value = 0
-        self.read_pending = False
 
     def clock(self, accept=False, write=None, read=False):
-        # One call is one core cycle. A read samples the count in the cycle after its access cycle, so an accept
-        # in the access cycle is in the answer and one in the sampling cycle is not.
-        answer = self.value if self.read_pending else None
-        self.read_pending = read
+        # One call is one core cycle. A read answers with the count ahead of its own cycle's events, as STATUS
+        # does, so an accept in the access cycle shows only in the next read.
+        answer = self.value if read else None
         loaded = self.value if write is None else write & MASK32
         self.value = (loaded + int(accept)) & MASK32
         return answer

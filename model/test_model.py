@@ -70,14 +70,33 @@ count.clock(write=0xFFFFFFFF)
 count.clock(accept=True)
 check('count wraps', count.value, 0)
 
-# The sampling cycle is the one after the access cycle
+# A read samples in its access cycle, ahead of that cycle's events
 count.clock(write=7)
-count.clock(read=True, accept=True)
-check('accept in access cycle is read', count.clock(), 8)
-count.clock(read=True)
-check('accept in sampling cycle is not read', count.clock(accept=True), 8)
-count.clock(read=True)
-check('it shows in the next read', count.clock(), 9)
+count.clock(accept=True)
+check('accept before the access cycle is read', count.clock(read=True, accept=True), 8)
+check('accept in the access cycle is not read', count.value, 9)
+check('it shows in the next read', count.clock(read=True), 9)
+count.clock(accept=True)
+count.clock(write=0x50)
+count.clock(accept=True)
+check('accept before a write is lost, one after it counts', count.value, 0x51)
+
+
+def accept_against_access(offset, write):
+    count = model.ShotCount()
+    count.clock(write=0x100)
+    answer = None
+    for cycle in range(-3, 4):
+        access = cycle == 0
+        result = count.clock(accept=cycle == offset, write=0x200 if access and write else None,
+                             read=access and not write)
+        answer = result if result is not None else answer
+    return count.value == 0x201 if write else answer == 0x101
+
+
+# An accept in the access cycle is kept by a write and missed by a read
+sweep = [(accept_against_access(offset, True), accept_against_access(offset, False)) for offset in range(-2, 3)]
+check('meet sweep (kept, shown)', sweep, [(False, True), (False, True), (True, False), (True, False), (True, False)])
 
 # SHOT COUNT ON THE CHIP
 chip = model.Dcu(revision='1.5')

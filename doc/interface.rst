@@ -272,12 +272,13 @@ Where requests meet
 
 Each SPI access reaches the core as one access cycle, the core cycle in which
 the register file puts it on its access bus. A write to STATUS or SHOT_COUNT
-takes effect at the end of that cycle, and a read of STATUS samples the flags
-in it. The request passes a two-flop synchronizer and one register before its
-access cycle, and ``shot_strobe`` passes the same before its accept cycle. A
-strobe whose rising edge falls in the same clk_core period as edge 72 of a
-write frame (edge 24 of a read frame) is therefore accepted in that frame's
-access cycle, unless one of the synchronizers resolves a cycle late.
+takes effect at the end of that cycle. A read of STATUS or SHOT_COUNT samples
+the register in that cycle, so it returns the events of the cycles before it.
+The request passes a two-flop synchronizer and one register before its access
+cycle, and ``shot_strobe`` passes the same before its accept cycle. A strobe
+whose rising edge falls in the same clk_core period as edge 72 of a write
+frame (edge 24 of a read frame) is therefore accepted in that frame's access
+cycle, unless one of the synchronizers resolves a cycle late.
 
 =================================  =============================================================
 resource and requests              outcome
@@ -315,11 +316,15 @@ SPI frames during rx soft reset    Served normally.
 rx beats during rx soft reset      Ignored.
 a W1C write against a new event    The event wins: a flag set in the same cycle stays set.
 SHOT_COUNT: a write against an     The strobe is kept. An accept in the write's access cycle
-accepted strobe                    leaves the written value plus one.
-SHOT_COUNT: a read against an      The read samples the count one core cycle after its access
-accepted strobe                    cycle, a cycle later than STATUS. A strobe accepted up to and
-                                   including the access cycle is in the value read, and one
-                                   accepted in the sampling cycle shows in the next read.
+accepted strobe                    leaves the written value plus one. The write overwrites a
+                                   strobe accepted before its access cycle, and one accepted after
+                                   it counts on top.
+SHOT_COUNT: a read against an      The read samples the count in its access cycle, as STATUS is
+accepted strobe                    sampled. A strobe accepted before the access cycle is in the
+                                   value read, and one accepted in the access cycle or later
+                                   shows in the next read. A strobe accepted in the access cycle
+                                   of a write and of a read is therefore kept by the write and
+                                   missing from the read.
 a strobe during clk_core reset     Not accepted, so it starts no shot and is not counted. A
                                    ``shot_strobe`` still high when clk_core leaves reset is
                                    taken as a rising edge then.

@@ -1091,20 +1091,24 @@ where it meets a write, a read or a reset, are in the interface specification
   correction path now brings out to the register file. No unit owns 0x05, so
   the register file decodes the write from the access bus and answers the
   read, and its addresses become 0x00 - 0x05.
-* The next count is the count, or the write data in a write's access cycle,
-  plus ``shot_accept``. A write that meets an accept therefore leaves the
-  written value plus one, as a STATUS flag set in the cycle of its clearing
-  write stays set. The flops are cleared by the core reset alone.
+* The counter takes the write and ``shot_accept`` one core cycle late, because
+  the accept pulse arrives late from the shot buffer and this keeps the
+  incrementer's carry off that path. The next count is the count, or the data
+  of a write whose access cycle was the cycle before, plus the accept of the
+  cycle before. A write that meets an accept therefore leaves the written
+  value plus one, as a STATUS flag set in the cycle of its clearing write
+  stays set. The flops are cleared by the core reset alone.
 * The 32 count flops load only at an accepted strobe or a write, so they take
-  a clock gate of their own, ``u_count_gate``. It opens on the accept, on a
-  write to 0x05 or while ``rst_n`` is low, and ``scan_en`` is its test enable
-  as for every other gate. The RTL then has 93 gates.
+  a clock gate of their own, ``u_count_gate``. It opens in the cycle after
+  the accept or a write to 0x05, or while ``rst_n`` is low, and ``scan_en``
+  is its test enable as for every other gate. The RTL then has 93 gates.
 * The count joins the read stage (Access bus) as the upper half of ID does. A
   registered select of address 0x05 masks it, and the result is ORed into
-  ``read_data`` when the register file loads its answer. ``read_data``
-  therefore takes the count as it stands in the cycle after the access
-  cycle, one cycle later than STATUS is sampled, and still no decode of
-  ``bus_addr`` reaches ``read_data`` in the same cycle.
+  ``read_data`` when the register file loads its answer, in the cycle after
+  the access cycle. Since the counter is a cycle late, the count then holds
+  the events of the cycles before the access cycle, so the read samples it
+  as STATUS is sampled, and still no decode of ``bus_addr`` reaches
+  ``read_data`` in the same cycle.
 * RX_RESET and REARM do not reach the module, because shots do not depend
   on the receive link. The new flops are the 32 of the count and the select.
 

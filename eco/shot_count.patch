@@ -279,7 +279,7 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
                   16'h2400, 16'h3020, 16'h3060};
  
      // reset values
-@@ -2160,6 +2162,275 @@
+@@ -2160,6 +2162,274 @@
      if (value[35:18] === 18'h0_6789) fail("predictor Y ran a sample whose link went down before its pass could start");
    endtask
  
@@ -375,9 +375,9 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
 +
 +  // The request of a write (edge 72) and that of a read (edge 24) pass the same crossing, so with both edges at
 +  // the same phase of clk_core their accesses come equally late. A strobe at the same time against either edge is
-+  // then taken in the same cycle relative to that access. The read shows a strobe taken up to its access cycle,
-+  // and the write keeps one taken from its access cycle on, so exactly one cycle of strobe times does both: the
-+  // meet. A write that loses the strobe it meets leaves no such cycle.
++  // then taken in the same cycle relative to that access. The write keeps a strobe taken from its access cycle on
++  // and the read shows one taken before it, so every strobe time does exactly one of the two. Both change at the
++  // first strobe in the clk_core period of the request edge, which the shot buffer takes in the access cycle.
 +  task automatic count_meet_sweep();
 +    bit kept [COUNT_SWEEP_STEPS];
 +    bit shown [COUNT_SWEEP_STEPS];
@@ -385,8 +385,8 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
 +    logic [31:0] written;
 +    real request_edge;
 +    real reference;
-+    int meets;
-+    int first_meet;
++    int meet;
++    int meet_expected;
 +    for (int step = 0; step < COUNT_SWEEP_STEPS; step++) begin
 +      // write against the strobe
 +      written = 32'h5a00_0000 + 32'h0101_0101 * step;
@@ -424,24 +424,23 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
 +               strobe_offset(step), kept[step], shown[step]);
 +    end
 +
-+    // strobes early, at the meet and late
-+    meets = 0;
-+    first_meet = -1;
++    // shown before the meet, kept from it on
++    meet = -1;
++    meet_expected = -1;
 +    for (int step = 0; step < COUNT_SWEEP_STEPS; step++) begin
-+      if (step > 0 && (kept[step - 1] && !kept[step] || !shown[step - 1] && shown[step]))
-+        fail($sformatf("count meet sweep is not monotonic at step %0d", step));
++      if (meet_expected < 0 && strobe_offset(step) > 0.0) meet_expected = step;
++      if (kept[step] && shown[step])
++        fail($sformatf("strobe at step %0d kept by the write and shown by the read (a late read, or an early meet)", step));
 +      if (!kept[step] && !shown[step])
-+        fail($sformatf("a strobe at step %0d was lost by a write of SHOT_COUNT and missed by the read", step));
-+      if (kept[step] && shown[step]) begin
-+        meets++;
-+        if (first_meet < 0) first_meet = step;
-+      end
++        fail($sformatf("strobe at step %0d lost by the write and missed by the read (a lost meet, or an early read)", step));
++      if (meet >= 0 && !kept[step])
++        fail($sformatf("the write kept a strobe at step %0d and lost a later one at step %0d", meet, step));
++      if (meet < 0 && kept[step]) meet = step;
 +    end
-+    if (meets == 0)
-+      fail("no strobe time of the sweep was both kept by the write and shown by the read (a lost meet, or an early read)");
-+    if (meets != 2) fail($sformatf("%0d strobe times of the sweep met the write, and the meet is one cycle", meets));
-+    if (first_meet < 2 || first_meet > COUNT_SWEEP_STEPS - 4)
-+      fail("the count meet sweep has no whole cycle before or after the meet");
++    if (meet < 0) fail("the write of SHOT_COUNT kept no strobe of the sweep");
++    if (meet != meet_expected)
++      fail($sformatf("the count meet is at step %0d, not at the first strobe in the clk_core period of the request edge (%0d)",
++                     meet, meet_expected));
 +    expect_read(REG_STATUS, 48'h0, status_bit(SHOT_OVERRUN));
 +    expect_count("after the meet sweep");
 +  endtask
@@ -455,10 +454,10 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
 +    for (int shot = 0; shot < 6; shot++) taken_strobe();
 +    expect_count("after six shots");
 +    dropped_strobe(40, 1'b0);
-+    read_with_strobe(8);
++    read_with_strobe(23);
 +    for (int shot = 0; shot < 6; shot++) taken_strobe();
 +    dropped_strobe(175, 1'b1);
-+    read_with_strobe(50);
++    read_with_strobe(41);
 +    dropped_strobe(100, 1'b0);
 +    for (int shot = 0; shot < 6; shot++) taken_strobe();
 +    dropped_strobe(180, 1'b1);
@@ -555,7 +554,7 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
    // RUN SELECTION
    initial begin
      for (int point = 0; point < 1024; point++) begin
-@@ -2175,6 +2446,7 @@
+@@ -2175,6 +2445,7 @@
        "overrun": run_overrun();
        "pass_rate": run_pass_rate();
        "reset_edges": run_reset_edges();
@@ -563,7 +562,7 @@ diff -ruN a/tb/dcu_tb.sv b/tb/dcu_tb.sv
        "cases": run_case_list();
        "workload": begin
          // DR-9 rx_clk 320 ppm fast
-@@ -2185,6 +2457,16 @@
+@@ -2185,6 +2456,16 @@
      endcase
      if (test_name == "resets" && shot_measures > 0) $display("FIGURE shot_cycles %0d", shot_cycles_max);
      report_run();

@@ -69,6 +69,8 @@ release_b6c49db          b6c49db    make signoff, PASS     +0.175  0         +0.
 views_l14c               0a3c12e    views read back        +0.172  0         n/a       n/a       n/a  n/a
 eco_tap                  10f0038    ECO clock tap, found   n/a     n/a       n/a       n/a       n/a  n/a
 skew_l14c                7293789    tree stage, clocks     n/a     n/a       n/a       n/a       n/a  n/a
+final135                 c331115    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
+final150                 c331115    function group, 150    n/a     n/a       n/a       n/a       n/a  n/a
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -221,3 +223,6 @@ Records
 * ``skew_1_4.rst``: release 1.4's clk_core skew traced to the branch of the
   shot buffers' read registers, one level shorter under the calibrated wire
   estimate and faster after routing than the tree stage estimated.
+* ``shot_count_bench_1_5.rst``: the shot count bench on release 1.5's read
+  sampling, the meet sweep's new check failing on three wrong RTLs, and the
+  patched copy's bench, coverage and mutants at both grades.

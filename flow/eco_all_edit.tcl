@@ -25,8 +25,17 @@ proc fail {message} {
   exit 1
 }
 
+# Netlist names hold their brackets escaped in the database, as the base's do,
+# so that the netlist and parasitics written from it name them alike.
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [database_name $name]]
+  if {$inst == "NULL"} {
+    set inst [$::block findInst $name]
+  }
   if {$inst == "NULL"} {
     fail "no instance $name"
   }
@@ -99,7 +108,7 @@ foreach cell $patch_cells {
   if {$master == "NULL"} {
     fail "no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [database_name $name]]
   lappend new_cells $inst
   if {$is_flop} {
     lappend new_flops $inst

@@ -88,9 +88,6 @@ proc release_held {} {
   set ::held_cells {}
 }
 
-proc escaped {name} {
-  string map {[ \\[ ] \\]} $name
-}
 
 proc change_pin {pin} {
   set inst [get_property $pin instance]
@@ -158,9 +155,9 @@ if {[llength $misses] == 0 && $setup >= 0} {
       continue
     }
     if {![dict exists $base_cells $name]} {
-      lappend change_pins [get_pins [escaped $name]/D]
+      lappend change_pins [get_pins $name/D]
     } elseif {[string match {u_core.u_reg_file.read_data\\\[*} $name]} {
-      # Base names carry the netlist's escapes already.
+      # Database names carry the netlist's escapes already.
       lappend read_pins [get_pins $name/D]
     }
   }

@@ -44,20 +44,27 @@ $(ECO_SOURCE)/design.json: $(ECO_CASE) $(RTL_LIST) $(RTL_FILES) design.json desi
 	  $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design_150.json
 	sed -i -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(ECO_SOURCE)/rtl/files.f
 
-# A change on all layers is synthesized with clk_core at ECO_SYNTH_PERIOD ns, so that its cones come out built for
-# speed: they reach the routed base through longer wires and later base arrivals than synthesis's estimate allows
-# for. Only the changed cones of this netlist are used.
-ECO_SYNTH_PERIOD := 3.0
-ECO_SYNTH_SDC = $(if $(filter all,$(ECO_KIND)),$(ECO_SYNTH_DIR)/synth.sdc,$(LAYOUT_SDC))
-
-$(ECO_SYNTH_DIR)/synth.sdc: $(LAYOUT_SDC)
+$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	sed 's/-period [0-9.]* \[get_ports clk_core\]/-period $(ECO_SYNTH_PERIOD) [get_ports clk_core]/' $< > $@
-	grep -q -- "-period $(ECO_SYNTH_PERIOD) \[get_ports clk_core\]" $@
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(LAYOUT_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-$(ECO_SYNTH_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(ECO_SYNTH_SDC)
+# CONES FOR SPEED
+# A change on all layers takes its cones from a second synthesis with clk_core at ECO_SPEED_PERIOD ns, so that they
+# come out built for speed: they reach the routed base through longer wires and later base arrivals than synthesis's
+# estimate allows for (the counter missed setup by 1.17 ns from the cones of the grade's own period). The netlist of the
+# grade's period stays the reference that sign-off and make eco-equiv compare the changed layout with.
+ECO_SPEED_PERIOD := 3.0
+ECO_SPEED_DIR = $(ECO_DIR)/speed
+ECO_CONES = $(if $(filter all,$(ECO_KIND)),$(ECO_SPEED_DIR)/dcu.v,$(ECO_LAYOUT)/synth/dcu.v)
+
+$(ECO_SPEED_DIR)/synth.sdc: $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(ECO_SYNTH_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	sed 's/-period [0-9.]* \[get_ports clk_core\]/-period $(ECO_SPEED_PERIOD) [get_ports clk_core]/' $< > $@
+	grep -q -- "-period $(ECO_SPEED_PERIOD) \[get_ports clk_core\]" $@
+
+$(ECO_SPEED_DIR)/dcu.v: $(ECO_SOURCE)/design.json $(SYNTH_SCRIPT) $(ECO_SPEED_DIR)/synth.sdc
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_SOURCE)/rtl/files.f $(ECO_SPEED_DIR)/synth.sdc $(@D) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # SYNTHESIS OF THE CHANGE
@@ -75,9 +82,9 @@ $(ECO_DIR)/spare_types.txt: $(ECO_BASE)/final/dcu.def
 	awk '$$1 == "-" && $$2 ~ /^spare_/ && $$3 ~ /^sg13g2_/ {print $$3}' $< | sort -u > $@
 	@test -s $@ || { echo "eco: the base has no spare cells"; rm -f $@; exit 1; }
 
-$(ECO_DIR)/patch.json: $(ECO_LAYOUT)/synth/dcu.v $(ECO_BASE)/final/dcu.v $(ECO_DIR)/spare_types.txt \
+$(ECO_DIR)/patch.json: $(ECO_CONES) $(ECO_BASE)/final/dcu.v $(ECO_DIR)/spare_types.txt \
     scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
+	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_CONES) \
 	  $(ECO_LIBERTY) $(if $(filter metal,$(ECO_KIND)),--cells $$(paste -sd, $(ECO_DIR)/spare_types.txt)) \
 	  --detect-batches $(ECO_DETECT_BATCHES) $(if $(filter all,$(ECO_KIND)),--early) --out $@ > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }
 	cat $(ECO_DIR)/patch.log
@@ -88,7 +95,7 @@ ifeq ($(ECO_KIND),metal)
 	python3 scripts/eco_spares.py --patch $< --def $(ECO_BASE)/final/dcu.def --range $(ECO_REACH) --out $@.new \
 	  > $(ECO_DIR)/spares.log 2>&1 || { cat $(ECO_DIR)/spares.log; exit 1; }
 	cat $(ECO_DIR)/spares.log
-	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_LAYOUT)/synth/dcu.v \
+	python3 scripts/eco_patch.py --base $(ECO_BASE)/final/dcu.v --new $(ECO_CONES) \
 	  $(ECO_LIBERTY) --verify $@.new > $(ECO_DIR)/verify.log 2>&1 || { cat $(ECO_DIR)/verify.log; exit 1; }
 	grep -E "^check" $(ECO_DIR)/verify.log
 	mv $@.new $@

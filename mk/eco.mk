@@ -175,3 +175,18 @@ eco-targets: eco-check $(ECO_LAYOUT)/final/dcu.def
 	  status=$$?; \
 	  grep -E "^base endpoint|^change paths|^PASS|^FAIL" $(ECO_TARGET_DIR)/targets.log; \
 	  exit $$status
+
+# ESTIMATE
+# make eco-estimate: the change's own module synthesized alone, the basis of the estimate of cells added in
+# doc/plan.rst (Release 1.5, Cells added).
+ECO_UNIT ?= shot_count
+ECO_UNIT_SDC ?= eco/shot_count_unit.sdc
+
+.PHONY: eco-estimate
+eco-estimate: $(ECO_SOURCE)/design.json $(ECO_UNIT_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(ECO_DIR)/estimate
+	printf '%s\n' $(ECO_SOURCE)/rtl/dcu_pkg.sv $(ECO_SOURCE)/rtl/dcu_clock_gate.sv $(ECO_SOURCE)/rtl/$(ECO_UNIT).sv \
+	  > $(ECO_DIR)/estimate/files.f
+	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_DIR)/estimate/files.f $(ECO_UNIT_SDC) $(ECO_DIR)/estimate $(ECO_UNIT) \
+	  > $(ECO_DIR)/estimate/synth.log 2>&1 || { tail -n 20 $(ECO_DIR)/estimate/synth.log; exit 1; }
+	sed -n '/^=== /,/Chip area/p' $(ECO_DIR)/estimate/cells.txt

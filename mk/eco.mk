@@ -116,7 +116,8 @@ $(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_BASE)/final/dcu.odb flow
 else
 # All layers: new cells in the fill next to their pins, the clock gate on the tap that make eco-tap chose, hold
 # repaired on the change's nets on per-corner extraction.
-$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_DIR)/tap.txt $(ECO_BASE)/final/dcu.odb flow/eco_all.tcl \
+$(ECO_LAYOUT)/final/dcu.def: $(ECO_DIR)/patch.txt $(ECO_DIR)/tap.txt $(ECO_LAYOUT)/synth/dcu.v $(ECO_BASE)/final/dcu.odb \
+    flow/eco_all.tcl \
     flow/eco_all_edit.tcl flow/eco_all_round.tcl flow/eco_fill.tcl flow/eco_settings.tcl flow/settings.tcl \
     flow/timing.tcl flow/extract.tcl flow/extract_corners.tcl $(SHIFT_SDC)
 	mkdir -p $(@D)

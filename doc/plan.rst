@@ -1110,7 +1110,8 @@ where it meets a write, a read or a reset, are in the interface specification
   as STATUS is sampled, and still no decode of ``bus_addr`` reaches
   ``read_data`` in the same cycle.
 * RX_RESET and REARM do not reach the module, because shots do not depend
-  on the receive link. The new flops are the 32 of the count and the select.
+  on the receive link. The new flops are the 32 of the count, the select and
+  the two registers that delay the write and the accept, 35 in all.
 
 The reference model takes the revision as a setting, release 1.4 by
 default, and models the count cycle by cycle.
@@ -1118,33 +1119,67 @@ default, and models the count cycle by cycle.
 Change on release 1.4's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counter needs 33 flops, a clock gate and a 32-bit incrementer with a
+The counter needs 35 flops, a clock gate and a 32-bit incrementer with a
 load select. The incrementer alone takes about 31 XOR gates, and the islands
 hold one XNOR each, 39 over the whole die, most of them beyond the 500 um
 reach of the register file. The change therefore can't be made on the
 spares, and we make it on all layers of release 1.4's routed layout:
 
 * The change is a patch against the RTL and benches, kept in ``eco/``, and
-  ``make`` applies it to a copy, which is synthesized.
-* Only the cones of the new and changed registers and outputs are taken from
-  the new netlist. Each cone is cut at the base nets of the same function and
+  ``make`` applies it to a copy, which is synthesized at the grade's period.
+  That netlist is the reference for equivalence. The cones come from a
+  second synthesis with clk_core at 3.0 ns, built for speed, because they
+  reach the base through longer wires and later base arrivals than
+  synthesis expects: from the grade's own netlist the counter missed setup
+  by 1.17 ns after repair.
+* Only the cones of the new and changed registers are taken. Each cone is
+  cut at the base net of the same function and least logic depth, and
   joined to the base by net name. Besides the new flops, the changed
-  registers are ``read_data`` bits 31:0 and bit 0 of the register file's own
-  answer, which carries the ID's new bit.
-* The clock gate taps a clk_core net of the base. The tap is chosen from the
-  base's clock arrival report, so that its arrival plus the gate's delay lies
-  inside the base's clk_core sink spread at both corners. This is checked
-  before placement, and the change stops if no tap fits. The new flops then
-  stay inside the skew that the base signed off, and the paths between them
-  and the base's flops (bus registers into the count, count into
-  ``read_data``) gain no skew of their own.
-* The new flops are scan flops, and each joins the nearest chain. The chains
-  must stay within 1.5% of each other in length. Release 1.4's chains hold
-  2,330 and 2,331 flops (run ``release_b6c49db``), so the 33 fit even on one
-  chain (2,364 against 2,330 is 1.46%).
-* Hold is repaired on the per-corner extraction, as after routing of a new
-  layout (Hold margin).
+  registers are ``read_data`` bits 31:0, each of which takes one AND-OR gate
+  in front of its old input, and bit 0 of the register file's own answer.
+* A base net that gains loads drives them through an isolation buffer of its
+  own next to its driver, so that base paths see one pin more and not the
+  change's wire.
+* The clock gate taps a clk_core net of the base and drives four leaf
+  buffers (``sg13g2_buf_8``) of eight flops each, which keeps each net within
+  the Liberty's fanout limit of 8 and the flops' clock slew near the base's.
+  The tap is chosen from the base's clock arrival report, so that its arrival
+  plus the delay of the gate and a leaf buffer lies inside the base's clk_core
+  sink spread at both corners with the skew grown by at most 10 ps. This is
+  checked before placement (``make eco-tap``), and the change stops if no
+  tap fits. The gate sits next to the tap's driver, so that the tap net
+  grows by little more than the gate's pin.
+* The new flops are scan flops, and they join the nearest chain that keeps
+  every chain within 1.5% of the others. Release 1.4's chains hold 2,330 and
+  2,331 flops (run ``release_b6c49db``), so the 35 fit only on the chain of
+  2,330 (2,365 against 2,331 is 1.46%, and 2,366 against 2,330 would be
+  1.55%).
+* New cells take free sites next to the pins they join, with the fill giving
+  way, and every base cell keeps its place. Setup and hold are repaired on
+  the change's own nets on the per-corner extraction, as after routing of a
+  new layout (Hold margin).
 * Only new and changed nets are routed, on Metal1 to Metal5. The supply grid
-  on TopMetal1 and TopMetal2 is left as it is.
-* Fill is inserted again where cells changed. Every base cell keeps its
-  place.
+  on TopMetal1 and TopMetal2 is left as it is. Fill is inserted again round
+  the new cells.
+
+Cells added
+~~~~~~~~~~~
+
+The estimate starts from the module's own synthesis at the cones' period
+(``make eco-estimate``): 206 cells and 3,370 um2, of them 35 flops, the clock
+gate and 170 gates. The layout adds to it:
+
+=========================  =====  ========  ===============================================
+part                       cells  area um2  basis
+=========================  =====  ========  ===============================================
+module's own synthesis     206    3,370     ``make eco-estimate``
+scan flops for plain ones  0      +508      35 x 14.5 um2 (``sdfrbpq_1`` less ``dfrbpq_1``)
+leaf buffers               4      +90       four ``sg13g2_buf_8``
+isolation buffers          54     +490      one ``sg13g2_buf_2`` a joined base net
+read term, AND-OR for AND  1      +40       33 ``sg13g2_a21o_1`` for 32 AND gates
+repair and hold cells      ~10    ~100      the change's own paths
+estimate                   ~275   ~4,600
+=========================  =====  ========  ===============================================
+
+The plan's bound was 4,000 to 5,000 um2 against the 6,619 um2 under the cell
+area cap. The layout's count against the estimate is in runs/release_1_5.rst.

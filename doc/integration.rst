@@ -450,26 +450,58 @@ layers, ports, pins and the supply grid on the top metals against the base's
 final DEF. Release 1.2's change on release 1.1's layout builds from commit
 ``ea08940``.
 
-The trial change ``tests/cases/eco/id_bit18.patch`` is made with::
+Release 1.5 is the first change made on all layers: the shot count on release
+1.4's layout (``eco/shot_count.patch``, ``runs/release_1_5.rst``,
+``doc/eco_1_5.png``). ``make signoff`` builds it, and by hand::
+
+  make eco ECO_CASE=eco/shot_count.patch ECO_KIND=all
+
+A change on all layers differs from a metal-only one in these steps:
+
+* The cones come from a second synthesis of the changed RTL with clk_core at
+  3.0 ns, built for speed. The synthesis at the grade's period stays the
+  reference that sign-off and ``make eco-equiv`` compare with. Of the base
+  nets of the same function, the cut takes the one of least logic depth.
+* ``make eco-tap`` chooses the clock gate's tap from the base's clock arrival
+  report at both corners before anything is placed, and the change stops
+  when no tap keeps the new flops inside the base's sink spread with the skew
+  grown by at most 10 ps. ``make eco-tap-fails`` shows the check refusing a
+  tree with no such tap.
+* ``flow/eco_all.tcl`` makes every new cell in a run of fill next to the pins
+  it joins: the gate next to its tap's driver, four leaf buffers of eight
+  flops each round the change's centre, an isolation buffer next to the
+  driver of each base net that gains loads, and the rest in one cluster. New
+  flops are scan flops and go into the nearest chain that keeps the chains
+  within 1.5% of each other. Reset, scan enable and a plain clock join the
+  nearest base net of the same function within the fanout limit.
+* Setup and hold are repaired on the change's own nets, base cells and
+  untouched base nets being held, on per-corner extraction, in rounds that
+  reroute only the nets that changed. Fill goes back round the new cells
+  (``ECOFILL_*``), and every base cell keeps its place.
+
+``signoff/eco.toml`` and ``signoff/eco_150.toml`` judge release 1.5's change
+by default. Their frozen table keeps ports, pins, pin order, the outline,
+every base cell's place and the top metals; the frozen check does not count
+fill, and the base fill that gave way is listed in the change's
+``removed_fill.txt``. The metal-only trial ``tests/cases/eco/id_bit18.patch``
+stays runnable::
 
   make eco ECO_CASE=tests/cases/eco/id_bit18.patch ECO_KIND=metal
+  signoff run signoff/eco.toml -D kind=metal -D layout=build/eco/id_bit18-metal/dcu \
+    -D design=build/eco/id_bit18-metal/source/design.json --out build/signoff/trial
 
-``ECO_KIND=all`` instead puts each new gate into the fill next to the pins it
-joins, leaves every other cell where it is, and removes the dead gates. The
-defaults of ``signoff/eco.toml`` name the folders of that trial, metal only,
-and another change is judged with ``-D layout=build/eco/NAME-KIND/dcu -D
-design=build/eco/NAME-KIND/source/design.json``. A fix
-that needs more gates of a type than lie within reach needs an all-layer
-ECO, as does a fix at 150 MHz on one of the 64 SRAM read registers whose
-slack is under one spare gate's delay (``runs/layout_1_4.rst``, Control
-registers). The trials of the flow are recorded in
+A fix that needs more gates of a type than lie within reach of the islands
+needs an all-layer ECO, as does a fix at 150 MHz on one of the 64 SRAM read
+registers whose slack is under one spare gate's delay (``runs/layout_1_4.rst``,
+Control registers). The trials of the flow are recorded in
 ``runs/eco_trial.rst``.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the release layout into
-``build/dcu/views/`` after ``make signoff``, and reads each one back
+``make views`` writes the hand-off views of the release layout, release 1.5's
+changed chip, into ``build/eco/shot_count-all/dcu/views/`` after ``make
+signoff``, and reads each one back
 (``runs/views.rst``).
 
 =====================  ==================  ================================================

@@ -168,4 +168,17 @@ DR-30   Nine islands shorten distance, not slack, so   minor     late control re
                                                                  configuration for the grade on the same base    ``signoff/eco.toml`` and
                                                                                                                  ``signoff/eco_150.toml``,
                                                                                                                  ``runs/layout_1_4.rst``, ``runs/eco_trial.rst``
+DR-31   A patch taken as the whole difference          serious   the counter, its gate, decode and read term in  ``make eco-estimate``,
+        against the final netlist is not local:                  a module of their own; only the cones of new    the ECO stage's cell
+        it undoes sizing, tree and hold repair,                  and changed registers, cut at base nets of the  list against it, the
+        and new cells can't be told from renamed                 same function, joined by net name; the          frozen check's figures
+        ones                                                     estimate from the module's own synthesis        and ``make eco-equiv``,
+                                                                                                                 ``runs/release_1_5.rst``
+DR-32   An unbalanced clock gate can push clk_core     serious   the tap chosen from the base's arrival report   ``make eco-tap`` before
+        skew past its limit and takes its delay off              so that the new flops land inside the base's    placement, ``make
+        the count's read path                                    sink spread at both corners, checked before     eco-tap-fails``, the clock
+                                                                 placement; the count's paths timed at both      script at both corners
+                                                                 grades                                          of both grades, ``make
+                                                                                                                 eco-targets``,
+                                                                                                                 ``runs/release_1_5.rst``
 ======  =============================================  ========  ==============================================  ========================

@@ -1,6 +1,7 @@
 # ECO
 # make eco ECO_CASE=CHANGE.patch [ECO_KIND=..]  a change on the layout that make builds in this checkout
-# make eco-picture ECO_CASE=CHANGE.patch        the change's spare cells and changed nets, build/eco/NAME/eco.png
+# make eco-picture ECO_CASE=CHANGE.patch        the change's spare cells and changed nets, build/eco/NAME/eco.png,
+#                                               or its new cells and rerouted nets with a close view in eco_cells.png
 # The change is synthesized, and the patch between that netlist and the base's final netlist goes into the base's
 # routed database: onto spare cells (metal) or as new cells next to their loads (all). Sign-off judges the result
 # with signoff/eco.toml at 135 MHz and signoff/eco_150.toml at 150 MHz, whose defaults name the folders of the trial
@@ -147,14 +148,22 @@ eco-equiv: eco-check $(ECO_LAYOUT)/final/dcu.def $(ECO_LAYOUT)/synth/dcu.v
 	touch $(ECO_DIR)/equiv.pass
 
 # PICTURE
+# A change on all layers is drawn from the nets that its edit rerouted, and the same run writes the close view of
+# the new cells round its clock gate.
+ECO_PICTURE_INPUTS = $(if $(filter all,$(ECO_KIND)),$(ECO_LAYOUT)/final/touched.txt)
+ECO_PICTURE_OPTIONS = $(if $(filter all,$(ECO_KIND)),--kind all --touched $(ECO_LAYOUT)/final/touched.txt \
+  --cells $(ECO_DIR)/eco_cells.png)
+
 .PHONY: eco-picture
 eco-picture: eco-check $(ECO_DIR)/eco.png
 
-$(ECO_LAYOUT)/final/gds_inputs.json: $(ECO_LAYOUT)/final/dcu.def
+$(ECO_LAYOUT)/final/gds_inputs.json $(ECO_LAYOUT)/final/touched.txt: $(ECO_LAYOUT)/final/dcu.def
 
 $(ECO_DIR)/eco.png: $(ECO_LAYOUT)/final/dcu.def $(ECO_BASE)/final/dcu.def $(ECO_DIR)/mapped.json \
-    $(ECO_LAYOUT)/final/gds_inputs.json flow/eco_picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(wordlist 1,4,$^) $@
+    $(ECO_LAYOUT)/final/gds_inputs.json flow/eco_picture.py $(ECO_PICTURE_INPUTS)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py $(wordlist 1,4,$^) $@ $(ECO_PICTURE_OPTIONS)
+
+$(ECO_DIR)/eco_cells.png: $(ECO_DIR)/eco.png
 
 # OWN TARGETS OF THE CHANGE
 # make eco-targets [GRADE=135|150]: the base's ten worst setup endpoints at the slow corner keep their slack within

@@ -71,6 +71,10 @@ eco_tap                  10f0038    ECO clock tap, found   n/a     n/a       n/a
 skew_l14c                7293789    tree stage, clocks     n/a     n/a       n/a       n/a       n/a  n/a
 final135                 c331115    sign-off function      n/a     n/a       n/a       n/a       n/a  n/a
 final150                 c331115    function group, 150    n/a     n/a       n/a       n/a       n/a  n/a
+eco_count_1              34c0a8b    ECO all layers, flow   +0.172  0         +0.075    n/a       0    1,078,124
+rec150                   e785970    ECO sign-off, PASS     +0.175  0         +0.075    n/a       0    1,078,289
+rec135                   e785970    ECO sign-off, PASS     +0.893  0         +0.075    n/a       0    1,078,289
+release_0b8dbbe          0b8dbbe    make signoff, PASS     +0.175  0         +0.075    n/a       0    1,078,289
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -128,6 +132,13 @@ the base build's final stage (``runs/eco_tap_1_5.rst``).
 skew_l14c traces l14c's clk_core skew through its clock tree and builds the
 tree stage again on l14c's placed database, once as the flow does and once
 each with the platform's wire values and without the read-back registers.
+eco_count_1 is the first all-layer stage that closed on the change's own
+nets (flow timing at 150 MHz, before the leaf buffers, the clock joins and the
+naming fix of ``runs/release_1_5.rst``). rec150 and rec135 are release 1.5's
+changed layout under ``signoff/eco_150.toml`` and ``signoff/eco.toml``, which
+wrote ``runs/signoff.csv``. release_0b8dbbe is
+release 1.5 in a clean clone, both ECO configurations and their release
+bars.
 
 Records
 -------
@@ -223,6 +234,10 @@ Records
 * ``skew_1_4.rst``: release 1.4's clk_core skew traced to the branch of the
   shot buffers' read registers, one level shorter under the calibrated wire
   estimate and faster after routing than the tree stage estimated.
+* ``release_1_5.rst``: release 1.5, the shot count on all layers of release
+  1.4's layout: the release run, the frozen check's figures, cells added
+  against the estimate, the clock tap, skew and spreads, timing against the
+  base at both grades, the chains, how the stage came to be, and what failed.
 * ``shot_count_bench_1_5.rst``: the shot count bench on release 1.5's read
   sampling, the meet sweep's new check failing on three wrong RTLs, and the
   patched copy's bench, coverage and mutants at both grades.

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling: twice the planned 33,000 cells with four lanes.
-cells = 66000
+# Planned size: about 33,000 cells with four lanes.
+cells = 33000
 
 [limits]
 ir_drop_pct = 3.0

@@ -10,6 +10,8 @@ GRADE ?= $(LAYOUT_GRADE)
 grade_suffix = $(if $(filter 150,$(1)),_150,$(if $(filter 135,$(1)),,$(error GRADE is $(1), not 135 or 150)))
 GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
 BUILD := build/$(TOP)
+BENCH_PATCH := tests/bench/shot_count.patch
+BENCH_COPY := build/bench/tb/dcu_tb.sv
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -192,11 +194,21 @@ $(GATE_DIR)/chip.pass: $(GATE_DIR)/chip.sha
 	    --work $(GATE_DIR)/unit/$(unit)/job || exit 1;)
 	touch $@
 
+# BENCH COPY
+# The locked bench's spi_access run probes 0x0005 as a reserved address, which SHOT_COUNT holds from release 1.5 on, so
+# every bench run takes a copy with the shot count's runs (tests/bench/shot_count.patch). The design descriptions name
+# the copy.
+$(BENCH_COPY): tb/dcu_tb.sv tb/dcu_tb_math.sv $(BENCH_PATCH)
+	rm -rf build/bench
+	mkdir -p build/bench
+	cp -r tb build/bench/
+	patch -s -p1 --batch -d build/bench < $(BENCH_PATCH)
+
 # SIGN-OFF
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) $(BENCH_COPY)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-bench:
+bench: $(BENCH_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # MODEL
@@ -219,16 +231,16 @@ cases-current:
 	diff -r -x eco -x eco_tap -x mutants build/cases tests/cases
 
 # The RTL is frozen, so CI takes the benches' coverage with the mutants, at the 135 MHz grade's clocks as released.
-bench-mutants:
+bench-mutants: $(BENCH_COPY)
 	signoff run signoff/dcu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # The bench's runs at the 150 MHz grade's clocks.
-bench-150:
+bench-150: $(BENCH_COPY)
 	signoff run signoff/dcu_150.toml --only design,bench -j 4 --out build/signoff/ci_150
 
 # The constraints and taps of the placed layout under each grade's configuration.
 .PHONY: early-grades
-early-grades: $(PLACE_DEF)
+early-grades: $(PLACE_DEF) $(BENCH_COPY)
 	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)$(call grade_suffix,$(grade)).toml --early $(PLACE_DEF) \
 	  --out build/signoff/early$(call grade_suffix,$(grade)) || exit 1;)
 

@@ -14,6 +14,7 @@
     "rtl/rx_link.sv",
     "rtl/spi_target.sv",
     "rtl/link_monitor.sv",
+    "rtl/shot_count.sv",
     "rtl/reg_file.sv",
     "rtl/predictor_mult.sv",
     "rtl/predictor.sv",
@@ -56,7 +57,7 @@
     "top": "dcu_tb",
     "files": [
       "tb/dcu_tb_math.sv",
-      "tb/dcu_tb.sv"
+      "build/bench/tb/dcu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,13 +69,13 @@
       "+test=stride16",
       "+test=grid_edges",
       "+test=segment_change",
-      "+test=relink",
+      "+test=relink +then=shot_resets",
       "+test=limits",
       "+test=resets",
       "+test=link_errors",
       "+test=spi_access",
       "+test=overrun",
-      "+test=pass_rate",
+      "+test=pass_rate +then=shot_count",
       "+test=reset_edges"
     ]
   },

@@ -108,7 +108,7 @@ MUTANT_CASES ?= tests/cases/mutants
 MUTANT_PATCHES = $(sort $(wildcard $(MUTANT_CASES)/*.patch))
 MUTANT_NAMES = $(basename $(notdir $(MUTANT_PATCHES)))
 MUTANT_TESTS ?= overrun workload
-BENCH_FILES := tb/dcu_tb_math.sv tb/dcu_tb.sv
+BENCH_FILES := tb/dcu_tb_math.sv $(BENCH_COPY)
 
 new-mutants: $(MUTANT_DIR)/unchanged/done $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/done)
 	@status=0; \
@@ -137,7 +137,7 @@ new-mutants: $(MUTANT_DIR)/unchanged/done $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/done)
 	else echo "MUTANTS FAIL"; fi; \
 	exit $$status
 
-$(MUTANT_DIR)/%/done: FORCE
+$(MUTANT_DIR)/%/done: $(BENCH_COPY) FORCE
 	$(need_simulator)
 	@test -n "$(MUTANT_PATCHES)" || { echo "FAIL: no patches in $(MUTANT_CASES)"; exit 1; }
 	@rm -rf $(@D)
@@ -174,7 +174,7 @@ BENCH_PATCHES = $(sort $(wildcard tests/bench_patches/*.patch))
 BENCH_PATCH_TESTS ?= workload
 
 .PHONY: bench-patches
-bench-patches:
+bench-patches: $(BENCH_COPY)
 	$(need_simulator)
 	@test -n "$(BENCH_PATCHES)" || { echo "FAIL: no patches in tests/bench_patches"; exit 1; }
 	@status=0; \
@@ -183,7 +183,7 @@ bench-patches:
 	  for design in rtl mutant; do \
 	    dir=$(BENCH_PATCH_DIR)/$$name/$$design; \
 	    rm -rf $$dir; mkdir -p $$dir; \
-	    cp -r rtl tb $$dir/; \
+	    cp -r rtl build/bench/tb $$dir/; \
 	    sed -e "s@^rtl/@$$dir/rtl/@" rtl/files.f > $$dir/files.f; \
 	    patch -s -p1 --batch --forward --no-backup-if-mismatch -d $$dir < $$bench_patch || { status=1; continue; }; \
 	    if [ $$design = mutant ]; then \

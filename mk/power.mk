@@ -11,7 +11,7 @@ power-banks: power-rates power-slack
 	  --slack-func $(POWER_DIR)/slack_func.tsv --slack-shift $(POWER_DIR)/slack_shift.tsv \
 	  --out $(POWER_DIR)/tables.rst
 
-power-rates:
+power-rates: $(BENCH_COPY)
 	$(need_simulator)
 	@mkdir -p $(POWER_DIR)/rates
 	$(call simulate,dcu_tb,-f tests/kit_models.f -f rtl/files.f $(BENCH_FILES) scripts/load_rates.sv \

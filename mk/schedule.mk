@@ -7,7 +7,7 @@ SCHEDULE_DIR := $(CHECKS_DIR)/schedule
 SCHEDULE_TESTS ?= overrun workload
 
 .PHONY: pass-schedule
-pass-schedule:
+pass-schedule: $(BENCH_COPY)
 	$(need_simulator)
 	@mkdir -p $(SCHEDULE_DIR)
 	@status=0; \
@@ -35,7 +35,7 @@ READ_BUDGET ?= 40
 READ_CLOCKS = $(if $(filter 150,$(GRADE)),+period_ns=6.6667 +rx_period_ns=11.25,+period_ns=7.4074)
 
 .PHONY: read-timing
-read-timing:
+read-timing: $(BENCH_COPY)
 	$(need_simulator)
 	@mkdir -p $(READ_DIR)
 	@status=0; \

@@ -23,12 +23,12 @@ module correction_path
   output logic [47:0] bus_rdata,
   output logic        shot_done,
   output logic        shot_overrun,
+  output logic        shot_accept,
   output logic [15:0] beat_data,
   output logic        beat_frame
 );
 
   // SETTINGS
-  logic                 shot_accept;
   logic [15:0]          theta;
   logic [15:0]          shot_u;
   logic [15:0]          shot_v;

@@ -79,6 +79,7 @@ module dcu_core #(
   logic        overrun_y;
   logic        shot_overrun;
   logic        shot_done;
+  logic        shot_accept;
 
   // DATA
   logic [15:0] correction_x;
@@ -177,6 +178,7 @@ module dcu_core #(
     .pred_overrun_y(overrun_y),
     .shot_overrun(shot_overrun),
     .shot_done(shot_done),
+    .shot_accept(shot_accept),
     .irq(irq)
   );
 
@@ -256,6 +258,7 @@ module dcu_core #(
     .bus_rdata(corr_rdata),
     .shot_done(shot_done),
     .shot_overrun(shot_overrun),
+    .shot_accept(shot_accept),
     .beat_data(beat_data),
     .beat_frame(beat_frame)
   );

@@ -11,6 +11,7 @@ package dcu_pkg;
   localparam logic [15:0] ADDR_IRQ_MASK = 16'h0002;
   localparam logic [15:0] ADDR_MAX_PASS = 16'h0003;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDR_SHOT_COUNT = 16'h0005;
 
   localparam logic [15:0] ADDR_PRED_X = 16'h0010;  // SEG, STRIDE, SHIFT, SLOPE, START, GAIN, PRED
   localparam logic [15:0] ADDR_PRED_Y = 16'h0018;
@@ -31,7 +32,7 @@ package dcu_pkg;
   localparam logic [15:0] ADDR_CY = 16'h0040;
   localparam logic [15:0] ADDR_GROUP = 16'h0080;
 
-  localparam logic [31:0] ID_VALUE = 32'h4443_5532;
+  localparam logic [31:0] ID_VALUE = 32'h4443_5533;
 
   // MEMORY SPACES
   localparam logic [7:0] PAGE_COEF_X = 8'h10;

@@ -11,6 +11,7 @@ rtl/clock_reset.sv
 rtl/rx_link.sv
 rtl/spi_target.sv
 rtl/link_monitor.sv
+rtl/shot_count.sv
 rtl/reg_file.sv
 rtl/predictor_mult.sv
 rtl/predictor.sv

@@ -45,6 +45,7 @@ module reg_file (
   input  logic        pred_overrun_y,
   input  logic        shot_overrun,
   input  logic        shot_done,
+  input  logic        shot_accept,
   output logic        irq
 );
 
@@ -69,6 +70,7 @@ module reg_file (
   logic [15:0] irq_mask;
   logic        write_status;
   logic        write_control;
+  logic [31:0] count_term;
 
   // REQUEST CROSSING
   dcu_sync2 u_request_sync (
@@ -137,7 +139,7 @@ module reg_file (
     if (!rst_n) begin
       read_data <= '0;
     end else if (local_pending) begin
-      read_data <= {16'd0, ID_VALUE[31:16] & {16{read_id}}, local_value};
+      read_data <= {16'd0, (ID_VALUE[31:16] & {16{read_id}}) | count_term[31:16], local_value | count_term[15:0]};
     end else if (bus_ack && !bus_write) begin
       read_data <= bus_rdata;
     end
@@ -175,6 +177,20 @@ module reg_file (
       local_value <= local_rdata[15:0];
     end
   end
+
+  // SHOT COUNT
+  shot_count u_shot_count (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .shot_accept(shot_accept),
+    .request_accept(accept),
+    .request_addr(request_addr),
+    .bus_valid(bus_valid),
+    .bus_write(bus_write),
+    .bus_wdata(bus_wdata[31:0]),
+    .read_term(count_term)
+  );
 
   // LINK STATE
   link_monitor u_link_monitor (

@@ -8,7 +8,7 @@ module xcheck_tb;
   localparam int RESET_CYCLES = 20;
   localparam int CHECK_CYCLES = 4000;
   // ID register, doc/interface.rst (Registers): 32 bits, zeros above its width.
-  localparam logic [47:0] ID_EXPECTED = 48'h0000_4443_5532;
+  localparam logic [47:0] ID_EXPECTED = 48'h0000_4443_5533;
 
   logic        clk_core = 1'b0;
   logic        rx_clk = 1'b0;

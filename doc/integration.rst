@@ -214,7 +214,9 @@ minimum covers the rx_clk tree inside the chip for hold (1.442 ns at the slow
 corner, project clock script in run ``release_781ad7a``). Samples must follow
 each other without gaps. Each position then arrives every 27 core cycles, and
 one that comes more than 32 core cycles after its previous arrival sets
-RX_TIMEOUT and LINK_DOWN.
+RX_TIMEOUT and LINK_DOWN. Each position's timer starts at that position's own
+arrival and expires once, 32 core cycles later if the position has not arrived
+again; its next arrival starts it again, and re-arm stops all three.
 
 Transmit link
 ~~~~~~~~~~~~~
@@ -263,8 +265,12 @@ frames, so the host waits before its first frame. The sequence is:
    clk_core.
 #. Release rst_n. tx_clk starts, tx_data and tx_frame stay low, and STATUS
    reads 0x0001 (LINK_DOWN only).
-#. Wait at least 1 us before the first SPI frame. A frame that ends while the
-   core is still in reset writes nothing and sets NOT_READY.
+#. Wait at least 1 us before the first SPI frame. A frame is refused (it
+   writes nothing, a read returns zeros, and NOT_READY is set) if clk_core was
+   still in reset at edge 70 of a write or edge 22 of a read, served if the
+   core left reset more than one core cycle before that edge, and either in
+   between. A write cut before edge 72 or a read cut before edge 24 does
+   nothing.
 #. Start the receive link at any time. It aligns on the first beat with
    rx_frame high.
 #. Load and commit the settings, then re-arm (below). The first strobe after

@@ -41,6 +41,9 @@ Speed grades
 One die is sold in two clk_core grades. The grade sets the clock periods
 below, and with them the time in ns of every figure that the chip counts in
 core cycles. A sample is 27 core cycles and a shot 270 at both grades.
+rx_clk may run at most 10% above its grade's rate. Faster, passes can run
+back to back, and an SPI access to a predictor memory can then wait without
+end, with later frames lost.
 
 =======================  ===============  ===============
 clock, period in ns      135 MHz          150 MHz
@@ -117,11 +120,13 @@ read       0x03     16 bits  16 bits      48 bits out  88
 =========  =======  =======  ===========  ===========  ====================
 
 On a read ``spi_miso`` is low up to edge 40, then carries data bits 47 down to 0,
-each launched on a rising edge and sampled by the host on the next one. Between
-frames ``spi_miso`` is low. Other command codes are ignored. A frame that ends
-early (``spi_cs_n`` rising before its last edge) does nothing. Registers take
-the low bits of the data and read back zeros above their width. Reserved
-addresses read 0 and ignore writes.
+each launched on a rising edge and sampled by the host on the next one.
+``spi_miso`` is low except for the 48 data bits of a served read. Other command
+codes are ignored. A frame that ends early (``spi_cs_n`` rising before its last
+edge) writes nothing, and a write cut before edge 72 or a read cut before edge 24
+does nothing. Registers take the low bits of the data and read back zeros above
+their width, except PRED_X, PRED_Y and THETA, which are sign-extended to bit 47.
+Reserved addresses read 0 and ignore writes.
 
 Timing rules for the host:
 
@@ -190,7 +195,9 @@ address  name         access  width  reset        contents
 0x01     STATUS       R/W1C   16     0x0001       sticky flags, below
 0x02     IRQ_MASK     R/W     16     0x0000       ``irq`` = OR of STATUS & IRQ_MASK
 0x03     MAX_PASS     R/W     16     0x0000       longest pass, X in 7:0, Y in 15:8;
-                                                  any write clears both
+                                                  any write clears both. Every pass
+                                                  counts, the quiet passes after a
+                                                  restart too
 0x04     CONTROL      R/W     4      0x0          below
 0x05     SHOT_COUNT   R/W     32     0            accepted strobes, below
 0x10     SEG_X        R/W     4      0            staged segment
@@ -200,13 +207,15 @@ address  name         access  width  reset        contents
 0x14     START_X      R/W     32     0            staged r0
 0x15     GAIN_X       R/W     16     0            gain, signed, used directly
 0x16     PRED_X       R       18     0            published prediction, sign-extended
+                                                  to bit 47
 0x18     SEG_Y ..     R/W                         as 0x10 .. 0x16 for Y
-0x1E     PRED_Y
+0x1E     PRED_Y                                   as 0x16, sign-extended to bit 47
 0x20     SHOT_U       R/W     16     0            staged shot offset u
 0x21     SHOT_V       R/W     16     0            staged shot offset v
 0x22     DOSE         R/W     8      0            staged nominal width in ticks
 0x23     CENTRE       R/W     8      0x80         staged centre tick
-0x24     THETA        R       16     0            yaw angle in use, sign-extended
+0x24     THETA        R       16     0            yaw angle in use, sign-extended to
+                                                  bit 47
 0x30     CX0 .. CX9   R/W     18     0            staged x coefficients c00, c10, c01,
  - 0x39                                           c20, c11, c02, c30, c21, c12, c03
 0x40     CY0 .. CY9   R/W     18     0            staged y coefficients, same order
@@ -216,6 +225,8 @@ address  name         access  width  reset        contents
 =======  ===========  ======  =====  ===========  ===================================
 
 All staged registers read back the staged value, not the working copy.
+``rst_n`` loads the working copy with the staged reset values (CENTRE 0x80, the
+rest 0).
 
 ID tells the revision apart. Releases 1.0 and 1.1 read 0x44435531 and have a
 single PRED_OVERRUN flag in bit 2 for both axes. Releases 1.2 to 1.4 read
@@ -243,7 +254,7 @@ bit  name            set by
 4    SHOT_DONE       the 32nd word of a shot written
 5    RX_TIMEOUT      a missing arrival
 6    PRED_OVERRUN_Y  an arrival dropped by the Y predictor
-8    NOT_READY       an SPI frame that ended while clk_core was in reset
+8    NOT_READY       a frame refused because clk_core was in reset
 ===  ==============  ================================================
 
 Every flag of bits 1 to 6 is 0 after reset. An event in the same cycle as a
@@ -283,10 +294,13 @@ cycle, unless one of the synchronizers resolves a cycle late.
 =================================  =============================================================
 resource and requests              outcome
 =================================  =============================================================
-coefficient memory: pass read      SPI accesses wait for a cycle in which no pass runs (at least
-and write-back against SPI         one per sample). A write lands between two passes, so each
-                                   pass sees either the old or the new word in all its taps;
-                                   which one depends on arrival phase and is free.
+coefficient memory: pass read      SPI accesses wait for a cycle in which no pass runs. There is
+and write-back against SPI         at least one per sample while rx_clk runs at most 10% above
+                                   its grade's rate. Faster, passes can run back to back, and
+                                   the access can then wait without end, with later frames lost.
+                                   A write lands between two passes, so each pass sees either
+                                   the old or the new word in all its taps; which one depends on
+                                   arrival phase and is free.
 history memory: pass against       SPI reads wait for a cycle with no pass. The value is that of
 SPI read                           the last completed pass.
 grid banks: lane reads against     A write is held in a one-word buffer and committed in a cycle
@@ -298,10 +312,14 @@ and SPI read                       cycle. SPI reads wait for a cycle in which ne
                                    buffer and return the word as it is then.
 prediction registers: publication  Each register changes in one cycle and is sampled once a word,
 against word composition           so a word carries either the old or the new prediction whole.
-double-buffered lane settings:     Staged writes never reach a shot in progress. The working copy
-SPI against the strobe             changes only at the first accepted strobe after LANE_COMMIT,
-                                   and then as a whole. Writes after the commit and before that
-                                   strobe are copied too.
+double-buffered lane settings:     Staged writes never reach a shot in progress. The working
+SPI against the strobe             copy changes only at the first accepted strobe after
+                                   LANE_COMMIT, and then as a whole. Writes after the commit and
+                                   before that strobe are copied too. A strobe accepted in the
+                                   access cycle of the LANE_COMMIT write or in the next cycle
+                                   does not take the commit, and the next accepted strobe does.
+                                   A staged write is copied by a strobe accepted two or more
+                                   cycles after its access cycle.
 predictor settings: SPI against    The staged values take effect together at the start of the
 a pass                             first pass after PRED_COMMIT. A write after the commit and
                                    before that pass is taken too.
@@ -311,10 +329,23 @@ a sample during a pass             Held in the holding register and passed next.
 a strobe during a busy shot        Dropped, SHOT_OVERRUN set. The shot in progress and its drain
                                    continue unchanged.
 SPI frames during rst_n            Ignored: the frame logic is held in reset.
-SPI frames during clk_core reset   Write nothing and set NOT_READY; a read returns zeros.
+SPI frames during clk_core reset   A frame is refused (it writes nothing, a read returns zeros,
+                                   and NOT_READY is set) if clk_core was still in reset at edge
+                                   70 of a write or edge 22 of a read, served if the core left
+                                   reset more than one core cycle before that edge, and either
+                                   in between. A write cut before edge 72 or a read cut before
+                                   edge 24 does nothing.
 SPI frames during rx soft reset    Served normally.
-rx beats during rx soft reset      Ignored.
+rx beats during rx soft reset      Ignored. Beats captured from the third rx_clk edge after the
+                                   access cycle of the write that sets RX_RESET are ignored, and
+                                   from the third after the write that clears it they are taken
+                                   again; a beat captured at the second may go either way.
 a W1C write against a new event    The event wins: a flag set in the same cycle stays set.
+                                   SHOT_OVERRUN is set one cycle after the cycle in which its
+                                   strobe is dropped, and a read or W1C meets it as an event of
+                                   that later cycle.
+MAX_PASS: a write against a pass   A pass that ends in the write's access cycle or the next may
+that ends                          or may not be counted.
 SHOT_COUNT: a write against an     The strobe is kept. An accept in the write's access cycle
 accepted strobe                    leaves the written value plus one. The write overwrites a
                                    strobe accepted before its access cycle, and one accepted after

@@ -61,13 +61,17 @@ is high on beat 0 only. Bit 5 of beat b carries sample bit 95 - 6b.
   (31..0) after beat 15.
 * The link is aligned by the first beat with ``rx_frame`` high. While aligned, a
   beat with ``rx_frame`` high at a count other than 0, or low at count 0, is a
-  frame error. The sample in progress is dropped, the frame error flag is set
-  and alignment restarts. A beat with ``rx_frame`` high restarts the count at 0
-  at once.
+  frame error. The frame error flag is set and alignment restarts. A frame
+  error drops the positions of the sample not yet completed. One completed
+  before it has been handed over, and whether its pass starts before
+  ``link_down`` is set is free. A beat with ``rx_frame`` high restarts the
+  count at 0 at once.
 * Each completed position is copied into its own word register and a toggle
   flop for that position flips. The core synchronizes each toggle with two
   flops, detects the edge and copies the word, which has been stable for at
-  least two rx_clk periods.
+  least two rx_clk periods. A completed position is handed over at the rx_clk
+  edge after the one that captures its last beat, so one captured just before
+  rx_clk stops arrives when it restarts.
 * The word registers and the three toggles are reset by ``rst_n`` only. The rx
   soft reset (CONTROL.RX_RESET) reaches the rx domain through a reset
   synchronizer and clears the beat counter, the shift register and the
@@ -81,10 +85,12 @@ The core keeps a sticky ``link_down`` flag. It is set by
 
 * CONTROL.RX_RESET being 1,
 * a frame error (reported from the rx domain by a toggle of its own),
-* a missing arrival: after the first arrival since ``rst_n`` or re-arm, any of
-  the three positions not arriving within 32 core cycles of its previous arrival
-  (STATUS.RX_TIMEOUT is set as well). The timers run while ``link_down`` is
-  set too, so RX_TIMEOUT can rise while the link is already down.
+* a missing arrival (STATUS.RX_TIMEOUT is set as well). Each position's timer
+  starts at that position's own arrival and expires once, 32 core cycles later
+  if the position has not arrived again; its next arrival starts it again, and
+  re-arm stops all three. The timers run while ``link_down`` is set too, so
+  RX_TIMEOUT can rise while the link is already down, and once cleared it
+  stays clear while the link stays dead.
 
 A pass that has already started when ``link_down`` is set completes and
 publishes. While ``link_down`` is set the predictors start no pass, so no history,
@@ -215,12 +221,14 @@ Correction lanes
 ----------------
 
 A shot computes one group word for each of the 32 beam groups g. Settings come
-from the working copy of the lane settings (see Double-buffered settings).
+from the working copy of the lane settings, which a strobe loads as Shot start
+below and the interface (Where requests meet) describe.
 
 Field position
 ~~~~~~~~~~~~~~
 
-u = usat16(SHOT_U + GROUP_U(g)), v = usat16(SHOT_V + GROUP_V(g)).
+u = usat16(SHOT_U + GROUP_U(g)), v = usat16(SHOT_V + GROUP_V(g)). SHOT_U,
+SHOT_V and the group offsets are unsigned, so u and v clamp only at 65535.
 
 Polynomial
 ~~~~~~~~~~
@@ -317,9 +325,12 @@ Word composition
 cycles). It reads a word two cycles ahead of its first beat and adds the
 correction, sampling each prediction register and theta once per word:
 
-* cx = sat16((PRED_X * GAIN_X) >>> 12), cy = sat16((PRED_Y * GAIN_Y) >>> 12),
-  computed when a prediction is published or the gain is written.
-* yaw_x = sat16(-(theta * ay) >>> 7), yaw_y = sat16((theta * ax) >>> 7).
+* cx = sat16((PRED_X * GAIN_X) >>> 12), cy = sat16((PRED_Y * GAIN_Y) >>> 12).
+  cx is recomputed when a prediction is published and, after a GAIN write,
+  once no pass runs, so every word whose first beat leaves 26 or more core
+  cycles after edge 72 of the write carries the new gain.
+* yaw_x = sat16((-(theta * ay)) >>> 7), yaw_y = sat16((theta * ax) >>> 7).
+  The product is negated before the shift.
 * x_out = usat16(x + cx + yaw_x), y_out = usat16(y + cy + yaw_y).
 
 Beats
@@ -398,8 +409,11 @@ CONTROL.RX_RESET          rx domain only, synchronous clear of beat counter,
 ``spi_cs_n`` high         SPI bit counter and shift register only
 ========================  ====================================================
 
-SPI frames that end while clk_core is still in reset set STATUS.NOT_READY and
-write nothing. The host waits 1 us after ``rst_n`` rises before its first
+A frame is refused (it writes nothing, a read returns zeros, and NOT_READY is
+set) if clk_core was still in reset at edge 70 of a write or edge 22 of a
+read, served if the core left reset more than one core cycle before that edge,
+and either in between. A write cut before edge 72 or a read cut before edge 24
+does nothing. The host waits 1 us after ``rst_n`` rises before its first
 frame.
 
 Clock gates

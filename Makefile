@@ -352,3 +352,4 @@ clean:
 include mk/eco.mk
 include mk/eco_tap.mk
 include mk/eco_bench.mk
+include mk/reset_reach.mk

@@ -228,7 +228,7 @@ grades-current:
 cases-current:
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases > /dev/null
-	diff -r -x eco -x eco_tap -x mutants build/cases tests/cases
+	diff -r -x eco -x eco_tap -x mutants -x reset_reach build/cases tests/cases
 
 # The RTL is frozen, so CI takes the benches' coverage with the mutants, at the 135 MHz grade's clocks as released.
 bench-mutants: $(BENCH_COPY)
@@ -336,7 +336,7 @@ signoff-base: $(FINAL_DIR)/$(TOP).gds
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck reset-start write-reset synth place \
-  spares check-floorplan early-grades scan-sim equiv eco-bench eco-tap-fails
+  spares check-floorplan early-grades scan-sim equiv eco-bench eco-tap-fails reset-reach-fails
 
 check-tools:
 	@missing=0; \

@@ -7,6 +7,8 @@ module clock_reset (
   input  logic spi_sck,
   input  logic shot_strobe,
   output logic core_rst_n,
+  output logic memory_rst_n,
+  output logic memory_run,
   output logic rx_clk_int,
   output logic rx_rst_n,
   output logic spi_clk,
@@ -18,13 +20,43 @@ module clock_reset (
   logic tx_div_q;
   logic strobe_sync;
   logic strobe_prev;
+  logic core_first_stage;
+  logic [1:0] memory_stages;
 
   // CORE RESET
-  dcu_reset_sync u_core_reset_sync (
+  // Three stages, so that the memory-side reset below leaves reset at the same edge.
+  dcu_reset_sync #(
+    .STAGES(3)
+  ) u_core_reset_sync (
     .clk(clk_core),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .first_stage(core_first_stage),
     .rst_sync_n(core_rst_n)
+  );
+
+  // MEMORY-SIDE RESET
+  // The registers that reach the coefficient and grid memories within three edges take rst_n only at a clk_core edge,
+  // two edges after the synchronizer's first stage, so that no macro pin moves between edges when rst_n falls. These
+  // stages have no asynchronous clear, and their release comes with the core's.
+  always_ff @(posedge clk_core) begin
+    memory_stages <= {memory_stages[0], core_first_stage};
+  end
+
+  dcu_clock_mux u_memory_bypass (
+    .clk_func(memory_stages[1]),
+    .clk_test(rst_n),
+    .select_test(test_mode),
+    .clk_out(memory_rst_n)
+  );
+
+  // The clears reach the memory side over a long reset tree, so the macros' enables are held low from the same
+  // register over a net of their own, a timed path, before any cleared pin can move at their next edge.
+  dcu_clock_mux u_memory_run_bypass (
+    .clk_func(memory_stages[1]),
+    .clk_test(rst_n),
+    .select_test(test_mode),
+    .clk_out(memory_run)
   );
 
   // RECEIVE CLOCK AND RESET
@@ -39,6 +71,7 @@ module clock_reset (
     .clk(rx_clk_int),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .first_stage(),
     .rst_sync_n(rx_rst_n)
   );
 
@@ -71,13 +104,13 @@ module clock_reset (
   // SHOT STROBE
   dcu_sync2 u_strobe_sync (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
     .d(shot_strobe),
     .q(strobe_sync)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       strobe_prev <= 1'b0;
       strobe <= 1'b0;
     end else begin

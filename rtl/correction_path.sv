@@ -6,6 +6,7 @@ module correction_path
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_run,
   input  logic        scan_en,
   input  logic        strobe,
   input  logic        lane_commit,
@@ -113,6 +114,7 @@ module correction_path
   ) u_grid (
     .clk(clk),
     .rst_n(rst_n),
+    .memory_run(memory_run),
     .scan_en(scan_en),
     .lane_read(grid_read),
     .lane_address(grid_address),

@@ -24,6 +24,8 @@ module dcu_core #(
 
   // CLOCKS AND RESETS
   logic        core_rst_n;
+  logic        memory_rst_n;
+  logic        memory_run;
   logic        rx_clk_int;
   logic        rx_rst_n;
   logic        spi_clk;
@@ -100,6 +102,8 @@ module dcu_core #(
     .spi_sck(spi_sck),
     .shot_strobe(shot_strobe),
     .core_rst_n(core_rst_n),
+    .memory_rst_n(memory_rst_n),
+    .memory_run(memory_run),
     .rx_clk_int(rx_clk_int),
     .rx_rst_n(rx_rst_n),
     .spi_clk(spi_clk),
@@ -114,7 +118,7 @@ module dcu_core #(
     .rx_frame(rx_frame),
     .rx_data(rx_data),
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
     .scan_en(scan_en),
     .soft_reset(rx_soft_reset),
     .x_arrive(x_arrive),
@@ -145,6 +149,7 @@ module dcu_core #(
   reg_file u_reg_file (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .memory_rst_n(memory_rst_n),
     .scan_en(scan_en),
     .request_toggle(request_toggle),
     .request_write(request_write),
@@ -190,7 +195,8 @@ module dcu_core #(
     .AXIS(1'b0)
   ) u_pred_x (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
+    .memory_run(memory_run),
     .scan_en(scan_en),
     .arrive(x_arrive & ~link_down),
     .position(x_word),
@@ -215,7 +221,8 @@ module dcu_core #(
     .AXIS(1'b1)
   ) u_pred_y (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
+    .memory_run(memory_run),
     .scan_en(scan_en),
     .arrive(y_arrive & ~link_down),
     .position(y_word),
@@ -240,7 +247,8 @@ module dcu_core #(
     .N_LANES(N_LANES)
   ) u_corr (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(memory_rst_n),
+    .memory_run(memory_run),
     .scan_en(scan_en),
     .strobe(strobe),
     .lane_commit(lane_commit),

@@ -1,28 +1,30 @@
 // Reset synchronizer, asynchronous assert and synchronous release.
-module dcu_reset_sync (
+module dcu_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic first_stage,
   output logic rst_sync_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic [STAGES-1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stages <= '0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stages <= {stages[STAGES-2:0], 1'b1};
     end
   end
+
+  assign first_stage = stages[0];
 
   // Scan bypass
   // A mux cell, because a mapped mux of gates can pass the raw reset in function mode.
   dcu_clock_mux u_bypass (
-    .clk_func(stage2),
+    .clk_func(stages[STAGES-1]),
     .clk_test(rst_n),
     .select_test(test_mode),
     .clk_out(rst_sync_n)

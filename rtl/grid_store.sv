@@ -6,6 +6,7 @@ module grid_store
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 memory_run,
   input  logic                 scan_en,
   input  logic [N_LANES-1:0]   lane_read,
   input  logic [N_LANES*16-1:0] lane_address,
@@ -84,7 +85,7 @@ module grid_store
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_enable[bank] = any_lane_read || (commit && buffer_bank == 2'(bank));
+      bank_enable[bank] = memory_run && (any_lane_read || (commit && buffer_bank == 2'(bank)));
       bank_write[bank] = !any_lane_read && buffer_write;
       bank_address[bank] = buffer_word;
     end
@@ -171,6 +172,6 @@ module grid_store
   end
 
   // Lanes are staggered by one cycle, so two of them never read in one cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(lane_read));
 
 endmodule

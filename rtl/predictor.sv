@@ -6,6 +6,7 @@ module predictor
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_run,
   input  logic        scan_en,
   input  logic        arrive,
   input  logic [31:0] position,
@@ -271,7 +272,7 @@ module predictor
   logic gate_enable;
   logic correction_pending;
 
-  assign gate_enable = hold_full || busy || mem_pending || mem_read1 || correction_pending;
+  assign gate_enable = memory_run && (hold_full || busy || mem_pending || mem_read1 || correction_pending);
 
   dcu_clock_gate u_clock_gate (
     .clk(clk),
@@ -418,8 +419,9 @@ module predictor
     end
   end
 
-  assign coef_read_enable = tap_read || (mem_go && coef_hit && !bus_write);
-  assign coef_write_enable = tap_stage[5] || (mem_go && coef_hit && bus_write);
+  // memory_run holds the enables low from the edge at which the memory side takes rst_n
+  assign coef_read_enable = memory_run && (tap_read || (mem_go && coef_hit && !bus_write));
+  assign coef_write_enable = memory_run && (tap_stage[5] || (mem_go && coef_hit && bus_write));
   assign coef_write_addr = busy ? carried_addr[4] : bus_addr[7:0];
   assign coef_write_data = busy ? writeback : bus_wdata[31:0];
 
@@ -441,7 +443,7 @@ module predictor
   logic [63:0] hist_rdata;
 
   assign hist_write = busy && (cycle == CYCLE_HISTORY);
-  assign hist_enable = tap_read || hist_write || (mem_go && hist_hit);
+  assign hist_enable = memory_run && (tap_read || hist_write || (mem_go && hist_hit));
 
   // The start reads word t - 10, whose e field is e(t-10), in place of a delay line of errors
   always_comb begin
@@ -647,9 +649,10 @@ module predictor
   assign bus_rdata = {{15{reg_answer[32]}}, reg_answer} | (mem_rdata & {48{mem_read2}});
 
   // CHECKS
-  pass_limit: assert property (@(posedge clk) disable iff (!rst_n) busy |-> (cycle < 5'(PASS_LIMIT)));
+  // The memory-side reset is unknown until its stages have seen two edges, so the checks wait for it to be 1.
+  pass_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy |-> (cycle < 5'(PASS_LIMIT)));
 
-  port_conflict: assert property (@(posedge clk) disable iff (!rst_n)
+  port_conflict: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(coef_read_enable && coef_write_enable && (coef_read_addr == coef_write_addr)));
 
 endmodule

@@ -2,6 +2,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_rst_n,
   input  logic        scan_en,
 
   // SPI SIDE
@@ -75,7 +76,7 @@ module reg_file (
   // REQUEST CROSSING
   dcu_sync2 u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(memory_rst_n),
     .d(request_toggle),
     .q(request_sync)
   );
@@ -110,8 +111,8 @@ module reg_file (
   assign local_access = bus_valid & ~owned;
   assign write_strobe = local_access & bus_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       request_prev <= 1'b0;
       busy <= 1'b0;
       bus_valid <= 1'b0;
@@ -166,8 +167,8 @@ module reg_file (
   end
 
   // Above bit 15 only the ID is nonzero, so its upper half comes from a registered select.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       local_pending <= 1'b0;
       read_id <= 1'b0;
       local_value <= '0;
@@ -195,7 +196,7 @@ module reg_file (
   // LINK STATE
   link_monitor u_link_monitor (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(memory_rst_n),
     .x_arrive(x_arrive),
     .y_arrive(y_arrive),
     .yaw_arrive(yaw_arrive),
@@ -262,8 +263,8 @@ module reg_file (
   // CONTROL
   assign write_control = write_strobe && bus_addr == ADDR_CONTROL;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge memory_rst_n) begin
+    if (!memory_rst_n) begin
       rx_soft_reset <= 1'b0;
       rearm <= 1'b0;
       pred_commit <= 1'b0;

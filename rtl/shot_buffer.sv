@@ -292,7 +292,7 @@ module shot_buffer
   assign drain_data = fill_b ? buffer_a_data : buffer_b_data;
 
   // One lane result a cycle, and none in flight when a shot starts
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(result_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(shot_accept && (write_valid || width_valid || receive_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(result_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(shot_accept && (write_valid || width_valid || receive_valid)));
 
 endmodule

@@ -109,15 +109,18 @@ module spi_target (
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
-    end else if (read_request) begin
+    end else if (read_request || write_request) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // The core copies these at a clk_core edge that can come after rst_n has fallen, so rst_n leaves them alone. A
+  // cleared bit could otherwise reach a memory write half way.
+  always_ff @(posedge spi_clk) begin
+    if (read_request) begin
       request_write <= 1'b0;
       request_addr <= read_addr;
     end else if (write_request) begin
-      request_toggle <= ~request_toggle;
       request_write <= 1'b1;
       request_addr <= write_addr;
       request_wdata <= write_data;

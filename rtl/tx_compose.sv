@@ -172,6 +172,6 @@ module tx_compose (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (draining && slot[0]) |-> !tx_phase);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (draining && slot[0]) |-> !tx_phase);
 
 endmodule

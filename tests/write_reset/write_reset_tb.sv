@@ -300,10 +300,13 @@ module write_reset_tb;
     if (worst_edges > limit) problem($sformatf("%s write landed %0d edges after edge 72, over %0d", name, worst_edges, limit));
   endtask
 
-  // The worst trial again with rst_n falling before and after its write edge, then the word read back
+  // The worst trial again with rst_n falling before and after its write edge, then the word read back. The memory
+  // side takes rst_n at the third clk_core edge after it falls, so a write edge up to there may still write, whole.
+  typedef enum int {LOST, KEPT, WHOLE} expect_t;
+
   task automatic reset_trial(input target_t target, input string name, input int step, input int edges,
                              input real write_ns, input logic [15:0] address, input real reset_after,
-                             input bit expect_kept);
+                             input expect_t expect_word);
     logic [47:0] data;
     logic [47:0] old_word;
     logic [47:0] value;
@@ -311,9 +314,11 @@ module write_reset_tb;
     spi_read(address, old_word);
     data = old_word ^ 48'h00_0000_00a5_a5a5;
     trial(target, step, address, data, reset_after);
-    if (landed_edges >= 0 && landed_ns > reset_after) problem($sformatf("%s write landed after rst_n fell", name));
-    if (expect_kept && landed_edges != edges) problem($sformatf("%s write landed at edge %0d, not %0d", name, landed_edges, edges));
-    if (!expect_kept && !waiting_at_reset) problem($sformatf("%s write was not waiting when rst_n fell", name));
+    if (landed_edges >= 0 && landed_ns > reset_after + 3.0 * core_period)
+      problem($sformatf("%s write landed more than three edges after rst_n fell", name));
+    if (expect_word == KEPT && landed_edges != edges)
+      problem($sformatf("%s write landed at edge %0d, not %0d", name, landed_edges, edges));
+    if (expect_word != KEPT && !waiting_at_reset) problem($sformatf("%s write was not waiting when rst_n fell", name));
     #(200.0);
     start_chip();
     spi_read(address, value);
@@ -322,8 +327,10 @@ module write_reset_tb;
     else outcome = "corrupt";
     $display("WRITE RESET %-16s rst_n %6.1f ns after edge 72, write edge at %6.1f ns: %s (0x%012h)", name, reset_after,
              write_ns, outcome, value);
-    if (value !== (expect_kept ? data : old_word))
-      problem($sformatf("%s read 0x%012h, expected the %s word", name, value, expect_kept ? "new" : "old"));
+    if (expect_word == KEPT && value !== data) problem($sformatf("%s read 0x%012h, expected the new word", name, value));
+    if (expect_word == LOST && value !== old_word) problem($sformatf("%s read 0x%012h, expected the old word", name, value));
+    if (expect_word == WHOLE && value !== data && value !== old_word)
+      problem($sformatf("%s read 0x%012h, expected the old or the new word", name, value));
     if (target == COEF) rearm();
   endtask
 
@@ -342,13 +349,15 @@ module write_reset_tb;
     rearm();
     sweep(COEF, "coefficient", 28, LIMIT_COEF, ADDR_COEF_X, step, edges, write_ns);
     if (edges < LIMIT_COEF - 1) problem("no coefficient write waited for a whole pass");
-    reset_trial(COEF, "coefficient", step, edges, write_ns, ADDR_COEF_X, (edges - 1.5) * core_period, 1'b0);
-    reset_trial(COEF, "coefficient", step, edges, write_ns, ADDR_COEF_X, edges * core_period, 1'b1);
+    reset_trial(COEF, "coefficient", step, edges, write_ns, ADDR_COEF_X, (edges - 4.5) * core_period, LOST);
+    reset_trial(COEF, "coefficient", step, edges, write_ns, ADDR_COEF_X, (edges - 1.5) * core_period, WHOLE);
+    reset_trial(COEF, "coefficient", step, edges, write_ns, ADDR_COEF_X, edges * core_period, KEPT);
 
     sweep(GRID, "grid", 24, LIMIT_GRID, ADDR_GRID, step, edges, write_ns);
     if (edges < LIMIT_GRID - 1) problem("no grid write waited behind the lane reads");
-    reset_trial(GRID, "grid", step, edges, write_ns, ADDR_GRID, (edges - 1.5) * core_period, 1'b0);
-    reset_trial(GRID, "grid", step, edges, write_ns, ADDR_GRID, edges * core_period, 1'b1);
+    reset_trial(GRID, "grid", step, edges, write_ns, ADDR_GRID, (edges - 4.5) * core_period, LOST);
+    reset_trial(GRID, "grid", step, edges, write_ns, ADDR_GRID, (edges - 1.5) * core_period, WHOLE);
+    reset_trial(GRID, "grid", step, edges, write_ns, ADDR_GRID, edges * core_period, KEPT);
 
     if (errors == 0) $display("WRITE RESET PASS");
     else $error("WRITE RESET FAIL: %0d problems", errors);

@@ -1126,18 +1126,38 @@ class Check:
             self.say(f"  note: the protected pins do not reach {arguments.clock_port}")
 
         # depth
+        self.chain_registers = set()
+        self.reset_registers = set()
         depth = self.find_depth(levels[0])
+        self.check_enables_held(protected, gates)
 
         # levels 1 to k
+        # An element clocked from another port changes only at that clock's edges, and its value reaches clk_core
+        # through a crossing with its own rules (a synchronized toggle, with the data held until the next frame), so
+        # the count of clk_core edges stops at it. It is still judged for an asynchronous clear.
+        foreign = {}
         for level in range(1, depth + 1):
             starts = []
             for instance in levels[level - 1]:
+                roots = self.clock_roots(instance)
+                if roots and arguments.clock_port not in roots:
+                    foreign[instance] = (level - 1, roots)
+                    continue
+                # The reset chain samples the asynchronous first stage by design.
+                if instance in self.chain_registers:
+                    continue
                 for pin in design.relevant[instance] + design.clocks[instance]:
                     starts.append((design.pins[instance].get(pin, FLOATING), instance))
             self.check_reset_logic(starts, reset_logic, level)
             elements, _, _ = design.backward(starts)
             levels.append(self.enter(elements, level))
 
+        if foreign:
+            self.say(f"crossings  {len(foreign)} elements clocked from other ports, not traced further:")
+            grouped = collections.Counter((module_of(display_name(design.names[instance])), level,
+                                           ", ".join(sorted(roots))) for instance, (level, roots) in foreign.items())
+            for (module, level, roots), count in sorted(grouped.items()):
+                self.say(f"  {module}  L{level}  {count}, clocked from {roots}")
         self.say("levels     level  elements  asynchronous")
         for level, members in enumerate(levels):
             count = sum(1 for item in members if item in cleared)
@@ -1152,6 +1172,54 @@ class Check:
         finished = time.monotonic()
         self.say(f"time       {loaded - started:.1f} s to read, {finished - loaded:.1f} s to check")
         return self.report()
+
+    # ENABLES HELD BY THE RESET CHAIN
+    # The clears reach the memory side over a reset tree that no timing check follows through to the macros, so with
+    # the chain's last register at 0 every protected enable pin and the enable of every clock gate in front of the
+    # macros must be 0 by logic alone.
+    def check_enables_held(self, protected, gates):
+        design = self.design
+        if not self.reset_registers:
+            self.say("enables    no reset chain, so no enable is held")
+            return
+        saved = dict(design.value)
+        seeds = {}
+        for register in self.reset_registers:
+            for pin in design.cells[register].outputs:
+                net = design.pins[register].get(pin)
+                if net is None:
+                    continue
+                if pin not in ("Q", "Q_N", "QN"):
+                    raise CheckError(f"{design.cells[register].name}: output {pin} of a reset register is neither Q "
+                                     f"nor its complement")
+                seeds[net] = 0 if pin == "Q" else 1
+        design.propagate_constants(seeds)
+        held = design.value
+        design.value = saved
+        pins = []
+        for instance in protected:
+            for pin in design.cells[instance].inputs:
+                if fnmatch.fnmatchcase(pin, self.arguments.enable_pin):
+                    pins.append((instance, pin))
+        for gate in sorted(gates):
+            for pin, role in design.cells[gate].gate_roles.items():
+                if role == "enable":
+                    pins.append((gate, pin))
+        loose = [(instance, pin) for instance, pin in pins if held.get(design.pins[instance].get(pin, FLOATING)) != 0]
+        self.say(f"enables    {len(pins) - len(loose)} of {len(pins)} macro enables and clock gate enables held "
+                 f"at 0 by {', '.join(sorted(display_name(design.names[item]) for item in self.reset_registers))}")
+        for instance, pin in loose:
+            self.violations.append(Violation("enable-free", 0, display_name(design.names[instance]),
+                                             design.cells[instance].name, pin,
+                                             f"{display_name(design.names[instance])}/{pin} is not 0 while the "
+                                             f"reset chain is"))
+
+    # Ports that reach an element's clock pins
+    def clock_roots(self, instance):
+        design = self.design
+        starts = [(design.pins[instance].get(pin, FLOATING), instance) for pin in design.clocks[instance]]
+        _, ports, _ = design.backward(starts)
+        return ports
 
     def enter(self, elements, level):
         members = []
@@ -1227,6 +1295,8 @@ class Check:
         for register, count in sorted(drivers.items(), key=lambda item: design.names[item[0]]):
             length, names = self.chain(register)
             chains.append((length, names, count))
+            if length is not None:
+                self.reset_registers.add(register)
         ended = [chain for chain in chains if chain[0] is not None]
         if ended:
             depth = min(chain[0] for chain in ended)
@@ -1253,6 +1323,7 @@ class Check:
             found = []
             while last is not None:
                 found.append(display_name(design.names[last]))
+                self.chain_registers.add(last)
                 last = parent[last]
             return " <- ".join(reversed(found)) + tail
 
@@ -1260,7 +1331,9 @@ class Check:
             following = []
             for item in frontier:
                 if item in self.cleared:
-                    return depth[item] - 1, names(item, " (asynchronous)")
+                    text = names(item, " (asynchronous)")
+                    self.chain_registers.discard(item)
+                    return depth[item] - 1, text
                 starts = [(design.pins[item][pin], item) for pin in design.relevant[item]]
                 elements, ports, _ = design.backward(starts)
                 if ports:
@@ -1287,7 +1360,7 @@ class Check:
 
         kinds = collections.Counter(item.kind for item in violations)
         self.say("violations " + (", ".join(f"{kinds[kind]} {kind}" for kind in
-                                           ("async-element", "async-net", "no-match") if kinds[kind]) or "none"))
+                                           ("async-element", "async-net", "enable-free", "no-match") if kinds[kind]) or "none"))
         by_module = collections.defaultdict(list)
         for item in violations:
             by_module[item.module].append(item)
@@ -1319,6 +1392,7 @@ def main():
     parser.add_argument("--constant", action="append", help="PORT=VALUE in function mode")
     parser.add_argument("--reset-port", default="rst_n")
     parser.add_argument("--clock-port", default="clk_core")
+    parser.add_argument("--enable-pin", default="?_MEN", help="pattern of the protected macros' enable pins")
     parser.add_argument("--out", help="violation table (TSV)")
     arguments = parser.parse_args()
     arguments.protect = arguments.protect or PROTECTED_CELLS

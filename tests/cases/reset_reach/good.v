@@ -1,4 +1,5 @@
-// Every register within two levels of a grid bank is cleared through m1 and m2, and the first one cleared by rst_n is three levels back.
+// Every register within two levels of a grid bank is cleared through m1 and m2, the first one cleared by rst_n is
+// three levels back, and m2 holds the bank's enable and its clock gate's enable low.
 module reset_case (clk_core, rst_n, scan_en, test_mode, data_in, scan_out);
   input clk_core;
   input rst_n;
@@ -31,6 +32,8 @@ module reset_case (clk_core, rst_n, scan_en, test_mode, data_in, scan_out);
   wire write;
   wire memory_clock;
   wire memory_clock_buffered;
+  wire memory_run;
+  wire gate_enable;
 
   sg13g2_tielo u_low (.L_LO(low));
   sg13g2_tiehi u_high (.L_HI(high));
@@ -58,6 +61,8 @@ module reset_case (clk_core, rst_n, scan_en, test_mode, data_in, scan_out);
   sg13g2_buf_8 u_m2_buffer (.X(m2_buffered), .A(m2));
   sg13g2_mux2_2 \u_core.u_clock_reset.u_memory_reset.u_bypass.u_cell  (.X(memory_clear_n), .A0(m2_buffered),
     .A1(reset_n), .S(test));
+  sg13g2_mux2_2 \u_core.u_clock_reset.u_memory_reset.u_run_bypass.u_cell  (.X(memory_run), .A0(m2),
+    .A1(reset_n), .S(test));
 
   // COMMAND, CLEARED WITH THE CORE
   sg13g2_dlygate4sd3_1 hold1 (.X(data_delayed), .A(data_in));
@@ -78,12 +83,13 @@ module reset_case (clk_core, rst_n, scan_en, test_mode, data_in, scan_out);
   sg13g2_antennanp ANTENNA_1 (.A(address));
 
   // MEMORY CLOCK
-  sg13g2_slgcp_1 \u_core.u_grid.u_write_gate.u_cell  (.GCLK(memory_clock), .CLK(clock_buffered), .GATE(write),
+  sg13g2_and2_1 \u_core.u_grid.u_gate_enable  (.X(gate_enable), .A(write), .B(memory_run));
+  sg13g2_slgcp_1 \u_core.u_grid.u_write_gate.u_cell  (.GCLK(memory_clock), .CLK(clock_buffered), .GATE(gate_enable),
     .SCE(scan_enable_buffered));
   sg13g2_buf_8 clkbuf_1_memory_clock (.X(memory_clock_buffered), .A(memory_clock));
 
   RM_IHPSG13_1P_256x48_c2_bm_bist \u_core.u_grid.u_bank.u_macro  (
-    .A_DLY(high), .A_ADDR({ 7'b0000000, address }), .A_WEN(write), .A_REN(1'b1), .A_MEN(high),
+    .A_DLY(high), .A_ADDR({ 7'b0000000, address }), .A_WEN(write), .A_REN(1'b1), .A_MEN(memory_run),
     .A_BM({48{high}}), .A_CLK(memory_clock_buffered), .A_DIN({48{low}}),
     .A_BIST_EN(low), .A_BIST_ADDR({8{low}}), .A_BIST_WEN(low), .A_BIST_REN(low), .A_BIST_MEN(low),
     .A_BIST_BM({48{low}}), .A_BIST_CLK(low), .A_BIST_DIN({48{low}}),

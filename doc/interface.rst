@@ -136,11 +136,16 @@ Timing rules for the host:
   and edge 40 of its frame.
 * ``rst_n`` falls no earlier than 300 ns after edge 72 of the last write frame,
   at either grade, if that write must be kept.
+* ``rst_n`` stays low for at least four clk_core cycles with clk_core running.
 
 Writes are posted, so a write lands in the core some cycles after edge 72.
 ``rst_n`` clears every register, so only a write to the coefficient memory or
-the grid can outlast a reset, and only if it landed before ``rst_n`` fell. A
-write that is still on its way is dropped whole. The worst landing is the
+the grid can outlast a reset. The registers in front of these memories take
+``rst_n`` at a clk_core edge, so ``rst_n`` may fall at any point of a core
+cycle and every word keeps its value, or the one being written takes its new
+value whole. A write that lands before ``rst_n`` falls is kept. One that would
+land at one of the first three clk_core edges after ``rst_n`` falls is kept or
+dropped, whole, and a later one is dropped whole. The worst landing is the
 coefficient write that waits for a whole predictor pass. The figures below
 count clk_core edges from edge 72 to the edge that writes, including one edge
 for a synchronizer capture that resolves late (runs ``write_reset_135`` and

@@ -358,8 +358,9 @@ edges are counted from 1 in a frame.
 
 MOSI is sampled and MISO launched on rising edges. The bit counter and shift
 register are reset while ``spi_cs_n`` is high (not in test mode) or ``rst_n``
-is low. The request toggle and the command, address and data holding registers
-are reset by ``rst_n`` only. A frame cut short by ``spi_cs_n`` issues no
+is low. The request toggle is reset by ``rst_n`` only. The command, address and
+data holding registers have no reset, because the core can copy them at an edge
+after ``rst_n`` has fallen (Resets). A frame cut short by ``spi_cs_n`` issues no
 request. Writes are posted. A read completes in the core within 40 core cycles,
 so the read data is stable at edge 40 (800 ns after the request) and no
 acknowledge crosses back. The cycles are counted from the core edge at which
@@ -401,13 +402,50 @@ Resets
 ========================  ====================================================
 reset                     effect
 ========================  ====================================================
-``rst_n`` low             every domain, asynchronously; released through a
-                          two-flop synchronizer in clk_core and in rx_clk
+``rst_n`` low             every domain, asynchronously, but the memory side of
+                          clk_core, which takes it at the third clk_core edge;
+                          released through a three-flop synchronizer in
+                          clk_core, the memory side at the same edge, and a
+                          two-flop one in rx_clk
 CONTROL.RX_RESET          rx domain only, synchronous clear of beat counter,
                           shift register and alignment; word registers and
                           toggles keep their values; sets ``link_down``
 ``spi_cs_n`` high         SPI bit counter and shift register only
 ========================  ====================================================
+
+The contents of the coefficient memories and the grid banks outlast a reset,
+so no pin of these macros may move between clock edges when ``rst_n`` falls,
+and no write that the reset cuts may land with part of its address or data.
+The registers that reach their pins, or the enable of the predictors' pass
+gate in front of them, within three register stages take a memory-side reset
+(``memory_rst_n``). Two flops without a reset sample the first stage of the
+clk_core synchronizer, and the second drives their clears, so the memory side
+takes ``rst_n`` at a clk_core edge, two edges after the first stage. The first
+of the two can miss the edge at which other registers already see ``rst_n``
+fall, so the memory side can keep running for three edges after the first
+edge that any register sees it, and a macro write at the last of them uses
+values captured two stages back. Those three stages are therefore all on the
+memory side. The core synchronizer has three stages, so that both leave reset
+at the same edge. In test mode both resets follow ``rst_n``.
+
+* The memory side holds the predictors, the lane settings, the lanes, the grid
+  store, the shot buffer and its strobe synchronizer, the register file's
+  access bus, link state and control bits, and the core side of the receive
+  link.
+* The register file's status, interrupt, read data, core-ready and shot count
+  registers, the word composition and the transmit link keep the asynchronous
+  reset, because the pins they drive must go low at once.
+* The SPI target's request holding registers have no reset (SPI target).
+* The history memories and the shot buffers need not keep their contents. The
+  history memories sit behind the predictors' registers and are covered with
+  the coefficient memories. The shot buffers' write side is on the memory
+  side, and their drain reads come from the word composition, which keeps the
+  asynchronous reset; we leave them as they are.
+* With clk_core stopped the memory side holds its state until clk_core runs,
+  so ``rst_n`` must stay low for four clk_core cycles with clk_core running.
+* ``make reset-reach`` checks the netlist: no register with a clear that
+  ``rst_n`` moves between edges, and no path from ``rst_n`` itself, reaches
+  the six macros' pins or their clock gates' enables within those stages.
 
 A frame is refused (it writes nothing, a read returns zeros, and NOT_READY is
 set) if clk_core was still in reset at edge 70 of a write or edge 22 of a

@@ -428,6 +428,13 @@ values captured two stages back. Those three stages are therefore all on the
 memory side. The core synchronizer has three stages, so that both leave reset
 at the same edge. In test mode both resets follow ``rst_n``.
 
+The clears reach the memory side over a long tree, and no timing check follows
+a clear through a register to a macro pin. A second output of the same
+register, ``memory_run``, therefore holds the six macros' enables and the
+enables of the predictors' pass gates low from the edge at which the memory
+side takes ``rst_n``, over a net of its own whose paths are timed, so the
+macros ignore their other pins while the clears settle.
+
 * The memory side holds the predictors, the lane settings, the lanes, the grid
   store, the shot buffer and its strobe synchronizer, the register file's
   access bus, link state and control bits, and the core side of the receive
@@ -445,7 +452,11 @@ at the same edge. In test mode both resets follow ``rst_n``.
   so ``rst_n`` must stay low for four clk_core cycles with clk_core running.
 * ``make reset-reach`` checks the netlist: no register with a clear that
   ``rst_n`` moves between edges, and no path from ``rst_n`` itself, reaches
-  the six macros' pins or their clock gates' enables within those stages.
+  the six macros' pins or their clock gates' enables within those stages, and
+  the enables are 0 while the reset chain's last register is. The count of
+  clk_core edges stops at a register clocked from another port (the SPI
+  request registers), whose value the core copies only after a synchronized
+  toggle, at least 50 ns before the next spi_sck edge can change it.
 
 A frame is refused (it writes nothing, a read returns zeros, and NOT_READY is
 set) if clk_core was still in reset at edge 70 of a write or edge 22 of a

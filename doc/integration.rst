@@ -260,7 +260,7 @@ rst_n low resets every domain at once, except the registers in front of the
 coefficient and grid memories, which take it at the third clk_core edge, so
 that a reset at any phase of clk_core leaves those memories whole. rst_n must
 therefore stay low for at least four clk_core cycles with clk_core running.
-Its release reaches the clk_core domain through a reset synchronizer three
+Its release reaches the clk_core domain through a reset synchronizer four
 clock edges later, and the rx_clk domain two edges later.
 The SPI frame logic has no synchronizer, because spi_sck stops between
 frames, so the host waits before its first frame. The sequence is:

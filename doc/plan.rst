@@ -404,7 +404,7 @@ reset                     effect
 ========================  ====================================================
 ``rst_n`` low             every domain, asynchronously, but the memory side of
                           clk_core, which takes it at the third clk_core edge;
-                          released through a three-flop synchronizer in
+                          released through a four-flop synchronizer in
                           clk_core, the memory side at the same edge, and a
                           two-flop one in rx_clk
 CONTROL.RX_RESET          rx domain only, synchronous clear of beat counter,
@@ -418,15 +418,16 @@ so no pin of these macros may move between clock edges when ``rst_n`` falls,
 and no write that the reset cuts may land with part of its address or data.
 The registers that reach their pins, or the enable of the predictors' pass
 gate in front of them, within three register stages take a memory-side reset
-(``memory_rst_n``). Two flops without a reset sample the first stage of the
+(``memory_rst_n``). Two flops without a reset sample the second stage of the
 clk_core synchronizer, and the second drives their clears, so the memory side
-takes ``rst_n`` at a clk_core edge, two edges after the first stage. The first
+takes ``rst_n`` at a clk_core edge, two edges after that stage clears. The first
 of the two can miss the edge at which other registers already see ``rst_n``
 fall, so the memory side can keep running for three edges after the first
 edge that any register sees it, and a macro write at the last of them uses
 values captured two stages back. Those three stages are therefore all on the
-memory side. The core synchronizer has three stages, so that both leave reset
-at the same edge. In test mode both resets follow ``rst_n``.
+memory side. The core synchronizer has four stages, so that both leave reset
+at the same edge, and its first stage feeds its second alone. In test mode both
+resets follow ``rst_n``.
 
 The clears reach the memory side over a long tree, and no timing check follows
 a clear through a register to a macro pin. A second output of the same

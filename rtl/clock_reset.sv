@@ -20,27 +20,28 @@ module clock_reset (
   logic tx_div_q;
   logic strobe_sync;
   logic strobe_prev;
-  logic core_first_stage;
+  logic core_second_stage;
   logic [1:0] memory_stages;
 
   // CORE RESET
-  // Three stages, so that the memory-side reset below leaves reset at the same edge.
+  // Four stages, so that the memory-side reset below leaves reset at the same edge.
   dcu_reset_sync #(
-    .STAGES(3)
+    .STAGES(4)
   ) u_core_reset_sync (
     .clk(clk_core),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .first_stage(core_first_stage),
+    .second_stage(core_second_stage),
     .rst_sync_n(core_rst_n)
   );
 
   // MEMORY-SIDE RESET
   // The registers that reach the coefficient and grid memories within three edges take rst_n only at a clk_core edge,
-  // two edges after the synchronizer's first stage, so that no macro pin moves between edges when rst_n falls. These
-  // stages have no asynchronous clear, and their release comes with the core's.
+  // two edges after the synchronizer's second stage clears, so that no macro pin moves between edges when rst_n
+  // falls. These stages have no asynchronous clear, and their release comes with the core's. The first stage feeds
+  // its own second stage alone.
   always_ff @(posedge clk_core) begin
-    memory_stages <= {memory_stages[0], core_first_stage};
+    memory_stages <= {memory_stages[0], core_second_stage};
   end
 
   dcu_clock_mux u_memory_bypass (
@@ -71,7 +72,7 @@ module clock_reset (
     .clk(rx_clk_int),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .first_stage(),
+    .second_stage(),
     .rst_sync_n(rx_rst_n)
   );
 

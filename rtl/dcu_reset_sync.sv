@@ -5,7 +5,7 @@ module dcu_reset_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic first_stage,
+  output logic second_stage,
   output logic rst_sync_n
 );
 
@@ -19,7 +19,7 @@ module dcu_reset_sync #(
     end
   end
 
-  assign first_stage = stages[0];
+  assign second_stage = stages[1];
 
   // Scan bypass
   // A mux cell, because a mapped mux of gates can pass the raw reset in function mode.

@@ -147,7 +147,7 @@ module reg_file (
   end
 
   // Only the owner of an open access may acknowledge it.
-  a_ack_when_open: assert property (@(posedge clk) bus_ack |-> busy && owned);
+  a_ack_when_open: assert property (@(posedge clk) disable iff (memory_rst_n !== 1'b1) bus_ack |-> busy && owned);
 
   // LOCAL READ
   always_comb begin

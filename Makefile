@@ -245,63 +245,12 @@ early-grades: $(PLACE_DEF) $(BENCH_COPY)
 	  --out build/signoff/early$(call grade_suffix,$(grade)) || exit 1;)
 
 # FULL SIGN-OFF
-# Release 1.5 is release 1.4's layout, rebuilt byte for byte, with the shot count made on all layers (mk/eco.mk). From
-# a clean checkout make signoff builds the base and the change to GDS, checks the base against release 1.4's final DEF,
-# runs the sign-off command under both grades' ECO configurations side by side, then the project's own checks on the
-# changed layout: the scan shift with the chains' balance, the four-state reset check on the changed RTL and final
-# netlist, the changed netlist's equivalence with the changed RTL, the pin list, and for each grade the clock script at
-# both corners and the control registers on the parasitics of that grade's run, and the change's own targets. Every
-# part runs even when an earlier one fails.
-RELEASE_CASE := eco/shot_count.patch
-RELEASE_ECO := ECO_CASE=$(RELEASE_CASE) ECO_KIND=all
-RELEASE_DIR := build/eco/$(basename $(notdir $(RELEASE_CASE)))-all
-RELEASE_FINAL := $(RELEASE_DIR)/dcu/final
-RELEASE_CHECKS := $(RELEASE_DIR)/checks
-RELEASE_XCHECK = XCHECK_BENCH=$(RELEASE_DIR)/source/tests/xcheck/xcheck_tb.sv CHECKS_DIR=$(RELEASE_CHECKS)
-
-# $(call release_grade_checks,GRADE)
-release_grade_checks = \
-	$(MAKE) clocks GRADE=$(1) CHECKS_DIR=$(RELEASE_CHECKS) CLOCK_DEF=$(RELEASE_FINAL)/$(TOP).def \
-	  CLOCK_SPEF_slow=build/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_fast=build/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) control-reach GRADE=$(1) CONTROL_DB=$(RELEASE_FINAL)/$(TOP).odb \
-	  CONTROL_DIR=$(RELEASE_CHECKS)/control$(call grade_suffix,$(1)) || status=1; \
-	$(MAKE) eco-targets GRADE=$(1) $(RELEASE_ECO) || status=1;
-
-# The base must be release 1.4's final DEF, byte for byte.
-.PHONY: base-rebuilt
-base-rebuilt: $(BUILD)/final/$(TOP).def
-	sha256sum -c eco/base_def.sha256
-
-signoff:
-	@mkdir -p build/signoff
-	$(MAKE) $(RELEASE_FINAL)/$(TOP).gds $(RELEASE_ECO)
-	status=0; \
-	$(MAKE) base-rebuilt || status=1; \
-	for grade in $(GRADES); do \
-	  config=eco$$( [ $$grade = 150 ] && echo _150 ); \
-	  ( signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) > build/signoff/$$config.log 2>&1; \
-	    echo $$? > build/signoff/$$config.status ) & \
-	done; \
-	wait; \
-	for grade in $(GRADES); do \
-	  config=eco$$( [ $$grade = 150 ] && echo _150 ); \
-	  echo "SIGN-OFF $$config"; tail -n 3 build/signoff/$$config.log; \
-	  [ "$$(cat build/signoff/$$config.status)" = 0 ] || status=1; \
-	done; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(RELEASE_FINAL)/$(TOP).v SCAN_BALANCE=1.5 CHECKS_DIR=$(RELEASE_CHECKS) || status=1; \
-	$(MAKE) xcheck XCHECK_FILES=$(RELEASE_DIR)/source/rtl/files.f $(RELEASE_XCHECK) || status=1; \
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(RELEASE_FINAL)/$(TOP).v $(RELEASE_XCHECK) || status=1; \
-	$(MAKE) eco-equiv $(RELEASE_ECO) || status=1; \
-	$(MAKE) pin-list-current PIN_DEF=$(RELEASE_FINAL)/$(TOP).def || status=1; \
-	$(foreach grade,$(GRADES),$(call release_grade_checks,$(grade))) \
-	exit $$status
-
-# SIGN-OFF OF RELEASE 1.4
-# make signoff-base: release 1.4's layout alone, from a clean checkout: every stage to GDS, the sign-off command under both grades' configurations side by side,
-# then the project's own checks on the final layout: each grade's clock script and control registers on the
-# parasitics that its sign-off run extracted, the scan shift, the four-state reset check, the pin list, and the final
-# netlist's equivalence with the RTL. Every part runs even when an earlier one fails.
+# make signoff builds the layout from a clean checkout, every stage to GDS, and runs the sign-off command under both
+# grades' configurations side by side. Then come the project's own checks on the final layout: the memory-side reset
+# reach on the synthesized and final netlists, the scan shift with the chains' balance, the four-state reset check on
+# the RTL and the final netlist, the final netlist's equivalence with the RTL, the pin list, and for each grade the
+# clock script and the control registers on the parasitics that its sign-off run extracted. Every part runs even when
+# an earlier one fails.
 SIGNOFF_THREADS ?= 5
 FINAL_DIR := $(BUILD)/final
 
@@ -312,7 +261,7 @@ grade_checks = \
 	  CLOCK_SPEF_fast=build/signoff/$(TOP)$(call grade_suffix,$(1))/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) control-reach GRADE=$(1) || status=1;
 
-signoff-base: $(FINAL_DIR)/$(TOP).gds
+signoff: $(FINAL_DIR)/$(TOP).gds $(BENCH_COPY)
 	@mkdir -p build/signoff
 	status=0; \
 	for grade in $(GRADES); do \
@@ -326,7 +275,9 @@ signoff-base: $(FINAL_DIR)/$(TOP).gds
 	  echo "SIGN-OFF $$config"; tail -n 3 build/signoff/$$config.log; \
 	  [ "$$(cat build/signoff/$$config.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	$(MAKE) reset-reach || status=1; \
+	$(MAKE) reset-reach RESET_REACH_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_BALANCE=1.5 || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) equiv-final || status=1; \
@@ -335,8 +286,8 @@ signoff-base: $(FINAL_DIR)/$(TOP).gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck reset-start write-reset synth place \
-  spares check-floorplan early-grades scan-sim equiv eco-bench eco-tap-fails reset-reach-fails
+ci: model-test cases-current grades-current bench-mutants bench-150 new-mutants xcheck reset-start write-reset synth \
+  reset-reach reset-reach-fails place spares check-floorplan early-grades scan-sim equiv
 
 check-tools:
 	@missing=0; \

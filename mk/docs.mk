@@ -1,6 +1,6 @@
 # PIN LIST
 # doc/pins.rst is made by scripts/pin_list.py from the released final DEF and the pin table of the interface document.
-PIN_DEF ?= build/eco/shot_count-all/dcu/final/dcu.def
+PIN_DEF ?= build/dcu/final/dcu.def
 PIN_LIST := doc/pins.rst
 
 .PHONY: pin-list pin-list-current
@@ -8,8 +8,7 @@ PIN_LIST := doc/pins.rst
 pin-list:
 	python3 scripts/pin_list.py $(PIN_DEF) --out $(PIN_LIST)
 
-# The committed pin list must be what the script writes from the DEF now. The first line names the DEF that it was
-# written from, which is release 1.5's changed layout, so release 1.4's layout is compared below that line.
+# The committed pin list must be what the script writes from the DEF now, below its first line, which names the DEF.
 pin-list-current:
 	@mkdir -p build/docs
 	python3 scripts/pin_list.py $(PIN_DEF) --out build/docs/pins.rst

@@ -3,7 +3,7 @@
 # extracted parasitics, so `make views` expects `make signoff` (or `make final`
 # and a sign-off run) first. The inputs are hashed into a stamp rather than
 # named as prerequisites, so that the layout stages are never redone from here.
-VIEWS_LAYOUT ?= build/eco/shot_count-all/dcu
+VIEWS_LAYOUT ?= $(BUILD)
 VIEWS_DIR := $(VIEWS_LAYOUT)/views
 VIEWS_CHECK_DIR := $(VIEWS_LAYOUT)/views_check
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

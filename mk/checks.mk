@@ -71,7 +71,7 @@ clocks-slow clocks-fast: clocks-%:
 	@DESIGN=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF_$*) CORNER=$* SDC=$(FUNC_SDC) $(ROUTER) -exit -no_init -threads 4 \
 	  scripts/measure_clocks.tcl > $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)/$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^database|^constraints|target|^  spare|^  gate|^PASS|^FAIL" $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)/$*.log; \
+	  grep -E "^database|^constraints|target|^  spare|^  gate|^  data|^PASS|^FAIL|^OPEN" $(CHECKS_DIR)/clocks$(GRADE_SUFFIX)/$*.log; \
 	  exit $$status
 
 # HOLD: THE FLOW AGAINST SIGN-OFF

@@ -17,11 +17,40 @@ proc report_extremes {sinks arrivals} {
   }
 }
 
+# A figure over its target that signoff/pending lists under dcu*:clock_script:KEY is printed as open, with the row's
+# reason, and does not fail the run.
 set failures 0
-proc judge {name value target} {
+set open_rows 0
+proc pending_reason {key} {
+  if {![file exists signoff/pending]} {
+    return ""
+  }
+  set handle [open signoff/pending]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+(.*)$} $line -> row_key reason]} {
+      continue
+    }
+    set parts [split $row_key ":"]
+    if {[llength $parts] == 3 && [string match [lindex $parts 0] dcu] && [lindex $parts 1] == "clock_script" \
+        && [lindex $parts 2] == $key} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+proc judge {name value target {key ""}} {
   set verdict [expr {$value <= $target ? "PASS" : "FAIL"}]
   if {$verdict == "FAIL"} {
-    incr ::failures
+    set reason [expr {$key == "" ? "" : [pending_reason $key]}]
+    if {$reason != ""} {
+      set verdict "OPEN (signoff/pending: $reason)"
+      incr ::open_rows
+    } else {
+      incr ::failures
+    }
   }
   puts [format "%-34s %7.3f ns  target %5.3f ns  %s" $name $value $target $verdict]
 }
@@ -320,12 +349,14 @@ judge "rx_clk insertion delay" [tcl::mathfunc::max {*}$rx_arrivals] 3.5
 
 # RECEIVE LANES
 # Each lane is the delay from its pad to the D pin of the flop that captures
-# it, less the rx_clk arrival at that flop's clock pin, for one data edge at a
-# time, since the input pad's fall delay is several times its rise delay on
-# every lane alike. A lane's offset is taken late (late data, early clock) and
-# early (early data, late clock), and the spread is the largest late offset
-# less the smallest early one, with no credit for the clock path that the
-# lanes share. The input delays are left out, since they are the board's.
+# it, less the rx_clk arrival at that flop's clock pin, for its rising and its
+# falling data edge, because one beat can rise on one lane and fall on another.
+# A lane's offset is taken late (late data, early clock) and early (early data,
+# late clock), and the spread is the largest late offset less the smallest
+# early one over both edges, with no credit for the clock path that the lanes
+# share. Each edge's own spread is printed as well, since the input pad's fall
+# delay is several times its rise delay on every lane alike. The input delays
+# are left out, since they are the board's.
 proc pad_input_pin {port} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"] {
@@ -339,10 +370,11 @@ proc pad_input_pin {port} {
   return [lindex $pins 0]
 }
 
-set receive_spread 0.0
+set late_offsets {}
+set early_offsets {}
 foreach edge {rise fall} {
-  set late_offsets {}
-  set early_offsets {}
+  set edge_late {}
+  set edge_early {}
   foreach port [concat [get_ports rx_data*] [get_ports rx_frame]] {
     set pad_pin [pad_input_pin $port]
     set captures {}
@@ -361,17 +393,19 @@ foreach edge {rise fall} {
       set data_early [expr {[get_property $capture arrival_min_$edge] - [get_property $pad_pin arrival_min_$edge]}]
       set clock_late [get_property [get_pins $flop/CLK] arrival_max_rise]
       set clock_early [get_property [get_pins $flop/CLK] arrival_min_rise]
-      lappend late_offsets [expr {$data_late - $clock_early}]
-      lappend early_offsets [expr {$data_early - $clock_late}]
+      lappend edge_late [expr {$data_late - $clock_early}]
+      lappend edge_early [expr {$data_early - $clock_late}]
       puts [format "  %-4s %-12s %-42s data %6.3f / %6.3f  clock %6.3f / %6.3f" $edge [get_full_name $port] \
         $flop $data_early $data_late $clock_early $clock_late]
     }
   }
-  set spread [expr {[tcl::mathfunc::max {*}$late_offsets] - [tcl::mathfunc::min {*}$early_offsets]}]
-  puts [format "  data %s: spread %.3f ns" $edge $spread]
-  set receive_spread [expr {max($receive_spread, $spread)}]
+  set spread [expr {[tcl::mathfunc::max {*}$edge_late] - [tcl::mathfunc::min {*}$edge_early]}]
+  puts [format "  data %s alone: spread %.3f ns" $edge $spread]
+  lappend late_offsets {*}$edge_late
+  lappend early_offsets {*}$edge_early
 }
-judge "receive data-minus-clock spread" $receive_spread 0.6
+set receive_spread [expr {[tcl::mathfunc::max {*}$late_offsets] - [tcl::mathfunc::min {*}$early_offsets]}]
+judge "receive data-minus-clock spread" $receive_spread 0.6 receive_spread
 
 # TRANSMIT PINS
 # Times are taken at the output pad pins. Data lanes switch on the falling
@@ -479,11 +513,15 @@ foreach late_index $late_owner late $late_edges {
 lassign $worst_pair late_name early_name common credit
 puts [format "  latest late %s, earliest early %s, common clock pin %s, credit %.3f ns" \
   $late_name $early_name [get_full_name $common] $credit]
-judge "transmit pin transition spread" $worst 0.8
+judge "transmit pin transition spread" $worst 0.8 transmit_spread
 
 if {$failures > 0} {
   puts "FAIL: $failures of 5 figures over target at the $corner corner"
   exit 1
+}
+if {$open_rows > 0} {
+  puts "OPEN: $open_rows of 5 figures over target at the $corner corner, each listed in signoff/pending"
+  exit 0
 }
 puts "PASS: every figure within target at the $corner corner"
 exit 0

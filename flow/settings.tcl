@@ -262,7 +262,7 @@ foreach master $sram_masters {
 set gds_layer_map $platform_dir/sg13g2.map
 
 # FORWARDED CLOCK AND SCAN PORTS
-set tx_clk_delay_cell sg13g2_dlygate4sd2_1
+set tx_clk_delay_cell sg13g2_dlygate4sd3_1
 set scan_in_delay_cell sg13g2_dlygate4sd3_1
 set scan_in_delay_cells 4
 set scan_out_buffer_cell sg13g2_buf_8

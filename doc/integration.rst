@@ -210,8 +210,12 @@ Receive link
 
 The interferometer board launches rx_data and rx_frame on rising edges of
 rx_clk, and the chip captures them at the next rising edge. The 3.0 ns
-minimum covers the rx_clk tree inside the chip for hold (1.442 ns at the slow
-corner, project clock script in run ``release_781ad7a``). Samples must follow
+minimum covers the rx_clk tree inside the chip for hold (1.266 ns at the slow
+corner, project clock script on layout ``l16e``). The chip's own spread of
+data-minus-clock arrival over the seven lanes, over both data edges, is
+0.775 ns at the slow corner and 0.321 ns at the fast corner, because the
+input pad falls about 0.53 ns later than it rises (0.25 ns at the fast
+corner); each edge alone spreads 0.183 and 0.246 ns at the slow corner. Samples must follow
 each other without gaps. Each position then arrives every 27 core cycles, and
 one that comes more than 32 core cycles after its previous arrival sets
 RX_TIMEOUT and LINK_DOWN. Each position's timer starts at that position's own
@@ -226,9 +230,9 @@ leave the chip from the same falling edge of tx_clk_div. The deflection board
 samples them at the next rising edge of tx_clk, half a period (7.4 ns at
 135 MHz, 6.7 ns at 150 MHz) later.
 The spread between the data transitions and tx_clk's falling edge at the pins
-was 0.768 ns at the slow corner and 0.544 ns at the fast corner, with the
+is 0.770 ns at the slow corner and 0.549 ns at the fast corner, with the
 5% early and late derates in the worst combination (project clock script,
-run ``release_781ad7a``). Outside a drain tx_data and tx_frame
+layout ``l16e``). Outside a drain tx_data and tx_frame
 are low.
 
 SPI

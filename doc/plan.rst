@@ -472,8 +472,8 @@ Clock gates
 Register banks that load rarely take clk_core through a ``dcu_clock_gate``
 (sg13g2_slgcp_1) in place of an enable on every flop. A gated flop loads on
 each edge of its gated clock. Every gate but the predictors' pass gates also
-opens while ``rst_n`` is low, because a simulation that starts in reset would
-otherwise keep the power-up values of the flops behind it.
+opens while its unit's reset is low, because a simulation that starts in reset
+would otherwise keep the power-up values of the flops behind it.
 
 A bank gets a gate of its own when it loads in under about 10% of the
 workload's cycles, has at least two flops (a gate is about 1.7 enable
@@ -644,6 +644,8 @@ Signals between units
 signal                         from, to        meaning
 =============================  ==============  ===================================
 clk, core_rst_n                clock_reset     core clock, synchronized reset
+memory_rst_n, memory_run       clock_reset     memory-side reset, taken at a clk_core edge,
+                                               and the hold on the macros' enables
 rx_clk_int, rx_rst_n           clock_reset     rx clock after the test mux, reset
 spi_clk                        clock_reset     spi_sck after the test mux
 tx_clk_div, tx_phase           clock_reset     divided clock and its state (the
@@ -931,7 +933,9 @@ setup at the clock tree stage and clk_core skew stayed at 0.47 ns slow and
 skew was 0.440 ns slow and 0.178 ns fast on the flow's own extraction. Hold
 into the macros is repaired as for every SRAM. Every transmit flop gets the
 same clock inverter and leaf buffer, and its net to the pad is left as one
-wire, so that the lanes launch together. Where placement put an inverter in
+wire, so that the lanes launch together. A delay cell (sg13g2_dlygate4sd3_1)
+in front of the tx_clk pad puts tx_clk's falling edge inside the data lanes'
+edges at the pins. Where placement put an inverter in
 front of a transmit pad, every such inverter is the same cell, as is the
 inverter in front of it, and both are kept from later repair.
 
@@ -960,12 +964,20 @@ constraints' 5% early and late derates, one corner at a time:
   the late-minus-early difference at the pin where their paths part.
 * Insertion delay is the latest late arrival at a sink, from the clock port,
   so the input pad is counted.
-* The receive spread is taken for each data edge. A lane's offset is its
-  delay from the input pad to the capture flop's D pin less the rx_clk
-  arrival at that flop, taken late (late data, early clock) and early (early
-  data, late clock). The spread is the largest late offset less the smallest
-  early one, with no credit for the shared rx_clk path. The input delays are
-  the board's and are left out.
+* The receive spread is taken over both data edges together, because one
+  beat can rise on one lane and fall on another. A lane's offset is its delay
+  from the input pad to the capture flop's D pin less the rx_clk arrival at
+  that flop, taken late (late data, early clock) and early (early data, late
+  clock), for its rising and its falling edge. The spread is the largest late
+  offset less the smallest early one, with no credit for the shared rx_clk
+  path. The input delays are the board's and are left out. sg13g2_IOPadIn
+  falls about 0.53 ns later than it rises at the slow corner (0.25 ns at the
+  fast corner), alike on every lane, so the spread misses its 0.6 ns target at
+  the slow corner: 0.775 ns, where each edge alone spreads 0.183 and 0.246 ns
+  (layout ``l16e``). It is listed in signoff/pending. A rise-only delay in
+  each lane (the AND of the pad's output and a delayed copy) was laid out and
+  taken out again, because static timing takes the early rise through the
+  undelayed input, and the spread read 0.966 ns.
 * The transmit spread is taken at the output pads' pins, over the data lanes'
   rising and falling edges and tx_clk's falling edge, which launch together.
   It is the worst over every pair of the late edge of one less the early edge
@@ -1247,3 +1259,22 @@ estimate                   ~275   ~4,600
 
 The plan's bound was 4,000 to 5,000 um2 against the 6,619 um2 under the cell
 area cap. The layout's count against the estimate is in runs/release_1_5.rst.
+
+Release 1.6: the memory-side reset, on a new layout
+---------------------------------------------------
+
+Release 1.6 has release 1.5's function, register map and ID, and the
+memory-side reset (Resets). Its RTL holds the shot count, so the layout is
+built once from it for both grades, with release 1.4's floorplan, pad ring,
+pin list and flow. Release 1.5's all-layer ECO and its scripts are not part
+of this build, and they rebuild from commit ``0b8dbbe``.
+
+* The memory side adds the two ``memory_stages`` flops, one synchronizer
+  stage, the second bypass and an AND term on each macro enable and pass gate
+  enable. Of the 9,362 synthesized flops, 360 keep a clear from ``rst_n``
+  and the rest take ``memory_rst_n`` or have no reset (``make reset-reach``).
+* The new layout moved tx_clk 60 ps earlier against the data lanes at their
+  pins, so the delay cell in front of the tx_clk pad is sg13g2_dlygate4sd3_1
+  (Clock insertion).
+* The caps stay release 1.4's: 1,080,000 um2 of cells, 29.0 mW at 150 MHz and
+  27.0 mW at 135 MHz.

@@ -1143,7 +1143,7 @@ class Check:
                 if roots and arguments.clock_port not in roots:
                     foreign[instance] = (level - 1, roots)
                     continue
-                # The reset chain samples the asynchronous first stage by design.
+                # The reset chain samples an asynchronously cleared synchronizer stage by design.
                 if instance in self.chain_registers:
                     continue
                 for pin in design.relevant[instance] + design.clocks[instance]:

@@ -95,7 +95,7 @@ reason = "the SPI frame logic has no synchronizer because spi_sck stops between 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n asserts the rx_clk domain and the core's asynchronous side at once, and the memory side of clk_core at a clk_core edge through two flops behind the synchronizer's first stage, so that no coefficient or grid macro pin moves between edges; it is released through the synchronizers in clk_core (three flops, both sides at one edge) and rx_clk (two flops)"
+reason = "rst_n asserts the rx_clk domain and the core's asynchronous side at once, and the memory side of clk_core at a clk_core edge through two flops behind the synchronizer's second stage, so that no coefficient or grid macro pin moves between edges; it is released through the synchronizers in clk_core (four flops, both sides at one edge) and rx_clk (two flops)"
 
 # CORNERS
 # The kit's three, each with the I/O pad library of the same process corner and 1.2 V core supply.

@@ -1,10 +1,10 @@
 include = ["signoff/dcu.limits.toml", "signoff/dcu_design.toml", "signoff/eco_frozen_$kind.toml"]
 name = "dcu"
 
-# A change made by make eco on release 1.4's layout, judged at the 135 MHz grade's clocks. The defaults name release
-# 1.5's shot count, made on all layers (eco/shot_count.patch). The metal-only trial takes -D kind=metal
-# -D layout=build/eco/id_bit18-metal/dcu -D design=build/eco/id_bit18-metal/source/design.json. Each run needs an
-# --out of its own.
+# A change made by make eco on the layout in build/dcu, judged at the 135 MHz grade's clocks. The defaults name release
+# 1.5's shot count, made on all layers of release 1.4's layout (eco/shot_count.patch), which runs at commit 0b8dbbe. The
+# metal-only trial takes -D kind=metal -D layout=build/eco/id_bit18-metal/dcu -D
+# design=build/eco/id_bit18-metal/source/design.json. Each run needs an --out of its own.
 [vars]
 kind = "all"
 layout = "build/eco/shot_count-all/dcu"
@@ -13,8 +13,8 @@ base = "build/dcu"
 func_sdc = "constraints/func.sdc"
 shift_sdc = "constraints/shift.sdc"
 
-# RELEASE 1.4 CAPS
-# The changed chip keeps release 1.4's caps (signoff/dcu.toml).
+# CAPS
+# The changed chip keeps the grade's caps (signoff/dcu.toml).
 [[goal]]
 figure = "power_mw"
 max = 27.0

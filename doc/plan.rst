@@ -437,18 +437,18 @@ side takes ``rst_n``, over a net of its own whose paths are timed, so the
 macros ignore their other pins while the clears settle.
 
 * The memory side holds the predictors, the lane settings, the lanes, the grid
-  store, the shot buffer and its strobe synchronizer, the register file's
-  access bus, link state and control bits, and the core side of the receive
-  link.
+  store, the shot buffer and its strobe synchronizer, the word composition,
+  the register file's access bus, link state and control bits, and the core
+  side of the receive link.
 * The register file's status, interrupt, read data, core-ready and shot count
-  registers, the word composition and the transmit link keep the asynchronous
-  reset, because the pins they drive must go low at once.
+  registers and the transmit link keep the asynchronous reset, because the
+  pins they drive must go low at once.
 * The SPI target's request holding registers have no reset (SPI target).
-* The history memories and the shot buffers need not keep their contents. The
-  history memories sit behind the predictors' registers and are covered with
-  the coefficient memories. The shot buffers' write side is on the memory
-  side, and their drain reads come from the word composition, which keeps the
-  asynchronous reset; we leave them as they are.
+* The history memories and the shot buffers need not keep their contents, and
+  nothing more is done for them. The history memories sit behind the
+  predictors' registers and take the coefficient memories' reset with them.
+  The shot buffers' write side and their drain reads, in the word
+  composition, are on the memory side as well.
 * With clk_core stopped the memory side holds its state until clk_core runs,
   so ``rst_n`` must stay low for four clk_core cycles with clk_core running.
 * ``make reset-reach`` checks the netlist: no register with a clear that

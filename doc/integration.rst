@@ -260,9 +260,10 @@ the host clears them.
 Reset and start-up
 ------------------
 
-rst_n low resets every domain at once, except the registers in front of the
-coefficient and grid memories, which take it at the third clk_core edge, so
-that a reset at any phase of clk_core leaves those memories whole. rst_n must
+rst_n low resets every domain at once, except the memory side of clk_core,
+the registers within three register stages of the coefficient and grid
+memories (``doc/plan.rst``, Resets), which takes it at the third clk_core
+edge, so that a reset at any phase of clk_core leaves those memories whole. rst_n must
 therefore stay low for at least four clk_core cycles with clk_core running.
 Its release reaches the clk_core domain through a reset synchronizer four
 clock edges later, and the rx_clk domain two edges later.

@@ -6,6 +6,7 @@ set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(CHECK_DIR)
 set flat_table $check_dir/flat_$corner.tsv
+set unclocked_table $check_dir/unclocked_$corner.tsv
 
 proc stop {message} {
   puts "VIEWS FAIL: $message"
@@ -121,6 +122,13 @@ proc worst_slack {port delay} {
       continue
     }
     set slack [get_property $path slack]
+    # A bound from a port can end on an inner pin that no clock captures: the test input of a reset bypass mux,
+    # which the function mode's case analysis turns off. A Liberty model holds checks against clocks only, so such
+    # an end is listed apart with its slack and left out of the port's figure.
+    if {[get_property $path endpoint_clock] == "" && [get_pins -quiet [get_full_name $endpoint]] != ""} {
+      lappend ::unclocked_ends [list [get_full_name $port] $delay [get_full_name $endpoint] [number $slack]]
+      continue
+    }
     if {$worst == "" || $slack < $worst} {
       set worst $slack
       set clock [get_property $path endpoint_clock]
@@ -224,11 +232,16 @@ if {$step == "flat"} {
   read_port_constraints $views_dir/dcu_func.sdc flat
   set_propagated_clock [all_clocks]
 
+  set ::unclocked_ends {}
   set table [open $flat_table w]
   dict for {name figure} [port_figures] {
     puts $table [join [list $name {*}$figure] \t]
   }
-
+  close $table
+  set table [open $unclocked_table w]
+  foreach end $::unclocked_ends {
+    puts $table [join $end \t]
+  }
   close $table
   puts "flat: wrote $flat_table"
   exit 0
@@ -352,6 +365,13 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+if {![file exists $unclocked_table]} {
+  stop "$unclocked_table is missing"
+}
+set handle [open $unclocked_table]
+set unclocked_lines [split [string trim [read $handle]] \n]
+close $handle
+
 set labels {slack {setup hold} bound {setup+lat hold} c2o {c2o_max c2o_min}}
 set failures 0
 set compared 0
@@ -424,6 +444,19 @@ foreach port $netlist_ports {
     incr compared
     puts [format "%-14s %-10s %9.3f %9.3f %8.1f  %s" $port $label $flat $model [expr {$difference * 1000}] $result]
   }
+}
+
+foreach line $unclocked_lines {
+  if {$line == ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 4 || [lindex $fields 1] ni {max min}} {
+    stop "unparsed line in $unclocked_table: $line"
+  }
+  lassign $fields port delay end slack
+  puts [format "%-14s %-10s %9s %9s %8s  %s" $port [expr {$delay == "max" ? "setup+lat" : "hold"}] $slack - - \
+    "not in the model: ends unclocked at $end"]
 }
 
 if {$failures > 0} {

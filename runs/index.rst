@@ -75,6 +75,15 @@ eco_count_1              34c0a8b    ECO all layers, flow   +0.172  0         +0.
 rec150                   e785970    ECO sign-off, PASS     +0.175  0         +0.075    n/a       0    1,078,289
 rec135                   e785970    ECO sign-off, PASS     +0.893  0         +0.075    n/a       0    1,078,289
 release_0b8dbbe          0b8dbbe    make signoff, PASS     +0.175  0         +0.075    n/a       0    1,078,289
+reach_0304d56            0304d56    reset reach, FAIL      n/a     n/a       n/a       n/a       n/a  n/a
+size_0b8dbbe             0b8dbbe    size check, PASS       n/a     n/a       n/a       n/a       n/a  n/a
+l16b                     da0f73d w  sign-off, FAIL         n/a     n/a       n/a       n/a       n/a  n/a
+l16c                     1f65275    GDS, sign-off, FAIL r  +0.254  0         +0.086    n/a       0    1,077,300
+l16d                     958f20c w  GDS, flow timing       n/a     n/a       n/a       n/a       n/a  n/a
+rec150                   dd8616b    GDS, sign-off, PASS    +0.246  0         +0.087    5 edges   0    1,076,725
+rec135                   dd8616b    GDS, sign-off, PASS    +0.965  0         +0.087    5 edges   0    1,076,725
+release_0814a1a          0814a1a    views, FAIL            +0.246  0         +0.087    5 edges   0    1,076,725
+release_488cfa2          488cfa2    make signoff, PASS     +0.246  0         +0.087    5 edges   0    1,076,725
 =======================  =========  =====================  ======  ========  ========  ========  ===  =============
 
 Synthesis area is its total less pads and macros. Placement and later
@@ -139,6 +148,31 @@ changed layout under ``signoff/eco_150.toml`` and ``signoff/eco.toml``, which
 wrote ``runs/signoff.csv``. release_0b8dbbe is
 release 1.5 in a clean clone, both ECO configurations and their release
 bars.
+
+From reach_0304d56 on, the rows build release 1.6, one new layout of the
+shot count's RTL with the memory-side reset for both grades, with WNS and hold
+at 150 MHz (``runs/memory_reset_1_6.rst``, ``runs/release_1_6.rst``).
+reach_0304d56 runs ``make reset-reach`` on release 1.5's RTL, synthesized,
+which fails with 2,020 registers. size_0b8dbbe runs sign-off's size check
+with the locked limits on release 1.5's commit under its four configurations.
+l16b is a layout of the first mend, with the
+memory stages behind the synchronizer's first stage: its sign-off run read a
+layout that the next run was still writing, so only its crossing failure
+counts. l16c is the mend of
+``1f65275`` (``r``: every sign-off check passed under both configurations but the
+record, which still held release 1.5's figures), and the clock script failed
+the transmit spread (0.805 ns) and the receive spread over both edges
+(0.777 ns). l16d tried a rise-only delay in each receive lane and the longer
+tx_clk delay cell, on the flow's extraction: receive spread 0.966 ns,
+transmit 0.770 ns. rec150 and rec135 run both configurations on l16e, the
+longer tx_clk delay cell alone, and wrote ``runs/signoff.csv``; l16e's
+receive spread is 0.775 ns and its transmit spread 0.770 ns.
+release_0814a1a built l16e's final DEF in a clean clone and passed sign-off
+and the release bars under both configurations; its views' read-back check
+stopped on rst_n's bound to a reset bypass mux's test input.
+release_488cfa2 is release 1.6 in a clean clone, its final DEF equal to
+l16e's.
+
 
 Records
 -------
@@ -241,3 +275,11 @@ Records
 * ``shot_count_bench_1_5.rst``: the shot count bench on release 1.5's read
   sampling, the meet sweep's new check failing on three wrong RTLs, and the
   patched copy's bench, coverage and mutants at both grades.
+* ``memory_reset_1_6.rst``: the reset hazard at the coefficient and grid
+  macros, the memory-side reset, the reset reach check before and after and
+  its cases, the crossing failure of the first mend, and the tests that
+  changed with it.
+* ``release_1_6.rst``: release 1.6 on a new layout: the release run, the
+  own checks, the clock script at both grades with the receive spread over
+  both edges, the transmit delay cell, the size check under the locked
+  limits, and the comparison with releases 1.4 and 1.5.

@@ -66,6 +66,20 @@ Some figures can't be compared as they stand, and are changed on both sides:
 * A path that the flat timing captures in tx_clk_div is captured on clk_core
   in the wrapper, with clk_core's uncertainty. The check expects the
   difference of the two uncertainties there (222.2 ps of setup).
+* A port's bound can end on an inner pin that no clock captures, which a
+  Liberty model, holding checks against clocks only, can't carry. On
+  release 1.6's layout rst_n's bound ends at the test inputs of the four
+  reset bypass muxes, which the function mode's case analysis turns off. The
+  flat step writes such ends to ``unclocked_CORNER.tsv``, the port's figure
+  comes from its clocked ends, and the comparison lists each end with its
+  slack as not in the model. Before this rule the check stopped on rst_n at
+  the slow corner of release 1.6's layout (run ``release_0814a1a``): the flat
+  worst, 4.407 ns, ended unclocked at the receive reset synchronizer's bypass
+  mux, and the model's 5.470 ns was the synchronizer's recovery check in
+  rx_clk. Lines from the slow corner of that layout::
+
+    rst_n          setup+lat     4.4071         -        -  not in the model: ends unclocked at u_core.u_clock_reset.u_rx_reset_sync.u_bypass.u_cell/A1
+    rst_n          setup+lat     4.9288         -        -  not in the model: ends unclocked at u_core.u_clock_reset.u_memory_bypass.u_cell/A1
 
 The model's arcs carry no derate, so the wrapper keeps the SDC's derates. The
 tolerance is 25 ps a port, check and corner. Its derivation is next to the
@@ -80,6 +94,11 @@ All three corners pass::
   VIEWS PASS slow_1p08V_125C: 62 port checks within 25.0 ps of flat timing
   VIEWS PASS typ_1p20V_25C: 62 port checks within 25.0 ps of flat timing
   VIEWS PASS fast_1p32V_m40C: 62 port checks within 25.0 ps of flat timing
+
+On release 1.6's layout, in run ``release_488cfa2``, the same three lines
+came out, each after rst_n's four unclocked ends, and the whole ``make
+views`` took 41 s. The table and lines below are from the layout of run
+``release_0771ac2``.
 
 Largest difference of model against flat by kind of check, after the expected
 uncertainty offset, in ps:
@@ -123,6 +142,10 @@ changed, and ran both steps of ``flow/views_check.tcl`` at the slow corner:
   ``VIEWS FAIL: abstract LEF lacks the ports scan_out[2]``.
 * A ``set_clock_latency -source`` line added to ``dcu_func.sdc``. Both steps
   exit 1 with ``VIEWS FAIL: unparsed SDC command``.
+* On release 1.6's layout, the comparison step with ``unclocked_CORNER.tsv``
+  removed exits 1 with ``VIEWS FAIL: ... unclocked_slow_1p08V_125C.tsv is
+  missing``, and with a line of three fields in it with ``VIEWS FAIL:
+  unparsed line in ...``.
 
 ``make views`` with the parasitics folder set to a missing one stopped with
 ``views: .../slow_1p08V_125C.spef is missing, run make signoff first``, and
